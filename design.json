@@ -1,0 +1,44 @@
+{
+  "top": "hoorn_dmp",
+  "files": [
+    "rtl/dmp_pkg.sv",
+    "rtl/dmp_reset_sync.sv",
+    "rtl/dmp_sync.sv",
+    "rtl/dmp_clock_gate.sv",
+    "rtl/dmp_sram_256x64.sv",
+    "rtl/dmp_sram_256x128.sv",
+    "rtl/dmp_config.sv",
+    "rtl/dmp_sequencer.sv",
+    "rtl/dmp_input.sv",
+    "rtl/dmp_weight_store.sv",
+    "rtl/dmp_rotator.sv",
+    "rtl/dmp_regfile.sv",
+    "rtl/dmp_lane.sv",
+    "rtl/dmp_crossbar.sv",
+    "rtl/dmp_softbit.sv",
+    "rtl/dmp_output.sv",
+    "rtl/hoorn_dmp.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.8888, "target_ns": 0.8888},
+    {"port": "cfg_clk", "period_ns": 4.0, "target_ns": 4.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "hoorn_dmp_tb",
+    "files": ["tb/hoorn_dmp_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/dmp_model.py",
+  "macros": ["fakeram_256x64", "fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_re_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

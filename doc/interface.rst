@@ -1,0 +1,167 @@
+Hoorn-DMP interface specification
+=================================
+
+This document gives everything that you can see at the ports and registers of
+``hoorn_dmp``. The behaviour behind it is in the Hoorn-DMP specification.
+
+Ports
+-----
+
+All streams run on ``clk`` and use the AXI4-Stream or valid/ready rule: a
+transfer happens on a rising edge where valid and ready are both high, and a
+sender never drops valid or changes data before the transfer. Every input but
+``llr_tready`` is registered before use, and every output comes from a
+register.
+
+==================  ===  =====  ======================================================
+Port                Dir  Bits   Meaning
+==================  ===  =====  ======================================================
+``clk``             in   1      core clock, 1.125 GHz
+``rst_n``           in   1      core reset, active low, asynchronous assert
+``cfg_clk``         in   1      register-port clock, 250 MHz, asynchronous to ``clk``
+``cfg_rst_n``       in   1      register-port reset, active low
+``re_tvalid``       in   1      RE beat valid
+``re_tready``       out  1      RE beat accepted
+``re_tdata``        in   80     RE0 in [39:0], RE1 in [79:40]
+``re_tuser``        in   30     tag of RE0 in [14:0], of RE1 in [29:15]
+``re_tkeep``        in   2      11, or 01 when only RE0 is valid
+``re_tlast``        in   1      last beat of a carrier in the slot
+``wgt_valid``       in   1      weight word valid
+``wgt_ready``       out  1      weight word accepted
+``wgt_data``        in   64     weight word
+``wgt_addr``        in   8      SRAM word address
+``wgt_trp``         in   1      TRP, which selects the SRAM
+``cpe_valid``       in   1      phase input valid
+``cpe_ready``       out  1      phase input accepted
+``cpe_data``        in   24     ``{sin[11:0], cos[11:0]}``
+``cpe_carrier``     in   2      carrier of the phase input
+``cpe_symbol``      in   4      symbol of the phase input
+``cpe_trp``         in   1      TRP of the phase input
+``llr_tvalid``      out  1      LLR word valid
+``llr_tready``      in   1      LLR word taken
+``llr_tdata``       out  128    16 LLRs, position ``16k+j`` in [8j+7:8j]
+``llr_tuser``       out  3      ``{carrier[1:0], occasion}``
+``llr_tlast``       out  1      last word of a codeword
+``reg_req``         in   1      register request, four-phase
+``reg_ack``         out  1      register acknowledge
+``reg_write``       in   1      1 for a write
+``reg_addr``        in   10     word address
+``reg_wdata``       in   32     write data
+``reg_rdata``       out  32     read data, valid while ``reg_ack`` is high
+``scan_en``         in   1      scan shift enable
+``test_mode``       in   1      test mode, bypasses the reset synchronizers
+``scan_in``         in   16     scan chain inputs
+``scan_out``        out  16     scan chain outputs
+==================  ===  =====  ======================================================
+
+RE fields
+~~~~~~~~~
+
+An RE is ``{ant1_q, ant1_i, ant0_q, ant0_i}``, 10 bits each, ``ant0_i`` in the
+low bits. A tag is ``{carrier[1:0], symbol[3:0], trp, prg[7:0]}``, ``prg`` in
+the low bits. A weight word is ``{scale[15:0], w1_q, w1_i, w0_q, w0_i}``, 12
+bits each, ``w0_i`` in the low bits.
+
+Register port
+~~~~~~~~~~~~~
+
+The register port uses a four-phase handshake on ``cfg_clk``. You raise
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, wait for
+``reg_ack``, take ``reg_rdata`` on a read, drop ``reg_req`` and wait for
+``reg_ack`` to fall before the next request. The inputs are sampled by
+``cfg_clk`` registers, and must stay stable while ``reg_req`` is high.
+
+Registers
+---------
+
+Addresses are word addresses on ``reg_addr``. Reads of unlisted addresses
+return zero, and writes to them are ignored.
+
+=========  ================  ====  =================================================
+Address    Name              Type  Fields
+=========  ================  ====  =================================================
+0x000      ID                RO    0x444D5001
+0x001      BANK_CONTROL      RW    write: [0] sets READY of bank 0, [1] of bank 1;
+                                   read: [1:0] READY, [4] bank of the current or
+                                   next slot, [5] slot in progress
+0x002      STATUS            W1C   [3:0] tag error in a slot of carrier 0 to 3,
+                                   [4] phase input out of order, [5] LLR count
+                                   mismatch, [6] write to a READY bank discarded,
+                                   [7] soft-bit store overflow
+0x003      SLOT_COUNT        RO    slots completed, wraps
+0x004      ERROR_SLOT_COUNT  RO    slots ended by a tag error, wraps
+0x100+     carrier context   RW    bank ``b``, carrier ``c``, register ``r`` at
+                                   ``0x100 + 0x40*b + 0x10*c + r``
+0x3FF      PORT_STATUS       RC    [0] abort, cleared by this read; [1] core in
+                                   reset. Served by the port itself, in any state
+                                   of the core
+=========  ================  ====  =================================================
+
+Carrier context
+~~~~~~~~~~~~~~~
+
+===  ================  =====================================================
+r    Name              Fields
+===  ================  =====================================================
+0    MODE              [0] active, [1] scheme (0 A, 1 B), [3:2] modulation
+                       (0 QPSK, 1 16QAM, 2 64QAM, 3 256QAM), [4] PRG size
+                       (0: 2 RBs, 1: 4 RBs), [5] PT-RS density (0: every 2
+                       RBs, 1: every 4)
+1    PRG               [7:0] first PRG index, [15:8] PRG count (1 to 255,
+                       at least 2 in scheme B), [18:16] RBs of the first PRG,
+                       [22:20] RBs of the last PRG (1 to 4)
+2    PTRS              [13:0] PT-RS symbols, [17:16] RB offset of TRP 0,
+                       [21:20] RB offset of TRP 1
+3    DATA_RES_LOW      data REs per RB of symbols 0 to 7, 4 bits each,
+                       symbol 0 in [3:0] (0, or 4 to 12)
+4    DATA_RES_HIGH     the same for symbols 8 to 13, in [23:0]
+5    LLR_COUNT0        [19:0] LLRs of occasion 0
+6    LLR_COUNT1        [19:0] LLRs of occasion 1 (scheme B)
+7    WEIGHT_BASE       [7:0] first weight word of TRP 0, [15:8] of TRP 1
+===  ================  =====================================================
+
+Requests that meet
+------------------
+
+=============================================  ====================================================
+Case                                           Outcome
+=============================================  ====================================================
+both register-file write ports in one cycle    they write different halves, so both take effect
+write and read of one entry in one cycle       the read returns the old entry, the next cycle's
+                                               read the new one
+weight load and rotator read of one SRAM       the rotator's read goes first, the load is written
+in one cycle                                   in a later cycle; a read never sees a load that
+                                               arrived in the same cycle
+soft-bit writer and reader on one SRAM         the reader goes first, the word waits in the
+                                               SRAM's queue and no word is lost
+register write to a READY bank                 discarded, STATUS[6] set
+register access that starts while the core is  held without ``reg_ack`` until the core is out of
+in reset                                       reset and has seen the request line low, then
+                                               served normally
+core reset during an access                    the port completes the access with ``reg_ack`` and
+                                               sets the abort flag, with read data zero, unless
+                                               the core had already acknowledged (then the read
+                                               data is the core's, which a core reset does not
+                                               clear); an aborted write has no effect, because
+                                               the core either never saw it or cleared it in reset
+register-port reset during an access           the port returns to idle at once; the core
+                                               finishes its side and ignores the request line
+                                               until the port's reset has ended
+phase input later than its first PRG           the rotator waits, and beats stop being accepted
+                                               when the register file runs empty
+phase input for another carrier or symbol      used anyway, STATUS[4] set
+RE tag, tkeep or tlast against the order       slot ends as in the specification's Tag errors
+                                               section, STATUS[carrier] set
+LLR count different from the slot's LLRs       codeword ends at the slot's last RE, STATUS[5] set
+=============================================  ====================================================
+
+Resets
+------
+
+While ``rst_n`` is low, or its synchronizer still holds the core in reset,
+``re_tready``, ``wgt_ready`` and ``cpe_ready`` are low, ``llr_tvalid`` is low
+and the core answers no register request. After the core reset, the banks are
+cleared and not READY, STATUS and the counters are zero, and the weight SRAMs
+keep their contents. While ``cfg_rst_n`` is low, ``reg_ack`` is low and the
+port takes no request. The first access after either reset ends is served
+normally once ``reg_ack`` is low and, for a core reset, PORT_STATUS[1] reads 0.

@@ -1,0 +1,355 @@
+Hoorn-DMP specification
+=======================
+
+Hoorn-DMP is the multi-TRP PDSCH demapper of the handset modem. It takes the
+equalizer input of up to four FR2 carriers from the channel estimator, combines
+the two receive antennas with phase-corrected weights, demaps every data RE to
+8-bit max-log LLRs and writes the LLRs into a soft-bit buffer at their codeword
+positions, from which they stream out as 128-bit words. It supports FDM
+multi-TRP schemes A and B with PRGs of 2 and 4 RBs, QPSK to 256QAM, at two REs
+per cycle of the 1.125 GHz core clock. The block is one flat macro in ASAP7 with
+two fakeram_256x64 weight SRAMs and four fakeram_256x128 soft-bit SRAMs. The
+ports and registers are given in the Hoorn-DMP interface specification.
+
+Names
+-----
+
+================================  ==========================================
+Item                              Name
+================================  ==========================================
+top module and sign-off level     ``hoorn_dmp``
+core clock and reset              ``clk`` (888.8 ps), ``rst_n``
+register-port clock and reset     ``cfg_clk`` (4 ns), ``cfg_rst_n``
+modes                             ``func``, ``shift`` (5 ns on both clocks)
+scan ports                        ``scan_en``, ``test_mode``,
+                                  ``scan_in[15:0]``, ``scan_out[15:0]``
+register-file depth               ``RF_DEPTH`` (even, 8 to 24, default 16)
+================================  ==========================================
+
+Slots and arrival order
+-----------------------
+
+A slot is the work of one configuration bank: up to four carriers, each with
+its own modulation, scheme, PRG size and allocation. All active carriers of a
+bank share the slot's 14 symbols. The estimator sends the slot in this order:
+
+1. symbols 0 to 13, skipping a symbol in which a carrier has no data REs;
+2. within a symbol, the active carriers in ascending order;
+3. within a carrier and symbol, the allocation's PRGs in windows of 16 in
+   frequency order; window ``w`` holds allocation PRGs ``16w`` to ``16w+15``;
+4. within a window, the even PRGs (TRP 0) in ascending order, then the odd
+   PRGs (TRP 1) in ascending order;
+5. within a PRG, the data REs in ascending subcarrier order.
+
+PRG index ``i`` counts from the first PRG of the allocation, and the tag
+carries the absolute index ``first_prg + i`` (modulo 256). In both schemes TRP
+``t`` carries the PRGs with ``i mod 2 = t``. In scheme A all PRGs form one
+codeword (occasion 0) in frequency order. In scheme B the PRGs of TRP ``t``
+form the codeword of occasion ``t``.
+
+The REs of a slot are packed two per beat in this order. A beat may hold the
+last RE of one PRG and the first of the next, even across windows, symbols and
+carriers. The one exception is the last RE of a carrier in the slot, which ends
+its beat: that beat has ``re_tlast`` set and carries one RE (``re_tkeep`` 01)
+when the carrier's RE count up to that point is odd.
+
+Data REs per PRG
+----------------
+
+PRG ``i`` of a carrier spans ``first_rbs`` RBs if it is the first PRG,
+``last_rbs`` if it is the last (and not the first), and the PRG size (2 or 4)
+otherwise. In symbol ``s`` it holds
+
+``n(i, s) = rbs(i) * data_res[s] - ptrs(i, s)``
+
+data REs, where ``data_res[s]`` is the configured count of data REs per RB
+before PT-RS (0, or 4 to 12). ``ptrs(i, s)`` is zero unless ``s`` is a PT-RS
+symbol. PT-RS RBs are counted over each TRP's own RBs in frequency order: if
+``k`` numbers the RBs of TRP ``t`` from 0 in this symbol and carrier, RB ``k``
+carries one PT-RS RE when ``k mod K = offset_t``, with ``K`` of 2 or 4 and one
+offset per TRP (TS 38.214, section 5.1.6.3). Because ``data_res`` is at least
+4 whenever it is not zero, every PRG holds at least three data REs, so a beat
+holds at most one PRG boundary and each lane sees every PRG.
+
+Example: 2-RB PRGs, ``K`` = 4 and both offsets 0. PT-RS falls in PRGs 0, 4, 8
+for TRP 0 and in PRGs 1, 5, 9 for TRP 1, so PRG 1 holds 23 data REs and PRG 2
+holds 24.
+
+Codeword positions and windows
+------------------------------
+
+Each carrier has one codeword per occasion, and each codeword a position
+counter in LLRs that starts at 0 in the slot. An RE of modulation order ``Qm``
+occupies ``Qm`` consecutive positions. The PRGs of one codeword are placed in
+frequency order, symbol after symbol. In scheme A, PRG ``i`` of window ``w``
+starts at
+
+``P(i) = P_w + Qm * sum(n(j, s) for 16w <= j < i)``
+
+where ``P_w`` is the codeword position at the window's start. In scheme B the
+sum runs over the PRGs of the same TRP only. RE ``r`` of the PRG holds
+positions ``P(i) + Qm*r`` to ``P(i) + Qm*r + Qm - 1``, in the bit order of the
+LLR section below.
+
+The words of a codeword are its positions in groups of 16 (word ``k`` holds
+``16k`` to ``16k+15``). Word ``k`` belongs to the window that holds its last
+position ``16k+15``. The codeword's last word, which is padded with zero LLRs
+after its final position, belongs to the window that holds the final position.
+A window therefore owns the words ``floor(P0/16)`` to ``floor(P1/16) - 1`` of
+each codeword range ``[P0, P1)`` that it covers, and one more word if the range
+ends the codeword on a partial word. A word shared with the next window of the
+same codeword waits as a carry word. In scheme B a window covers one range per
+occasion.
+
+The LLR count of each occasion is configured. At the end of a slot the block
+compares every codeword's final position with it and sets a status flag when
+they differ. The codeword itself ends at the slot's last RE either way.
+
+Arithmetic
+----------
+
+All values are two's complement unless stated. Rounding is half up
+(``(x + 2^(k-1)) >> k`` with an arithmetic shift) and saturation clips to the
+field's range.
+
+================  ======  ====================================================
+Field             Bits    Meaning
+================  ======  ====================================================
+RE sample         10      I or Q of one antenna, Q1.9 (value / 512)
+weight part       12      I or Q of a combining weight, Q1.11 (value / 2048),
+                          applied as given (no conjugation in the block)
+scale ``g``       16      unsigned LLR gain
+``cos``, ``sin``  12      the correction to apply, Q1.11
+LLR               8       natural-log likelihood ratio ln(P0/P1), step 1/4
+================  ======  ====================================================
+
+Phase rotation, per weight ``w = wi + j*wq`` and the symbol's correction:
+
+``wi' = sat12((wi*cos - wq*sin + 2^10) >> 11)``
+
+``wq' = sat12((wi*sin + wq*cos + 2^10) >> 11)``
+
+Antenna combining, with rotated weights ``w0'``, ``w1'`` and samples ``x0``,
+``x1``:
+
+``acc = w0'*x0 + w1'*x1`` (complex, 24-bit parts)
+
+``y = sat12((acc + 2^8) >> 9)`` on I and Q, which gives Q1.11. For
+example, a sample of 256 (0.5) times a weight of 1024 (0.5) gives 262,144, and
+``y`` = 512 (0.25).
+
+Scaling and max-log LLRs. With ``z = y*g`` on I and Q and
+``t = T(Qm)*g``, where ``T`` is 648, 316 and 157 for 16QAM, 64QAM and
+256QAM (``2048/sqrt(10)``, ``2048/sqrt(42)``, ``2048/sqrt(170)``, rounded),
+each dimension gives
+
+======================  ====================================================
+Modulation              Soft values per dimension
+======================  ====================================================
+QPSK                    ``L1 = z``
+16QAM                   ``L1 = z``, ``L2 = 2t - |L1|``
+64QAM                   ``L1 = z``, ``L2 = 4t - |L1|``, ``L3 = 2t - |L2|``
+256QAM                  ``L1 = z``, ``L2 = 8t - |L1|``, ``L3 = 4t - |L2|``,
+                        ``L4 = 2t - |L3|``
+======================  ====================================================
+
+and each LLR is ``sat8((L + 2^16) >> 17)``. These are the piecewise-linear
+max-log LLRs of the TS 38.211 section 5.1 mappings, positive when the bit is
+more likely 0. The RE's ``Qm`` LLRs are in the order ``b0`` = L1 of I,
+``b1`` = L1 of Q, ``b2`` = L2 of I, ``b3`` = L2 of Q, and so on.
+
+Weights
+-------
+
+Each TRP has a weight SRAM of 256 words, loaded over the weight port. PRG ``i``
+of carrier ``c`` uses word ``weight_base_t + floor(i/2)`` (modulo 256) of its
+TRP's SRAM, where ``weight_base_t`` belongs to the carrier's context in the
+slot's bank. Because each bank names its own weight region, you load the
+weights of the next slot into a region that the running slot does not use.
+
+Configuration banks
+-------------------
+
+The configuration holds two banks of four carrier contexts. You write a bank,
+then set its READY bit. Slots alternate between the banks, starting with bank
+0: a slot starts when its bank is READY, and when the slot's last expected beat
+has been accepted, the block clears that READY bit and moves to the other
+bank. A write to a bank whose READY bit is set is discarded and flagged. Back-
+to-back slots therefore run without a gap when you prepare each bank while the
+other one runs.
+
+Phase inputs
+------------
+
+For every symbol, carrier and TRP that carries data in a slot, the estimator
+sends one phase input, in the slot's arrival order for that TRP. Each TRP has
+its own queue of four inputs. The rotator takes the next input of its TRP when
+it starts the first PRG of that TRP in a new symbol and carrier, and sets a
+status flag if the input's carrier and symbol differ from the PRG's (it uses
+the input anyway). A late phase input holds the rotator, and the block then
+stops accepting beats once the register file runs empty. The phase inputs of a
+slot are needed even after a tag error (see below).
+
+Units and pipeline
+------------------
+
+================  =========================================================
+Unit              Job
+================  =========================================================
+``u_input``       RE skid register, input register, tag compare,
+                  error recovery
+``u_config``      register port in ``cfg_clk``, four-phase crossing, banks,
+                  status
+``u_sequencer``   walks the slot order, plans each window's RE counts and
+                  codeword positions two windows ahead, hands out
+                  register-file entries
+``u_weight_store``  two fakeram_256x64 behind wrappers, load port, reads of
+                  the rotator
+``u_rotator``     phase queue per TRP, two rotation paths (one per write
+                  port)
+``u_regfile``     ``RF_DEPTH`` x 64 flops, a clock gate per entry, two write
+                  and four read ports
+``u_lane0/1``     combine, round, scale, max-log LLRs
+``u_crossbar``    places each RE's LLRs in a 32-slot window at its position
+                  modulo 16, two runs in a beat that spans two PRGs
+``u_softbit``     staging store, carry words, ring of 1,024 words over four
+                  fakeram_256x128, write queues
+``u_output``      window reader, 4:1 word select, three-word skid queue,
+                  output register
+================  =========================================================
+
+Register file
+~~~~~~~~~~~~~
+
+Entries ``0`` to ``RF_DEPTH/2 - 1`` hold TRP 0's PRGs and the rest TRP 1's,
+each half used as a ring in the TRP's arrival order. Rotation path ``t`` writes
+through write port ``t`` only, so the two write ports never meet on an entry.
+An entry is refilled as soon as the sequencer has released it, which it does
+one cycle after the beat with its PRG's last RE has read it. A write in cycle
+``n`` is seen by a read in cycle ``n+1``, and a read in cycle ``n`` returns the
+entry as it was before the write of cycle ``n``.
+
+Each lane has two read ports: one for the entry of its previous RE and one
+for the entry that follows it in arrival order. The operand register takes one
+of them by the sequencer's ``use_next`` bit, so a PRG or TRP change inside a
+beat costs no bubble.
+
+Pipeline
+~~~~~~~~
+
+Cycle 0 is the cycle in which the beat is accepted at the port.
+
+=====  ====================================================================
+Cycle  Stage
+=====  ====================================================================
+1      input register, tag compare, register-file read (decode, 16:1 mux)
+2      operand register
+3-5    complex products and antenna sum
+6      round to 12-bit I/Q and saturate
+7-8    scale and threshold products
+9      max-log LLRs, 8-bit saturation
+10     crossbar into the 32-slot window
+11     merge with the staging store
+12     full word into the SRAM write queue, or part word into the store
+13     SRAM write
+=====  ====================================================================
+
+The requirement is 14 cycles at most without backpressure. Between the input
+register and the SRAM write nothing stalls: every stall is taken at the input,
+where the sequencer lets a beat in only when its register-file entries are
+written and its windows have space in the ring.
+
+Soft-bit buffer
+~~~~~~~~~~~~~~~
+
+The crossbar turns each beat into at most four word fragments (a word index,
+16 LLRs and a 16-bit fill mask). The staging store holds every part-filled
+word with its mask, keyed by carrier, occasion and word index. A fragment is
+merged with the stored part of its word, and a word whose mask is full is
+written to the ring. The final RE of a codeword marks the word's remaining
+positions as filled with zeros. A word that three PRGs share, or that a PRG
+shares with the next window, is joined the same way, so no word is written
+before all its positions are known.
+
+The four SRAMs hold a ring of 1,024 words, interleaved by address: SRAM
+``a mod 4``, row ``floor(a/4)``. Ping is the ring's first 512 words and pong its
+last 512, the lower and upper 128 rows of each SRAM. Each window gets the next
+free range of the ring as it is planned, so a window waits for space, not for a
+half to empty. Its words lie in codeword order, occasion 0 first. The reader
+drains complete windows in ring order, one word a cycle, and a write that
+meets the reader on one SRAM waits in that SRAM's queue of four words, which
+takes two words in a cycle.
+
+Output
+~~~~~~
+
+Each output word carries 16 LLRs (position ``16k+j`` in bits ``8j+7:8j``),
+the carrier and occasion in ``llr_tuser`` and ``llr_tlast`` on the last word
+of a codeword. Words of one codeword leave in order, and windows in arrival
+order. ``llr_tready`` is the hold enable of the output register itself,
+because a registered ready would allow only one word every other cycle. A
+three-word skid queue in front of the output register covers the SRAM read
+pipeline.
+
+Tag errors
+----------
+
+The input compares every beat with the sequencer's expectation: both tags,
+``re_tkeep`` and ``re_tlast``. On the first mismatch of a slot the block sets
+the carrier's error flag and:
+
+1. discards the failing beat and every later beat up to and including the next
+   beat that has ``re_tlast`` set and the slot's highest active carrier in
+   RE 0's tag;
+2. writes zero LLRs at every position of the slot that was not yet written,
+   at two REs a cycle, so each codeword still ends with ``llr_tlast``;
+3. starts the next slot clean, from its bank.
+
+The zero REs follow the normal pipeline and register-file order, so the
+slot's phase inputs are still needed.
+
+Clocks, resets and scan
+-----------------------
+
+``clk`` drives every register but the register port's own, which run on
+``cfg_clk``. The port captures a request, its address and write data in
+``cfg_clk`` registers and passes it to the core through a four-phase level
+handshake with a two-flop synchronizer each way. Address and data are held
+stable by the request, read data by the acknowledge.
+
+Each reset asserts asynchronously and is released through a two-flop
+synchronizer in its own domain. Every other register resets synchronously,
+because no ASAP7 scan flop has an asynchronous reset. Each domain's reset
+state reaches the other through its own synchronizer.
+
+A core reset alone clears the core: configuration, status, pipeline and soft-
+bit buffer. The port aborts an access that the core reset cut, and accepts no
+new one until the core is out of reset and has seen the port's request low.
+A register-port reset alone returns the port to idle, and the core ignores the
+request line until that reset has ended. No port accepts a transfer while the
+logic behind it is in reset or its reset synchronizer still holds it.
+
+Scan has 16 chains of about 600 flops, balanced within 5%, stitched by
+placement. The clock gates take ``scan_en`` as test enable, and ``test_mode``
+bypasses the reset synchronizers.
+
+Latencies and budgets
+---------------------
+
+=========================================  =================================
+Figure                                     Target
+=========================================  =================================
+core clock                                 888.8 ps at SS 0.63 V 100 C,
+                                           5% OCV, 27 ps setup and 8 ps
+                                           hold uncertainty (hold also FF)
+throughput                                 2 REs a cycle, no bubble at PRG
+                                           or TRP boundaries
+latency, accepted RE to soft-bit buffer    14 cycles at most (13 planned)
+register-file read                         one cycle from the registered
+                                           entry index to the operand
+                                           register
+standard cells                             about 50,000
+SLVT share                                 28% of cells at most
+utilization                                48% at the start
+static IR drop                             2% per rail, 4 mW per SRAM
+=========================================  =================================
