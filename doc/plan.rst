@@ -33,8 +33,9 @@ A slot is the work of one configuration bank: up to four carriers, each with
 its own modulation, scheme, PRG size and allocation. All active carriers of a
 bank share the slot's 14 symbols. The estimator sends the slot in this order:
 
-1. symbols 0 to 13, skipping a symbol in which a carrier has no data REs;
-2. within a symbol, the active carriers in ascending order;
+1. symbols 0 to 13;
+2. within a symbol, the active carriers in ascending order, leaving out a
+   carrier that has no data REs in that symbol;
 3. within a carrier and symbol, the allocation's PRGs in windows of 16 in
    frequency order; window ``w`` holds allocation PRGs ``16w`` to ``16w+15``;
 4. within a window, the even PRGs (TRP 0) in ascending order, then the odd
@@ -51,7 +52,15 @@ The REs of a slot are packed two per beat in this order. A beat may hold the
 last RE of one PRG and the first of the next, even across windows, symbols and
 carriers. The one exception is the last RE of a carrier in the slot, which ends
 its beat: that beat has ``re_tlast`` set and carries one RE (``re_tkeep`` 01)
-when the carrier's RE count up to that point is odd.
+when that RE falls in RE 0. Because each ``re_tlast`` beat restarts the
+packing, this happens when the count of REs sent since the slot's start or the
+previous ``re_tlast`` beat is odd, whichever carriers they belong to. The RE 1
+fields of a one-RE beat carry no meaning.
+
+An active carrier must have data REs in at least one symbol. The carrier that
+sends the last RE of the slot is the slot's last carrier: the highest active
+carrier with data REs in the slot's last data symbol. It need not be the
+highest active carrier, which may end in an earlier symbol.
 
 Data REs per PRG
 ----------------
@@ -69,7 +78,8 @@ symbol. PT-RS RBs are counted over each TRP's own RBs in frequency order: if
 carries one PT-RS RE when ``k mod K = offset_t``, with ``K`` of 2 or 4 and one
 offset per TRP (TS 38.214, section 5.1.6.3). Because ``data_res`` is at least
 4 whenever it is not zero, every PRG holds at least three data REs, so a beat
-holds at most one PRG boundary and each lane sees every PRG.
+holds at most one PRG boundary and each lane sees every PRG. The first and last
+PRG span at most the PRG size, and each PT-RS offset is less than ``K``.
 
 Example: 2-RB PRGs, ``K`` = 4 and both offsets 0. PT-RS falls in PRGs 0, 4, 8
 for TRP 0 and in PRGs 1, 5, 9 for TRP 1, so PRG 1 holds 23 data REs and PRG 2
@@ -102,15 +112,22 @@ same codeword waits as a carry word. In scheme B a window covers one range per
 occasion.
 
 The LLR count of each occasion is configured. At the end of a slot the block
-compares every codeword's final position with it and sets a status flag when
-they differ. The codeword itself ends at the slot's last RE either way.
+compares it with the number of LLRs that the codeword received (its final
+position plus one) and sets a status flag when they differ. In scheme A only
+occasion 0 is compared and ``LLR_COUNT1`` is ignored. The check runs in a slot
+ended by a tag error too, where the count comes from the configuration alone.
+The codeword itself ends at the slot's last RE either way. A codeword holds
+fewer than 2^20 LLRs in a slot, the range of the position counter and of
+``LLR_COUNT``.
 
 Arithmetic
 ----------
 
 All values are two's complement unless stated. Rounding is half up
 (``(x + 2^(k-1)) >> k`` with an arithmetic shift) and saturation clips to the
-field's range.
+field's range. No intermediate value wraps: every product and sum is as wide as
+its exact value needs, and only the ``sat12`` and ``sat8`` steps below limit a
+value.
 
 ================  ======  ====================================================
 Field             Bits    Meaning
@@ -295,18 +312,23 @@ Tag errors
 ----------
 
 The input compares every beat with the sequencer's expectation: both tags,
-``re_tkeep`` and ``re_tlast``. On the first mismatch of a slot the block sets
-the carrier's error flag and:
+``re_tkeep`` and ``re_tlast``. RE 1's tag is compared only when the expected
+beat carries two REs. On the first mismatch of a slot the block sets the error
+flag of the carrier in the expected beat's RE 0 and:
 
 1. discards the failing beat and every later beat up to and including the next
-   beat that has ``re_tlast`` set and the slot's highest active carrier in
-   RE 0's tag;
+   beat that has ``re_tlast`` set and the slot's last carrier in RE 0's tag
+   (see Slots and arrival order);
 2. writes zero LLRs at every position of the slot that was not yet written,
    at two REs a cycle, so each codeword still ends with ``llr_tlast``;
 3. starts the next slot clean, from its bank.
 
 The zero REs follow the normal pipeline and register-file order, so the
 slot's phase inputs are still needed.
+
+Only tags, ``re_tkeep`` and ``re_tlast`` are checked, so a beat lost or added
+inside a PRG is found at the next beat whose tags differ. The beats before that
+one are used with the data they carry.
 
 Clocks, resets and scan
 -----------------------
