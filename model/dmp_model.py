@@ -17,7 +17,6 @@ NORMS = {2: 2, 4: 10, 6: 42, 8: 170}
 THRESHOLDS = {4: 648, 6: 316, 8: 157}
 POSITION_LIMIT = 1 << 20
 
-ID_VALUE = 0x444D5001
 BANK_CONTROL = 0x001
 STATUS = 0x002
 CONTEXT_BASE = 0x100
@@ -638,7 +637,7 @@ def write_case(folder, inputs, result):
 # Stimulus
 
 def constellation(bits, order):
-    """TS 38.211 section 5.1 point for one RE, as odd integers before normalisation."""
+    """TS 38.211 section 5.1 point for one RE, as odd integers before normalization."""
     def axis(first):
         levels = order // 2
         amplitude = 1
