@@ -4,11 +4,13 @@
 set -e
 unit=$1
 seed=${2:-1}
+depth=${3:-16}
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/unit/$unit
+out=$root/build/unit/$unit-$depth-$seed
 mkdir -p "$out"
 
 gate="$root/rtl/dmp_clock_gate.sv $root/models/ICGx1_ASAP7_75t_R.v"
+parameters=""
 case $unit in
   lane)
     sources="$root/rtl/dmp_pkg.sv $gate $root/rtl/dmp_lane.sv $root/tests/unit/lane_tb.sv"
@@ -19,6 +21,7 @@ case $unit in
       $root/rtl/dmp_weight_store.sv $root/rtl/dmp_phase_queue.sv $root/rtl/dmp_rotation_path.sv
       $root/rtl/dmp_rotator.sv $root/rtl/dmp_regfile.sv $root/tests/unit/rotator_tb.sv"
     python3 "$root/tests/unit/rotator_vectors.py" "$out/vectors.txt" --seed "$seed"
+    parameters="-GRF_DEPTH=$depth"
     ;;
   *)
     echo "unknown unit $unit"
@@ -29,7 +32,7 @@ esac
 # compile
 echo "$unit: compiling"
 verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-UNUSEDPARAM \
-  --top-module "${unit}_tb" -Mdir "$out/obj" $sources > "$out/compile.log" 2>&1 || {
+  $parameters --top-module "${unit}_tb" -Mdir "$out/obj" $sources > "$out/compile.log" 2>&1 || {
   cat "$out/compile.log"
   echo FAIL
   exit 1
@@ -38,5 +41,5 @@ verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-UNUSEDPARAM
 # run and look for the verdict
 echo "$unit: running"
 cd "$out"
-"./obj/V${unit}_tb" +vectors=vectors.txt +seed="$seed" | tee run.log
+"./obj/V${unit}_tb" +vectors=vectors.txt +verilator+seed+"$seed" | tee run.log
 grep -q '^PASS$' run.log
