@@ -151,14 +151,15 @@ Antenna combining, with rotated weights ``w0'``, ``w1'`` and samples ``x0``,
 
 ``acc = w0'*x0 + w1'*x1`` (complex, 24-bit parts)
 
-``y = sat12((acc + 2^8) >> 9)`` on I and Q, which gives Q1.11. For
-example, a sample of 256 (0.5) times a weight of 1024 (0.5) gives 262,144, and
-``y`` = 512 (0.25).
+``y = sat12((acc + 2^9) >> 10)`` on I and Q, which gives Q2.10. The
+equalized symbol is at unit average power, so 256QAM's outer amplitude
+(15/sqrt(170), about 1.15) needs the range beyond 1. For example, a sample of
+256 (0.5) times a weight of 1024 (0.5) gives 262,144, and ``y`` = 256 (0.25).
 
-Scaling and max-log LLRs. With ``z = y*g`` on I and Q and
-``t = T(Qm)*g``, where ``T`` is 648, 316 and 157 for 16QAM, 64QAM and
-256QAM (``2048/sqrt(10)``, ``2048/sqrt(42)``, ``2048/sqrt(170)``, rounded),
-each dimension gives
+Scaling and max-log LLRs. With ``z = 4*y*g`` on I and Q and
+``t = T(Qm)*g``, where ``T`` is 1295, 632 and 314 for 16QAM, 64QAM and
+256QAM (``4096/sqrt(10)``, ``4096/sqrt(42)``, ``4096/sqrt(170)``, rounded, so
+that ``t`` carries two more fraction bits than ``y``), each dimension gives
 
 ======================  ====================================================
 Modulation              Soft values per dimension
@@ -170,7 +171,7 @@ QPSK                    ``L1 = z``
                         ``L4 = 2t - |L3|``
 ======================  ====================================================
 
-and each LLR is ``sat8((L + 2^16) >> 17)``. These are the piecewise-linear
+and each LLR is ``sat8((L + 2^17) >> 18)``. These are the piecewise-linear
 max-log LLRs of the TS 38.211 section 5.1 mappings, positive when the bit is
 more likely 0. The RE's ``Qm`` LLRs are in the order ``b0`` = L1 of I,
 ``b1`` = L1 of Q, ``b2`` = L2 of I, ``b3`` = L2 of Q, and so on.
@@ -210,30 +211,30 @@ slot are needed even after a tag error (see below).
 Units and pipeline
 ------------------
 
-================  =========================================================
-Unit              Job
-================  =========================================================
-``u_input``       RE skid register, input register, tag compare,
-                  error recovery
-``u_config``      register port in ``cfg_clk``, four-phase crossing, banks,
-                  status
-``u_sequencer``   walks the slot order, plans each window's RE counts and
-                  codeword positions two windows ahead, hands out
-                  register-file entries
+==================  =========================================================
+Unit                Job
+==================  =========================================================
+``u_input``         RE skid register, input register, tag compare,
+                    error recovery
+``u_config``        register port in ``cfg_clk``, four-phase crossing, banks,
+                    status
+``u_sequencer``     walks the slot order, plans each window's RE counts and
+                    codeword positions two windows ahead, hands out
+                    register-file entries
 ``u_weight_store``  two fakeram_256x64 behind wrappers, load port, reads of
-                  the rotator
-``u_rotator``     phase queue per TRP, two rotation paths (one per write
-                  port)
-``u_regfile``     ``RF_DEPTH`` x 64 flops, a clock gate per entry, two write
-                  and four read ports
-``u_lane0/1``     combine, round, scale, max-log LLRs
-``u_crossbar``    places each RE's LLRs in a 32-slot window at its position
-                  modulo 16, two runs in a beat that spans two PRGs
-``u_softbit``     staging store, carry words, ring of 1,024 words over four
-                  fakeram_256x128, write queues
-``u_output``      window reader, 4:1 word select, three-word skid queue,
-                  output register
-================  =========================================================
+                    the rotator
+``u_rotator``       phase queue per TRP, two rotation paths (one per write
+                    port)
+``u_regfile``       ``RF_DEPTH`` x 64 flops, a clock gate per entry, two write
+                    and four read ports
+``u_lane0/1``       combine, round, scale, max-log LLRs
+``u_crossbar``      places each RE's LLRs in a 32-slot window at its position
+                    modulo 16, two runs in a beat that spans two PRGs
+``u_softbit``       staging store, carry words, ring of 1,024 words over four
+                    fakeram_256x128, write queues
+``u_output``        window reader, 4:1 word select, three-word skid queue,
+                    output register
+==================  =========================================================
 
 Register file
 ~~~~~~~~~~~~~

@@ -14,7 +14,7 @@ WINDOW_PRGS = 16
 WORD_LLRS = 16
 ORDERS = (2, 4, 6, 8)
 NORMS = {2: 2, 4: 10, 6: 42, 8: 170}
-THRESHOLDS = {4: 648, 6: 316, 8: 157}
+THRESHOLDS = {4: 1295, 6: 632, 8: 314}
 POSITION_LIMIT = 1 << 20
 
 BANK_CONTROL = 0x001
@@ -56,7 +56,7 @@ def rotate(weight, correction):
 def combine(w0, w1, x0, x1, stats=None):
     acc_i = w0[0] * x0[0] - w0[1] * x0[1] + w1[0] * x1[0] - w1[1] * x1[1]
     acc_q = w0[0] * x0[1] + w0[1] * x0[0] + w1[0] * x1[1] + w1[1] * x1[0]
-    rounded = (round_half_up(acc_i, 9), round_half_up(acc_q, 9))
+    rounded = (round_half_up(acc_i, 10), round_half_up(acc_q, 10))
     y = (saturate(rounded[0], 12), saturate(rounded[1], 12))
     if stats is not None and y != rounded:
         stats["y_saturated"] += 1
@@ -73,12 +73,12 @@ def soft_values(z, t, order):
 
 def demap(y, scale, order, stats=None):
     t = THRESHOLDS.get(order, 0) * scale
-    soft_i = soft_values(y[0] * scale, t, order)
-    soft_q = soft_values(y[1] * scale, t, order)
+    soft_i = soft_values(4 * y[0] * scale, t, order)
+    soft_q = soft_values(4 * y[1] * scale, t, order)
     llrs = []
     for level in range(order // 2):
         for value in (soft_i[level], soft_q[level]):
-            rounded = round_half_up(value, 17)
+            rounded = round_half_up(value, 18)
             llr = saturate(rounded, 8)
             if stats is not None and llr != rounded:
                 stats["llr_saturated"] += 1
@@ -654,8 +654,9 @@ def round_divide(numerator, denominator):
 class StimulusGenerator:
     """Seeded channel data for a slot, in integers only so that it repeats exactly."""
 
-    def __init__(self, seed, noise=3, spike_rate=0.02, strong_scale_rate=0.08):
+    def __init__(self, seed, noise=3, spike_rate=0.02, strong_scale_rate=0.08, fade_rate=0.06):
         self.random = random.Random(seed)
+        self.fade_rate = fade_rate
         self.noise = noise
         self.spike_rate = spike_rate
         self.strong_scale_rate = strong_scale_rate
@@ -669,9 +670,13 @@ class StimulusGenerator:
                 return round_divide(scale * a, radius), round_divide(scale * b, radius)
 
     def channel(self):
+        # a faded channel gives large weights, so that spikes drive y into saturation
+        low, high = (2130, 2540)
+        if self.random.random() < self.fade_rate:
+            low, high = (650, 950)
         taps = []
         for _ in range(2):
-            magnitude = self.random.randint(2130, 2540)
+            magnitude = self.random.randint(low, high)
             taps.append(self.unit_vector(magnitude))
         return taps
 
@@ -686,7 +691,7 @@ class StimulusGenerator:
         plan = plan_slot(carriers)
 
         # draw a channel and a scale per PRG
-        channels, weights = {}, []
+        channels, aligned, weights = {}, {}, []
         for c, cfg in enumerate(carriers):
             if not cfg.active:
                 continue
@@ -698,6 +703,8 @@ class StimulusGenerator:
                     combining.append((saturate(round_divide(tap[0] << 23, power), 12),
                                       saturate(round_divide(-tap[1] << 23, power), 12)))
                 channels[(c, i)] = taps
+                aligned[(c, i)] = [((511 if w[0] >= 0 else -512), (-512 if w[1] >= 0 else 511))
+                                   for w in combining]
                 trp = i % 2
                 weights.append((trp, (cfg.weight_base[trp] + i // 2) % 256,
                                 pack_weight(combining[0], combining[1], self.scale(cfg.order))))
@@ -723,6 +730,10 @@ class StimulusGenerator:
             rotated = (point[0] * error[0] - point[1] * error[1],
                        point[0] * error[1] + point[1] * error[0])
             antennas = []
+            if self.random.random() < self.spike_rate:
+                # both antennas at full scale in phase with the weights, so y saturates
+                samples.append(pack_re(*aligned[(prg.carrier, prg.index)]))
+                continue
             for tap in channels[(prg.carrier, prg.index)]:
                 if self.random.random() < self.spike_rate:
                     antennas.append((self.random.choice((-512, 511)), self.random.randint(-512, 511)))

@@ -47,32 +47,32 @@ def qam256(b):
             (1 - 2 * b[1]) * (8 - (1 - 2 * b[3]) * (4 - (1 - 2 * b[5]) * (2 - (1 - 2 * b[7])))))
 
 
-MAPPINGS = {4: (qam16, 648), 6: (qam64, 316), 8: (qam256, 157)}
+MAPPINGS = {4: (qam16, 1295), 6: (qam64, 632), 8: (qam256, 314)}
 
 
 # Arithmetic
 
 def test_rounding_example():
-    # a sample of 256 (0.5) times a weight of 1024 (0.5) gives 262,144 and y = 512
-    assert model.combine((1024, 0), (0, 0), (256, 0), (0, 0)) == (512, 0)
+    # a sample of 256 (0.5) times a weight of 1024 (0.5) gives 262,144 and y = 256 (0.25 in Q2.10)
+    assert model.combine((1024, 0), (0, 0), (256, 0), (0, 0)) == (256, 0)
     assert 256 * 1024 == 262144
 
 
 def test_round_half_up_on_negative_values():
-    # acc = -256 is -0.5 LSB and rounds up to 0, acc = -257 rounds to -1
-    assert model.combine((1, 0), (0, 0), (-256, 0), (0, 0)) == (0, 0)
-    assert model.combine((257, 0), (0, 0), (-1, 0), (0, 0)) == (-1, 0)
-    assert model.combine((256, 0), (0, 0), (1, 0), (0, 0)) == (1, 0)
+    # acc = -512 is -0.5 LSB and rounds up to 0, acc = -513 rounds to -1
+    assert model.combine((1, 0), (0, 0), (-512, 0), (0, 0)) == (0, 0)
+    assert model.combine((513, 0), (0, 0), (-1, 0), (0, 0)) == (-1, 0)
+    assert model.combine((512, 0), (0, 0), (1, 0), (0, 0)) == (1, 0)
 
 
 def test_combining_saturates_at_12_bits():
-    # 2047 * 511 * 2 antennas = 2,092,034, >> 9 = 4086, clipped to 2047
-    assert model.combine((2047, 0), (2047, 0), (511, 0), (511, 0)) == (2047, 0)
-    assert model.combine((2047, 0), (2047, 0), (-512, 0), (-512, 0)) == (-2048, 0)
-    # imaginary part: w0 = j*1024 times x0 = 256 gives y = 512j
-    assert model.combine((0, 1024), (0, 0), (256, 0), (0, 0)) == (0, 512)
+    # 511 * (2047 + 2048) * 2 antennas = 4,185,090, >> 10 = 4087, clipped to 2047
+    assert model.combine((2047, -2048), (2047, -2048), (511, 511), (511, 511))[0] == 2047
+    assert model.combine((2047, -2048), (2047, -2048), (-512, -512), (-512, -512))[0] == -2048
+    # imaginary part: w0 = j*1024 times x0 = 256 gives y = 256j
+    assert model.combine((0, 1024), (0, 0), (256, 0), (0, 0)) == (0, 256)
     # (1024 + 1024j)(256 - 256j) = 524,288 + 0j
-    assert model.combine((1024, 1024), (0, 0), (256, -256), (0, 0)) == (1024, 0)
+    assert model.combine((1024, 1024), (0, 0), (256, -256), (0, 0)) == (512, 0)
 
 
 def test_rotation_direction_and_saturation():
@@ -88,20 +88,20 @@ def test_rotation_direction_and_saturation():
 
 
 def test_qpsk_sign_convention():
-    # y = 512 - 512j, g = 4096: z = +-2,097,152, (z + 2^16) >> 17 = 16 and -16
-    assert model.demap((512, -512), 4096, 2) == [16, -16]
+    # y = 256 - 256j, g = 4096: 4z = +-4,194,304, (4z + 2^17) >> 18 = 16 and -16
+    assert model.demap((256, -256), 4096, 2) == [16, -16]
     # TS 38.211 QPSK: b0 = 0 gives a positive real part, so its LLR is positive
     assert model.demap((1448, 1448), 2000, 2)[0] > 0
 
 
 def test_16qam_hand_example():
-    # point 1 + 3j (b0 b1 b2 b3 = 0 0 0 1), y = 648 + 1944j, g = 1024, t = 663,552
+    # point 1 + 3j (b0 b1 b2 b3 = 0 0 0 1), y = 324 + 971j, g = 1024, t = 1,326,080
     assert qam16((0, 0, 0, 1)) == (1, 3)
-    assert model.demap((648, 1944), 1024, 4) == [5, 15, 5, -5]
+    assert model.demap((324, 971), 1024, 4) == [5, 15, 5, -5]
 
 
 def test_llr_saturates_at_8_bits():
-    # z = 2047 * 65535 >> 17 is about 1023, clipped to 127
+    # 4 * 2047 * 65535 >> 18 is about 2047, clipped to 127
     assert model.demap((2047, -2048), 65535, 2) == [127, -128]
 
 
@@ -111,22 +111,17 @@ def test_bit_order_on_3gpp_points(order):
     checked = 0
     for bits in itertools.product((0, 1), repeat=order):
         point = mapping(bits)
-        y = tuple(model.saturate(amplitude * threshold, 12) for amplitude in point)
+        y = tuple(model.saturate((amplitude * threshold + 2) // 4, 12) for amplitude in point)
         llrs = model.demap(y, 1024, order)
         for b in range(order):
-            amplitude = abs(point[b % 2])
-            if order == 8 and amplitude == 15 and b >= 6:
-                # 15/sqrt(170) is above 1 and saturates to 13.04 units, inside 13's region
-                assert llrs[b] * (1 - 2 * bits[b]) < 0
-                continue
             assert llrs[b] * (1 - 2 * bits[b]) > 0, (bits, b, llrs)
             checked += 1
-    assert checked >= order * (2 ** order) * 7 // 8
+    assert checked == order * (2 ** order)
 
 
 def test_threshold_values():
-    # 2048/sqrt(10), 2048/sqrt(42), 2048/sqrt(170), rounded
-    assert model.THRESHOLDS == {4: 648, 6: 316, 8: 157}
+    # 4096/sqrt(10), 4096/sqrt(42), 4096/sqrt(170), rounded
+    assert model.THRESHOLDS == {4: 1295, 6: 632, 8: 314}
 
 
 # Data REs per PRG
