@@ -32,7 +32,19 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +cases=workload",
+      "+test=backpressure +cases=mixed,conflicts",
+      "+test=schemes +cases=schemes",
+      "+test=scheme_b_odd +cases=scheme_b_odd",
+      "+test=short_prgs +cases=short_prgs",
+      "+test=tag_errors +cases=tag_errors",
+      "+test=conflicts +cases=conflicts",
+      "+test=mismatch +cases=mismatch",
+      "+test=resets +cases=mixed,basic",
+      "+test=registers +cases=basic",
+      "+test=late_phase +cases=mixed"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/dmp_model.py",
