@@ -57,11 +57,12 @@ package dmp_pkg;
     logic                     occasion;
     logic                     final_re;
     logic [WINDOW_BITS-1:0]   window;
+    logic [1:0]               modulation;
   } expected_re_t;
 
+  // a beat may span two carriers, so modulation is kept per RE
   typedef struct packed {
     expected_re_t [1:0] re;
-    logic [1:0]         modulation;
     logic               last;
     logic               slot_last;
   } expected_beat_t;
@@ -117,5 +118,45 @@ package dmp_pkg;
     logic [1:0] carrier;
     logic [3:0] symbol;
   } rotation_job_t;
+
+  // sequencer: one planned window, as kept for the walker and the job issuers
+  typedef struct packed {
+    logic [1:0] carrier;
+    logic [3:0] symbol;
+    logic [7:0] prg_base;
+    logic [3:0] count0;
+    logic [3:0] count1;
+    logic       scheme_b;
+    logic [1:0] modulation;
+    logic       carrier_last;
+    logic       slot_last;
+    logic [1:0] last_carrier;
+    logic       first_window;
+    logic [7:0] job_base0;
+    logic [7:0] job_base1;
+  } window_info_t;
+
+  // sequencer: one planned PRG of one TRP
+  typedef struct packed {
+    logic [5:0]               count;
+    logic [POSITION_BITS-1:0] position;
+    logic                     final_prg;
+  } prg_record_t;
+
+  // sequencer: one PRG in arrival order, as walked
+  typedef struct packed {
+    re_tag_t                  tag;
+    logic [5:0]               count;
+    logic [POSITION_BITS-1:0] position;
+    logic                     final_prg;
+    logic [ENTRY_BITS-1:0]    entry;
+    logic [COUNT_BITS-1:0]    job;
+    logic [WINDOW_BITS:0]     window;
+    logic                     occasion;
+    logic [1:0]               modulation;
+    logic                     carrier_last;
+    logic                     slot_last;
+    logic [1:0]               last_carrier;
+  } walk_prg_t;
 
 endpackage
