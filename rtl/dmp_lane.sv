@@ -31,23 +31,23 @@ module dmp_lane
   } fields_t;
 
   // Largest threshold of each modulation (2t, 4t, 8t) as one constant times the scale.
-  function automatic logic [10:0] threshold(input logic [1:0] modulation);
+  function automatic logic [11:0] threshold(input logic [1:0] modulation);
     case (modulation)
-      MOD_16QAM:  return 11'd1296;
-      MOD_64QAM:  return 11'd1264;
-      MOD_256QAM: return 11'd1256;
-      default:    return 11'd0;
+      MOD_16QAM:  return 12'd2590;
+      MOD_64QAM:  return 12'd2528;
+      MOD_256QAM: return 12'd2512;
+      default:    return 12'd0;
     endcase
   endfunction
 
-  // round half up at 2^17 and saturate to 8 bits
-  function automatic logic [7:0] soft_bit(input logic signed [28:0] value);
-    logic signed [28:0] rounded;
-    rounded = (value + 29'sd65536) >>> 17;
-    if (rounded > 29'sd127) begin
+  // round half up at 2^18 and saturate to 8 bits
+  function automatic logic [7:0] soft_bit(input logic signed [30:0] value);
+    logic signed [30:0] rounded;
+    rounded = (value + 31'sd131072) >>> 18;
+    if (rounded > 31'sd127) begin
       return 8'h7f;
     end
-    if (rounded < -29'sd128) begin
+    if (rounded < -31'sd128) begin
       return 8'h80;
     end
     return rounded[7:0];
@@ -171,7 +171,7 @@ module dmp_lane
 
   always_comb begin
     for (int d = 0; d < 2; d++) begin
-      rounded5[d] = (25'(sum5[d]) + 25'sd256) >>> 9;
+      rounded5[d] = (25'(sum5[d]) + 25'sd512) >>> 10;
     end
   end
 
@@ -192,7 +192,7 @@ module dmp_lane
   // stage 7: scale and threshold products
   fields_t            fields7;
   logic signed [27:0] scaled7 [2];
-  logic [26:0]        threshold7;
+  logic [27:0]        threshold7;
 
   always_ff @(posedge stage_clk[7]) begin
     fields7 <= fields6;
@@ -202,36 +202,38 @@ module dmp_lane
     end
   end
 
-  // stage 8: first soft bit and first threshold step
-  logic signed [28:0] magnitude7 [2];
+  // stage 8: first soft bit and first threshold step, with z = 4*y*g
+  logic signed [30:0] level1_7 [2];
+  logic signed [30:0] magnitude7 [2];
   fields_t            fields8;
-  logic signed [28:0] level2_8 [2];
+  logic signed [30:0] level2_8 [2];
   logic [7:0]         bit1_8 [2];
-  logic signed [28:0] half8;
-  logic signed [28:0] quarter_negative8;
-  logic signed [28:0] three_quarters8;
+  logic signed [30:0] half8;
+  logic signed [30:0] quarter_negative8;
+  logic signed [30:0] three_quarters8;
 
   always_comb begin
     for (int d = 0; d < 2; d++) begin
-      magnitude7[d] = scaled7[d][27] ? -29'(scaled7[d]) : 29'(scaled7[d]);
+      level1_7[d] = 31'(scaled7[d]) <<< 2;
+      magnitude7[d] = scaled7[d][27] ? -level1_7[d] : level1_7[d];
     end
   end
 
   always_ff @(posedge stage_clk[8]) begin
     fields8 <= fields7;
-    half8 <= 29'(threshold7 >> 1);
-    quarter_negative8 <= -29'(threshold7 >> 2);
-    three_quarters8 <= 29'(threshold7 >> 1) + 29'(threshold7 >> 2);
+    half8 <= 31'(threshold7 >> 1);
+    quarter_negative8 <= -31'(threshold7 >> 2);
+    three_quarters8 <= 31'(threshold7 >> 1) + 31'(threshold7 >> 2);
     for (int d = 0; d < 2; d++) begin
-      bit1_8[d] <= soft_bit(29'(scaled7[d]));
-      level2_8[d] <= 29'(threshold7) - magnitude7[d];
+      bit1_8[d] <= soft_bit(level1_7[d]);
+      level2_8[d] <= 31'(threshold7) - magnitude7[d];
     end
   end
 
   // stage 9: remaining threshold steps and soft bits
-  logic signed [28:0] magnitude8 [2];
-  logic signed [28:0] level3_8 [2];
-  logic signed [28:0] level4_8 [2];
+  logic signed [30:0] magnitude8 [2];
+  logic signed [30:0] level3_8 [2];
+  logic signed [30:0] level4_8 [2];
   logic [7:0]         bit2_8 [2];
   logic [7:0]         bit3_8 [2];
   logic [7:0]         bit4_8 [2];
@@ -241,9 +243,9 @@ module dmp_lane
   // L4 is h/4 - |L3|, which is |L2| - h/4 or 3h/4 - |L2| by the sign of L3
   always_comb begin
     for (int d = 0; d < 2; d++) begin
-      magnitude8[d] = level2_8[d][28] ? -level2_8[d] : level2_8[d];
+      magnitude8[d] = level2_8[d][30] ? -level2_8[d] : level2_8[d];
       level3_8[d] = half8 - magnitude8[d];
-      if (level3_8[d][28]) begin
+      if (level3_8[d][30]) begin
         level4_8[d] = three_quarters8 - magnitude8[d];
       end else begin
         level4_8[d] = magnitude8[d] + quarter_negative8;

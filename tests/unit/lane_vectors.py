@@ -44,17 +44,17 @@ def vector(rng, w0, w1, scale, x0, x1, modulation, zero=False):
 
 def directed(rng):
     cases = []
-    # the specification's example: 256 times 1024 gives y = 512
+    # the specification's example: 256 times 1024 gives y = 256
     for modulation in range(4):
         cases.append(vector(rng, (1024, 0), (0, 0), 4096, (256, 0), (0, 0), modulation))
         cases.append(vector(rng, (0, 1024), (0, 0), 4096, (0, 0), (0, 0), modulation))
         cases.append(vector(rng, (0, 0), (1024, 0), 4096, (0, 0), (0, 256), modulation))
-    # ties of the rounding to 12 bits: acc of +256 and -256
+    # ties of the rounding to 12 bits: acc of +512 and -512
     for modulation in range(4):
-        cases.append(vector(rng, (1, 0), (0, 0), 32768, (256, 0), (0, 0), modulation))
-        cases.append(vector(rng, (-1, 0), (0, 0), 32768, (256, 0), (0, 0), modulation))
-        cases.append(vector(rng, (0, 1), (0, 0), 32768, (256, 0), (0, 0), modulation))
-    # ties of the LLR rounding: z of +2^16 and -2^16
+        cases.append(vector(rng, (2, 0), (0, 0), 32768, (256, 0), (0, 0), modulation))
+        cases.append(vector(rng, (-2, 0), (0, 0), 32768, (256, 0), (0, 0), modulation))
+        cases.append(vector(rng, (0, 2), (0, 0), 32768, (256, 0), (0, 0), modulation))
+    # ties of the LLR rounding: z = 4*y*g of +2^17 and -2^17
     for modulation in range(4):
         for sign in (1, -1):
             cases.append(vector(rng, (sign * 1024, 0), (0, 0), 32768, (1, 0), (0, 0), modulation))
@@ -82,10 +82,14 @@ def directed(rng):
 
 def random_vectors(rng, count):
     cases = []
-    for _ in range(count):
+    for number in range(count):
         modulation = rng.randrange(4)
         w = [(rng.randrange(-2048, 2048), rng.randrange(-2048, 2048)) for _ in range(2)]
         x = [(rng.randrange(-512, 512), rng.randrange(-512, 512)) for _ in range(2)]
+        # every tenth RE has strong aligned antennas, which saturates y on I or Q
+        if number % 10 == 0:
+            w = [tuple(rng.randrange(1000, 2048) * rng.choice((1, -1)) for _ in range(2))] * 2
+            x = [tuple(rng.randrange(250, 512) * rng.choice((1, -1)) for _ in range(2))] * 2
         # mostly scales that keep the LLRs in range, some at full range
         scale = rng.choice((rng.randrange(1 << 16), rng.randrange(1 << 12), rng.randrange(1 << 10)))
         cases.append(vector(rng, w[0], w[1], scale, x[0], x[1], modulation,
