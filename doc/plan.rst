@@ -185,6 +185,12 @@ TRP's SRAM, where ``weight_base_t`` belongs to the carrier's context in the
 slot's bank. Because each bank names its own weight region, you load the
 weights of the next slot into a region that the running slot does not use.
 
+The weight port holds two words. Each word is written in the first cycle in
+which the rotator does not read its TRP's SRAM, and the words are written in
+the order they arrived, so a word can wait behind one for the other SRAM while
+the rotator refills entries. A word accepted in cycle ``n`` is written in cycle
+``n+1`` at the earliest and is seen by rotator reads from cycle ``n+2``.
+
 Configuration banks
 -------------------
 
@@ -207,6 +213,12 @@ status flag if the input's carrier and symbol differ from the PRG's (it uses
 the input anyway). A late phase input holds the rotator, and the block then
 stops accepting beats once the register file runs empty. The phase inputs of a
 slot are needed even after a tag error (see below).
+
+The phase port takes at most one input every two cycles and holds it in a
+register for one cycle before it joins its TRP's queue. An input whose queue is
+full waits in that register and holds back the inputs behind it, whichever TRP
+they belong to. Inputs sent in the slot's arrival order of both TRPs together
+never wait for a queue that the other TRP needs to drain.
 
 Units and pipeline
 ------------------
@@ -246,6 +258,12 @@ An entry is refilled as soon as the sequencer has released it, which it does
 one cycle after the beat with its PRG's last RE has read it. A write in cycle
 ``n`` is seen by a read in cycle ``n+1``, and a read in cycle ``n`` returns the
 entry as it was before the write of cycle ``n``.
+
+Each rotation path takes at most one job a cycle, in order, and only when the
+job's entry has been released and, for the first PRG of a symbol and carrier,
+a phase input is queued. It reads the weight word in the next cycle and writes
+the entry five cycles after it took the job, so the entry of a job taken in
+cycle ``n`` can be read from cycle ``n+6``.
 
 Each lane has two read ports: one for the entry of its previous RE and one
 for the entry that follows it in arrival order. The operand register takes one
