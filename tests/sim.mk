@@ -2,7 +2,7 @@
 
 # make sim              every run of the bench in design.json
 # make sim TEST=resets  the runs whose plusargs hold +test=resets
-# make whitebox         the white-box checks under tests/whitebox
+# make whitebox         the white-box checks in tests/whitebox/whitebox.mk
 
 SIM_DIR ?= build/sim
 SIM_JOBS ?= 4
@@ -19,7 +19,7 @@ SIM_MODELS := models/fakeram_256x64.v models/fakeram_256x128.v models/ICGx1_ASAP
 SIM_BINARY := $(SIM_DIR)/obj/V$(SIM_TOP)
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --top-module $(SIM_TOP) -j $(SIM_JOBS)
 
-.PHONY: sim sim-build whitebox
+.PHONY: sim sim-build
 
 $(SIM_BINARY): $(SIM_RTL) $(SIM_BENCH) $(SIM_MODELS) $(DESIGN_JSON)
 	@mkdir -p $(SIM_DIR)
@@ -51,5 +51,4 @@ sim: $(SIM_BINARY)
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
-whitebox:
-	$(MAKE) -f tests/whitebox/whitebox.mk all
+include tests/whitebox/whitebox.mk
