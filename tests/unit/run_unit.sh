@@ -23,6 +23,14 @@ case $unit in
     python3 "$root/tests/unit/rotator_vectors.py" "$out/vectors.txt" --seed "$seed"
     parameters="-GRF_DEPTH=$depth"
     ;;
+  weight_store)
+    sources="$root/models/fakeram_256x64.v $root/rtl/dmp_sram_256x64.sv $root/rtl/dmp_weight_store.sv
+      $root/tests/unit/weight_store_tb.sv"
+    ;;
+  sram_model)
+    sources="$root/models/fakeram_256x64.v $root/models/fakeram_256x128.v $root/rtl/dmp_sram_256x64.sv
+      $root/rtl/dmp_sram_256x128.sv $root/tests/unit/sram_model_tb.sv"
+    ;;
   *)
     echo "unknown unit $unit"
     exit 2
