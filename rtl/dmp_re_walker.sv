@@ -59,12 +59,17 @@ module dmp_re_walker
   logic                            ends;
   logic                            boundary;
   logic                            beat_ok;
-  logic                            advance;
   logic                            step;
   logic                            current_pop;
   logic                            current_take;
   logic                            next_pop;
   expected_beat_t                  beat;
+  logic                            pop;
+  logic                            spare_beat_valid;
+  expected_beat_t                  spare_beat;
+  logic [1:0]                      spare_last_carrier;
+  logic                            spare_release;
+  logic                            spare_release_trp;
   logic                            release_pending;
   logic                            release_trp;
   logic [1:0]                      release_pulse;
@@ -136,8 +141,7 @@ module dmp_re_walker
   assign ends = one_left || two_left;
   assign boundary = one_left && !current.carrier_last;
   assign beat_ok = current_ok && (!boundary || next_ok);
-  assign advance = !expected_valid || expected_ready;
-  assign step = advance && beat_ok;
+  assign step = beat_ok && !spare_beat_valid;
   assign current_pop = step && ends;
   assign current_take = !current_valid || current_pop;
   assign next_pop = current_take && next_valid;
@@ -244,21 +248,44 @@ module dmp_re_walker
     end
   end
 
-  // expected beat register
+  // expected beat register and a spare, so that expected_ready only moves the pair
+  assign pop = expected_valid && expected_ready;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      expected_valid <= 1'b0;
-    end else if (advance) begin
-      expected_valid <= beat_ok;
+      expected_valid   <= 1'b0;
+      spare_beat_valid <= 1'b0;
+    end else begin
+      if (pop || !expected_valid) begin
+        expected_valid <= spare_beat_valid || step;
+      end
+      if (spare_beat_valid && pop) begin
+        spare_beat_valid <= 1'b0;
+      end else if (step && expected_valid && !pop) begin
+        spare_beat_valid <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step) begin
-      expected        <= beat;
-      last_carrier    <= current.last_carrier;
-      release_pending <= ends;
-      release_trp     <= current.tag.trp;
+    if (pop || !expected_valid) begin
+      if (spare_beat_valid) begin
+        expected        <= spare_beat;
+        last_carrier    <= spare_last_carrier;
+        release_pending <= spare_release;
+        release_trp     <= spare_release_trp;
+      end else begin
+        expected        <= beat;
+        last_carrier    <= current.last_carrier;
+        release_pending <= ends;
+        release_trp     <= current.tag.trp;
+      end
+    end
+    if (step && expected_valid && !pop) begin
+      spare_beat         <= beat;
+      spare_last_carrier <= current.last_carrier;
+      spare_release      <= ends;
+      spare_release_trp  <= current.tag.trp;
     end
   end
 
@@ -269,9 +296,9 @@ module dmp_re_walker
       entries_released <= '0;
       walk_done        <= 1'b0;
     end else begin
-      release_pulse[0] <= expected_valid && expected_ready && release_pending && !release_trp;
-      release_pulse[1] <= expected_valid && expected_ready && release_pending && release_trp;
-      walk_done        <= expected_valid && expected_ready && expected.slot_last;
+      release_pulse[0] <= pop && release_pending && !release_trp;
+      release_pulse[1] <= pop && release_pending && release_trp;
+      walk_done        <= pop && expected.slot_last;
       for (int t = 0; t < 2; t++) begin
         entries_released[t] <= entries_released[t] + COUNT_BITS'(release_pulse[t]);
       end

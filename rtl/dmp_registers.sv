@@ -47,8 +47,8 @@ module dmp_registers
   logic [7:0]                    status_clear;
   logic [1:0]                    ready_set;
   logic [1:0]                    ready_clear;
-  logic [31:0]                   slot_count;
-  logic [31:0]                   error_slot_count;
+  logic [15:0]                   slot_count;
+  logic [15:0]                   error_slot_count;
   logic [31:0]                   read_value;
 
   // crossings from the port, both held busy through reset
@@ -144,17 +144,17 @@ module dmp_registers
     end
   end
 
-  // counters
+  // counters, 16 bits wide
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_count       <= '0;
       error_slot_count <= '0;
     end else begin
       if (slot_done) begin
-        slot_count <= slot_count + 32'd1;
+        slot_count <= slot_count + 16'd1;
       end
       if (tag_error) begin
-        error_slot_count <= error_slot_count + 32'd1;
+        error_slot_count <= error_slot_count + 16'd1;
       end
     end
   end
@@ -169,8 +169,8 @@ module dmp_registers
         10'h000: read_value = ID_VALUE;
         10'h001: read_value = {26'd0, slot_busy, active_bank, 2'b00, bank_ready};
         10'h002: read_value = {24'd0, status};
-        10'h003: read_value = slot_count;
-        10'h004: read_value = error_slot_count;
+        10'h003: read_value = {16'd0, slot_count};
+        10'h004: read_value = {16'd0, error_slot_count};
         default: read_value = '0;
       endcase
     end

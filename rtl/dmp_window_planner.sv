@@ -87,7 +87,10 @@ module dmp_window_planner
   logic [1:0]                  rb_index_odd;
 
   logic [7:0]                  last_prg;
+  logic [63:0]                 data_res_padded;
+  logic [15:0]                 ptrs_padded;
   logic [3:0]                  data_res;
+  logic                        ptrs_symbol;
   logic [13:0]                 column;
   logic [3:0]                  carrier_data;
   logic                        first_symbol;
@@ -115,7 +118,6 @@ module dmp_window_planner
   pair_t                       stage_c;
   logic [8:0]                  llrs_even;
   logic [8:0]                  llrs_odd;
-  logic [3:0]                  qm;
 
   logic [CARRIERS-1:0][1:0][POSITION_BITS-1:0] position;
   logic [POSITION_BITS-1:0]    base0;
@@ -204,7 +206,11 @@ module dmp_window_planner
 
   // current carrier and symbol
   assign last_prg = cfg[carrier].num_prg - 8'd1;
-  assign data_res = cfg[carrier].data_res[4 * symbol +: 4];
+  // symbols 14 and 15 never occur, and read as no data
+  assign data_res_padded = {8'd0, cfg[carrier].data_res};
+  assign ptrs_padded = {2'b00, cfg[carrier].ptrs_symbols};
+  assign data_res = data_res_padded[4 * symbol +: 4];
+  assign ptrs_symbol = ptrs_padded[symbol];
 
   always_comb begin
     for (int s = 0; s < SYMBOLS; s++) begin
@@ -247,7 +253,7 @@ module dmp_window_planner
   dmp_prg_count u_count_even (
     .rbs           (rbs_even),
     .data_res      (data_res),
-    .ptrs_symbol   (cfg[carrier].ptrs_symbols[symbol]),
+    .ptrs_symbol   (ptrs_symbol),
     .ptrs_k4       (cfg[carrier].ptrs_k4),
     .ptrs_offset   (cfg[carrier].ptrs_offset0),
     .rb_index      (rb_index_even),
@@ -258,7 +264,7 @@ module dmp_window_planner
   dmp_prg_count u_count_odd (
     .rbs           (rbs_odd),
     .data_res      (data_res),
-    .ptrs_symbol   (cfg[carrier].ptrs_symbols[symbol]),
+    .ptrs_symbol   (ptrs_symbol),
     .ptrs_k4       (cfg[carrier].ptrs_k4),
     .ptrs_offset   (cfg[carrier].ptrs_offset1),
     .rb_index      (rb_index_odd),
@@ -385,8 +391,16 @@ module dmp_window_planner
     end
   end
 
-  // stage C, positions
-  assign qm = {1'b0, stage_b_modulation, 1'b0} + 4'd2;
+  // stage C, positions, with Qm times the count as shifts and one add
+  function automatic logic [8:0] llrs(input logic [5:0] count, input logic [1:0] modulation);
+    case (modulation)
+      2'd0: llrs = {2'b00, count, 1'b0};
+      2'd1: llrs = {1'b0, count, 2'b00};
+      2'd2: llrs = {1'b0, count, 2'b00} + {2'b00, count, 1'b0};
+      default: llrs = {count, 3'b000};
+    endcase
+  endfunction
+
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -399,8 +413,8 @@ module dmp_window_planner
   always_ff @(posedge clk) begin
     if (!hold) begin
       stage_c   <= stage_b;
-      llrs_even <= 9'(stage_b.count_even * qm);
-      llrs_odd  <= 9'(stage_b.count_odd * qm);
+      llrs_even <= llrs(stage_b.count_even, stage_b_modulation);
+      llrs_odd  <= llrs(stage_b.count_odd, stage_b_modulation);
     end
   end
 

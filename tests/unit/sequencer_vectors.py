@@ -76,6 +76,16 @@ def directed():
         carrier(modulation=1, num_prg=17, first_rbs=1, last_rbs=1, data_res=symbols(4),
                 ptrs_k4=True, ptrs_symbols=0x0F0F, ptrs_offset=(3, 1)),
     ], {}))
+
+    # the shortest full windows, 2-RB PRGs of seven REs, each followed by a window of one PRG
+    slots.append(([
+        carrier(modulation=0, num_prg=17, first_rbs=2, last_rbs=2, ptrs_symbols=0x3FFF,
+                data_res=symbols(4)),
+        carrier(scheme_b=True, modulation=1, num_prg=17, first_rbs=1, last_rbs=1,
+                ptrs_symbols=0x3FFF, ptrs_offset=(1, 0), data_res=symbols(4)),
+        model.CarrierConfig(),
+        model.CarrierConfig(),
+    ], {}))
     return slots
 
 
