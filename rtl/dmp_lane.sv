@@ -19,7 +19,7 @@ module dmp_lane
 
   localparam int STAGES = 9;
 
-  // metadata that rides along with the data
+  // metadata carried down the pipeline
   typedef struct packed {
     logic                     zero;
     logic [1:0]               carrier;
@@ -40,7 +40,7 @@ module dmp_lane
     endcase
   endfunction
 
-  // round half up at 2^18 and saturate to 8 bits
+  // round half up at 2^18, saturate to 8 bits
   function automatic logic [7:0] soft_bit(input logic signed [30:0] value);
     logic signed [30:0] rounded;
     rounded = (value + 31'sd131072) >>> 18;
@@ -53,7 +53,7 @@ module dmp_lane
     return rounded[7:0];
   endfunction
 
-  // valid chain, ungated
+  // shift the valid bits, ungated
   logic [STAGES:1] valid;
 
   always_ff @(posedge clk) begin
@@ -64,7 +64,7 @@ module dmp_lane
     end
   end
 
-  // one clock gate per stage, opened by the valid entering it
+  // gate each stage by its incoming valid
   logic [STAGES:1] stage_enable;
   logic [STAGES:1] stage_clk;
 
@@ -79,7 +79,7 @@ module dmp_lane
     );
   end
 
-  // stage 1: both register-file read ports
+  // register both read ports
   fields_t     fields1;
   logic [39:0] samples1;
   logic        use_next1;
@@ -95,7 +95,7 @@ module dmp_lane
     next1 <= entry_next;
   end
 
-  // stage 2: operand of this RE
+  // select the operand
   fields_t     fields2;
   logic [39:0] samples2;
   logic [63:0] operand2;
@@ -106,7 +106,7 @@ module dmp_lane
     operand2 <= use_next1 ? next1 : current1;
   end
 
-  // stage 3: weight times sample, per antenna
+  // multiply weights and samples
   logic signed [11:0] weight_i2 [2];
   logic signed [11:0] weight_q2 [2];
   logic signed [9:0]  sample_i2 [2];
@@ -136,7 +136,7 @@ module dmp_lane
     end
   end
 
-  // stage 4: complex product of each antenna
+  // form each antenna's complex product
   fields_t            fields4;
   logic signed [22:0] real4 [2];
   logic signed [22:0] imag4 [2];
@@ -151,7 +151,7 @@ module dmp_lane
     end
   end
 
-  // stage 5: antenna sum, I in 0 and Q in 1
+  // add the antennas, I in 0 and Q in 1
   fields_t            fields5;
   logic signed [23:0] sum5 [2];
   logic [15:0]        scale5;
@@ -163,7 +163,7 @@ module dmp_lane
     sum5[1] <= 24'(imag4[0]) + 24'(imag4[1]);
   end
 
-  // stage 6: round to 12 bits and saturate
+  // round to 12 bits and saturate
   logic signed [24:0] rounded5 [2];
   fields_t            fields6;
   logic signed [11:0] equalized6 [2];
@@ -189,7 +189,7 @@ module dmp_lane
     end
   end
 
-  // stage 7: scale and threshold products
+  // multiply by the scale
   fields_t            fields7;
   logic signed [27:0] scaled7 [2];
   logic [27:0]        threshold7;
@@ -202,7 +202,7 @@ module dmp_lane
     end
   end
 
-  // stage 8: first soft bit and first threshold step, with z = 4*y*g
+  // take L1 = z = 4*y*g and L2
   logic signed [30:0] level1_7 [2];
   logic signed [30:0] magnitude7 [2];
   fields_t            fields8;
@@ -230,7 +230,7 @@ module dmp_lane
     end
   end
 
-  // stage 9: remaining threshold steps and soft bits
+  // take L3 and L4 and round
   logic signed [30:0] magnitude8 [2];
   logic signed [30:0] level3_8 [2];
   logic signed [30:0] level4_8 [2];
@@ -279,7 +279,7 @@ module dmp_lane
     end
   end
 
-  // output metadata
+  // pass the metadata out
   always_comb begin
     meta_out.valid = valid[STAGES];
     meta_out.zero = fields9.zero;

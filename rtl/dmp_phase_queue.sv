@@ -25,7 +25,7 @@ module dmp_phase_queue (
   logic [DEPTH-1:0][1:0]  carrier;
   logic [DEPTH-1:0][3:0]  symbol;
 
-  // entries, each behind its own clock gate
+  // store entries behind their own gates
   for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
     logic        write;
     logic        entry_clk;
@@ -53,7 +53,7 @@ module dmp_phase_queue (
     assign symbol[i] = entry_symbol;
   end
 
-  // pointers and count
+  // move pointers and count
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= 2'd0;

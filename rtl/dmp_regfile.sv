@@ -20,7 +20,7 @@ module dmp_regfile
 
   logic [RF_DEPTH-1:0][63:0] storage;
 
-  // storage, one clock gate per entry
+  // store entries behind their own gates
   for (genvar i = 0; i < RF_DEPTH; i++) begin : gen_entry
     localparam int PORT = i / HALF;
 
@@ -44,7 +44,7 @@ module dmp_regfile
     assign storage[i] = value;
   end
 
-  // read ports, decode and AND-OR select
+  // decode and select each read port
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       read_data[p] = '0;

@@ -36,6 +36,7 @@ module dmp_rotation_path
   localparam logic [ENTRY_BITS-1:0] FIRST_ENTRY = ENTRY_BITS'(TRP * HALF);
   localparam logic [ENTRY_BITS-1:0] LAST_ENTRY = ENTRY_BITS'(TRP * HALF + HALF - 1);
 
+  // round half up at 2^11, saturate to 12 bits
   function automatic logic [11:0] round_saturate(input logic signed [24:0] sum);
     logic signed [24:0] rounded;
     rounded = (sum + 25'sd1024) >>> 11;
@@ -48,7 +49,7 @@ module dmp_rotation_path
     return rounded[11:0];
   endfunction
 
-  // issue: a free entry, and a phase input for a job that starts a new phase
+  // take a job when its entry and phase are ready
   logic [COUNT_BITS-1:0] issued;
   logic [COUNT_BITS-1:0] in_use;
   logic [2:0]            pops_pending;
@@ -66,7 +67,7 @@ module dmp_rotation_path
   assign job_ready = entry_free && (!job.new_phase || phase_available);
   assign issue = job_valid && job_ready;
 
-  // control
+  // track valids and counts
   logic valid3;
   logic valid4;
 
@@ -94,7 +95,7 @@ module dmp_rotation_path
     end
   end
 
-  // job fields down to the SRAM output
+  // carry job fields to the SRAM output
   logic [1:0] carrier1;
   logic [3:0] symbol1;
   logic [1:0] carrier2;
@@ -114,7 +115,7 @@ module dmp_rotation_path
   assign phase_pop = valid2 && new_phase2;
   assign phase_mismatch = phase_pop && {phase_carrier, phase_symbol} != {carrier2, symbol2};
 
-  // clock gates of the data stages
+  // gate the data stages
   logic weight_clk;
   logic phase_clk;
   logic product_clk;
@@ -148,7 +149,7 @@ module dmp_rotation_path
     .gated_clk   (result_clk)
   );
 
-  // weight word and phase
+  // register weight word and phase
   logic [63:0]        weight3;
   logic signed [11:0] cos3;
   logic signed [11:0] sin3;
@@ -162,7 +163,7 @@ module dmp_rotation_path
     sin3 <= phase_data[23:12];
   end
 
-  // products of both weights
+  // multiply both weights
   logic signed [11:0] weight_i3 [2];
   logic signed [11:0] weight_q3 [2];
   logic signed [23:0] i_cos4 [2];

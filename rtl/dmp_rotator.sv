@@ -33,7 +33,7 @@ module dmp_rotator
   output logic                       phase_error
 );
 
-  // phase port register
+  // register the phase port
   logic        input_valid;
   logic        input_valid_next;
   logic        input_clk;
@@ -75,7 +75,7 @@ module dmp_rotator
     end
   end
 
-  // one phase queue and one rotation path per TRP
+  // queue and rotate per TRP
   logic [1:0]       phase_mismatch;
   logic [1:0][2:0]  phase_count;
   logic [1:0][23:0] phase_data;
@@ -128,7 +128,7 @@ module dmp_rotator
     );
   end
 
-  // phase order error
+  // flag phase order errors
   always_ff @(posedge clk) begin
     if (rst) begin
       phase_error <= 1'b0;

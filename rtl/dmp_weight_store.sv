@@ -15,7 +15,7 @@ module dmp_weight_store (
   output logic [1:0][63:0] read_data
 );
 
-  // load buffer
+  // buffer two loads
   logic [1:0][63:0] load_data;
   logic [1:0][7:0]  load_address;
   logic [1:0]       load_trp;
@@ -52,7 +52,7 @@ module dmp_weight_store (
   assign load_pop = |load_write;
   assign load_count_next = load_count + {1'b0, load_push} - {1'b0, load_pop};
 
-  // count loads and register the ready
+  // count loads, register the ready
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= 1'b0;
@@ -67,7 +67,7 @@ module dmp_weight_store (
     end
   end
 
-  // SRAMs, the rotator's read first
+  // give the rotator's reads priority
   logic [1:0]      sram_ce;
   logic [1:0][7:0] sram_address;
 
