@@ -36,7 +36,7 @@ module hoorn_dmp_tb;
   localparam real DriveDelay = 0.05;
 
   // A case fails when no port moves for this many cycles
-  localparam int StallCycles = 60000;
+  localparam int StallCycles = 20000;
 
   // Register accesses give up after this many cfg_clk cycles
   localparam int AccessCycles = 4000;

@@ -17,7 +17,8 @@ SIM_BENCH := $(call JSON_FIELD,["bench"]["files"])
 SIM_TOP := $(call JSON_FIELD,["bench"]["top"])
 SIM_MODELS := models/fakeram_256x64.v models/fakeram_256x128.v models/ICGx1_ASAP7_75t_R.v
 SIM_BINARY := $(SIM_DIR)/obj/V$(SIM_TOP)
-VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --top-module $(SIM_TOP) -j $(SIM_JOBS)
+VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+  --x-initial unique --x-assign unique -Irtl --top-module $(SIM_TOP) -j $(SIM_JOBS)
 
 .PHONY: sim sim-build
 
@@ -38,7 +39,7 @@ sim: $(SIM_BINARY)
 	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
 	  log=$(SIM_DIR)/$$(echo "$$name" | tr '=,' '_.').log; \
 	  start=$$(date +%s.%N); \
-	  $(SIM_BINARY) $$args +period_ns=$(SIM_PERIOD) > $$log 2>&1 < /dev/null; \
+	  $(SIM_BINARY) +verilator+seed+1 $$args +period_ns=$(SIM_PERIOD) > $$log 2>&1 < /dev/null; \
 	  seconds=$$(awk -v a=$$start -v b=$$(date +%s.%N) 'BEGIN { print b - a }'); \
 	  last=$$(grep -v '^- ' $$log | grep -v '^$$' | tail -1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \

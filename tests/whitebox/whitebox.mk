@@ -6,7 +6,7 @@
 WHITEBOX_DIR ?= build/whitebox
 WHITEBOX_CASE ?= workload
 WHITEBOX_DEPTHS ?= 8 16 24
-WHITEBOX_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -j $(SIM_JOBS)
+WHITEBOX_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Irtl -j $(SIM_JOBS)
 WHITEBOX_PROBE := tests/whitebox/hoorn_dmp_probe.sv
 
 .PHONY: whitebox whitebox-selftest
