@@ -42,7 +42,7 @@
       "+test=conflicts +cases=conflicts",
       "+test=mismatch +cases=mismatch",
       "+test=resets +cases=mixed,basic",
-      "+test=registers +cases=basic",
+      "+test=registers +cases=basic,mismatch,basic",
       "+test=late_phase +cases=mixed"
     ]
   },

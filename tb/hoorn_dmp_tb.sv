@@ -1326,9 +1326,11 @@ module hoorn_dmp_tb;
     join
     beat_pause_at = -1;
 
-    // The same case again runs on bank 1
-    $display("registers: the case again on the other bank");
-    run_case(case_names[0], ProfileGaps, 1'b0, complete);
+    // The other cases follow; a case after an odd slot count starts on bank 1
+    for (int i = 1; i < case_names.size(); i++) begin
+      $display("registers: case %s from bank %0d", case_names[i], slot_base % 2);
+      run_case(case_names[i], ProfileGaps, 1'b0, complete);
+    end
     expect_register(AddrPortStatus, 32'h0, 32'hFFFF_FFFF, "PORT_STATUS at the end");
   endtask
 
