@@ -36,6 +36,7 @@ module dmp_config
   logic        core_ack;
   logic [31:0] core_rdata;
   logic        core_blocked;
+  logic        core_refuse;
 
   dmp_regport u_regport (
     .cfg_clk      (cfg_clk),
@@ -52,7 +53,8 @@ module dmp_config
     .port_wdata   (port_wdata),
     .core_ack     (core_ack),
     .core_rdata   (core_rdata),
-    .core_blocked (core_blocked)
+    .core_blocked (core_blocked),
+    .core_refuse  (core_refuse)
   );
 
   dmp_registers u_registers (
@@ -67,6 +69,7 @@ module dmp_config
     .core_ack          (core_ack),
     .core_rdata        (core_rdata),
     .core_blocked      (core_blocked),
+    .core_refuse       (core_refuse),
     .bank_cfg          (bank_cfg),
     .bank_ready        (bank_ready),
     .active_bank       (active_bank),

@@ -15,6 +15,7 @@ module dmp_registers
   output logic                             core_ack,
   output logic [31:0]                      core_rdata,
   output logic                             core_blocked,
+  output logic                             core_refuse,
 
   output carrier_cfg_t [1:0][CARRIERS-1:0] bank_cfg,
   output logic [1:0]                       bank_ready,
@@ -70,18 +71,21 @@ module dmp_registers
     .q     (port_in_reset)
   );
 
-  // handshake, blocked after reset until the request is seen low
+  // handshake, blocked after reset until the request is seen low; a request that is
+  // seen while blocked is refused, so that the port aborts only what never took effect
   assign request_live = request_seen && !port_in_reset;
   assign start = request_live && !core_blocked && !core_ack;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       core_blocked <= 1'b1;
+      core_refuse  <= 1'b0;
       core_ack     <= 1'b0;
     end else begin
       if (!request_seen) begin
         core_blocked <= 1'b0;
       end
+      core_refuse <= core_blocked && request_live;
       if (start) begin
         core_ack <= 1'b1;
       end else if (!request_live) begin
@@ -92,7 +96,7 @@ module dmp_registers
 
   // decode
   assign access_write = start && port_write;
-  assign context_access = port_address[9:7] == 3'b001 && !port_address[3];
+  assign context_access = port_address[9:7] == 3'b010 && !port_address[3];
   assign bank = port_address[6];
   assign carrier = port_address[5:4];
   assign discard = access_write && context_access && bank_ready[bank];

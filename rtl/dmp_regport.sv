@@ -17,17 +17,21 @@ module dmp_regport (
   output logic [31:0] port_wdata,
   input  logic        core_ack,
   input  logic [31:0] core_rdata,
-  input  logic        core_blocked
+  input  logic        core_blocked,
+  input  logic        core_refuse
 );
 
   localparam logic [9:0] PORT_STATUS = 10'h3FF;
 
-  logic request_in;
-  logic ack_seen;
-  logic blocked_seen;
-  logic abort;
-  logic idle;
-  logic local_access;
+  logic       request_in;
+  logic       ack_seen;
+  logic       blocked_seen;
+  logic       refuse_seen;
+  logic [1:0] settle;
+  logic       abort;
+  logic       idle;
+  logic       quiet;
+  logic       local_access;
 
   // crossings from the core, both held busy through reset
   dmp_sync #(
@@ -48,8 +52,27 @@ module dmp_regport (
     .q     (blocked_seen)
   );
 
-  // sample the request and, while idle, its address and data
+  dmp_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_refuse_sync (
+    .clk   (cfg_clk),
+    .reset (port_reset),
+    .d     (core_refuse),
+    .q     (refuse_seen)
+  );
+
+  // take no access until the synchronizers hold the core's state, two cycles after reset
+  always_ff @(posedge cfg_clk) begin
+    if (port_reset) begin
+      settle <= 2'b00;
+    end else begin
+      settle <= {settle[0], 1'b1};
+    end
+  end
+
+  // sample the request, and its address and data as it rises
   assign idle = !port_request && !reg_ack;
+  assign quiet = !ack_seen && !refuse_seen;
   assign local_access = port_address == PORT_STATUS;
 
   always_ff @(posedge cfg_clk) begin
@@ -60,7 +83,7 @@ module dmp_regport (
       port_wdata   <= '0;
     end else begin
       request_in <= reg_req;
-      if (idle) begin
+      if (idle && !request_in) begin
         port_write   <= reg_write;
         port_address <= reg_addr;
         port_wdata   <= reg_wdata;
@@ -75,14 +98,14 @@ module dmp_regport (
       reg_ack      <= 1'b0;
       reg_rdata    <= '0;
       abort        <= 1'b0;
-    end else if (idle) begin
+    end else if (idle && settle[1]) begin
       if (request_in && local_access) begin
         reg_ack <= 1'b1;
         if (!port_write) begin
           reg_rdata <= {30'd0, blocked_seen, abort};
           abort     <= 1'b0;
         end
-      end else if (request_in && !blocked_seen && !ack_seen) begin
+      end else if (request_in && !blocked_seen && quiet) begin
         port_request <= 1'b1;
       end
     end else if (port_request) begin
@@ -92,13 +115,13 @@ module dmp_regport (
         if (!port_write) begin
           reg_rdata <= core_rdata;
         end
-      end else if (blocked_seen) begin
+      end else if (refuse_seen) begin
         port_request <= 1'b0;
         reg_ack      <= 1'b1;
         abort        <= 1'b1;
         reg_rdata    <= '0;
       end
-    end else if (!request_in && !ack_seen) begin
+    end else if (reg_ack && !request_in && quiet) begin
       reg_ack <= 1'b0;
     end
   end
