@@ -94,6 +94,7 @@ module dmp_softbit
     dmp_write_queue u_write_queue (
       .clk            (clk),
       .rst            (rst),
+      .scan_en        (scan_en),
       .push_first     (push_first[s]),
       .first_row      (first_row[s]),
       .first_window   (first_window[s]),

@@ -3,16 +3,16 @@
 module dmp_staging_store
   import dmp_pkg::*;
 (
-  input  logic                                    clk,
-  input  logic                                    rst,
-  input  logic                                    scan_en,
-  input  fragment_t [3:0]                         fragment,
+  input  logic                                            clk,
+  input  logic                                            rst,
+  input  logic                                            scan_en,
+  input  fragment_t [3:0]                                 fragment,
   input  logic [(1<<WINDOW_BITS)-1:0][1:0][RING_BITS-1:0] origin,
-  output logic [2:0]                              complete_valid,
-  output logic [2:0][RING_BITS-1:0]               complete_address,
-  output logic [2:0][WINDOW_BITS-1:0]             complete_window,
-  output logic [2:0][127:0]                       complete_data,
-  output logic                                    overflow
+  output logic [2:0]                                      complete_valid,
+  output logic [2:0][RING_BITS-1:0]                       complete_address,
+  output logic [2:0][WINDOW_BITS-1:0]                     complete_window,
+  output logic [2:0][127:0]                               complete_data,
+  output logic                                            overflow
 );
 
   localparam int ENTRIES = 32;
@@ -38,9 +38,9 @@ module dmp_staging_store
   logic [ENTRIES-1:0][15:0]  entry_mask;
   logic [ENTRIES-1:0][127:0] entry_data;
 
-  // Cycle 11 works on keys and masks only: it finds or allocates each fragment's entry, updates the
-  // masks and decides which words are complete. The data follow in cycle 12, beside the complete-word
-  // read, so the wide merge stays off the associative compare.
+  // Cycle 11 works on keys and masks: it finds or allocates each fragment's entry, updates the masks
+  // and decides which words are complete. The data of fragments 0 to 2 follow in cycle 12, beside the
+  // complete-word read, so that the wide merge stays off the associative compare.
 
   // fragment keys
   key_t [3:0] key;
@@ -53,19 +53,21 @@ module dmp_staging_store
 
   // compare with the store
   logic [3:0][ENTRIES-1:0] hit;
-  logic [3:0]              miss;
+  logic [2:0]              miss;
 
   always_comb begin
     for (int f = 0; f < 4; f++) begin
       for (int e = 0; e < ENTRIES; e++) begin
         hit[f][e] = fragment[f].valid & entry_valid[e] & (entry_key[e] == key[f]);
       end
+    end
+    for (int f = 0; f < 3; f++) begin
       miss[f] = ~|hit[f];
     end
   end
 
-  // Only run 0's words can share a key with run 1's first word. Run 1 starts a PRG of at least three
-  // REs, so its second word is always new and never complete.
+  // Run 1 is the first RE of a PRG of at least three REs. Its first word can share a key with a word of
+  // run 0, but its second word is always new, shares no key and is never complete.
   logic same02;
   logic same12;
 
@@ -73,37 +75,35 @@ module dmp_staging_store
   assign same12 = fragment[1].valid & fragment[2].valid & (key[1] == key[2]);
 
   // merge masks within the cycle
-  logic [3:0][15:0] group_mask;
-  logic [3:0]       leader;
+  logic [2:0][15:0] group_mask;
+  logic [2:0]       leader;
 
   always_comb begin
     group_mask[0] = fragment[0].mask | (same02 ? fragment[2].mask : 16'h0);
     group_mask[1] = fragment[1].mask | (same12 ? fragment[2].mask : 16'h0);
     group_mask[2] = fragment[2].mask | (same02 ? fragment[0].mask : 16'h0) | (same12 ? fragment[1].mask : 16'h0);
-    group_mask[3] = fragment[3].mask;
-    leader = {1'b1, ~same02 & ~same12, 2'b11};
+    leader = {~same02 & ~same12, 2'b11};
   end
 
   // find complete words
-  logic [3:0][15:0] stored_mask;
+  logic [2:0][15:0] stored_mask;
   logic [2:0]       done;
 
   always_comb begin
-    for (int f = 0; f < 4; f++) begin
+    for (int f = 0; f < 3; f++) begin
       stored_mask[f] = '0;
       for (int e = 0; e < ENTRIES; e++) begin
         stored_mask[f] = stored_mask[f] | (hit[f][e] ? entry_mask[e] : 16'h0);
       end
-    end
-    for (int f = 0; f < 3; f++) begin
       done[f] = fragment[f].valid & (&(group_mask[f] | stored_mask[f]));
     end
   end
 
-  // pick up to four free entries by a prefix count
-  logic [ENTRIES-1:0]        free;
-  tally_t [ENTRIES-1:0]      below;
-  logic [3:0][ENTRIES-1:0]   candidate;
+  // Keep the first four free entries ready, one for each fragment, so that no count of the
+  // allocating fragments stands between the compare and the entry updates.
+  logic [ENTRIES-1:0]      free;
+  tally_t [ENTRIES-1:0]    below;
+  logic [3:0][ENTRIES-1:0] candidate;
 
   assign free = ~entry_valid;
 
@@ -136,22 +136,18 @@ module dmp_staging_store
 
   // allocate entries for new part words
   logic [3:0]              allocate;
-  logic [3:0][1:0]         rank;
   logic [3:0][ENTRIES-1:0] allocated;
   logic                    store_full;
 
   always_comb begin
-    for (int f = 0; f < 4; f++) begin
+    for (int f = 0; f < 3; f++) begin
       allocate[f] = fragment[f].valid & leader[f] & miss[f] & ~&group_mask[f];
     end
-    rank[0] = 2'd0;
-    rank[1] = {1'b0, allocate[0]};
-    rank[2] = {1'b0, allocate[0]} + {1'b0, allocate[1]};
-    rank[3] = {1'b0, allocate[0]} + {1'b0, allocate[1]} + {1'b0, allocate[2]};
+    allocate[3] = fragment[3].valid;
     store_full = 1'b0;
     for (int f = 0; f < 4; f++) begin
-      allocated[f] = allocate[f] ? candidate[rank[f]] : '0;
-      store_full = store_full | (allocate[f] & ~|candidate[rank[f]]);
+      allocated[f] = allocate[f] ? candidate[f] : '0;
+      store_full = store_full | (allocate[f] & ~|candidate[f]);
     end
   end
 
@@ -170,13 +166,16 @@ module dmp_staging_store
       merged_mask[e] = entry_mask[e];
       new_key[e] = '0;
       new_mask[e] = '0;
-      for (int f = 0; f < 4; f++) begin
-        entry_allocated[e] = entry_allocated[e] | allocated[f][e];
+      for (int f = 0; f < 3; f++) begin
         entry_hit[e] = entry_hit[e] | hit[f][e];
         merged_mask[e] = merged_mask[e] | (hit[f][e] ? fragment[f].mask : 16'h0);
-        new_key[e] = new_key[e] | (allocated[f][e] ? key[f] : '0);
         new_mask[e] = new_mask[e] | (allocated[f][e] ? group_mask[f] : 16'h0);
       end
+      for (int f = 0; f < 4; f++) begin
+        entry_allocated[e] = entry_allocated[e] | allocated[f][e];
+        new_key[e] = new_key[e] | (allocated[f][e] ? key[f] : '0);
+      end
+      new_mask[e] = new_mask[e] | (allocated[3][e] ? fragment[3].mask : 16'h0);
       entry_complete[e] = entry_hit[e] & (&merged_mask[e]);
     end
   end
@@ -209,15 +208,15 @@ module dmp_staging_store
   end
 
   // hand entries, fragments and complete words to cycle 12
-  logic [3:0][ENTRIES-1:0]       slot_entry;
-  logic [2:0]                    slot_done;
-  logic [2:0]                    slot_emit;
-  logic [3:0][15:0]              slot_mask;
-  logic [3:0][127:0]             slot_data;
-  logic                          slot_join02;
-  logic [2:0][RING_BITS-1:0]     slot_address;
-  logic [2:0][WINDOW_BITS-1:0]   slot_window;
-  logic [ENTRIES-1:0]            leader_entry2;
+  logic [2:0][ENTRIES-1:0]     slot_entry;
+  logic [2:0]                  slot_done;
+  logic [2:0]                  slot_emit;
+  logic [2:0][15:0]            slot_mask;
+  logic [2:0][127:0]           slot_data;
+  logic                        slot_join02;
+  logic [2:0][RING_BITS-1:0]   slot_address;
+  logic [2:0][WINDOW_BITS-1:0] slot_window;
+  logic [ENTRIES-1:0]          leader_entry2;
 
   always_comb begin
     if (same02) begin
@@ -238,7 +237,6 @@ module dmp_staging_store
       slot_entry[0] <= hit[0] | allocated[0];
       slot_entry[1] <= hit[1] | allocated[1];
       slot_entry[2] <= hit[2] | leader_entry2;
-      slot_entry[3] <= hit[3] | allocated[3];
       slot_done <= done;
       slot_emit[0] <= done[0] & ~same02;
       slot_emit[1] <= done[1] & ~same12;
@@ -247,7 +245,7 @@ module dmp_staging_store
   end
 
   always_ff @(posedge clk) begin
-    for (int f = 0; f < 4; f++) begin
+    for (int f = 0; f < 3; f++) begin
       slot_mask[f] <= fragment[f].mask;
       slot_data[f] <= fragment[f].data;
     end
@@ -260,51 +258,57 @@ module dmp_staging_store
     slot_window[2] <= fragment[2].window;
   end
 
-  // Cycle 12: merge the data of part words into their entries
+  // Merge the data of part words into their entries: fragments 0 to 2 in cycle 12, fragment 3 at
+  // once into its new entry. No entry is written by both in one cycle, because fragment 3 takes an
+  // entry that was free at the start of cycle 11.
   logic [3:0][ENTRIES-1:0]   write_entry;
-  logic [ENTRIES-1:0]        entry_write;
+  logic [3:0][15:0]          write_mask;
+  logic [3:0][127:0]         write_data;
+  logic [ENTRIES-1:0][15:0]  byte_write;
   logic [ENTRIES-1:0][127:0] next_data;
 
   always_comb begin
     for (int f = 0; f < 3; f++) begin
       write_entry[f] = slot_done[f] ? '0 : slot_entry[f];
+      write_mask[f] = slot_mask[f];
+      write_data[f] = slot_data[f];
     end
-    write_entry[3] = slot_entry[3];
+    write_entry[3] = allocated[3];
+    write_mask[3] = fragment[3].mask;
+    write_data[3] = fragment[3].data;
     for (int e = 0; e < ENTRIES; e++) begin
-      entry_write[e] = 1'b0;
-      for (int f = 0; f < 4; f++) begin
-        entry_write[e] = entry_write[e] | write_entry[f][e];
-      end
       for (int j = 0; j < 16; j++) begin
-        logic       taken;
         logic [7:0] value;
-        taken = 1'b0;
+        byte_write[e][j] = 1'b0;
         value = 8'h00;
         for (int f = 0; f < 4; f++) begin
-          taken = taken | (write_entry[f][e] & slot_mask[f][j]);
-          value = value | ((write_entry[f][e] & slot_mask[f][j]) ? slot_data[f][8*j +: 8] : 8'h00);
+          byte_write[e][j] = byte_write[e][j] | (write_entry[f][e] & write_mask[f][j]);
+          value = value | ((write_entry[f][e] & write_mask[f][j]) ? write_data[f][8*j +: 8] : 8'h00);
         end
-        next_data[e][8*j +: 8] = taken ? value : entry_data[e][8*j +: 8];
+        next_data[e][8*j +: 8] = value;
       end
     end
   end
 
+  // Each byte of an entry has its own clock gate, so that a byte loads its fragment without a hold path.
   for (genvar e = 0; e < ENTRIES; e++) begin : g_data
-    logic         entry_clk;
-    logic [127:0] data;
+    for (genvar j = 0; j < 16; j++) begin : g_byte
+      logic       byte_clk;
+      logic [7:0] data;
 
-    dmp_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (entry_write[e]),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
+      dmp_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (byte_write[e][j]),
+        .test_enable (scan_en),
+        .gated_clk   (byte_clk)
+      );
 
-    always_ff @(posedge entry_clk) begin
-      data <= next_data[e];
+      always_ff @(posedge byte_clk) begin
+        data <= next_data[e][8*j +: 8];
+      end
+
+      assign entry_data[e][8*j +: 8] = data;
     end
-
-    assign entry_data[e] = data;
   end
 
   // assemble complete words from the stored part and the fragments
@@ -335,15 +339,15 @@ module dmp_staging_store
   assign complete_window = slot_window;
   assign overflow = store_full;
 
-  // check the pairing rules that the merge relies on
+  // check the rules of run 1 that the store relies on
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(fragment[0].valid & fragment[3].valid & (key[0] == key[3])))
-        else $error("fragments 0 and 3 share a word");
-      assert (!(fragment[1].valid & fragment[3].valid & (key[1] == key[3])))
-        else $error("fragments 1 and 3 share a word");
-      assert (!(fragment[3].valid & (&(group_mask[3] | stored_mask[3]))))
-        else $error("run 1 completed its second word");
+      assert (!(fragment[3].valid & |hit[3]))
+        else $error("run 1 second word found in the store");
+      assert (!(fragment[3].valid & ((fragment[0].valid & (key[0] == key[3])) | (fragment[1].valid & (key[1] == key[3])))))
+        else $error("run 1 second word shared with run 0");
+      assert (!(fragment[3].valid & (&fragment[3].mask)))
+        else $error("run 1 second word complete");
       assert (!(done[2] & same12))
         else $error("run 0 second word completed with run 1");
       assert (!store_full)

@@ -5,6 +5,7 @@ module dmp_write_queue
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
   input  logic                   push_first,
   input  logic [7:0]             first_row,
   input  logic [WINDOW_BITS-1:0] first_window,
@@ -62,22 +63,47 @@ module dmp_write_queue
   assign filled = kept + {2'b00, push_first} + {2'b00, push_second};
   assign overflow = filled > 3'(DEPTH);
 
-  always_ff @(posedge clk) begin
+  // Clock only the entries that change. The last entry is empty after a pop, so it takes no word from
+  // behind.
+  logic [DEPTH-1:0]         entry_load;
+  queued_word_t [DEPTH-1:0] entry_next;
+  queued_word_t [DEPTH-1:0] following;
+
+  assign following = {second_word, entry[DEPTH-1:1]};
+
+  always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (pop && i < DEPTH - 1) begin
-        entry[i] <= entry[i+1];
-      end
-      if (3'(i) == kept) begin
-        if (push_first) begin
-          entry[i] <= first_word;
-        end else if (push_second) begin
-          entry[i] <= second_word;
-        end
-      end
-      if (3'(i) == kept + 3'd1 && push_first && push_second) begin
-        entry[i] <= second_word;
+      logic take_first;
+      logic take_second;
+      take_first = push_first & (3'(i) == kept);
+      take_second = push_second & (3'(i) == kept + {2'b00, push_first});
+      entry_load[i] = take_first | take_second | (pop & (i < DEPTH - 1));
+      if (take_first) begin
+        entry_next[i] = first_word;
+      end else if (take_second) begin
+        entry_next[i] = second_word;
+      end else begin
+        entry_next[i] = following[i];
       end
     end
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic         entry_clk;
+    queued_word_t word;
+
+    dmp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= entry_next[i];
+    end
+
+    assign entry[i] = word;
   end
 
   always_ff @(posedge clk) begin
