@@ -20,7 +20,7 @@ module dmp_staging_store
 
   typedef logic [KEY_BITS-1:0] key_t;
 
-  // bit r set: at least r+1 free entries
+  // bit r set: at least r+1 spare entries
   typedef logic [3:0] tally_t;
 
   function automatic tally_t tally_sum(tally_t low, tally_t high);
@@ -99,20 +99,23 @@ module dmp_staging_store
     end
   end
 
-  // Keep the first four free entries ready, one for each fragment, so that no count of the
-  // allocating fragments stands between the compare and the entry updates.
-  logic [ENTRIES-1:0]      free;
-  tally_t [ENTRIES-1:0]    below;
+  // Keep four free entries ready in registers, one for each fragment, so that neither a count of the
+  // allocating fragments nor a search of the store stands between the compare and the entry updates.
+  // The next four are searched among the entries that are free and not offered now, so that an entry
+  // offered and not taken waits one cycle before it is offered again.
   logic [3:0][ENTRIES-1:0] candidate;
+  logic [ENTRIES-1:0]      spare;
+  tally_t [ENTRIES-1:0]    below;
+  logic [3:0][ENTRIES-1:0] next_candidate;
 
-  assign free = ~entry_valid;
+  assign spare = ~entry_valid & ~(candidate[0] | candidate[1] | candidate[2] | candidate[3]);
 
   for (genvar d = 0; d <= 5; d++) begin : g_tally
     tally_t [ENTRIES-1:0] tally;
 
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
       if (d == 0) begin : g_leaf
-        assign tally[e] = {3'b000, free[e]};
+        assign tally[e] = {3'b000, spare[e]};
       end else if (e >= (1 << (d - 1))) begin : g_sum
         assign tally[e] = tally_sum(g_tally[d-1].tally[e-(1<<(d-1))], g_tally[d-1].tally[e]);
       end else begin : g_pass
@@ -127,10 +130,20 @@ module dmp_staging_store
       below[e] = g_tally[5].tally[e-1];
     end
     for (int e = 0; e < ENTRIES; e++) begin
-      candidate[0][e] = free[e] & ~below[e][0];
-      candidate[1][e] = free[e] & below[e][0] & ~below[e][1];
-      candidate[2][e] = free[e] & below[e][1] & ~below[e][2];
-      candidate[3][e] = free[e] & below[e][2] & ~below[e][3];
+      next_candidate[0][e] = spare[e] & ~below[e][0];
+      next_candidate[1][e] = spare[e] & below[e][0] & ~below[e][1];
+      next_candidate[2][e] = spare[e] & below[e][1] & ~below[e][2];
+      next_candidate[3][e] = spare[e] & below[e][2] & ~below[e][3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int f = 0; f < 4; f++) begin
+        candidate[f] <= ENTRIES'(1) << f;
+      end
+    end else begin
+      candidate <= next_candidate;
     end
   end
 
