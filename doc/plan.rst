@@ -285,8 +285,8 @@ Cycle  Stage
 7-8    scale and threshold products
 9      max-log LLRs, 8-bit saturation
 10     crossbar into the 32-slot window
-11     merge with the staging store
-12     full word into the SRAM write queue, or part word into the store
+11     key compare, fill masks and complete words in the staging store
+12     complete word into the SRAM write queue, or LLRs into the store
 13     SRAM write
 =====  ====================================================================
 
@@ -316,6 +316,53 @@ drains complete windows in ring order, one word a cycle, and a write that
 meets the reader on one SRAM waits in that SRAM's queue of four words, which
 takes two words in a cycle.
 
+Two REs of a beat form one run when RE 1 follows RE 0 in the same codeword and
+window (position 1 = position 0 + ``Qm``), and two runs otherwise. Each run
+covers at most two words, so a beat gives at most four fragments: words ``k``
+and ``k+1`` of run 0, then those of run 1. Run 1 always starts a PRG of at
+least three REs, so its second word is new, shares no word with run 0 and is
+never complete in its beat. The store relies on these rules, and the
+simulation asserts them.
+
+The store has 32 entries. In cycle 11 each fragment is compared with the
+stored keys and with the other fragments of its beat, the fill masks are
+merged, and each word is found complete or given a free entry. The LLRs
+follow in cycle 12, in which a complete word is read out of the store, joined
+with its fragments and put in the queue of its SRAM. Four free entries are
+offered to the fragments in every cycle, one for each, and an entry that was
+offered rests for one cycle before it is offered again. Run 0's two words lie
+at consecutive ring addresses, so at most two words of a cycle meet in one
+queue.
+
+A window descriptor is accepted when its slot of the eight-slot window table
+is free and the ring has ``words0 + words1`` free words, so acceptance depends
+on the descriptor in the same cycle. Its ring range starts at the ring's head.
+A word's ring address is the window's base, plus ``words0`` for occasion 1,
+plus the word's index less the occasion's first word. A window is complete
+when all its words are written in the SRAMs, and a window without words is
+complete at once. A read frees its ring word in the cycle in which it takes
+the SRAM. If the store has no free entry for a new part word, or a queue would
+hold more than four words, the word is dropped and STATUS[7] is set.
+
+================  ====  =======================================================
+Buffer            Size  Need
+================  ====  =======================================================
+staging store     32    29 entries, for at most 21 part words at a beat
+                        boundary, 4 offered and 4 resting
+write queue       4     2 words in each SRAM's queue over 600 random slots,
+                        with a reader that takes the SRAM every fourth cycle
+skid queue        3     two reads in flight and the one being issued, while
+                        the output register holds
+================  ====  =======================================================
+
+The 21 part words are counted at the edges of the arrived positions of each
+codeword. In scheme A, after TRP 0's PRGs of a window have arrived, the
+window's positions have at most 15 edges (``P(1)`` to ``P(15)``), and each
+edge leaves at most one part word. Every other codeword of the slot has
+arrived up to one edge, which is its carry word, and there are at most six of
+them in the three other carriers. In scheme B each occasion of the current
+window has one edge. A slot ends with every codeword complete.
+
 Output
 ~~~~~~
 
@@ -326,6 +373,15 @@ order. ``llr_tready`` is the hold enable of the output register itself,
 because a registered ready would allow only one word every other cycle. A
 three-word skid queue in front of the output register covers the SRAM read
 pipeline.
+
+The reader takes the next complete window when it issues the last read of the
+current one, or at once when it has none, and reads the first word of a window
+taken at once in the same cycle. Windows therefore follow each other without a
+dead cycle, and a window without words costs a cycle only when it follows
+another such window. A read is issued only while the skid queue has room for
+it and for every read in flight, so that the read side never waits for
+``llr_tready``. The core reset clears the output register, ``llr_tvalid``
+included.
 
 Tag errors
 ----------
