@@ -131,6 +131,7 @@ def main():
     beats, windows, words = [], [], []
     window_base = 0
     zero_windows = 0
+    shared3 = 0
     for name, slots in segments(rng):
         group_beats = len(beats)
         group_words = len(words)
@@ -142,6 +143,7 @@ def main():
             # LLRs of every RE, and the beat that fills each position
             values = {key: [0] * total for key, total in plan.totals.items()}
             filled_by = {key: [0] * total for key, total in plan.totals.items()}
+            prgs_of = {key: [None] * total for key, total in plan.totals.items()}
             for planned in plan.beats:
                 number = len(beats)
                 lanes = []
@@ -154,6 +156,7 @@ def main():
                     llrs = [rng.randrange(256) for _ in range(8)]
                     values[key][re.position:re.position + order] = llrs[:order]
                     filled_by[key][re.position:re.position + order] = [number] * order
+                    prgs_of[key][re.position:re.position + order] = [id(prg)] * order
                     final = int(re.position + order == plan.totals[key])
                     window = window_number[id(plan.windows[prg.window])]
                     needed = max(needed, window)
@@ -189,6 +192,9 @@ def main():
                                 else:
                                     done = max(done, filled_by[key][total - 1])
                             last = int(k == (total - 1) // WORD)
+                            positions = range(WORD * k, min(WORD * k + WORD, total))
+                            if len({prgs_of[key][p] for p in positions}) >= 3:
+                                shared3 += 1
                             words.append((last, (window.carrier << 1) | occasion, data, done))
                     else:
                         fields[occasion] = (0, 0, 0)
@@ -216,8 +222,12 @@ def main():
         for last, user, data, done in words:
             handle.write(f"{last:x} {user:x} {data:x} {done:x}\n")
     print(f"total: {len(beats)} beats, {len(windows)} windows ({zero_windows} without words), "
-          f"{len(words)} words")
+          f"{len(words)} words ({shared3} of three or more PRGs)")
+    if shared3 == 0 or zero_windows == 0:
+        print("FAIL: the vectors miss words of three PRGs or windows without words")
+        return 1
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
