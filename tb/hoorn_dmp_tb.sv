@@ -665,6 +665,10 @@ module hoorn_dmp_tb;
   task automatic drive_beats();
     bit taken;
     beat_index = 0;
+
+    // A workload starts sending once its first slot is READY and then never drops re_tvalid
+    if (case_workload)
+      wait (slots_configured >= 1 || abort_traffic);
     @(posedge clk);
     #(DriveDelay);
     if (beat_count > 0 && beat_pause_at != 0)
@@ -1017,6 +1021,8 @@ module hoorn_dmp_tb;
     join
     case_running = 1'b0;
     if (!complete) begin
+      // A word can still leave at the first edge of a core reset, so close the stream an edge later
+      @(posedge clk);
       words_open = 1'b0;
       $display("case %s: stopped at beat %0d of %0d and word %0d of %0d", name, beat_index, beat_count, word_index,
                word_count);
