@@ -202,6 +202,24 @@ bank. A write to a bank whose READY bit is set is discarded and flagged. Back-
 to-back slots therefore run without a gap when you prepare each bank while the
 other one runs.
 
+The sequencer starts planning a slot as soon as its bank is READY, while the
+previous slot is still being walked, so at most two slots are open at once.
+BANK_CONTROL[5] is set while a slot is open, and BANK_CONTROL[4] names the bank
+of the oldest open slot, or of the next slot when none is open. A bank with no
+data RE in any active carrier ends at once, without a beat, and counts as a
+completed slot.
+
+A write to a context is checked against READY as it stands in the core cycle
+that performs the write. A READY bit that you set in the cycle in which its
+slot ends stays set, and the bank then runs again with the same contexts. An
+event in the cycle of a STATUS write that clears its bit leaves the bit set.
+SLOT_COUNT and ERROR_SLOT_COUNT are 16-bit counters, and their upper 16 bits
+read zero.
+
+The LLR counts are compared when the slot's last window has been planned,
+which is some cycles before its last beat is accepted, so STATUS[5] can be set
+while the slot still runs.
+
 Phase inputs
 ------------
 
@@ -247,6 +265,19 @@ Unit                Job
 ``u_output``        window reader, 4:1 word select, three-word skid queue,
                     output register
 ==================  =========================================================
+
+Sequencer
+~~~~~~~~~
+
+The sequencer plans two PRGs a cycle, an even one and the odd one after it,
+so each TRP's PT-RS RB count and each scheme B position sum moves once a cycle.
+It sends a window's descriptor to the soft-bit buffer once the window is
+planned, and keeps the planned PRGs in a queue of 16 per TRP, two full windows,
+and the windows in a table of eight, one for each window number. A slot start
+costs the planner one cycle, and a new window, carrier or symbol costs it
+none. The walker hands out a beat only when the entries of its PRGs are
+written and the descriptors of its windows have been accepted, and it holds
+one spare beat so that ``expected_ready`` never reaches its state.
 
 Register file
 ~~~~~~~~~~~~~
@@ -405,6 +436,11 @@ Only tags, ``re_tkeep`` and ``re_tlast`` are checked, so a beat lost or added
 inside a PRG is found at the next beat whose tags differ. The beats before that
 one are used with the data they carry.
 
+The compare is made as a beat enters the input register, and the failing beat
+goes on as zero REs. In the cycle after it the input takes no beat. The skid
+register holds one beat, and ``re_tready`` is high whenever it is empty, also
+while no expected beat is ready.
+
 Clocks, resets and scan
 -----------------------
 
@@ -425,6 +461,21 @@ new one until the core is out of reset and has seen the port's request low.
 A register-port reset alone returns the port to idle, and the core ignores the
 request line until that reset has ended. No port accepts a transfer while the
 logic behind it is in reset or its reset synchronizer still holds it.
+
+After a core reset the core refuses a request that it sees before it has seen
+the request line low, and the port ends a refused access with ``reg_ack`` and
+the abort flag. The core's refusal and its acknowledge both cross to the port,
+so an access that meets a core reset near its start is either served normally,
+when the core sees it only after the reset and the low request line, or
+aborted, and an aborted access never took effect. PORT_STATUS[1] is the core's
+state as the port's synchronizer sees it: set from a core reset until the core
+has seen the request line low. The port takes no access, PORT_STATUS included,
+in the two ``cfg_clk`` cycles after its own reset ends, while its
+synchronizers still hold their reset values. A write to PORT_STATUS is
+acknowledged and has no effect.
+
+The configuration registers are clocked through one clock gate per context
+register, open while the core is in reset so that the register clears.
 
 Scan has 16 chains of about 600 flops, balanced within 5%, stitched by
 placement. The clock gates take ``scan_en`` as test enable, and ``test_mode``
