@@ -3,6 +3,9 @@
 module config_tb;
   import dmp_pkg::*;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   localparam int TIMEOUT = 2000;
 
   logic clk = 1'b0;
@@ -189,15 +192,15 @@ module config_tb;
     expect_read(10'h002, 32'h40, "STATUS after a discarded write");
     write_register(10'h002, 32'h40);
     expect_read(10'h002, 32'h0, "STATUS after clearing");
-    active_bank = 1'b1;
-    slot_busy = 1'b1;
+    active_bank <= 1'b1;
+    slot_busy <= 1'b1;
     expect_read(10'h001, 32'h32, "BANK_CONTROL during a slot");
     pulse(0);
-    active_bank = 1'b0;
-    slot_busy = 1'b0;
+    active_bank <= 1'b0;
+    slot_busy <= 1'b0;
     expect_read(10'h001, 32'h0, "BANK_CONTROL after the slot");
     expect_read(10'h003, 32'h1, "SLOT_COUNT");
-    tag_error_carrier = 2'd2;
+    tag_error_carrier <= 2'd2;
     pulse(1);
     pulse(2);
     pulse(3);
