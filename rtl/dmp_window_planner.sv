@@ -206,6 +206,7 @@ module dmp_window_planner
 
   // current carrier and symbol
   assign last_prg = cfg[carrier].num_prg - 8'd1;
+
   // symbols 14 and 15 never occur, and read as no data
   assign data_res_padded = {8'd0, cfg[carrier].data_res};
   assign ptrs_padded = {2'b00, cfg[carrier].ptrs_symbols};
