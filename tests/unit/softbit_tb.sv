@@ -234,7 +234,8 @@ module softbit_tb;
     end
   end
 
-  // Vary llr_tready: always high, random, long stalls and single-cycle gaps.
+  // Vary llr_tready: always high, random, long stalls, single-cycle gaps, and a receiver that raises
+  // it only after it has seen llr_tvalid, which the sender must not wait for.
   always @(posedge clk) begin
     if (rst) begin
       llr_tready <= 1'b0;
@@ -242,7 +243,7 @@ module softbit_tb;
       ready_hold <= 0;
     end else begin
       if (cycle % 3000 == 0) begin
-        ready_mode <= (ready_mode + 1) % 4;
+        ready_mode <= (ready_mode + 1) % 5;
       end
       case (ready_mode)
         0: llr_tready <= 1'b1;
@@ -255,7 +256,8 @@ module softbit_tb;
             ready_hold <= llr_tready ? $urandom_range(20, 200) : $urandom_range(20, 400);
           end
         end
-        default: llr_tready <= $urandom_range(0, 5) != 0;
+        3: llr_tready <= $urandom_range(0, 5) != 0;
+        default: llr_tready <= llr_tvalid && !llr_tready && $urandom_range(0, 3) != 0;
       endcase
     end
   end
@@ -277,6 +279,10 @@ module softbit_tb;
       end
       received <= received + 1;
       last_progress <= cycle;
+    end
+    if (!rst && !llr_tvalid && u_output.skid_count != '0) begin
+      errors++;
+      $display("ERROR: cycle %0d: a word waits in the skid queue without llr_tvalid", cycle);
     end
     if (!rst && overflow) begin
       errors++;
