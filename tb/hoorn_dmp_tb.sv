@@ -513,6 +513,27 @@ module hoorn_dmp_tb;
   realtime first_beat_time = 0;
   realtime last_beat_time = 0;
 
+  // Stalls on either stream, once the case has started
+  int input_stall_cycles = 0;
+  int input_stall_run = 0;
+  int input_stall_longest = 0;
+  int output_stall_cycles = 0;
+
+  always @(posedge clk) begin
+    if (case_running && first_beat_cycle >= 0 && beats_taken < beat_count) begin
+      if (re_tvalid && !re_tready) begin
+        input_stall_cycles++;
+        input_stall_run++;
+        if (input_stall_run > input_stall_longest)
+          input_stall_longest = input_stall_run;
+      end else begin
+        input_stall_run = 0;
+      end
+    end
+    if (case_running && llr_tvalid && !llr_tready)
+      output_stall_cycles++;
+  end
+
   always @(posedge clk) begin
     if (re_tvalid && re_tready) begin
       beats_taken++;
@@ -1005,6 +1026,10 @@ module hoorn_dmp_tb;
     word_mismatches = 0;
     beats_taken = 0;
     res_taken = 0;
+    input_stall_cycles = 0;
+    input_stall_run = 0;
+    input_stall_longest = 0;
+    output_stall_cycles = 0;
     first_beat_cycle = -1;
     last_beat_cycle = -1;
     beat_index = 0;
@@ -1036,8 +1061,14 @@ module hoorn_dmp_tb;
     $display("case %s: %0d beats, %0d REs in %0d cycles (%0d to %0d), %0.4f REs a cycle, %0d words, %0d mismatches",
              name, beats_taken, res_taken, last_beat_cycle - first_beat_cycle + 1, first_beat_cycle, last_beat_cycle,
              rate, word_index, word_mismatches);
+    $display("case %s: re_tready held a valid beat for %0d cycles (longest %0d), llr_tready held a valid word for %0d cycles",
+             name, input_stall_cycles, input_stall_longest, output_stall_cycles);
     if (case_workload && rate < 2.0)
       fail($sformatf("case %s: %0.4f REs a cycle, below 2.0", name, rate));
+
+    // Output backpressure must reach the input, or the run has not tested what it is for
+    if (profile == ProfileBackpressure && case_llr_gaps && word_count > 2300 && input_stall_longest < 100)
+      fail($sformatf("case %s: the output gaps never held the input for 100 cycles", name));
     last_rate = rate;
     finish_case();
   endtask

@@ -14,7 +14,12 @@ module hoorn_dmp_probe
   input logic [1:0]                 lane_use_next,
   input fragment_t [3:0]            fragment,
   input logic [3:0]                 sram_write,
-  input logic [3:0][127:0]          sram_data
+  input logic [3:0][127:0]          sram_data,
+  input logic                       ring_read_valid,
+  input logic [9:0]                 ring_read_address,
+  input logic [2:0]                 complete_valid,
+  input logic [2:0][9:0]            complete_address,
+  input logic [2:0][127:0]          complete_data
 );
 
   longint edge_count = 0;
@@ -31,6 +36,9 @@ module hoorn_dmp_probe
   longint reads_checked = 0;
   longint read_mismatches = 0;
   longint immediate_reads [2] = '{0, 0};
+  longint write_edge [32];
+  bit read_since_write [32];
+  longint closest_use = -1;
 
   always @(posedge clk) begin
     int entry;
@@ -52,11 +60,17 @@ module hoorn_dmp_probe
       end
     end
 
-    // Count lane operands taken from an entry written one cycle before
+    // Count lane operands taken from an entry written one cycle before, and the closest use of a fresh entry
     for (int lane = 0; lane < 2; lane++) begin
       port = 2 * lane + int'(lane_use_next[lane]);
-      if (lane_meta[lane].valid && written_before[int'(read_entry[port])])
+      entry = int'(read_entry[port]);
+      if (lane_meta[lane].valid && written_before[entry])
         immediate_reads[lane]++;
+      if (lane_meta[lane].valid && shadow_known[entry] && !read_since_write[entry]) begin
+        read_since_write[entry] = 1'b1;
+        if (closest_use < 0 || edge_count - write_edge[entry] < closest_use)
+          closest_use = edge_count - write_edge[entry];
+      end
     end
 
     for (int w = 0; w < 2; w++)
@@ -65,6 +79,8 @@ module hoorn_dmp_probe
         shadow[entry] = rf_write_data[w];
         shadow_known[entry] = 1'b1;
         written_now[entry] = 1'b1;
+        write_edge[entry] = edge_count;
+        read_since_write[entry] = 1'b0;
       end
     for (int i = 0; i < 32; i++)
       written_before[i] = written_now[i];
@@ -74,6 +90,7 @@ module hoorn_dmp_probe
   typedef struct {
     logic [127:0] data;
     longint       last_accept;
+    bit           queued;
   } full_word_t;
 
   longint accepted_at [$];
@@ -89,6 +106,8 @@ module hoorn_dmp_probe
   longint latency_max = -1;
   longint part_max = -1;
   longint sram_max = -1;
+  longint queue_max = -1;
+  longint sram_histogram [32] = '{default: 0};
 
   function automatic int order_of(logic [1:0] modulation);
     return 2 * (int'(modulation) + 1);
@@ -158,7 +177,7 @@ module hoorn_dmp_probe
         end
       end
       if (mask == 16'hFFFF) begin
-        pending_words.push_back('{data: data, last_accept: latest});
+        pending_words.push_back('{data: data, last_accept: latest, queued: 1'b0});
         word_mask.delete(word_key);
         word_data.delete(word_key);
         word_last_accept.delete(word_key);
@@ -166,6 +185,24 @@ module hoorn_dmp_probe
         word_mask[word_key] = mask;
         word_data[word_key] = data;
         word_last_accept[word_key] = latest;
+      end
+    end
+
+    // Full words as they leave the staging store for a write queue
+    for (int c = 0; c < 3; c++) begin
+      if (!complete_valid[c])
+        continue;
+      found = -1;
+      foreach (pending_words[i])
+        if (found < 0 && !pending_words[i].queued && pending_words[i].data == complete_data[c])
+          found = i;
+      if (found >= 0) begin
+        pending_words[found].queued = 1'b1;
+        if (pending_words[found].last_accept >= 0) begin
+          latency = edge_count - pending_words[found].last_accept;
+          if (latency > queue_max)
+            queue_max = latency;
+        end
       end
     end
 
@@ -185,6 +222,7 @@ module hoorn_dmp_probe
           latency = edge_count - pending_words[found].last_accept;
           if (latency > sram_max)
             sram_max = latency;
+          sram_histogram[latency < 31 ? latency : 31]++;
         end
         pending_words.delete(found);
       end
@@ -193,10 +231,24 @@ module hoorn_dmp_probe
     edge_count++;
   end
 
+  // SRAM of each word leaving the staging store against the SRAM that the reader reads in that cycle
+  longint alignment [4] = '{0, 0, 0, 0};
+
+  always @(posedge clk)
+    if (ring_read_valid)
+      for (int c = 0; c < 3; c++)
+        if (complete_valid[c])
+          alignment[(int'(complete_address[c]) - int'(ring_read_address)) & 3]++;
+
   final begin
     bit regfile_pass;
     bit latency_pass;
+    bit alignment_pass;
+    alignment_pass = alignment[0] > 0 && alignment[1] > 0 && alignment[2] > 0 && alignment[3] > 0;
+    $display("WHITEBOX alignment: words completed while the reader reads, by SRAM offset from the reader: 0: %0d, 1: %0d, 2: %0d, 3: %0d: %s",
+             alignment[0], alignment[1], alignment[2], alignment[3], alignment_pass ? "PASS" : "FAIL");
     regfile_pass = reads_checked > 0 && read_mismatches == 0;
+    $display("WHITEBOX regfile: a lane first used a written entry %0d cycles after the write at the closest", closest_use);
     $display("WHITEBOX regfile: %0d reads checked, %0d mismatches, operands read one cycle after their write: lane 0 %0d, lane 1 %0d: %s",
              reads_checked, read_mismatches, immediate_reads[0], immediate_reads[1], regfile_pass ? "PASS" : "FAIL");
     latency_max = part_max > sram_max ? part_max : sram_max;
@@ -204,6 +256,11 @@ module hoorn_dmp_probe
                    latency_max <= longint'(latency_limit);
     $display("WHITEBOX latency: %0d REs, %0d LLRs, %0d full words written, %0d words never written, %0d SRAM writes unmatched",
              res_seen, part_measured, words_written, pending_words.size(), unmatched_writes);
+    for (int i = 0; i < 32; i++)
+      if (sram_histogram[i] > 0)
+        $display("WHITEBOX latency: %0d full words written into an SRAM %0d cycles after their last RE", sram_histogram[i], i);
+    $display("WHITEBOX latency: full words leave the staging store for a write queue %0d cycles after their last RE at most",
+             queue_max);
     $display("WHITEBOX latency: maximum %0d cycles (part word in the staging store %0d, full word in an SRAM %0d), limit %0d: %s",
              latency_max, part_max, sram_max, latency_limit, latency_pass ? "PASS" : "FAIL");
   end
@@ -225,5 +282,10 @@ bind hoorn_dmp hoorn_dmp_probe u_probe (
   .sram_write      ({u_softbit.u_sram3.ce & u_softbit.u_sram3.we, u_softbit.u_sram2.ce & u_softbit.u_sram2.we,
                      u_softbit.u_sram1.ce & u_softbit.u_sram1.we, u_softbit.u_sram0.ce & u_softbit.u_sram0.we}),
   .sram_data       ({u_softbit.u_sram3.wdata, u_softbit.u_sram2.wdata, u_softbit.u_sram1.wdata,
-                     u_softbit.u_sram0.wdata})
+                     u_softbit.u_sram0.wdata}),
+  .ring_read_valid   (ring_read_valid),
+  .ring_read_address (ring_read_address),
+  .complete_valid    (u_softbit.u_staging_store.complete_valid),
+  .complete_address  (u_softbit.u_staging_store.complete_address),
+  .complete_data     (u_softbit.u_staging_store.complete_data)
 );

@@ -1,6 +1,6 @@
 # White-box checks outside the sign-off bench
 
-# make whitebox           register file, latency and throughput at RF_DEPTH 8, 16 and 24
+# make whitebox           register file, latency and throughput at RF_DEPTH 8, 16 and 24, SRAM alignment
 # make whitebox-selftest  the same checks on bad inputs, each of which must fail
 
 WHITEBOX_DIR ?= build/whitebox
@@ -49,12 +49,16 @@ whitebox: $(WHITEBOX_DIR)/regfile/Vtb $(foreach depth,$(WHITEBOX_DEPTHS),$(WHITE
 	  $(WHITEBOX_DIR)/depth$$depth/Vtb +test=workload +cases=$(WHITEBOX_CASE) +period_ns=$(SIM_PERIOD) > $$log 2>&1 < /dev/null; \
 	  rate=$$(sed -n 's/^FIGURE re_per_cycle //p' $$log); \
 	  if grep -qx "BENCH PASS" $$log && awk -v r="$$rate" 'BEGIN { exit !(r != "" && r >= 2.0) }'; then verdict=PASS; else verdict=FAIL; fi; \
-	  echo "WHITEBOX throughput at RF_DEPTH $$depth: $${rate:-none} REs a cycle: $$verdict" | tee -a $$log; \
+	  echo "WHITEBOX throughput at RF_DEPTH $$depth: $${rate:-none} REs a cycle: $$verdict" >> $$log; \
 	  $(call WHITEBOX_JUDGE,$$log,WHITEBOX throughput,PASS); \
-	  $(call WHITEBOX_JUDGE,$$log,WHITEBOX regfile:,PASS); \
-	  grep "WHITEBOX latency: [0-9]" $$log; \
+	  grep "closest" $$log; \
+	  $(call WHITEBOX_JUDGE,$$log,WHITEBOX regfile: [0-9],PASS); \
+	  grep -E "WHITEBOX latency: [0-9]|write queue" $$log; \
 	  $(call WHITEBOX_JUDGE,$$log,WHITEBOX latency: maximum,PASS); \
 	done; \
+	log=$(WHITEBOX_DIR)/alignment.log; \
+	$(WHITEBOX_DIR)/depth16/Vtb +test=conflicts +cases=conflicts +period_ns=$(SIM_PERIOD) > $$log 2>&1 < /dev/null; \
+	$(call WHITEBOX_JUDGE,$$log,WHITEBOX alignment,PASS); \
 	echo "whitebox: $$bad unexpected verdicts"; [ $$bad -eq 0 ]
 
 # Each check on a bad input: late register-file writes, a latency limit below the design's, a depth outside the range
@@ -63,13 +67,13 @@ whitebox-selftest: $(WHITEBOX_DIR)/regfile_late/Vtb $(WHITEBOX_DIR)/late/Vtb $(W
 	$(WHITEBOX_DIR)/regfile_late/Vtb > $(WHITEBOX_DIR)/selftest_regfile.log 2>&1; \
 	$(call WHITEBOX_JUDGE,$(WHITEBOX_DIR)/selftest_regfile.log,WHITEBOX regfile directed,FAIL); \
 	$(WHITEBOX_DIR)/late/Vtb +test=workload +cases=basic +period_ns=$(SIM_PERIOD) > $(WHITEBOX_DIR)/selftest_late.log 2>&1 < /dev/null; \
-	$(call WHITEBOX_JUDGE,$(WHITEBOX_DIR)/selftest_late.log,WHITEBOX regfile:,FAIL); \
-	$(WHITEBOX_DIR)/depth16/Vtb +test=workload +cases=basic +latency_limit=8 +period_ns=$(SIM_PERIOD) > $(WHITEBOX_DIR)/selftest_latency.log 2>&1 < /dev/null; \
+	$(call WHITEBOX_JUDGE,$(WHITEBOX_DIR)/selftest_late.log,WHITEBOX regfile: [0-9],FAIL); \
+	$(WHITEBOX_DIR)/depth16/Vtb +test=workload +cases=$(WHITEBOX_CASE) +latency_limit=8 +period_ns=$(SIM_PERIOD) > $(WHITEBOX_DIR)/selftest_latency.log 2>&1 < /dev/null; \
 	$(call WHITEBOX_JUDGE,$(WHITEBOX_DIR)/selftest_latency.log,WHITEBOX latency: maximum,FAIL); \
 	log=$(WHITEBOX_DIR)/selftest_depth4.log; \
 	$(WHITEBOX_DIR)/depth4/Vtb +test=workload +cases=$(WHITEBOX_CASE) +period_ns=$(SIM_PERIOD) > $$log 2>&1 < /dev/null; \
 	rate=$$(sed -n 's/^FIGURE re_per_cycle //p' $$log); \
 	if grep -qx "BENCH PASS" $$log && awk -v r="$$rate" 'BEGIN { exit !(r != "" && r >= 2.0) }'; then verdict=PASS; else verdict=FAIL; fi; \
-	echo "WHITEBOX throughput at RF_DEPTH 4: $${rate:-none} REs a cycle: $$verdict" | tee -a $$log; \
+	echo "WHITEBOX throughput at RF_DEPTH 4: $${rate:-none} REs a cycle: $$verdict" >> $$log; \
 	$(call WHITEBOX_JUDGE,$$log,WHITEBOX throughput,FAIL); \
 	echo "whitebox-selftest: $$bad checks did not fail on a bad input"; [ $$bad -eq 0 ]
