@@ -262,8 +262,18 @@ module softbit_tb;
     end
   end
 
-  // check every output word
+  // check every output word, and that the output is idle from the first cycle after a reset edge
+  logic rst_seen;
+
   always @(posedge clk) begin
+    rst_seen <= rst;
+    if (rst) begin
+      received <= 0;
+    end
+    if (rst_seen && (llr_tvalid !== 1'b0 || read_valid !== 1'b0 || ready_ready !== 1'b0 || window_ready === 1'bx)) begin
+      errors++;
+      $display("ERROR: cycle %0d: output, read or handshake active after a reset edge", cycle);
+    end
     if (!rst && llr_tvalid && llr_tready) begin
       if (received >= word_count) begin
         errors++;
@@ -477,6 +487,7 @@ module softbit_tb;
     string folder;
     int stalled;
     int missing;
+    int reset_at;
     if (!$value$plusargs("vectors=%s", folder)) begin
       folder = ".";
     end
@@ -493,6 +504,23 @@ module softbit_tb;
     end
     repeat (5) @(posedge clk);
     rst <= 1'b0;
+
+    // Reset in mid-traffic, with a read in flight, a word at the output and part words stored, then send
+    // the whole stream again: every word must come out as if the first part had never been sent.
+    if (!$value$plusargs("reset_at=%d", reset_at)) begin
+      reset_at = 7000;
+    end
+    while (cycle < reset_at || !read_valid || !llr_tvalid || u_softbit.u_staging_store.entry_valid == '0) begin
+      @(posedge clk);
+    end
+    $display("softbit: reset at cycle %0d with %0d beats in and %0d words out", cycle, issued, received);
+    rst <= 1'b1;
+    repeat (3) @(posedge clk);
+    for (int a = 0; a < (1 << RING_BITS); a++) begin
+      written[a] = 0;
+    end
+    rst <= 1'b0;
+    last_progress = cycle;
 
     // run until every word is out or nothing moves
     stalled = 0;
