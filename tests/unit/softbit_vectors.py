@@ -132,6 +132,7 @@ def main():
     window_base = 0
     zero_windows = 0
     shared3 = 0
+    carried = 0
     for name, slots in segments(rng):
         group_beats = len(beats)
         group_words = len(words)
@@ -144,6 +145,7 @@ def main():
             values = {key: [0] * total for key, total in plan.totals.items()}
             filled_by = {key: [0] * total for key, total in plan.totals.items()}
             prgs_of = {key: [None] * total for key, total in plan.totals.items()}
+            windows_of = {key: [None] * total for key, total in plan.totals.items()}
             for planned in plan.beats:
                 number = len(beats)
                 lanes = []
@@ -157,6 +159,7 @@ def main():
                     values[key][re.position:re.position + order] = llrs[:order]
                     filled_by[key][re.position:re.position + order] = [number] * order
                     prgs_of[key][re.position:re.position + order] = [id(prg)] * order
+                    windows_of[key][re.position:re.position + order] = [prg.window] * order
                     final = int(re.position + order == plan.totals[key])
                     window = window_number[id(plan.windows[prg.window])]
                     needed = max(needed, window)
@@ -195,6 +198,8 @@ def main():
                             positions = range(WORD * k, min(WORD * k + WORD, total))
                             if len({prgs_of[key][p] for p in positions}) >= 3:
                                 shared3 += 1
+                            if len({windows_of[key][p] for p in positions}) >= 2:
+                                carried += 1
                             words.append((last, (window.carrier << 1) | occasion, data, done))
                     else:
                         fields[occasion] = (0, 0, 0)
@@ -222,9 +227,9 @@ def main():
         for last, user, data, done in words:
             handle.write(f"{last:x} {user:x} {data:x} {done:x}\n")
     print(f"total: {len(beats)} beats, {len(windows)} windows ({zero_windows} without words), "
-          f"{len(words)} words ({shared3} of three or more PRGs)")
-    if shared3 == 0 or zero_windows == 0:
-        print("FAIL: the vectors miss words of three PRGs or windows without words")
+          f"{len(words)} words ({shared3} of three or more PRGs, {carried} carried between windows)")
+    if shared3 == 0 or carried == 0 or zero_windows == 0:
+        print("FAIL: the vectors miss words of three PRGs, carry words or windows without words")
         return 1
     return 0
 
