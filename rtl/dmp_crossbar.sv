@@ -103,26 +103,44 @@ module dmp_crossbar
     next_fragment[3].data = placed_data[1][31:16];
   end
 
+  logic [3:0]                  fragment_valid;
+  logic [3:0][1:0]             fragment_carrier;
+  logic [3:0]                  fragment_occasion;
+  logic [3:0][WORD_BITS-1:0]   fragment_word;
+  logic [3:0][WINDOW_BITS-1:0] fragment_window;
+  logic [3:0][15:0]            fragment_mask;
+  logic [3:0][127:0]           fragment_data;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int f = 0; f < 4; f++) begin
-        fragment[f].valid <= 1'b0;
-      end
+      fragment_valid <= '0;
     end else begin
       for (int f = 0; f < 4; f++) begin
-        fragment[f].valid <= next_fragment[f].valid;
+        fragment_valid[f] <= next_fragment[f].valid;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int f = 0; f < 4; f++) begin
-      fragment[f].carrier <= next_fragment[f].carrier;
-      fragment[f].occasion <= next_fragment[f].occasion;
-      fragment[f].word <= next_fragment[f].word;
-      fragment[f].window <= next_fragment[f].window;
-      fragment[f].mask <= next_fragment[f].mask;
-      fragment[f].data <= next_fragment[f].data;
+      fragment_carrier[f] <= next_fragment[f].carrier;
+      fragment_occasion[f] <= next_fragment[f].occasion;
+      fragment_word[f] <= next_fragment[f].word;
+      fragment_window[f] <= next_fragment[f].window;
+      fragment_mask[f] <= next_fragment[f].mask;
+      fragment_data[f] <= next_fragment[f].data;
+    end
+  end
+
+  always_comb begin
+    for (int f = 0; f < 4; f++) begin
+      fragment[f].valid = fragment_valid[f];
+      fragment[f].carrier = fragment_carrier[f];
+      fragment[f].occasion = fragment_occasion[f];
+      fragment[f].word = fragment_word[f];
+      fragment[f].window = fragment_window[f];
+      fragment[f].mask = fragment_mask[f];
+      fragment[f].data = fragment_data[f];
     end
   end
 
