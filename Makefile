@@ -1,0 +1,123 @@
+# Hoorn-DMP build
+
+include tools/tools.mk
+include flow/settings.mk
+
+.DEFAULT_GOAL := place
+.PHONY: ci ci-flow synth floorplan place reports picture checks check-floorplan early equiv cts route finish views signoff FORCE
+FORCE:
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+LEF_FILES := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
+LIB_FILES := $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib.gz)) \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) $(MACRO_LIBS)
+
+# Settings that the stages read, each stage's own being part of its inputs
+SYNTH_VARIABLES := DESIGN RTL_FILES RTL_PARAMETERS MACRO_NAMES MACRO_LIBS LIB_DIR SYNTH_EFFORT SDC_FUNC
+ROUTER_VARIABLES := DESIGN FLOW_DIR PLATFORM_DIR LEF_FILES LIB_FILES SDC_FUNC ROUTE_LAYERS
+FLOW_VARIABLES := $(SYNTH_VARIABLES) $(ROUTER_VARIABLES) THREADS SYNTH_DIR SDC_SHIFT PIN_ORDER \
+  FLOOR_UTILISATION FLOOR_ASPECT FLOOR_MARGIN FLOOR_MACRO_AREA FLOOR_CORE_SIZE MACRO_HALO SOFTBIT_CHANNEL \
+  WEIGHT_GAP PIN_SOUTH_LAYERS PIN_SIDE_LAYERS PIN_NORTH_LAYERS TAP_DISTANCE GRID_STRAP_PITCH GRID_MESH_PITCH \
+  ROUTE_LAYERS SCAN_CHAINS SCAN_BALANCE_PCT SCAN_SYNC_FIRST SCAN_LOCKUP PLACE_DENSITY SLVT_MAX_PCT
+export $(FLOW_VARIABLES)
+settings_text = $(foreach variable,$(1),$(variable)=$($(variable)))
+
+# Synthesis
+SYNTH_NETLIST := $(FLOW_DIR)/1_synth.v
+SYNTH_DIR := $(FLOW_DIR)/synth
+export TOP := $(DESIGN)
+export SIGNOFF_SDC_DIR := /opt/signoff
+
+$(FLOW_DIR)/1_synth.inputs: FORCE
+	@scripts/stamp.sh $@ "$(call settings_text,$(SYNTH_VARIABLES))" tools/synth.tcl $(SDC_FUNC) $(RTL_FILES)
+
+$(SYNTH_NETLIST): $(FLOW_DIR)/1_synth.inputs
+	@mkdir -p $(SYNTH_DIR)
+	NETLIST=$@ $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log || true
+
+synth: $(SYNTH_NETLIST)
+	scripts/slvt_share.sh $(SYNTH_NETLIST) $(SLVT_MAX_PCT)
+
+# Router stages: name, script, database or netlist before, other inputs, own settings
+define router_stage
+$(FLOW_DIR)/$(1).inputs: $(3) FORCE
+	@scripts/stamp.sh $$@ "$$(call settings_text,$(ROUTER_VARIABLES) $(5))" flow/load.tcl $(2) $(3) $(4)
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).inputs
+	STAGE=$(1) IN_DB=$(filter %.odb,$(3)) NETLIST=$(filter %.v,$(3)) \
+	  $$(ROUTER_RUN) -log $(FLOW_DIR)/$(1).log $(2) > /dev/null || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
+endef
+
+$(eval $(call router_stage,2_1_floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST),$(SDC_FUNC),\
+  FLOOR_UTILISATION FLOOR_ASPECT FLOOR_MARGIN FLOOR_MACRO_AREA FLOOR_CORE_SIZE))
+$(eval $(call router_stage,2_2_macros,flow/macros.tcl,$(FLOW_DIR)/2_1_floorplan.odb,,SOFTBIT_CHANNEL WEIGHT_GAP))
+$(eval $(call router_stage,2_3_pins,flow/pins.tcl,$(FLOW_DIR)/2_2_macros.odb,$(PIN_ORDER),\
+  PIN_ORDER PIN_SOUTH_LAYERS PIN_SIDE_LAYERS PIN_NORTH_LAYERS MACRO_HALO))
+$(eval $(call router_stage,2_4_taps,flow/taps.tcl,$(FLOW_DIR)/2_3_pins.odb,,TAP_DISTANCE MACRO_HALO))
+$(eval $(call router_stage,2_5_grid,flow/grid.tcl,$(FLOW_DIR)/2_4_taps.odb,,GRID_STRAP_PITCH GRID_MESH_PITCH))
+$(eval $(call router_stage,2_6_scan_swap,flow/scan_swap.tcl,$(FLOW_DIR)/2_5_grid.odb))
+$(eval $(call router_stage,3_1_place,flow/place.tcl,$(FLOW_DIR)/2_6_scan_swap.odb,,PLACE_DENSITY))
+$(eval $(call router_stage,3_2_scan_stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/3_1_place.odb,,\
+  SCAN_CHAINS SCAN_SYNC_FIRST SCAN_LOCKUP))
+$(eval $(call router_stage,3_3_legalise,flow/legalise.tcl,$(FLOW_DIR)/3_2_scan_stitch.odb))
+
+floorplan: $(FLOW_DIR)/2_6_scan_swap.odb
+place: $(FLOW_DIR)/3_3_legalise.odb
+
+# Placed timing by unit
+PLACED_TIMING := $(FLOW_DIR)/reports/timing_placed.txt
+$(FLOW_DIR)/reports/timing_placed.inputs: $(FLOW_DIR)/3_3_legalise.odb FORCE
+	@scripts/stamp.sh $@ "$(call settings_text,$(ROUTER_VARIABLES))" flow/load.tcl flow/report_timing.tcl $<
+
+$(PLACED_TIMING): $(FLOW_DIR)/reports/timing_placed.inputs
+	IN_DB=$(FLOW_DIR)/3_3_legalise.odb REPORT=$@ REPORT_PATHS=20 \
+	  $(ROUTER_RUN) -log $(@:.txt=.log) flow/report_timing.tcl > /dev/null || { tail -20 $(@:.txt=.log); exit 1; }
+	@sed -n '3,4p' $@
+
+reports: $(PLACED_TIMING)
+
+# Checks of the placed design in each mode: constraints that name nothing, unconstrained endpoints, macros
+# and supply connections
+$(FLOW_DIR)/reports/check_%.txt: $(FLOW_DIR)/3_3_legalise.odb flow/check_flow.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	@mkdir -p $(dir $@)
+	IN_DB=$< MODE=$* MODE_SDC=constraints/$*.sdc $(ROUTER_RUN) -log $(@:.txt=.log) flow/check_flow.tcl > /dev/null; \
+	  status=$$?; grep "^Check:" $(@:.txt=.log) > $@.new; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
+
+checks: $(FLOW_DIR)/reports/check_func.txt $(FLOW_DIR)/reports/check_shift.txt
+
+# Equivalence of the placed and stitched netlist with the RTL
+equiv: $(FLOW_DIR)/3_3_legalise.odb
+	EQUIV_SECONDS=$(EQUIV_SECONDS) SYNTH_DIR=$(SYNTH_DIR) $(EQUIV_RUN) $(FLOW_DIR)/3_3_legalise.v $(FLOW_DIR)/equiv
+
+# Floorplan and scan targets of the placed design
+check-floorplan: $(FLOW_DIR)/3_3_legalise.odb
+	FLOORPLAN_DEF=$(FLOW_DIR)/2_1_floorplan.def PLACED_DEF=$(FLOW_DIR)/3_3_legalise.def \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/reports/check_floorplan.log 2>&1; \
+	  status=$$?; grep "^floorplan:" $(FLOW_DIR)/reports/check_floorplan.log || tail -5 $(FLOW_DIR)/reports/check_floorplan.log; \
+	  exit $$status
+
+# Picture of the placed design, drawn from its DEF by OpenROAD and reduced for the documents
+PICTURE := doc/images/placed.png
+PICTURE_UNITS := u_softbit u_sequencer u_lane0 u_lane1 u_rotator u_regfile u_crossbar u_config
+picture: $(FLOW_DIR)/3_3_legalise.odb
+	@mkdir -p $(dir $(PICTURE))
+	PICTURE_DEF=$(FLOW_DIR)/3_3_legalise.def PICTURE_FILE=$(CURDIR)/$(FLOW_DIR)/placed.png PICTURE_RESOLUTION=0.2 \
+	  PICTURE_UNITS="$(PICTURE_UNITS)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+	convert $(FLOW_DIR)/placed.png -resize 1000x -colors 64 $(PICTURE)
+	@ls -l $(PICTURE)
+
+# Early sign-off of the placed design's constraints and taps
+early: $(FLOW_DIR)/3_3_legalise.odb
+	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/3_3_legalise.def --out build/signoff_early -j $(THREADS)
+
+# Continuous integration: synthesis through global placement and scan, its checks, the early sign-off and the
+# proof of the last netlist against the RTL
+ci-flow: synth place checks check-floorplan early equiv
+ci: ci-flow
+
+# Stages still to be written
+cts route finish views signoff:
+	@echo "make $@: this stage of the flow is not written yet" >&2
+	@exit 1
