@@ -43,7 +43,7 @@
       "+test=mismatch +cases=mismatch",
       "+test=resets +cases=mixed,basic",
       "+test=registers +cases=basic,mismatch,basic",
-      "+test=late_phase +cases=mixed"
+      "+test=late_phase +cases=mixed,tag_errors"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1487,7 +1487,7 @@ module hoorn_dmp_tb;
     register_unlock();
     run_case(case_names[1], ProfileGaps, 1'b1, complete);
 
-    // Core reset in mid-access and mid-traffic: the port aborts the read
+    // A core reset in mid-access and mid-traffic, which the port aborts
     $display("resets: core reset in mid-access");
     prepare_case();
     fork
