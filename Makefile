@@ -91,8 +91,10 @@ equiv: $(FLOW_DIR)/3_3_legalise.odb
 	EQUIV_SECONDS=$(EQUIV_SECONDS) SYNTH_DIR=$(SYNTH_DIR) $(EQUIV_RUN) $(FLOW_DIR)/3_3_legalise.v $(FLOW_DIR)/equiv
 
 # Floorplan and scan targets of the placed design
+PLACED_DEF ?= $(FLOW_DIR)/3_3_legalise.def
 check-floorplan: $(FLOW_DIR)/3_3_legalise.odb
-	FLOORPLAN_DEF=$(FLOW_DIR)/2_1_floorplan.def PLACED_DEF=$(FLOW_DIR)/3_3_legalise.def \
+	@mkdir -p $(FLOW_DIR)/reports
+	FLOORPLAN_DEF=$(FLOW_DIR)/2_1_floorplan.def PLACED_DEF=$(PLACED_DEF) \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/reports/check_floorplan.log 2>&1; \
 	  status=$$?; grep "^floorplan:" $(FLOW_DIR)/reports/check_floorplan.log || tail -5 $(FLOW_DIR)/reports/check_floorplan.log; \
 	  exit $$status
@@ -114,7 +116,7 @@ early: $(FLOW_DIR)/3_3_legalise.odb
 
 # Continuous integration: synthesis through global placement and scan, its checks, the early sign-off and the
 # proof of the last netlist against the RTL
-ci-flow: synth place checks check-floorplan early equiv
+ci-flow: synth place checks check-floorplan equiv early
 ci: ci-flow
 
 # Stages still to be written

@@ -1,0 +1,136 @@
+Hoorn-DMP floorplan and constraints
+===================================
+
+.. image:: images/placed.png
+   :width: 100%
+
+The block is a flat rectangle with its long side to the south, where all four stream interfaces meet the
+neighbouring stream switch. Data enter at the south, pass the register file and the lanes in the south centre,
+and leave through the crossbar and the soft-bit buffer to the east. The weight SRAMs stand on the west edge
+beside the rotator, and the soft-bit SRAMs fill the north-east above the window reader and the LLR output
+register. The picture shows the placed design with the cells of each unit in its own colour: soft-bit buffer
+green, sequencer yellow, lane 0 cyan, lane 1 magenta, rotator red, register file dark green, crossbar dark
+magenta and configuration blue.
+
+Outline
+-------
+
+The core is sized so that the synthesised cells and the 7,022.4 um2 of SRAMs fill 48% of it, and the die keeps an
+aspect ratio of 1.6 with a margin of 2.16 um around the core. Until the RTL is frozen, the floorplan stage
+measures the netlist and prints these figures. At the freeze you copy the core size into ``FLOOR_CORE_SIZE`` in
+``flow/settings.mk``, and the outline stays fixed from then on.
+
+=====================================  ========================
+Figure                                 Present RTL
+=====================================  ========================
+synthesised cell area                  10,748 um2
+SRAM area                              7,022 um2
+core                                   244.836 x 151.200 um
+die                                    249.156 x 155.520 um
+starting utilisation                   48.0%
+aspect ratio                           1.602
+=====================================  ========================
+
+SRAMs
+-----
+
+The SRAMs are found by master and instance name, never by coordinates. Each has all its pins on its left edge on
+M4, so its orientation decides which way its pins face.
+
+======================================  ===========  =========================================================
+Instances                               Orientation  Place
+======================================  ===========  =========================================================
+``u_weight_store.u_sram_trp0.u_macro``  MY           stacked on the west edge of the core, centred, trp0 below,
+``u_weight_store.u_sram_trp1.u_macro``               so that the pins face the rotator
+``u_softbit.u_sram0.u_macro``           MY           first pair, flush with the north edge, pins into one
+``u_softbit.u_sram1.u_macro``           R0           channel
+``u_softbit.u_sram2.u_macro``           MY           second pair, flush with the north-east corner, pins into
+``u_softbit.u_sram3.u_macro``           R0           one channel
+======================================  ===========  =========================================================
+
+The channel of each pair is 21.6 um wide and holds that pair's write registers, queues and read registers. The
+two pairs stand back to back, where no pins are. Rows are cut 1.62 um around every SRAM, which keeps cells out of
+that margin and lets the router reach the pins.
+
+Pins
+----
+
+===========  ===========  ===================================================================================
+Edge         Layers       Pins
+===========  ===========  ===================================================================================
+south        M5, M7       ``wgt_*``, ``cpe_*``, ``rst_n``, ``re_*``, ``llr_*``, west to east
+west         M4, M6       ``cfg_rst_n``, ``reg_*``, ``scan_in[7:0]``, below and above the weight SRAMs
+east         M4, M6       ``scan_in[15:8]``, ``scan_out[15:0]``, below the soft-bit SRAMs
+north        M5, M7       ``cfg_clk``, ``test_mode``, ``scan_en``, ``clk``, midway along the free stretch
+===========  ===========  ===================================================================================
+
+The south order, bit by bit, is ``constraints/pin_order.txt``, which is the order handed to the stream switch.
+Pins alternate between the two layers of their edge. The north edge carries vertical layers, since a pin on a
+horizontal edge must leave on a vertical track.
+
+Power grid
+----------
+
+M1 and M2 carry the rails of every row. Straps on M5 and M6 stand every 10.8 um, and M7 straps every 21.6 um join
+M6 to the M8 and M9 mesh, whose 1.6 um straps also stand every 21.6 um and give the block its supply pins on M9.
+M6 and M8 run the same way, so the M7 straps are the only path between them. The cuts from M6 to M7 and from M8
+to M9 are spaced to the kit's via spacing. The SRAMs' M4 supply stripes join the M5 straps that cross them. Signals
+are routed on M2 to M7.
+
+Scan
+----
+
+Every plain flop is swapped for its scan twin after the floorplan, with ``scan_en`` on its test enable. The four
+flops of the two reset synchronizers stay plain, because no scan flop of the kit has an asynchronous set, and
+``test_mode`` bypasses them. After the first global placement the flops are stitched into 16 chains of equal
+length, each in its own band of the die. A chain with a west scan input runs east through its band, one with an
+east input runs west and comes back. The 87 ``cfg_clk`` flops lead one west chain, followed by a lockup latch
+(``DLLx1``) on ``cfg_clk`` before its ``clk`` flops. A synchronizer's first stage is never followed by the lockup
+latch or the scan output. ``build/flow/scan_chains.txt`` lists every chain in shift order. Each scan flop drives
+the next from its inverting output.
+
+Constraints
+-----------
+
+``constraints/func.sdc`` and ``constraints/shift.sdc`` hold the two modes. Both give every input the drive of a
+``BUFx2_ASAP7_75t_R`` and every output 5 fF, derate cells and nets by 5% early and late and the typical-only SRAM
+views by 10%, and count port delays from the mean clock arrival at the registers.
+
+=====================  ==========================================  =============================================
+Item                   ``func``                                    ``shift``
+=====================  ==========================================  =============================================
+``clk``, ``cfg_clk``   888.8 ps and 4 ns, asynchronous             5 ns each, in phase, timed together
+``scan_en``,           held at 0                                   held at 1
+``test_mode``
+stream ports           RE 356 ps, weight and phase 400 ps,         2 ns on ``clk``
+                       LLR 444 ps, on ``clk``
+register port          2 ns on ``cfg_clk``                         2 ns on ``cfg_clk``
+scan ports             444 ps on ``clk``                           2 ns on ``clk``
+resets                 assertion bounded to 888.8 ps, no hold      2 ns, on the clock of their domain
+=====================  ==========================================  =============================================
+
+The functional mode has three exceptions, each with its reason above it in the file. Both clock crossings are
+bounded to one core period with ``set_max_delay -ignore_clock_latency`` and their hold checks are dropped, since
+request and acknowledge pass two-flop synchronizers and address, write data and read data are held while they
+are qualified. The asynchronous assertion of both resets is bounded the same way. The shift mode has no
+exception, so the lockup latch and the crossings are timed at the shift rate.
+
+Running the flow
+----------------
+
+=============================  ===================================================================================
+Command                        Result
+=============================  ===================================================================================
+``make synth``                 netlist ``build/flow/1_synth.v``, units in ``build/flow/synth/units.txt``, SLVT share
+``make floorplan``             outline, SRAMs, pins, taps, grid and scan flops, one database a stage
+``make place``                 global placement, scan stitching and a legal placement with its netlist
+``make reports``               placed timing by unit in ``build/flow/reports/timing_placed.txt``
+``make checks``                unmatched constraints, unconstrained endpoints, SRAMs and supply pins, both modes
+``make check-floorplan``       the outline, SRAMs, keep-outs, pins, grid layers and scan chains against the targets
+``make equiv``                 proof of the placed netlist against the RTL
+``make ci-flow``               all of the above with the early sign-off, as CI runs it
+=============================  ===================================================================================
+
+Each stage writes a database and a DEF to ``build/flow/`` and is redone only when the content of its inputs
+changes: its script, the database before it and its own settings. The tools behind each step are named in
+``tools/README.rst``.
