@@ -165,3 +165,26 @@ cleared and not READY, STATUS and the counters are zero, and the weight SRAMs
 keep their contents. While ``cfg_rst_n`` is low, ``reg_ack`` is low and the
 port takes no request. The first access after either reset ends is served
 normally once ``reg_ack`` is low and, for a core reset, PORT_STATUS[1] reads 0.
+
+The handshake outputs ``re_tready``, ``wgt_ready``, ``cpe_ready`` and
+``llr_tvalid`` fall as soon as ``rst_n`` falls, and ``reg_ack`` as soon as
+``cfg_rst_n`` falls, so no transfer happens at the first edge of a reset.
+``re_tready`` can be high before any bank is READY: the beat then waits in the
+input's skid register until its slot starts.
+
+Further outcomes at the register port:
+
+* A core reset that comes after the core has acknowledged an access leaves
+  the abort flag clear, and a read returns the core's data.
+* A write cut by a register-port reset takes effect if and only if the core
+  had seen the request before the reset, so either outcome can be observed.
+* A request that is high when the port leaves reset starts an access, two
+  ``cfg_clk`` cycles after the release.
+* A write to PORT_STATUS is acknowledged and has no effect.
+* Reserved bits of every register read as zero, and writes to them are
+  ignored.
+* SLOT_COUNT counts every slot, including those ended by a tag error.
+* Setting READY of a bank that is already READY has no effect. A READY bank
+  with no active carrier ends its slot at once, and the slot is counted.
+* STATUS[7] is never set in use. It flags a soft-bit store or queue overflow,
+  which the buffer sizes rule out.

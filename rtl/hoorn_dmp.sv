@@ -70,6 +70,20 @@ module hoorn_dmp
   // scan chains are stitched after placement
   assign scan_out = '0;
 
+  // Take every handshake off the ports as soon as a reset asserts. The ready and valid registers
+  // clear only at the next edge, and a transfer at that edge would be lost.
+  logic re_ready_q;
+  logic wgt_ready_q;
+  logic cpe_ready_q;
+  logic llr_valid_q;
+  logic reg_ack_q;
+
+  assign re_tready = re_ready_q & ~core_reset;
+  assign wgt_ready = wgt_ready_q & ~core_reset;
+  assign cpe_ready = cpe_ready_q & ~core_reset;
+  assign llr_tvalid = llr_valid_q & ~core_reset;
+  assign reg_ack = reg_ack_q & ~port_reset;
+
   // configuration
   carrier_cfg_t [1:0][CARRIERS-1:0] bank_cfg;
   logic [1:0]                       bank_ready;
@@ -89,7 +103,7 @@ module hoorn_dmp
     .port_reset        (port_reset),
     .scan_en           (scan_en),
     .reg_req           (reg_req),
-    .reg_ack           (reg_ack),
+    .reg_ack           (reg_ack_q),
     .reg_write         (reg_write),
     .reg_addr          (reg_addr),
     .reg_wdata         (reg_wdata),
@@ -155,7 +169,7 @@ module hoorn_dmp
     .clk               (clk),
     .rst               (core_reset),
     .re_tvalid         (re_tvalid),
-    .re_tready         (re_tready),
+    .re_tready         (re_ready_q),
     .re_tdata          (re_tdata),
     .re_tuser          (re_tuser),
     .re_tkeep          (re_tkeep),
@@ -181,7 +195,7 @@ module hoorn_dmp
     .clk          (clk),
     .rst          (core_reset),
     .wgt_valid    (wgt_valid),
-    .wgt_ready    (wgt_ready),
+    .wgt_ready    (wgt_ready_q),
     .wgt_data     (wgt_data),
     .wgt_addr     (wgt_addr),
     .wgt_trp      (wgt_trp),
@@ -202,7 +216,7 @@ module hoorn_dmp
     .rst                 (core_reset),
     .scan_en             (scan_en),
     .cpe_valid           (cpe_valid),
-    .cpe_ready           (cpe_ready),
+    .cpe_ready           (cpe_ready_q),
     .cpe_data            (cpe_data),
     .cpe_carrier         (cpe_carrier),
     .cpe_symbol          (cpe_symbol),
@@ -312,7 +326,7 @@ module hoorn_dmp
     .read_valid   (ring_read_valid),
     .read_address (ring_read_address),
     .read_data    (ring_read_data),
-    .llr_tvalid   (llr_tvalid),
+    .llr_tvalid   (llr_valid_q),
     .llr_tready   (llr_tready),
     .llr_tdata    (llr_tdata),
     .llr_tuser    (llr_tuser),
