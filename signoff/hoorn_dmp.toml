@@ -4,7 +4,7 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/synth/hoorn_dmp.v"
+synth = "build/flow/1_synth.v"
 def = "build/flow/final.def"
 gds = "build/flow/hoorn_dmp.gds"
 
@@ -29,6 +29,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are inserted after the floorplan"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.u_regport.port_request", "u_config.u_registers.core_ack", "u_config.u_registers.core_blocked", "u_config.u_registers.core_refuse", "u_port_reset_sync.stage2"]
+modes = ["func"]
+reason = "request, acknowledge, the core's blocked and refuse flags and the port domain's reset state each pass a two-flop synchroniser in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.u_regport.port_address", "u_config.u_regport.port_write", "u_config.u_regport.port_wdata", "u_config.u_registers.core_rdata"]
+modes = ["func"]
+reason = "address, write flag and write data are held while the synchronised request is high; read data are held while the synchronised acknowledge is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_port_reset_sync.stage1", "u_port_reset_sync.stage2"]
+modes = ["func"]
+reason = "each reset asserts asynchronously into its reset synchroniser and is released after two edges of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "the synchroniser's asynchronous set passes the assertion on to the synchronous resets of its domain, which see it for at least two clock edges; the release reaches them only through the synchroniser"
 
 [power]
 workload = "test=workload"
