@@ -72,7 +72,13 @@ foreach flop $port_flops {
   set mean [expr {$mean + [lindex $flop 2] / [llength $port_flops]}]
 }
 set core_by_height [lsort -real -index 2 $core_flops]
-set band [expr {int([llength [lsearch -all -regexp [lmap flop $core_by_height { expr {[lindex $flop 2] < $mean} }] 1]] * $chain_count / max(1, [llength $core_flops]))}]
+set below 0
+foreach flop $core_by_height {
+  if {[lindex $flop 2] < $mean} {
+    incr below
+  }
+}
+set band [expr {$below * $chain_count / max(1, [llength $core_flops])}]
 set best ""
 foreach chain $chains {
   if {$chain >= 8} continue
@@ -110,8 +116,8 @@ foreach chain $chains {
     set left $port_flops
     set lead {}
     while {[llength $left]} {
-      set nearest [lindex [lsort -real [lmap flop $left { expr {hypot([lindex $flop 1] - $x, [lindex $flop 2] - $y)} }]] 0]
-      set index [lsearch -exact [lmap flop $left { expr {hypot([lindex $flop 1] - $x, [lindex $flop 2] - $y)} }] $nearest]
+      set distances [lmap flop $left { expr {hypot([lindex $flop 1] - $x, [lindex $flop 2] - $y)} }]
+      set index [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
       set flop [lindex $left $index]
       lappend lead [lindex $flop 0]
       lassign [lrange $flop 1 2] x y
