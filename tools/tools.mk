@@ -1,5 +1,4 @@
 # Hoorn-DMP tools
-# The only place that names the synthesis tool, the router, the simulator and the equivalence checker.
 
 SYNTH := gatesyn
 ROUTER := laypnr
