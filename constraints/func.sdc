@@ -73,10 +73,12 @@ set_input_delay {*}$port -min 0 $reg_inputs
 set_output_delay {*}$port -max 2000 $reg_outputs
 set_output_delay {*}$port -min 0 $reg_outputs
 
-# Bound the asynchronous assertion of both resets to one core period, since each is released through a
-# synchroniser in its own domain
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}] 888.8
-# Leave their hold unchecked for the same reason
+# Bound the asynchronous assertion of each reset to one period of its own clock, since each is released through
+# a synchroniser in its own domain. The assertion also drops the port handshakes at once, so the register-port
+# reset reaches reg_ack within its 2 ns budget.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 888.8
+set_max_delay -ignore_clock_latency -from [get_ports cfg_rst_n] 4000
+# Leave the hold of both resets unchecked for the same reason
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # Bound the handshake crossing from the core to the register port to one core period. The acknowledge passes a
