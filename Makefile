@@ -57,10 +57,10 @@ $(eval $(call router_stage,2_3_pins,flow/pins.tcl,$(FLOW_DIR)/2_2_macros.odb,$(P
 $(eval $(call router_stage,2_4_taps,flow/taps.tcl,$(FLOW_DIR)/2_3_pins.odb,,TAP_DISTANCE MACRO_HALO))
 $(eval $(call router_stage,2_5_grid,flow/grid.tcl,$(FLOW_DIR)/2_4_taps.odb,,GRID_STRAP_PITCH GRID_MESH_PITCH))
 $(eval $(call router_stage,2_6_scan_swap,flow/scan_swap.tcl,$(FLOW_DIR)/2_5_grid.odb))
-$(eval $(call router_stage,3_1_place,flow/place.tcl,$(FLOW_DIR)/2_6_scan_swap.odb,,PLACE_DENSITY))
+$(eval $(call router_stage,3_1_place,flow/place.tcl,$(FLOW_DIR)/2_6_scan_swap.odb,$(SDC_FUNC),PLACE_DENSITY))
 $(eval $(call router_stage,3_2_scan_stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/3_1_place.odb,,\
   SCAN_CHAINS SCAN_SYNC_FIRST SCAN_LOCKUP))
-$(eval $(call router_stage,3_3_legalise,flow/legalise.tcl,$(FLOW_DIR)/3_2_scan_stitch.odb))
+$(eval $(call router_stage,3_3_legalise,flow/legalise.tcl,$(FLOW_DIR)/3_2_scan_stitch.odb,$(SDC_FUNC)))
 
 floorplan: $(FLOW_DIR)/2_6_scan_swap.odb
 place: $(FLOW_DIR)/3_3_legalise.odb
@@ -68,7 +68,7 @@ place: $(FLOW_DIR)/3_3_legalise.odb
 # Placed timing by unit
 PLACED_TIMING := $(FLOW_DIR)/reports/timing_placed.txt
 $(FLOW_DIR)/reports/timing_placed.inputs: $(FLOW_DIR)/3_3_legalise.odb FORCE
-	@scripts/stamp.sh $@ "$(call settings_text,$(ROUTER_VARIABLES))" flow/load.tcl flow/report_timing.tcl $<
+	@scripts/stamp.sh $@ "$(call settings_text,$(ROUTER_VARIABLES) RTL_PARAMETERS)" flow/load.tcl flow/report_timing.tcl $(SDC_FUNC) $<
 
 $(PLACED_TIMING): $(FLOW_DIR)/reports/timing_placed.inputs
 	IN_DB=$(FLOW_DIR)/3_3_legalise.odb REPORT=$@ REPORT_PATHS=20 \

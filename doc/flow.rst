@@ -23,10 +23,10 @@ measures the netlist and prints these figures. At the freeze you copy the core s
 =====================================  ========================
 Figure                                 Present RTL
 =====================================  ========================
-synthesised cell area                  10,748 um2
+synthesised cell area                  13,636 um2
 SRAM area                              7,022 um2
-core                                   244.836 x 151.200 um
-die                                    249.156 x 155.520 um
+core                                   263.898 x 163.080 um
+die                                    268.218 x 167.400 um
 starting utilisation                   48.0%
 aspect ratio                           1.602
 =====================================  ========================
@@ -106,13 +106,16 @@ stream ports           RE 356 ps, weight and phase 400 ps,         2 ns on ``clk
                        LLR 444 ps, on ``clk``
 register port          2 ns on ``cfg_clk``                         2 ns on ``cfg_clk``
 scan ports             444 ps on ``clk``                           2 ns on ``clk``
-resets                 assertion bounded to 888.8 ps, no hold      2 ns, on the clock of their domain
+resets                 assertion bounded to one period of its own  2 ns, on the clock of their domain
+                       clock, no hold
 =====================  ==========================================  =============================================
 
 The functional mode has three exceptions, each with its reason above it in the file. Both clock crossings are
 bounded to one core period with ``set_max_delay -ignore_clock_latency`` and their hold checks are dropped, since
 request and acknowledge pass two-flop synchronizers and address, write data and read data are held while they
-are qualified. The asynchronous assertion of both resets is bounded the same way. The shift mode has no
+are qualified. The asynchronous assertion of each reset is bounded the same way, to one period of its own
+clock. It also drops the port handshakes at once, so ``cfg_rst_n`` reaches ``reg_ack`` within that output's
+2 ns budget. The shift mode has no
 exception, so the lockup latch and the crossings are timed at the shift rate.
 
 Running the flow
