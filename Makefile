@@ -4,7 +4,7 @@ include tools/tools.mk
 include flow/settings.mk
 
 .DEFAULT_GOAL := place
-.PHONY: ci ci-flow synth floorplan place reports picture checks check-floorplan early equiv cts route finish views signoff FORCE
+.PHONY: ci ci-flow model-check function-check synth floorplan place reports picture checks check-floorplan early equiv cts route finish views signoff FORCE
 FORCE:
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -117,7 +117,21 @@ early: $(FLOW_DIR)/3_3_legalise.odb
 # Continuous integration: synthesis through global placement and scan, its checks, the early sign-off and the
 # proof of the last netlist against the RTL
 ci-flow: synth place checks check-floorplan equiv early
-ci: ci-flow
+
+# Verification: simulation targets, the model's own checks and the sign-off function group
+include tests/sim.mk
+SIGNOFF_CONFIG := signoff/hoorn_dmp.toml
+SIGNOFF_JOBS ?= 4
+
+model-check:
+	python3 -m pytest -q tests/test_model.py
+	python3 tests/gen_cases.py --check
+
+function-check:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+ci: model-check
+	$(MAKE) -j 2 --output-sync=target function-check ci-flow
 
 # Stages still to be written
 cts route finish views signoff:

@@ -56,4 +56,24 @@ modes = ["func"]
 reason = "the synchroniser's asynchronous set passes the assertion on to the synchronous resets of its domain, which see it for at least two clock edges; the release reaches them only through the synchroniser"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# Ports that the specification gives no budget: scan, clocks and resets in func, and every port in shift, where the
+# tester drives them. They take the tightest stream budget in func and 2 ns at the 5 ns shift clock.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
