@@ -34,16 +34,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +cases=workload",
-      "+test=backpressure +cases=mixed,conflicts",
+      "+test=backpressure +cases=mixed,conflicts,store_fill",
       "+test=schemes +cases=schemes",
       "+test=scheme_b_odd +cases=scheme_b_odd",
       "+test=short_prgs +cases=short_prgs",
-      "+test=tag_errors +cases=tag_errors",
+      "+test=tag_errors +cases=tag_errors,small_windows",
       "+test=conflicts +cases=conflicts",
       "+test=mismatch +cases=mismatch",
       "+test=resets +cases=mixed,basic",
       "+test=registers +cases=basic,mismatch,basic",
-      "+test=late_phase +cases=mixed,tag_errors"
+      "+test=late_phase +cases=mixed,tag_errors,small_windows"
     ]
   },
   "spec": "doc/plan.rst",

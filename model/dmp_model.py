@@ -627,7 +627,8 @@ def write_case(folder, inputs, result):
         "expected.hex": [word.line() for word in result.words],
     }
     meta = [len(inputs.registers), len(inputs.weights), len(inputs.phases), len(inputs.beats),
-            len(result.words), slot_count_of(inputs), result.status, inputs.flags]
+            len(result.words), slot_count_of(inputs), result.status, inputs.flags,
+            result.error_slot_count]
     files["meta.hex"] = [f"{value:08x}" for value in meta]
     for name, lines in files.items():
         with open(os.path.join(folder, name), "w") as handle:

@@ -25,6 +25,7 @@ module hoorn_dmp_tb;
   localparam int ProfileBackpressure = 2;
   localparam int ProfileAlignment = 3;
   localparam int ProfileLatePhase = 4;
+  localparam int ProfileStalls = 5;
 
   // Output ready patterns
   localparam int ReadyAlways = 0;
@@ -201,7 +202,7 @@ module hoorn_dmp_tb;
   localparam int RandomIdle = 5;
 
   // Case data
-  logic [31:0] meta [0:7];
+  logic [31:0] meta [0:8];
   logic [47:0] register_lines [0:MaxRegs-1];
   logic [79:0] weight_lines [0:MaxWeights-1];
   logic [39:0] phase_lines [0:MaxPhases-1];
@@ -220,6 +221,7 @@ module hoorn_dmp_tb;
   bit case_workload = 1'b0;
   bit case_llr_gaps = 1'b0;
   bit case_error = 1'b0;
+  int case_error_slots = 0;
 
   function automatic bit file_exists(string path);
     int handle;
@@ -246,7 +248,7 @@ module hoorn_dmp_tb;
       return;
 
     // Read the files
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i < 9; i++)
       meta[i] = '0;
     $readmemh({folder, "meta.hex"}, meta);
     register_count = int'(meta[0]);
@@ -259,10 +261,12 @@ module hoorn_dmp_tb;
     case_workload = meta[7][0];
     case_llr_gaps = meta[7][1];
     case_error = meta[7][2];
+    case_error_slots = int'(meta[8]);
     if (register_count > MaxRegs || weight_count > MaxWeights || phase_count > MaxPhases ||
-        beat_count > MaxBeats || word_count > MaxWords || slot_count > 16 || slot_count < 1) begin
-      fail($sformatf("case %s: counts out of the bench's range (meta %h %h %h %h %h %h)", name,
-                     meta[0], meta[1], meta[2], meta[3], meta[4], meta[5]));
+        beat_count > MaxBeats || word_count > MaxWords || slot_count > 16 || slot_count < 1 ||
+        case_error_slots > slot_count || case_error != (case_error_slots > 0)) begin
+      fail($sformatf("case %s: counts out of the bench's range (meta %h %h %h %h %h %h %h %h)", name,
+                     meta[0], meta[1], meta[2], meta[3], meta[4], meta[5], meta[7], meta[8]));
       ok = 1'b0;
       return;
     end
@@ -286,6 +290,7 @@ module hoorn_dmp_tb;
   int beat_index = 0;
   int beat_pause_at = -1;
   int beat_gap_one_in = 0;
+  bit beat_stall_bursts = 1'b0;
   int weight_gap_one_in = 0;
   int phase_gap_one_in = 0;
   bit phase_late = 1'b0;
@@ -457,25 +462,66 @@ module hoorn_dmp_tb;
   int port_low_edges = 0;
   int port_high_edges = 1000;
 
-  // While the core is in reset or held by its synchronizer no stream port may transfer.
-  // The first edge after rst_n falls is not judged because the output registers reset synchronously.
+  // Edges after each release in which the outputs must still be idle: two synchronizer stages and the output
+  // register in the core, and for the port also its two settling cycles. test_mode bypasses the synchronizers.
+  function automatic int core_quiet_edges();
+    return test_mode ? 1 : 3;
+  endfunction
+
+  function automatic int port_quiet_edges();
+    return test_mode ? 2 : 4;
+  endfunction
+
+  // While the core is in reset or held by its synchronizer no stream port may transfer, from the first edge on
   always @(posedge clk) begin
     if (!rst_n) begin
-      if (core_low_edges >= 1 && !finished)
+      if (!finished)
         if (re_tready || wgt_ready || cpe_ready || llr_tvalid)
-          fail($sformatf("core in reset: re_tready %b wgt_ready %b cpe_ready %b llr_tvalid %b",
-                         re_tready, wgt_ready, cpe_ready, llr_tvalid));
+          fail($sformatf("core in reset, edge %0d: re_tready %b wgt_ready %b cpe_ready %b llr_tvalid %b",
+                         core_low_edges + 1, re_tready, wgt_ready, cpe_ready, llr_tvalid));
       core_low_edges++;
       core_high_edges = 0;
     end else begin
       core_low_edges = 0;
       if (core_high_edges < 1000)
         core_high_edges++;
-      if (core_high_edges <= 3)
+      if (core_high_edges <= core_quiet_edges())
         if (re_tready || wgt_ready || cpe_ready || llr_tvalid)
           fail($sformatf("core reset synchronizer, edge %0d after release: re_tready %b wgt_ready %b cpe_ready %b llr_tvalid %b",
                          core_high_edges, re_tready, wgt_ready, cpe_ready, llr_tvalid));
     end
+  end
+
+  // The handshake outputs fall in the time step in which their reset asserts. They are checked one
+  // picosecond later, and their last change must not be later than the reset's.
+  realtime handshake_change_time = 0;
+  realtime ack_change_time = 0;
+
+  always @(re_tready or wgt_ready or cpe_ready or llr_tvalid)
+    handshake_change_time = $realtime;
+
+  always @(reg_ack)
+    ack_change_time = $realtime;
+
+  always @(negedge rst_n) begin
+    realtime fall_time;
+    fall_time = $realtime;
+    #0.001;
+    if (re_tready || wgt_ready || cpe_ready || llr_tvalid)
+      fail($sformatf("handshake outputs still high after rst_n fell: re_tready %b wgt_ready %b cpe_ready %b llr_tvalid %b",
+                     re_tready, wgt_ready, cpe_ready, llr_tvalid));
+    else if (handshake_change_time > fall_time)
+      fail($sformatf("handshake outputs fell at %0.3f ns, after rst_n fell at %0.3f ns", handshake_change_time, fall_time));
+  end
+
+  always @(negedge cfg_rst_n) begin
+    realtime fall_time;
+    fall_time = $realtime;
+    #0.001;
+    if (reg_ack)
+      fail("reg_ack still high after cfg_rst_n fell");
+    else if (ack_change_time > fall_time)
+      fail($sformatf("reg_ack fell at %0.3f ns, after cfg_rst_n fell at %0.3f ns", ack_change_time, fall_time));
   end
 
   // Four-phase rules and the port's own reset
@@ -484,17 +530,17 @@ module hoorn_dmp_tb;
 
   always @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
-      if (port_low_edges >= 1 && reg_ack)
-        fail("reg_ack high while cfg_rst_n is low");
+      if (reg_ack)
+        fail($sformatf("reg_ack high while cfg_rst_n is low, edge %0d", port_low_edges + 1));
       port_low_edges++;
       port_high_edges = 0;
     end else begin
       port_low_edges = 0;
       if (port_high_edges < 1000)
         port_high_edges++;
-      if (port_high_edges <= 3 && reg_ack)
+      if (port_high_edges <= port_quiet_edges() && reg_ack)
         fail($sformatf("reg_ack high %0d cfg_clk edges after cfg_rst_n rose", port_high_edges));
-      if (port_high_edges > 3) begin
+      if (port_high_edges > port_quiet_edges()) begin
         if (reg_ack && !ack_before && !request_before)
           fail("reg_ack rose without a request");
         if (!reg_ack && ack_before && request_before)
@@ -683,6 +729,13 @@ module hoorn_dmp_tb;
     re_tlast = random_next(RandomIdle) % 2 == 1;
   endtask
 
+  // In stall bursts two cycles in three are idle, for 48 beats out of every 64, so that the walker waits on the input
+  function automatic bit beat_gap();
+    if (beat_stall_bursts && (beat_index / 48) % 4 != 3)
+      return !chance(RandomBeats, 3);
+    return beat_gap_one_in > 0 && chance(RandomBeats, beat_gap_one_in);
+  endfunction
+
   task automatic drive_beats();
     bit taken;
     beat_index = 0;
@@ -706,8 +759,7 @@ module hoorn_dmp_tb;
       #(DriveDelay);
       if (re_tvalid && !taken)
         continue;
-      if (beat_index >= beat_count || beat_index == beat_pause_at ||
-          (beat_gap_one_in > 0 && chance(RandomBeats, beat_gap_one_in)))
+      if (beat_index >= beat_count || beat_index == beat_pause_at || beat_gap())
         idle_beat();
       else
         present_beat(beat_index);
@@ -766,10 +818,11 @@ module hoorn_dmp_tb;
     for (int i = 0; i < phase_count && !abort_traffic; i++) begin
       line = phase_lines[i];
 
-      // Hold the input back in a late-phase run
+      // Hold the input back in a late-phase run, about eight times a case for a long stretch
       delay = 0;
       if (phase_late)
-        delay = chance(RandomPhases, 3) ? 200 + random_below(RandomPhases, 600) : random_below(RandomPhases, 40);
+        delay = chance(RandomPhases, phase_count > 24 ? phase_count / 8 : 3) ? 200 + random_below(RandomPhases, 600)
+                                                                               : random_below(RandomPhases, 40);
       else if (phase_gap_one_in > 0 && chance(RandomPhases, phase_gap_one_in))
         delay = 1 + random_below(RandomPhases, 4);
       if (delay > 0) begin
@@ -884,6 +937,7 @@ module hoorn_dmp_tb;
 
   task automatic apply_profile(int profile);
     beat_gap_one_in = 0;
+    beat_stall_bursts = 1'b0;
     weight_gap_one_in = 0;
     phase_gap_one_in = 0;
     phase_late = 1'b0;
@@ -907,6 +961,13 @@ module hoorn_dmp_tb;
       end
       ProfileLatePhase: begin
         phase_late = 1'b1;
+        ready_mode = ReadyRandom;
+      end
+      ProfileStalls: begin
+        beat_stall_bursts = 1'b1;
+        beat_gap_one_in = 9;
+        weight_gap_one_in = 5;
+        phase_gap_one_in = 4;
         ready_mode = ReadyRandom;
       end
       default: ;
@@ -963,24 +1024,16 @@ module hoorn_dmp_tb;
     else
       $display("case %s: final STATUS %h as expected", case_name, status);
 
-    // Slot counters
+    // Slot counters: every slot counts, and a slot ended by a tag error counts in both
     register_read(AddrSlotCount, count);
     register_read(AddrErrorSlotCount, error_count);
-    if (!case_error) begin
-      if (count !== slots_done + 32'(slot_count))
-        fail($sformatf("case %s: SLOT_COUNT %0d, expected %0d", case_name, count, slots_done + 32'(slot_count)));
-      if (error_count !== error_slots_done)
-        fail($sformatf("case %s: ERROR_SLOT_COUNT %0d, expected %0d", case_name, error_count, error_slots_done));
-    end else begin
-      if (error_count <= error_slots_done || error_count > error_slots_done + 32'(slot_count))
-        fail($sformatf("case %s: ERROR_SLOT_COUNT %0d, expected %0d plus 1 to %0d", case_name, error_count,
-                       error_slots_done, slot_count));
-      if (count !== slots_done + 32'(slot_count) &&
-          count !== slots_done + 32'(slot_count) - (error_count - error_slots_done))
-        fail($sformatf("case %s: SLOT_COUNT %0d after %0d slots of which %0d ended by a tag error", case_name,
-                       count, slot_count, error_count - error_slots_done));
+    if (count !== slots_done + 32'(slot_count))
+      fail($sformatf("case %s: SLOT_COUNT %0d, expected %0d", case_name, count, slots_done + 32'(slot_count)));
+    if (error_count !== error_slots_done + 32'(case_error_slots))
+      fail($sformatf("case %s: ERROR_SLOT_COUNT %0d, expected %0d", case_name, error_count,
+                     error_slots_done + 32'(case_error_slots)));
+    if (case_error)
       $display("case %s: SLOT_COUNT %0d, ERROR_SLOT_COUNT %0d", case_name, count, error_count);
-    end
     slots_done = count;
     error_slots_done = error_count;
 
@@ -1046,8 +1099,7 @@ module hoorn_dmp_tb;
     join
     case_running = 1'b0;
     if (!complete) begin
-      // A word can still leave at the first edge of a core reset, so close the stream an edge later
-      @(posedge clk);
+      // No word may leave at the first edge of a core reset, so the stream closes at once
       words_open = 1'b0;
       $display("case %s: stopped at beat %0d of %0d and word %0d of %0d", name, beat_index, beat_count, word_index,
                word_count);
@@ -1219,7 +1271,6 @@ module hoorn_dmp_tb;
     logic [9:0] address;
     logic [9:0] other;
     bit complete;
-    bit reserved_noted;
     int context_line;
     int unlisted [$];
 
@@ -1270,7 +1321,6 @@ module hoorn_dmp_tb;
 
     // Carrier contexts hold their fields, each register on its own
     $display("registers: carrier contexts");
-    reserved_noted = 1'b0;
     for (int pattern = 0; pattern < 3; pattern += 2) begin
       for (int bank = 0; bank < 2; bank++)
         for (int carrier = 0; carrier < 4; carrier++)
@@ -1286,10 +1336,9 @@ module hoorn_dmp_tb;
             if ((data & context_mask(index)) !== (context_pattern(pattern, int'(address)) & context_mask(index)))
               fail($sformatf("bank %0d carrier %0d register %0d reads %h after writing %h (fields %h)", bank, carrier,
                              index, data, context_pattern(pattern, int'(address)), context_mask(index)));
-            if ((data & ~context_mask(index)) != 0 && !reserved_noted) begin
-              $display("note: bits outside the listed fields read back (register %h reads %h)", address, data);
-              reserved_noted = 1'b1;
-            end
+            if ((data & ~context_mask(index)) != 0)
+              fail($sformatf("bank %0d carrier %0d register %0d reads %h: reserved bits are not zero", bank, carrier,
+                             index, data));
           end
     end
     for (int bank = 0; bank < 2; bank++)
@@ -1297,6 +1346,18 @@ module hoorn_dmp_tb;
         for (int index = 0; index < 8; index++)
           register_write(context_address(bank, carrier, index), 32'h0);
     check_reset_values("after clearing the contexts");
+
+    // A READY bank without an active carrier ends its slot at once and counts it, on each bank
+    $display("registers: banks without an active carrier");
+    for (int bank = 0; bank < 2; bank++) begin
+      register_write(AddrBankControl, 32'h1 << bank);
+      expect_register(AddrBankControl, 32'(1 - bank) << 4, 32'hFFFF_FFFF,
+                      $sformatf("BANK_CONTROL after setting READY of bank %0d without an active carrier", bank));
+      expect_register(AddrSlotCount, 32'(bank + 1), 32'hFFFF_FFFF, "SLOT_COUNT after a bank without an active carrier");
+    end
+    expect_register(AddrErrorSlotCount, 32'h0, 32'hFFFF_FFFF, "ERROR_SLOT_COUNT after banks without an active carrier");
+    expect_register(AddrStatus, 32'h0, 32'hFFFF_FFFF, "STATUS after banks without an active carrier");
+    slots_done = 32'd2;
 
     // A READY bank discards writes, and the slot runs with the configured values
     $display("registers: writes to a READY bank");
@@ -1310,6 +1371,11 @@ module hoorn_dmp_tb;
           register_read(AddrBankControl, data);
           if (data[1:0] !== 2'b01 || data[4] !== 1'b0)
             fail($sformatf("BANK_CONTROL %h after setting READY of bank 0, expected READY 01 and bank 0", data));
+
+          // Setting READY of a READY bank changes nothing, and the case's slot count shows that the bank runs once
+          register_write(AddrBankControl, 32'h1);
+          expect_register(AddrBankControl, 32'h01, 32'hFFFF_FFDD, "BANK_CONTROL after setting READY of a READY bank");
+          expect_register(AddrStatus, 32'h0, 32'hFFFF_FFFF, "STATUS after setting READY of a READY bank");
 
           // Find a context write of slot 0 and try to change it
           context_line = -1;
@@ -1356,7 +1422,7 @@ module hoorn_dmp_tb;
           wait (beat_index >= beat_pause_at || !case_running);
           repeat (100) @(posedge clk);
           expect_register(AddrBankControl, 32'h21, 32'h31, "BANK_CONTROL in the middle of the first slot");
-          expect_register(AddrSlotCount, 32'h0, 32'hFFFF_FFFF, "SLOT_COUNT in the middle of the first slot");
+          expect_register(AddrSlotCount, slots_done, 32'hFFFF_FFFF, "SLOT_COUNT in the middle of the first slot");
           beat_pause_at = -1;
         end
       end
@@ -1378,6 +1444,57 @@ module hoorn_dmp_tb;
       fail($sformatf("%s: the case ended before the reset point", what));
   endtask
 
+  // Raise a read request inside a port reset and hold it through the release. The count is of cfg_clk edges
+  // from the release to the first that sees reg_ack, and the caller holds the port.
+  task automatic held_request(input logic [9:0] address, output int edges, output logic [31:0] data);
+    @(posedge cfg_clk);
+    #1.1;
+    cfg_rst_n = 1'b0;
+    repeat (2) @(posedge cfg_clk);
+    #(DriveDelay);
+    reg_write = 1'b0;
+    reg_addr = address;
+    reg_wdata = '0;
+    reg_req = 1'b1;
+    repeat (3) @(posedge cfg_clk);
+    #1.3;
+    cfg_rst_n = 1'b1;
+    edges = 0;
+    do begin
+      @(posedge cfg_clk);
+      edges++;
+    end while (!reg_ack && edges < AccessCycles);
+    data = reg_rdata;
+    if (!reg_ack)
+      fail($sformatf("read of %h held through a port reset got no reg_ack", address));
+    #(DriveDelay);
+    reg_req = 1'b0;
+    for (int waited = 0; reg_ack && waited < AccessCycles; waited++)
+      @(posedge cfg_clk);
+    if (reg_ack)
+      fail("reg_ack stuck high after a held read");
+    #(DriveDelay);
+    register_idle_inputs();
+  endtask
+
+  // Pulse the core reset with the streams idle and count clk edges from the release to the first that sees re_tready
+  task automatic core_release(output int edges);
+    @(posedge clk);
+    #0.3;
+    rst_n = 1'b0;
+    slot_base = 0;
+    slots_done = '0;
+    error_slots_done = '0;
+    repeat (10) @(posedge clk);
+    #0.3;
+    rst_n = 1'b1;
+    edges = 0;
+    do begin
+      @(posedge clk);
+      edges++;
+    end while (!re_tready && edges < 100);
+  endtask
+
   task automatic test_resets();
     bit complete;
     bit cut;
@@ -1385,6 +1502,8 @@ module hoorn_dmp_tb;
     logic [31:0] value;
     logic [9:0] spare;
     int waited;
+    int held_edges [2];
+    int release_edges [2];
 
     spare = context_address(1, 3, 7);
 
@@ -1516,12 +1635,23 @@ module hoorn_dmp_tb;
           fail("the read cut by a core reset got no reg_ack");
         else if (value !== 32'h0)
           fail($sformatf("a read cut by a core reset returned %h, expected 0", value));
+
+        // A write to PORT_STATUS is acknowledged and neither clears nor sets the abort flag
+        register_access(1'b1, AddrPortStatus, 32'hFFFF_FFFF, value, cut);
+        if (cut)
+          fail("a write to PORT_STATUS was not acknowledged");
         raw_read(AddrPortStatus, data);
-        if (data[0] !== 1'b1)
-          fail($sformatf("PORT_STATUS %h after a read cut by a core reset, expected the abort flag", data));
+        if ((data & ~32'h2) !== 32'h1)
+          fail($sformatf("PORT_STATUS %h after a read cut by a core reset and a write, expected the abort flag alone", data));
         raw_read(AddrPortStatus, data);
-        if (data[0] !== 1'b0)
+        if ((data & ~32'h2) !== 32'h0)
           fail($sformatf("PORT_STATUS %h on the second read, expected the abort flag cleared", data));
+        register_access(1'b1, AddrPortStatus, 32'hFFFF_FFFF, value, cut);
+        if (cut)
+          fail("a write to PORT_STATUS was not acknowledged");
+        raw_read(AddrPortStatus, data);
+        if ((data & ~32'h2) !== 32'h0)
+          fail($sformatf("PORT_STATUS %h after writing ones to it, expected no abort flag", data));
         wait_core_running();
         raw_read(AddrId, data);
         if (data !== IdValue)
@@ -1591,7 +1721,8 @@ module hoorn_dmp_tb;
     #0.7;
     rst_n = 1'b1;
     raw_read(AddrPortStatus, data);
-    $display("resets: PORT_STATUS %h after a core reset that followed the acknowledge", data);
+    if (data[0] !== 1'b0)
+      fail($sformatf("PORT_STATUS %h after a core reset that followed the acknowledge, expected no abort flag", data));
     wait_core_running();
     register_unlock();
 
@@ -1668,8 +1799,48 @@ module hoorn_dmp_tb;
     raw_write(spare, 32'h0);
     raw_read(AddrPortStatus, data);
     if (data !== 32'h0)
-      fail($sformatf("PORT_STATUS %h at the end", data));
+      fail($sformatf("PORT_STATUS %h at the end of the port resets", data));
+
+    // A request held through a port reset starts its access after the release, and test_mode
+    // takes the two synchronizer edges out of both resets
+    for (int mode = 0; mode < 2; mode++) begin
+      $display("resets: request held through a port reset, test_mode %0d", mode);
+      #(DriveDelay);
+      test_mode = 1'(mode);
+      held_request(AddrPortStatus, held_edges[mode], data);
+      if (data !== 32'h0)
+        fail($sformatf("PORT_STATUS read held through a port reset gives %h", data));
+      held_request(AddrId, waited, data);
+      if (data !== IdValue)
+        fail($sformatf("ID read held through a port reset gives %h", data));
+      $display("resets: test_mode %0d: PORT_STATUS acknowledged at cfg_clk edge %0d, ID at edge %0d after the release",
+               mode, held_edges[mode], waited);
+
+      $display("resets: core release, test_mode %0d", mode);
+      core_release(release_edges[mode]);
+      wait_core_running();
+      $display("resets: test_mode %0d: re_tready high at clk edge %0d after the release", mode, release_edges[mode]);
+    end
+    #(DriveDelay);
+    test_mode = 1'b0;
+    if (held_edges[0] <= 4 || held_edges[0] > 8)
+      fail($sformatf("a held PORT_STATUS read was acknowledged at edge %0d after the port reset, expected 5 to 8",
+                     held_edges[0]));
+    if (held_edges[1] != held_edges[0] - 2)
+      fail($sformatf("test_mode moves the acknowledge after a port reset from edge %0d to %0d, expected two edges earlier",
+                     held_edges[0], held_edges[1]));
+    if (release_edges[0] <= 3 || release_edges[0] > 6)
+      fail($sformatf("re_tready rose at edge %0d after the core reset, expected 4 to 6", release_edges[0]));
+    if (release_edges[1] != release_edges[0] - 2)
+      fail($sformatf("test_mode moves re_tready after a core reset from edge %0d to %0d, expected two edges earlier",
+                     release_edges[0], release_edges[1]));
     register_unlock();
+
+    // A case runs after the test-mode resets
+    $display("resets: case after the test-mode resets");
+    run_case(case_names[1], ProfileClean, 1'b0, complete);
+    if (!complete)
+      fail("the case after the test-mode resets did not complete");
   endtask
 
   // Watchdog
@@ -1709,7 +1880,8 @@ module hoorn_dmp_tb;
       "late_phase": if (need_cases(1)) test_cases(ProfileLatePhase);
       "registers": if (need_cases(1)) test_registers();
       "resets": if (need_cases(2)) test_resets();
-      "schemes", "scheme_b_odd", "short_prgs", "tag_errors", "mismatch": if (need_cases(1)) test_cases(ProfileGaps);
+      "tag_errors": if (need_cases(1)) test_cases(ProfileStalls);
+      "schemes", "scheme_b_odd", "short_prgs", "mismatch": if (need_cases(1)) test_cases(ProfileGaps);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -98,6 +98,15 @@ def insert_earlier_beat(carrier_index, symbol):
     return corrupt
 
 
+def drop_before_carrier_last(carrier_index):
+    """Drop the beat before a carrier's re_tlast beat, so that this beat fails."""
+    def corrupt(plan, beats):
+        ends = [n for n, beat in enumerate(plan.beats)
+                if beat.last and beat.res[0].prg.carrier == carrier_index]
+        return model.drop_beat(beats, ends[0] - 1)
+    return corrupt
+
+
 def wrong_phase_symbol(trp, carrier_index, symbol, wrong_symbol):
     def edit(phases):
         out = []
@@ -192,7 +201,17 @@ def case_tag_errors():
              c2=carrier(QAM16, 0, 20, 4, symbols((2, 12), (3, 12), (4, 8)))),
         slot(c1=carrier(QAM64, 1, 15, 2, symbols((5, 12), (6, 12))),
              c3=carrier(QAM256, 0, 16, 4, symbols((5, 12), (6, 12)), scheme_b=True)),
-    ], corrupt={0: drop_inside_prg(1, 4), 2: insert_earlier_beat(2, 3)})
+        slot(c1=carrier(QAM16, 0, 14, 2, symbols((2, 12), (3, 12), (4, 9), (5, 12)),
+                        scheme_b=True),
+             c3=carrier(QPSK, 1, 12, 4, symbols((2, 12), (3, 12)))),
+        slot(c0=carrier(QAM64, 0, 12, 2, symbols((3, 12), (4, 12))),
+             c1=carrier(QPSK, 0, 8, 4, symbols((3, 12), (4, 12)))),
+        slot(c0=carrier(QAM256, 0, 10, 2, symbols((2, 12), (3, 12))),
+             c2=carrier(QAM16, 0, 8, 2, symbols((2, 12),)),
+             c3=carrier(QPSK, 0, 14, 2, symbols((2, 12), (3, 12), (4, 12)), scheme_b=True)),
+        slot(c2=carrier(QAM64, 0, 12, 4, symbols((6, 12), (7, 12)))),
+    ], corrupt={0: drop_inside_prg(1, 4), 2: insert_earlier_beat(2, 3),
+                4: drop_before_carrier_last(1), 6: drop_before_carrier_last(0)})
 
 
 def case_conflicts():
@@ -229,6 +248,39 @@ def case_mixed():
     ])
 
 
+def case_small_windows():
+    every = full(0, 13, 4)
+    return dict(seed=110, flags=FLAG_READY_GAPS, slots=[
+        slot(c0=carrier(QPSK, 0, 1, 2, every),
+             c1=carrier(QAM16, 3, 1, 2, every),
+             c2=carrier(QAM64, 0, 1, 4, every),
+             c3=carrier(QAM256, 5, 1, 2, every)),
+        slot(c0=carrier(QAM16, 1, 2, 2, full(0, 9, 4), scheme_b=True),
+             c1=carrier(QPSK, 0, 33, 2, full(0, 9, 4)),
+             c2=carrier(QAM256, 2, 1, 4, full(0, 9, 5)),
+             c3=carrier(QAM64, 0, 3, 2, full(0, 9, 4), scheme_b=True)),
+    ])
+
+
+def case_store_fill():
+    first = (2, 3)
+    later = (6, 7)
+    return dict(seed=111, flags=FLAG_READY_GAPS, slots=[
+        slot(c0=carrier(QAM16, 1, 127, 4, {s: 10 for s in first}, ptrs=(3,), offsets=(1, 0)),
+             c1=carrier(QPSK, 1, 6, 4, {s: 9 for s in first}, scheme_b=True),
+             c2=carrier(QAM64, 3, 10, 2, {s: 9 for s in first}, scheme_b=True),
+             c3=carrier(QAM64, 3, 14, 2, {s: 11 for s in first}, scheme_b=True)),
+        slot(c0=carrier(QPSK, 1, 62, 2, {s: 7 for s in later}, ptrs=(7,), k=4),
+             c1=carrier(QAM16, 1, 6, 4, {s: 7 for s in later}, scheme_b=True),
+             c2=carrier(QPSK, 1, 10, 4, {s: 5 for s in later}, scheme_b=True),
+             c3=carrier(QPSK, 0, 10, 4, {s: 7 for s in later}, scheme_b=True)),
+        slot(c0=carrier(QAM64, 1, 128, 4, {s: 4 for s in later}, ptrs=(7,), offsets=(1, 1)),
+             c1=carrier(QPSK, 0, 6, 2, {s: 5 for s in later}, scheme_b=True),
+             c2=carrier(QPSK, 2, 6, 2, {s: 9 for s in later}, scheme_b=True),
+             c3=carrier(QAM16, 3, 14, 2, {s: 5 for s in later}, scheme_b=True)),
+    ])
+
+
 CASES = {
     "basic": case_basic,
     "workload": case_workload,
@@ -239,6 +291,8 @@ CASES = {
     "conflicts": case_conflicts,
     "mismatch": case_mismatch,
     "mixed": case_mixed,
+    "small_windows": case_small_windows,
+    "store_fill": case_store_fill,
 }
 
 
@@ -357,12 +411,33 @@ def same_sram_completions(plan):
     return sum(1 for srams in per_beat.values() if len(srams) != len(set(srams)))
 
 
+def part_words(plan):
+    """Most words of the slot that are part filled at a beat boundary."""
+    filled = {}
+    most = 0
+    for beat in plan.beats:
+        for re in beat.res:
+            prg = re.prg
+            total = plan.totals[(prg.carrier, prg.occasion)]
+            last = re.position + plan.carriers[prg.carrier].order
+            if last == total:
+                last = -(-total // model.WORD_LLRS) * model.WORD_LLRS
+            for position in range(re.position, last):
+                key = (prg.carrier, prg.occasion, position // model.WORD_LLRS)
+                filled[key] = filled.get(key, 0) + 1
+                if filled[key] == model.WORD_LLRS:
+                    del filled[key]
+        most = max(most, len(filled))
+    return most
+
+
 def summary(name, inputs, result, plans):
     windows = sum(len(plan.windows) for plan in plans)
     empty = sum(1 for plan in plans for window in plan.windows
                 if not any(len(owned) for owned in window.owned.values()))
     res = sum(len(plan.res) for plan in plans)
     three = across = same_sram = 0
+    parts = max(part_words(plan) for plan in plans)
     for plan in plans:
         counts = shared_words(plan)
         three += counts[0]
@@ -373,11 +448,12 @@ def summary(name, inputs, result, plans):
             f"windows {windows:4d} (zero-word {empty})  words {len(result.words):6d}  "
             f"STATUS {result.status:#05x}  y sat {stats['y_saturated'] / max(stats['res'], 1):.1%}  "
             f"LLR sat {stats['llr_saturated'] / max(stats['llrs'], 1):.1%}  "
-            f"3-PRG words {three} ({across} across windows)  same-SRAM beats {same_sram}")
+            f"3-PRG words {three} ({across} across windows)  same-SRAM beats {same_sram}  "
+            f"part words {parts}")
     if inputs.flags & FLAG_WORKLOAD:
         cycles = max(len(inputs.beats), len(result.words))
         line += f"\n{'':13s} minimum cycles {cycles}, {res / cycles:.3f} REs a cycle at best"
-    return line, dict(empty=empty, three=three, across=across, same_sram=same_sram)
+    return line, dict(empty=empty, three=three, across=across, same_sram=same_sram, parts=parts)
 
 
 # Case checks
@@ -395,12 +471,39 @@ def partial_codewords(result):
     return occasions
 
 
+# most part words that the staging store must hold at a beat boundary
+STORE_PART_WORDS = 21
+
+
+def terminating_failure(slot_result):
+    """The failing beat ends the slot itself, so no beat after it is dropped."""
+    return slot_result.beats_taken == slot_result.failing_beat + 1
+
+
+def small_window_run(result):
+    """Longest run of windows with one PRG per TRP in arrival order."""
+    longest = run = 0
+    for slot_result in result.slots:
+        counts = {}
+        for prg in slot_result.plan.prgs:
+            counts.setdefault(prg.window, [0, 0])[prg.trp] += 1
+        for window in range(len(slot_result.plan.windows)):
+            run = run + 1 if max(counts.get(window, [0, 0])) <= 1 else 0
+            longest = max(longest, run)
+    return longest
+
+
 def check_case(name, inputs, result, figures):
     expectations = {
         "short_prgs": lambda: figures["empty"] > 0 and figures["across"] > 0,
-        "tag_errors": lambda: (result.status == 0x6 and result.error_slot_count == 2
-                               and [s.tag_error for s in result.slots] == [True, False, True, False]
-                               and result.slots[2].failing_beat >= 0),
+        "tag_errors": lambda: (result.status == 0x7 and result.error_slot_count == 4
+                               and [s.tag_error for s in result.slots] == [True, False] * 4
+                               and result.slots[2].failing_beat >= 0
+                               and terminating_failure(result.slots[4])
+                               and not terminating_failure(result.slots[6])),
+        "small_windows": lambda: small_window_run(result) >= 16,
+        "store_fill": lambda: all(part_words(slot_result.plan) == STORE_PART_WORDS
+                                  for slot_result in result.slots),
         "mismatch": lambda: result.status == 0x30,
         "conflicts": lambda: figures["same_sram"] > 0,
         "scheme_b_odd": lambda: partial_codewords(result) == {0, 1},

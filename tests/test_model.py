@@ -387,6 +387,37 @@ def test_extra_beat_and_terminating_beat():
     assert result.status == 0x1
 
 
+def test_failing_beat_that_ends_the_slot():
+    # carrier 3 ends in symbol 2, carrier 0 sends the slot's last beat in symbol 3
+    first = only(config(num_prg=4, first_rbs=2, last_rbs=2, symbols={2: 12, 3: 12}), 0)
+    first[3] = config(num_prg=2, first_rbs=2, last_rbs=2, symbols={2: 12})
+    second = only(config(num_prg=2, first_rbs=2, last_rbs=2, symbols={5: 12}), 1)
+    generator = model.StimulusGenerator(3)
+    inputs = model.CaseInputs()
+    plans = []
+    for number, carriers in enumerate((first, second)):
+        plan = model.plan_slot(carriers)
+        for c, carrier in enumerate(carriers):
+            if carrier.active:
+                carrier.llr_count = (plan.totals[(c, 0)], 0)
+                carrier.weight_base = (128 * number + 32 * c, 128 * number + 32 * c)
+                inputs.registers += [(number, model.context_address(number, c, r), value)
+                                     for r, value in enumerate(carrier.registers())]
+        plan, weights, phases, beats = generator.slot(carriers)
+        plans.append(plan)
+        inputs.weights += [(number,) + entry for entry in weights]
+        inputs.phases += [(number,) + entry for entry in phases]
+        if number == 0:
+            # without the beat before it, the slot's last beat fails and ends the slot at once
+            beats = model.drop_beat(beats, len(beats) - 2)
+        inputs.beats += beats
+    result = model.run_case(inputs)
+    last = len(plans[0].beats) - 1
+    assert result.slots[0].failing_beat == last - 1 and result.slots[0].beats_taken == last
+    assert result.status == 0x1 and result.error_slot_count == 1
+    assert not result.slots[1].tag_error
+
+
 def test_count_mismatch_and_phase_order_flags():
     carriers = only(config(num_prg=3, first_rbs=2, last_rbs=2, symbols={2: 12, 3: 12}))
 
@@ -431,6 +462,7 @@ def test_case_files_round_trip():
             assert lines[-1] == "" and all(len(line) == width for line in lines[:-1])
         read, meta, expected = model.read_case(folder)
         assert meta[3] == len(inputs.beats) and meta[4] == len(result.words)
+        assert len(meta) == 9 and meta[8] == result.error_slot_count
         assert [(w.data, w.user, w.last) for w in expected] == \
                [(w.data, w.user, w.last) for w in result.words]
         assert model.run_case(read).words == result.words
