@@ -133,7 +133,65 @@ function-check:
 ci: model-check
 	$(MAKE) -j 2 --output-sync=target function-check ci-flow
 
+# Clock tree, routing and fill, timed at the slow and the fast corner
+FAST_LIB_GROUPS := AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120
+FAST_LIB_FILES := $(foreach vt,L R SL,$(foreach group,$(FAST_LIB_GROUPS),\
+  $(LIB_DIR)/asap7sc7p5t_$(subst _,_$(vt)VT_FF_nldm_,$(group)).lib.gz) $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_FF_nldm_220123.lib) $(MACRO_LIBS)
+CTS_MAX_SKEW := 35
+CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+CTS_SRAM_BUFFER := BUFx4_ASAP7_75t_L
+CTS_SRAM_EARLY := 40
+CTS_SRAM_BUFFER_DELAY := 45
+CTS_WIRE_DELAY := 0.6
+CTS_SETUP_MARGIN := 10
+CTS_HOLD_MARGIN := 15
+ROUTE_ADJUSTMENT := 0.25
+ROUTE_SETUP_MARGIN := 5
+ROUTE_HOLD_MARGIN := 10
+FILL_CELLS := $(foreach vt,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
+CTS_VARIABLES := FAST_LIB_FILES CTS_MAX_SKEW CTS_BUFFERS CTS_ROOT_BUFFER CTS_SRAM_BUFFER CTS_SRAM_EARLY \
+  CTS_SRAM_BUFFER_DELAY CTS_WIRE_DELAY CTS_SETUP_MARGIN CTS_HOLD_MARGIN
+ROUTE_VARIABLES := FAST_LIB_FILES ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN
+export $(CTS_VARIABLES) $(ROUTE_VARIABLES) FILL_CELLS
+
+$(eval $(call router_stage,4_1_cts,flow/cts.tcl,$(FLOW_DIR)/3_3_legalise.odb,$(SDC_FUNC) flow/corners.tcl,$(CTS_VARIABLES)))
+$(eval $(call router_stage,5_1_global_route,flow/global_route.tcl,$(FLOW_DIR)/4_1_cts.odb,$(SDC_FUNC) flow/corners.tcl,\
+  $(ROUTE_VARIABLES)))
+$(eval $(call router_stage,5_2_route,flow/route.tcl,$(FLOW_DIR)/5_1_global_route.odb,$(SDC_FUNC) flow/corners.tcl,\
+  $(ROUTE_VARIABLES)))
+$(eval $(call router_stage,6_1_finish,flow/finish.tcl,$(FLOW_DIR)/5_2_route.odb,,FILL_CELLS))
+
+# Merge the cells' layouts into the block's GDS; the SRAMs have none and stay empty cells
+PYTHON_EXE ?= python3
+GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS := $(FLOW_DIR)/$(DESIGN).gds
+$(GDS): $(FLOW_DIR)/6_1_finish.odb flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py $(FLOW_DIR)/6_1_finish.def $@ $(PLATFORM_DIR)/KLayout/asap7.lyt 'fakeram_.*' \
+	  $(LEF_FILES) -- $(GDS_FILES) > $(FLOW_DIR)/gds.log 2>&1 || { tail -5 $(FLOW_DIR)/gds.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/gds.log
+
+cts: $(FLOW_DIR)/4_1_cts.odb
+	scripts/slvt_share.sh $(FLOW_DIR)/4_1_cts.def $(SLVT_MAX_PCT)
+route: $(FLOW_DIR)/5_2_route.odb
+	scripts/slvt_share.sh $(FLOW_DIR)/5_2_route.def $(SLVT_MAX_PCT)
+finish: $(GDS)
+
+# Picture of the routed design, without fill and supply straps
+ROUTED_PICTURE := doc/images/routed.png
+routed-picture: $(FLOW_DIR)/5_2_route.odb
+	@mkdir -p $(dir $(ROUTED_PICTURE))
+	PICTURE_DEF=$(FLOW_DIR)/5_2_route.def PICTURE_FILE=$(CURDIR)/$(FLOW_DIR)/routed.png PICTURE_RESOLUTION=0.2 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture_routed.tcl > $(FLOW_DIR)/picture_routed.log 2>&1
+	convert $(FLOW_DIR)/routed.png -resize 1000x -colors 64 $(ROUTED_PICTURE)
+	@ls -l $(ROUTED_PICTURE)
+
+# Full sign-off of the finished block, both modes and every corner
+SIGNOFF_JOBS ?= 4
+signoff: $(GDS) $(SYNTH_NETLIST)
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN)
+
 # Stages still to be written
-cts route finish views signoff:
+views:
 	@echo "make $@: this stage of the flow is not written yet" >&2
 	@exit 1

@@ -137,3 +137,42 @@ Command                        Result
 Each stage writes a database and a DEF to ``build/flow/`` and is redone only when the content of its inputs
 changes: its script, the database before it and its own settings. The tools behind each step are named in
 ``tools/README.rst``.
+
+Clock tree and routing
+----------------------
+
+The clock tree is built after legalisation, with both ``clk`` and ``cfg_clk`` as roots. The tree builder
+balances every register of a clock, the gated ones included, to within ``CTS_MAX_SKEW``, so that the registers
+on port paths stay near the mean arrival from which the port budgets count. Clock wires are priced on M5 while
+the tree is built. The tree is made of LVT buffers (``BUFx4`` to ``BUFx12f``, with ``BUFx16f`` at the root).
+
+The SRAMs are taken off ``clk`` while the tree is built, because the tree builder would put them on a tree of
+their own, far from the flops that write them. Each SRAM then gets a buffer of its own beside its clock pin,
+fed from the ungated part of the ``clk`` tree at the net whose arrival leaves the SRAM ``CTS_SRAM_EARLY``
+ahead of the mean register arrival at the slow corner. Clocked early against the flops that feed it, each SRAM
+meets its 55 ps hold with few hold buffers, and its read data leave early.
+
+``scan_en`` gets a buffer tree of its own in the same stage, since it is held by case analysis in both modes
+and would otherwise keep its whole fanout. Once the tree stands, the functional constraints are read again
+with ``clock_tree_built`` set, so that every port budget counts from the mean arrival of the built tree, and
+setup is repaired at the slow corner and hold at the slow and fast corners with a margin.
+
+Global routing uses M2 to M7 for signals and clocks, M8 and M9 being left to the supply mesh. It stops with an
+error on overflow, and ``build/flow/reports/congestion.rpt`` then shows where. The design is repaired again
+on the global routes, then routed in detail, and the fill stage fills every free site with decap and filler
+cells of the row's threshold flavour. The GDS is merged from the final DEF by KLayout with the kit's cell
+layouts. The SRAMs have no layout in the kit and stay empty cells, which sign-off takes as black boxes.
+
+=============================  ====================================================================
+Command                        Result
+=============================  ====================================================================
+``make cts``                   clock tree and repair, ``build/flow/4_1_cts.odb``, SLVT share
+``make route``                 global and detailed routes, ``build/flow/5_2_route.odb``, SLVT share
+``make finish``                fill, final DEF and netlist, and ``build/flow/hoorn_dmp.gds``
+``make signoff``               all of the above and the full sign-off in ``build/signoff/hoorn_dmp``
+``make routed-picture``        ``doc/images/routed.png`` from the routed DEF
+=============================  ====================================================================
+
+The stage logs print the slack at each corner after every repair (lines that begin with ``CTS:`` and
+``Route:``), and the detailed router writes what its checker still finds to
+``build/flow/reports/route_drc.rpt``.

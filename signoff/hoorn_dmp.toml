@@ -5,7 +5,7 @@ patience = 3
 
 [files]
 synth = "build/flow/1_synth.v"
-def = "build/flow/final.def"
+def = "build/flow/6_1_finish.def"
 gds = "build/flow/hoorn_dmp.gds"
 
 [[mode]]
@@ -29,6 +29,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are inserted after the floorplan"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch on cfg_clk between the register port's flops and the core's flops in their shared scan chain, so that the chain shifts across the two clock trees"
 
 [[crossing]]
 scheme = "synchroniser"
