@@ -1,6 +1,7 @@
 # White-box checks outside the sign-off bench
 
-# make whitebox           register file, latency and throughput at RF_DEPTH 8, 16 and 24, SRAM alignment
+# make whitebox           register file, latency and throughput at RF_DEPTH 8, 16 and 24, late phase inputs,
+#                         SRAM alignment
 # make whitebox-selftest  the same checks on bad inputs, each of which must fail
 
 WHITEBOX_DIR ?= build/whitebox
@@ -23,16 +24,19 @@ $(WHITEBOX_DIR)/depth%/Vtb: $(WHITEBOX_DIR)/tb_depth%.sv $(SIM_RTL) $(SIM_MODELS
 
 # Bench with a register file whose writes land a cycle late
 $(WHITEBOX_DIR)/late/Vtb: $(SIM_BENCH) $(SIM_RTL) $(SIM_MODELS) $(WHITEBOX_PROBE) tests/whitebox/regfile_late.sv
+	@mkdir -p $(WHITEBOX_DIR)
 	verilator $(WHITEBOX_FLAGS) --top-module $(SIM_TOP) --Mdir $(WHITEBOX_DIR)/late -o Vtb $(SIM_MODELS) \
 	  $(filter-out rtl/dmp_regfile.sv,$(SIM_RTL)) tests/whitebox/regfile_late.sv $(WHITEBOX_PROBE) $(SIM_BENCH) \
 	  > $(WHITEBOX_DIR)/late.build.log 2>&1 || { grep %Error $(WHITEBOX_DIR)/late.build.log | head; exit 1; }
 
 # Directed register-file bench, on the design's register file and on the late one
 $(WHITEBOX_DIR)/regfile/Vtb: tests/whitebox/regfile_tb.sv rtl/dmp_pkg.sv rtl/dmp_clock_gate.sv rtl/dmp_regfile.sv $(SIM_MODELS)
+	@mkdir -p $(WHITEBOX_DIR)
 	verilator $(WHITEBOX_FLAGS) --top-module regfile_tb --Mdir $(WHITEBOX_DIR)/regfile -o Vtb $(SIM_MODELS) \
 	  rtl/dmp_pkg.sv rtl/dmp_clock_gate.sv rtl/dmp_regfile.sv $< > $(WHITEBOX_DIR)/regfile.build.log 2>&1
 
 $(WHITEBOX_DIR)/regfile_late/Vtb: tests/whitebox/regfile_tb.sv tests/whitebox/regfile_late.sv rtl/dmp_pkg.sv
+	@mkdir -p $(WHITEBOX_DIR)
 	verilator $(WHITEBOX_FLAGS) --top-module regfile_tb --Mdir $(WHITEBOX_DIR)/regfile_late -o Vtb \
 	  rtl/dmp_pkg.sv tests/whitebox/regfile_late.sv $< > $(WHITEBOX_DIR)/regfile_late.build.log 2>&1
 
@@ -53,22 +57,30 @@ whitebox: $(WHITEBOX_DIR)/regfile/Vtb $(foreach depth,$(WHITEBOX_DEPTHS),$(WHITE
 	  $(call WHITEBOX_JUDGE,$$log,WHITEBOX throughput,PASS); \
 	  grep "closest" $$log; \
 	  $(call WHITEBOX_JUDGE,$$log,WHITEBOX regfile: [0-9],PASS); \
-	  grep -E "WHITEBOX latency: [0-9]|write queue" $$log; \
+	  grep "WHITEBOX latency: " $$log | grep -v "maximum"; \
 	  $(call WHITEBOX_JUDGE,$$log,WHITEBOX latency: maximum,PASS); \
 	done; \
+	log=$(WHITEBOX_DIR)/late_phase.log; \
+	$(WHITEBOX_DIR)/depth16/Vtb +test=late_phase +cases=mixed,small_windows +period_ns=$(SIM_PERIOD) > $$log 2>&1 < /dev/null; \
+	grep "closest" $$log; \
+	$(call WHITEBOX_JUDGE,$$log,WHITEBOX regfile: [0-9],PASS); \
 	log=$(WHITEBOX_DIR)/alignment.log; \
 	$(WHITEBOX_DIR)/depth16/Vtb +test=conflicts +cases=conflicts +period_ns=$(SIM_PERIOD) > $$log 2>&1 < /dev/null; \
 	$(call WHITEBOX_JUDGE,$$log,WHITEBOX alignment,PASS); \
 	echo "whitebox: $$bad unexpected verdicts"; [ $$bad -eq 0 ]
 
-# Each check on a bad input: late register-file writes, a latency limit below the design's, a depth outside the range
+# Each check on a bad input: late register-file writes, a latency limit one cycle below the measured one, a depth
+# outside the range
 whitebox-selftest: $(WHITEBOX_DIR)/regfile_late/Vtb $(WHITEBOX_DIR)/late/Vtb $(WHITEBOX_DIR)/depth16/Vtb $(WHITEBOX_DIR)/depth4/Vtb
 	@bad=0; \
 	$(WHITEBOX_DIR)/regfile_late/Vtb > $(WHITEBOX_DIR)/selftest_regfile.log 2>&1; \
 	$(call WHITEBOX_JUDGE,$(WHITEBOX_DIR)/selftest_regfile.log,WHITEBOX regfile directed,FAIL); \
 	$(WHITEBOX_DIR)/late/Vtb +test=workload +cases=basic +period_ns=$(SIM_PERIOD) > $(WHITEBOX_DIR)/selftest_late.log 2>&1 < /dev/null; \
 	$(call WHITEBOX_JUDGE,$(WHITEBOX_DIR)/selftest_late.log,WHITEBOX regfile: [0-9],FAIL); \
-	$(WHITEBOX_DIR)/depth16/Vtb +test=workload +cases=$(WHITEBOX_CASE) +latency_limit=8 +period_ns=$(SIM_PERIOD) > $(WHITEBOX_DIR)/selftest_latency.log 2>&1 < /dev/null; \
+	$(WHITEBOX_DIR)/depth16/Vtb +test=workload +cases=$(WHITEBOX_CASE) +period_ns=$(SIM_PERIOD) > $(WHITEBOX_DIR)/selftest_measure.log 2>&1 < /dev/null; \
+	measured=$$(sed -n 's/^WHITEBOX latency: maximum \([0-9]*\) cycles.*/\1/p' $(WHITEBOX_DIR)/selftest_measure.log); \
+	if [ -z "$$measured" ]; then echo "no latency measured, see $(WHITEBOX_DIR)/selftest_measure.log"; bad=$$((bad + 1)); measured=1; fi; \
+	$(WHITEBOX_DIR)/depth16/Vtb +test=workload +cases=$(WHITEBOX_CASE) +latency_limit=$$((measured - 1)) +period_ns=$(SIM_PERIOD) > $(WHITEBOX_DIR)/selftest_latency.log 2>&1 < /dev/null; \
 	$(call WHITEBOX_JUDGE,$(WHITEBOX_DIR)/selftest_latency.log,WHITEBOX latency: maximum,FAIL); \
 	log=$(WHITEBOX_DIR)/selftest_depth4.log; \
 	$(WHITEBOX_DIR)/depth4/Vtb +test=workload +cases=$(WHITEBOX_CASE) +period_ns=$(SIM_PERIOD) > $$log 2>&1 < /dev/null; \
