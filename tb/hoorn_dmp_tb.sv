@@ -1801,6 +1801,33 @@ module hoorn_dmp_tb;
     if (data !== 32'h0)
       fail($sformatf("PORT_STATUS %h at the end of the port resets", data));
 
+    // A port reset while reg_ack is high takes it down at once, and the port is clean after it
+    $display("resets: port reset while reg_ack is high");
+    @(posedge cfg_clk);
+    #(DriveDelay);
+    reg_write = 1'b0;
+    reg_addr = AddrId;
+    reg_req = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+    end while (!reg_ack && waited < AccessCycles);
+    if (!reg_ack)
+      fail("no reg_ack for the read before the port reset");
+    #1.1;
+    cfg_rst_n = 1'b0;
+    repeat (2) @(posedge cfg_clk);
+    #(DriveDelay);
+    reg_req = 1'b0;
+    register_idle_inputs();
+    repeat (2) @(posedge cfg_clk);
+    #1.3;
+    cfg_rst_n = 1'b1;
+    register_access(1'b0, AddrId, '0, data, cut);
+    if (cut || data !== IdValue)
+      fail($sformatf("ID read after a port reset that cut reg_ack gives %h", data));
+
     // A request held through a port reset starts its access after the release, and test_mode
     // takes the two synchronizer edges out of both resets
     for (int mode = 0; mode < 2; mode++) begin
