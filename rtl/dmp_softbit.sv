@@ -44,6 +44,8 @@ module dmp_softbit
   logic [2:0][RING_BITS-1:0]   complete_address;
   logic [2:0][WINDOW_BITS-1:0] complete_window;
   logic [2:0][127:0]           complete_data;
+  logic [3:0]                  queue_free;
+  logic                        drain_ready;
   logic                        store_overflow;
 
   dmp_staging_store u_staging_store (
@@ -52,6 +54,8 @@ module dmp_softbit
     .scan_en          (scan_en),
     .fragment         (fragment),
     .origin           (origin),
+    .queue_free       (queue_free),
+    .drain_ready      (drain_ready),
     .complete_valid   (complete_valid),
     .complete_address (complete_address),
     .complete_window  (complete_window),
@@ -59,26 +63,31 @@ module dmp_softbit
     .overflow         (store_overflow)
   );
 
-  // Run 0's two words lie at consecutive ring addresses, so at most one of them and run 1's word meet
-  // in one SRAM's queue in a cycle.
-  logic [3:0]                  push_first;
-  logic [3:0][7:0]             first_row;
-  logic [3:0][WINDOW_BITS-1:0] first_window;
-  logic [3:0][127:0]           first_data;
-  logic [3:0]                  push_second;
+  // The whole words were sent only to SRAMs whose registers are empty in this cycle. The drained word
+  // takes its SRAM's register in a cycle in which no whole word does and the register has room.
+  logic [3:0]                  from_a;
+  logic [3:0]                  from_b;
+  logic [3:0]                  direct_here;
+  logic [3:0]                  drain_here;
+  logic [3:0]                  queue_room;
+  logic [3:0]                  push;
   logic [3:0]                  read_here;
 
   always_comb begin
+    drain_ready = 1'b0;
     for (int s = 0; s < 4; s++) begin
-      logic from_word0;
-      logic from_word1;
-      from_word0 = complete_valid[0] & (complete_address[0][1:0] == 2'(s));
-      from_word1 = complete_valid[1] & (complete_address[1][1:0] == 2'(s));
-      push_first[s] = from_word0 | from_word1;
-      first_row[s] = from_word0 ? complete_address[0][RING_BITS-1:2] : complete_address[1][RING_BITS-1:2];
-      first_window[s] = from_word0 ? complete_window[0] : complete_window[1];
-      first_data[s] = from_word0 ? complete_data[0] : complete_data[1];
-      push_second[s] = complete_valid[2] & (complete_address[2][1:0] == 2'(s));
+      from_a[s] = complete_valid[0] & (complete_address[0][1:0] == 2'(s));
+      from_b[s] = complete_valid[1] & (complete_address[1][1:0] == 2'(s));
+      direct_here[s] = from_a[s] | from_b[s];
+      drain_here[s] = complete_address[2][1:0] == 2'(s);
+      drain_ready = drain_ready | (drain_here[s] & ~direct_here[s] & queue_room[s]);
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      push[s] = direct_here[s] | (complete_valid[2] & drain_here[s]);
+      queue_free[s] = queue_room[s] & ~push[s];
       read_here[s] = read_valid & (read_address[1:0] == 2'(s));
     end
   end
@@ -91,18 +100,34 @@ module dmp_softbit
   logic [3:0]        queue_overflow;
 
   for (genvar s = 0; s < 4; s++) begin : g_queue
+    logic [7:0]             push_row;
+    logic [WINDOW_BITS-1:0] push_window;
+    logic [127:0]           push_data;
+
+    always_comb begin
+      if (from_a[s]) begin
+        push_row = complete_address[0][RING_BITS-1:2];
+        push_window = complete_window[0];
+        push_data = complete_data[0];
+      end else if (from_b[s]) begin
+        push_row = complete_address[1][RING_BITS-1:2];
+        push_window = complete_window[1];
+        push_data = complete_data[1];
+      end else begin
+        push_row = complete_address[2][RING_BITS-1:2];
+        push_window = complete_window[2];
+        push_data = complete_data[2];
+      end
+    end
+
     dmp_write_queue u_write_queue (
       .clk            (clk),
       .rst            (rst),
       .scan_en        (scan_en),
-      .push_first     (push_first[s]),
-      .first_row      (first_row[s]),
-      .first_window   (first_window[s]),
-      .first_data     (first_data[s]),
-      .push_second    (push_second[s]),
-      .second_row     (complete_address[2][RING_BITS-1:2]),
-      .second_window  (complete_window[2]),
-      .second_data    (complete_data[2]),
+      .push           (push[s]),
+      .push_row       (push_row),
+      .push_window    (push_window),
+      .push_data      (push_data),
       .read_here      (read_here[s]),
       .read_row       (read_address[RING_BITS-1:2]),
       .sram_ce        (sram_ce[s]),
@@ -111,6 +136,7 @@ module dmp_softbit
       .sram_wdata     (sram_wdata[s]),
       .written        (written[s]),
       .written_window (written_window[s]),
+      .room           (queue_room[s]),
       .overflow       (queue_overflow[s])
     );
   end

@@ -8,6 +8,8 @@ module dmp_staging_store
   input  logic                                            scan_en,
   input  fragment_t [3:0]                                 fragment,
   input  logic [(1<<WINDOW_BITS)-1:0][1:0][RING_BITS-1:0] origin,
+  input  logic [3:0]                                      queue_free,
+  input  logic                                            drain_ready,
   output logic [2:0]                                      complete_valid,
   output logic [2:0][RING_BITS-1:0]                       complete_address,
   output logic [2:0][WINDOW_BITS-1:0]                     complete_window,
@@ -15,356 +17,633 @@ module dmp_staging_store
   output logic                                            overflow
 );
 
-  localparam int ENTRIES = 32;
-  localparam int KEY_BITS = 3 + WORD_BITS;
+  localparam int BANKS = 3;
+  localparam int BANK_ENTRIES = 9;
+  localparam int ENTRIES = BANKS * BANK_ENTRIES;
+  localparam int COMPLETIONS = 5;
+  localparam int TALLY_BITS = $clog2(COMPLETIONS + 4);
+  localparam int KEY_BITS = 3 + RING_BITS;
 
   typedef logic [KEY_BITS-1:0] key_t;
 
-  // bit r set: at least r+1 spare entries
-  typedef logic [3:0] tally_t;
-
-  function automatic tally_t tally_sum(tally_t low, tally_t high);
-    tally_t sum;
-    sum[0] = low[0] | high[0];
-    sum[1] = low[1] | high[1] | (low[0] & high[0]);
-    sum[2] = low[2] | high[2] | (low[1] & high[0]) | (low[0] & high[1]);
-    sum[3] = low[3] | high[3] | (low[2] & high[0]) | (low[1] & high[1]) | (low[0] & high[2]);
-    return sum;
+  function automatic logic [BANK_ENTRIES-1:0] first_one(logic [BANK_ENTRIES-1:0] value);
+    logic [BANK_ENTRIES-1:0] result;
+    logic                    seen;
+    seen = 1'b0;
+    for (int e = 0; e < BANK_ENTRIES; e++) begin
+      result[e] = value[e] & ~seen;
+      seen = seen | value[e];
+    end
+    return result;
   endfunction
 
-  // store
+  // An entry holds a piece of a word: its LLRs where its mask is set and zeros elsewhere. A word has
+  // one piece unless two channels needed one bank in a cycle, and its pieces are joined by an OR when
+  // it is drained. Each entry is written only from its bank's bus.
   logic [ENTRIES-1:0]        entry_valid;
+  logic [ENTRIES-1:0]        entry_complete;
   key_t [ENTRIES-1:0]        entry_key;
   logic [ENTRIES-1:0][15:0]  entry_mask;
   logic [ENTRIES-1:0][127:0] entry_data;
 
-  // Cycle 11 works on keys and masks: it finds or allocates each fragment's entry, updates the masks
-  // and decides which words are complete. The data of fragments 0 to 2 follow in cycle 12, beside the
-  // complete-word read, so that the wide merge stays off the associative compare.
+  // The open word is the word that the last run of the last beat is filling. It takes the next
+  // fragments of its word without a search, so the store only sees the words at the ends of a run.
+  // It may share its word with pieces in the store.
+  logic                   open_valid;
+  key_t                   open_key;
+  logic [15:0]            open_mask;
+  logic [WINDOW_BITS-1:0] open_window;
+  logic [127:0]           open_data;
 
-  // fragment keys
+  // The open word's pieces in the store, and whether they complete it, are kept from the cycle in
+  // which it was chosen. Its pieces cannot change while it is open, because a fragment of its word
+  // joins it. No fragment joins an open word that its pieces complete: such a fragment can only
+  // belong to a later slot.
+  logic [ENTRIES-1:0]     open_hit;
+  logic                   open_full;
+
+  // The part words of a codeword lie in its current window and the carry word before it, less than
+  // a ring of words apart, so the low bits of the word index tell them apart.
   key_t [3:0] key;
 
   always_comb begin
     for (int f = 0; f < 4; f++) begin
-      key[f] = {fragment[f].carrier, fragment[f].occasion, fragment[f].word};
+      key[f] = {fragment[f].carrier, fragment[f].occasion, fragment[f].word[RING_BITS-1:0]};
     end
   end
 
-  // compare with the store
-  logic [3:0][ENTRIES-1:0] hit;
-  logic [2:0]              miss;
-
-  always_comb begin
-    for (int f = 0; f < 4; f++) begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        hit[f][e] = fragment[f].valid & entry_valid[e] & (entry_key[e] == key[f]);
-      end
-    end
-    for (int f = 0; f < 3; f++) begin
-      miss[f] = ~|hit[f];
-    end
-  end
-
-  // Run 1 is the first RE of a PRG of at least three REs. Its first word can share a key with a word of
-  // run 0, but its second word is always new, shares no key and is never complete.
+  // Group the fragments and the open word by word. Run 1's first word can join either word of run 0,
+  // and its second word is always new.
   logic same02;
   logic same12;
-
-  assign same02 = fragment[0].valid & fragment[2].valid & (key[0] == key[2]);
-  assign same12 = fragment[1].valid & fragment[2].valid & (key[1] == key[2]);
-
-  // merge masks within the cycle
-  logic [2:0][15:0] group_mask;
-  logic [2:0]       leader;
+  logic alone2;
+  logic open_to0;
+  logic open_to1;
+  logic open_to2;
+  logic busy;
+  logic open_alone;
 
   always_comb begin
-    group_mask[0] = fragment[0].mask | (same02 ? fragment[2].mask : 16'h0);
-    group_mask[1] = fragment[1].mask | (same12 ? fragment[2].mask : 16'h0);
-    group_mask[2] = fragment[2].mask | (same02 ? fragment[0].mask : 16'h0) | (same12 ? fragment[1].mask : 16'h0);
-    leader = {~same02 & ~same12, 2'b11};
+    same02 = fragment[0].valid & fragment[2].valid & (key[0] == key[2]);
+    same12 = fragment[1].valid & fragment[2].valid & (key[1] == key[2]);
+    alone2 = fragment[2].valid & ~same02 & ~same12;
+    open_to0 = open_valid & ~open_full & fragment[0].valid & (open_key == key[0]);
+    open_to1 = open_valid & ~open_full & fragment[1].valid & (open_key == key[1]);
+    open_to2 = open_valid & ~open_full & alone2 & (open_key == key[2]);
+    busy = fragment[0].valid | fragment[2].valid;
+    open_alone = (open_valid & open_full) | (open_valid & busy & ~open_to0 & ~open_to1 & ~open_to2);
   end
 
-  // find complete words
-  logic [2:0][15:0] stored_mask;
-  logic [2:0]       done;
+  // Three channels carry the grouped words: A the word of fragment 0, B that of fragment 1, and C that
+  // of fragment 2 or the open word when no fragment joins it. The open word is alone only when the
+  // beat starts a new PRG or its pieces complete it, and such a beat has no run 1. The crossbar leaves
+  // a fragment's LLRs outside its mask at zero, so the parts of a word join by an OR.
+  logic [2:0]                  channel_valid;
+  key_t [2:0]                  channel_key;
+  logic [2:0][15:0]            channel_mask;
+  logic [2:0][WINDOW_BITS-1:0] channel_window;
+  logic [2:0][127:0]           channel_data;
 
   always_comb begin
-    for (int f = 0; f < 3; f++) begin
-      stored_mask[f] = '0;
+    channel_valid[0] = fragment[0].valid;
+    channel_key[0] = key[0];
+    channel_mask[0] = fragment[0].mask | (open_to0 ? open_mask : 16'h0) | (same02 ? fragment[2].mask : 16'h0);
+    channel_window[0] = same02 ? fragment[2].window : fragment[0].window;
+    channel_valid[1] = fragment[1].valid;
+    channel_key[1] = key[1];
+    channel_mask[1] = fragment[1].mask | (open_to1 ? open_mask : 16'h0) | (same12 ? fragment[2].mask : 16'h0);
+    channel_window[1] = same12 ? fragment[2].window : fragment[1].window;
+    channel_valid[2] = alone2 | open_alone;
+    channel_key[2] = open_alone ? open_key : key[2];
+    channel_mask[2] = open_alone ? open_mask : fragment[2].mask | (open_to2 ? open_mask : 16'h0);
+    channel_window[2] = open_alone ? open_window : fragment[2].window;
+    channel_data[0] = fragment[0].data | (open_to0 ? open_data : 128'h0) | (same02 ? fragment[2].data : 128'h0);
+    channel_data[1] = fragment[1].data | (open_to1 ? open_data : 128'h0) | (same12 ? fragment[2].data : 128'h0);
+    channel_data[2] = (open_alone ? 128'h0 : fragment[2].data) | (open_alone | open_to2 ? open_data : 128'h0);
+  end
+
+  // Compare the fragments' own keys, not the grouped ones, to keep the compare near the registers. The
+  // pieces of an open word that completes now belong to channel C.
+  logic [ENTRIES-1:0]      unclaimed;
+  logic [2:0][ENTRIES-1:0] hit;
+  logic [2:0][15:0]        stored_mask;
+  logic [2:0]              whole;
+  logic [2:0]              full;
+
+  always_comb begin
+    unclaimed = entry_valid & ~entry_complete & ~(open_valid & open_full ? open_hit : '0);
+    for (int c = 0; c < 3; c++) begin
+      logic present;
+      present = (c == 2) ? alone2 : fragment[c].valid;
+      stored_mask[c] = '0;
       for (int e = 0; e < ENTRIES; e++) begin
-        stored_mask[f] = stored_mask[f] | (hit[f][e] ? entry_mask[e] : 16'h0);
+        hit[c][e] = present & unclaimed[e] & (entry_key[e] == key[c]);
+        stored_mask[c] = stored_mask[c] | (hit[c][e] ? entry_mask[e] : 16'h0);
       end
-      done[f] = fragment[f].valid & (&(group_mask[f] | stored_mask[f]));
+      whole[c] = &channel_mask[c];
+      full[c] = &(channel_mask[c] | stored_mask[c]);
+    end
+    if (open_alone) begin
+      hit[2] = open_hit;
+      full[2] = open_full;
     end
   end
 
-  // Keep four free entries ready in registers, one for each fragment, so that neither a count of the
-  // allocating fragments nor a search of the store stands between the compare and the entry updates.
-  // The next four are searched among the entries that are free and not offered now, so that an entry
-  // offered and not taken waits one cycle before it is offered again.
-  logic [3:0][ENTRIES-1:0] candidate;
-  logic [ENTRIES-1:0]      spare;
-  tally_t [ENTRIES-1:0]    below;
-  logic [3:0][ENTRIES-1:0] next_candidate;
-
-  assign spare = ~entry_valid & ~(candidate[0] | candidate[1] | candidate[2] | candidate[3]);
-
-  for (genvar d = 0; d <= 5; d++) begin : g_tally
-    tally_t [ENTRIES-1:0] tally;
-
-    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-      if (d == 0) begin : g_leaf
-        assign tally[e] = {3'b000, spare[e]};
-      end else if (e >= (1 << (d - 1))) begin : g_sum
-        assign tally[e] = tally_sum(g_tally[d-1].tally[e-(1<<(d-1))], g_tally[d-1].tally[e]);
-      end else begin : g_pass
-        assign tally[e] = g_tally[d-1].tally[e];
-      end
-    end
-  end
+  // The word of the last fragment stays open unless its run has reached the word's end or the word is
+  // whole. Its pieces are not looked at here: a word that they complete closes in the next cycle.
+  logic [3:0] last;
+  logic       reach_end;
+  logic [2:0] candidate;
+  logic       keep_open;
 
   always_comb begin
-    below[0] = '0;
-    for (int e = 1; e < ENTRIES; e++) begin
-      below[e] = g_tally[5].tally[e-1];
-    end
-    for (int e = 0; e < ENTRIES; e++) begin
-      next_candidate[0][e] = spare[e] & ~below[e][0];
-      next_candidate[1][e] = spare[e] & below[e][0] & ~below[e][1];
-      next_candidate[2][e] = spare[e] & below[e][1] & ~below[e][2];
-      next_candidate[3][e] = spare[e] & below[e][2] & ~below[e][3];
-    end
+    last[3] = fragment[3].valid;
+    last[2] = fragment[2].valid & ~fragment[3].valid;
+    last[1] = fragment[1].valid & ~fragment[2].valid;
+    last[0] = fragment[0].valid & ~fragment[1].valid & ~fragment[2].valid;
+    reach_end = (last[3] & fragment[3].mask[15]) | (last[2] & fragment[2].mask[15])
+              | (last[1] & fragment[1].mask[15]) | (last[0] & fragment[0].mask[15]);
+    candidate[0] = last[0] | (last[2] & same02);
+    candidate[1] = last[1] | (last[2] & same12);
+    candidate[2] = last[2] & alone2;
+    keep_open = busy & ~reach_end & ~|(candidate & whole);
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int f = 0; f < 4; f++) begin
-        candidate[f] <= ENTRIES'(1) << f;
-      end
-    end else begin
-      candidate <= next_candidate;
-    end
-  end
-
-  // allocate entries for new part words
-  logic [3:0]              allocate;
-  logic [3:0][ENTRIES-1:0] allocated;
-  logic                    store_full;
+  // ring addresses of the grouped words
+  logic [RING_BITS-1:0]      address0;
+  logic [RING_BITS-1:0]      address2;
+  logic [RING_BITS-1:0]      open_address;
+  logic [2:0][RING_BITS-1:0] channel_address;
 
   always_comb begin
-    for (int f = 0; f < 3; f++) begin
-      allocate[f] = fragment[f].valid & leader[f] & miss[f] & ~&group_mask[f];
+    address0 = origin[fragment[0].window][fragment[0].occasion] + fragment[0].word[RING_BITS-1:0];
+    address2 = origin[fragment[2].window][fragment[2].occasion] + fragment[2].word[RING_BITS-1:0];
+    open_address = origin[open_window][open_key[RING_BITS]] + open_key[RING_BITS-1:0];
+    channel_address[0] = same02 ? address2 : address0;
+    channel_address[1] = same12 ? address2 : address0 + RING_BITS'(1);
+    channel_address[2] = open_alone ? open_address : address2;
+  end
+
+  // Close every other word. A whole word of channel A or B goes straight to its SRAM when the SRAM's
+  // register is sure to be empty in the next cycle, and any other closed word is written into the
+  // store. The whole words of A and B lie at consecutive ring addresses, in different SRAMs.
+  logic [2:0] close;
+  logic [1:0] direct;
+  logic [2:0] write;
+  logic [2:0] completes;
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      close[c] = channel_valid[c] & ~(candidate[c] & keep_open);
     end
-    allocate[3] = fragment[3].valid;
+    for (int c = 0; c < 2; c++) begin
+      direct[c] = close[c] & whole[c] & queue_free[channel_address[c][1:0]];
+    end
+    write = close & {1'b1, ~direct};
+    completes = write & full;
+  end
+
+  // Each bank takes one write a cycle. A writing channel merges into the first piece of its word unless
+  // an earlier channel wants that piece's bank. The other writing channels take free entries in the
+  // remaining banks, in channel order and the bank with most free entries first.
+  logic [BANKS-1:0][BANK_ENTRIES-1:0] bank_free;
+  logic [BANKS-1:0][BANK_ENTRIES-1:0] bank_first;
+  logic [BANKS-1:0][3:0]              bank_count;
+  logic [BANKS-1:0][BANKS-1:0]        bank_better;
+  logic [2:0][BANKS-1:0]              hit_bank;
+  logic [2:0][BANKS-1:0]              wanted_bank;
+  logic [2:0][ENTRIES-1:0]            first_hit;
+  logic [BANKS-1:0]                   claimed;
+  logic [2:0]                         merge;
+  logic [2:0]                         allocate;
+  logic [2:0][1:0]                    turn;
+  logic [2:0][BANKS-1:0]              channel_bank;
+  logic [2:0][ENTRIES-1:0]            target;
+  logic [2:0][ENTRIES-1:0]            allocated;
+  logic [2:0]                         placed;
+  logic                               store_full;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_free[b] = ~entry_valid[b*BANK_ENTRIES +: BANK_ENTRIES];
+      bank_first[b] = first_one(bank_free[b]);
+      bank_count[b] = '0;
+      for (int e = 0; e < BANK_ENTRIES; e++) begin
+        bank_count[b] = bank_count[b] + 4'(bank_free[b][e]);
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      for (int other = 0; other < BANKS; other++) begin
+        bank_better[b][other] = (other < b) ? bank_count[other] >= bank_count[b] : bank_count[other] > bank_count[b];
+      end
+    end
+
+    // the bank of each channel's first piece, and that piece
+    for (int c = 0; c < 3; c++) begin
+      logic seen;
+      seen = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        hit_bank[c][b] = |hit[c][b*BANK_ENTRIES +: BANK_ENTRIES];
+        wanted_bank[c][b] = write[c] & hit_bank[c][b] & ~seen;
+        seen = seen | hit_bank[c][b];
+        first_hit[c][b*BANK_ENTRIES +: BANK_ENTRIES] = wanted_bank[c][b] ? first_one(hit[c][b*BANK_ENTRIES +: BANK_ENTRIES]) : '0;
+      end
+    end
+
+    // settle the merges
+    merge[0] = |wanted_bank[0];
+    merge[1] = |(wanted_bank[1] & ~wanted_bank[0]);
+    merge[2] = |(wanted_bank[2] & ~wanted_bank[0] & ~wanted_bank[1]);
+    claimed = wanted_bank[0] | wanted_bank[1] | wanted_bank[2];
+    allocate = write & ~merge;
+    turn[0] = 2'd0;
+    turn[1] = {1'b0, allocate[0]};
+    turn[2] = {1'b0, allocate[0]} + {1'b0, allocate[1]};
+
+    // the allocating channels take the unclaimed banks in order of their free entries
     store_full = 1'b0;
-    for (int f = 0; f < 4; f++) begin
-      allocated[f] = allocate[f] ? candidate[f] : '0;
-      store_full = store_full | (allocate[f] & ~|candidate[f]);
+    for (int c = 0; c < 3; c++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        logic [1:0] place;
+        place = '0;
+        for (int other = 0; other < BANKS; other++) begin
+          if (other != b && !claimed[other] && bank_better[b][other]) begin
+            place = place + 2'd1;
+          end
+        end
+        channel_bank[c][b] = merge[c] ? wanted_bank[c][b] : allocate[c] & ~claimed[b] & (place == turn[c]);
+      end
+      allocated[c] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        allocated[c][b*BANK_ENTRIES +: BANK_ENTRIES] = (allocate[c] & channel_bank[c][b]) ? bank_first[b] : '0;
+      end
+      target[c] = merge[c] ? first_hit[c] : allocated[c];
+      placed[c] = merge[c] | |allocated[c];
+      store_full = store_full | (write[c] & ~placed[c]);
     end
   end
 
-  // update keys and masks
-  logic [ENTRIES-1:0]        entry_allocated;
-  logic [ENTRIES-1:0]        entry_hit;
-  logic [ENTRIES-1:0][15:0]  merged_mask;
-  logic [ENTRIES-1:0]        entry_complete;
-  key_t [ENTRIES-1:0]        new_key;
-  logic [ENTRIES-1:0][15:0]  new_mask;
+  // write the keys of new pieces and the masks of all written pieces, and mark the pieces of words
+  // that complete
+  logic [ENTRIES-1:0]     entry_allocated;
+  logic [ENTRIES-1:0]     entry_targeted;
+  logic [ENTRIES-1:0]     entry_completed;
+  key_t [BANKS-1:0]       bank_key;
+  logic [BANKS-1:0][15:0] bank_mask;
 
   always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      entry_allocated[e] = 1'b0;
-      entry_hit[e] = 1'b0;
-      merged_mask[e] = entry_mask[e];
-      new_key[e] = '0;
-      new_mask[e] = '0;
-      for (int f = 0; f < 3; f++) begin
-        entry_hit[e] = entry_hit[e] | hit[f][e];
-        merged_mask[e] = merged_mask[e] | (hit[f][e] ? fragment[f].mask : 16'h0);
-        new_mask[e] = new_mask[e] | (allocated[f][e] ? group_mask[f] : 16'h0);
+    entry_allocated = allocated[0] | allocated[1] | allocated[2];
+    entry_targeted = target[0] | target[1] | target[2];
+    entry_completed = '0;
+    for (int c = 0; c < 3; c++) begin
+      entry_completed = entry_completed | (completes[c] & placed[c] ? hit[c] | allocated[c] : '0);
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      bank_key[b] = '0;
+      bank_mask[b] = '0;
+      for (int c = 0; c < 3; c++) begin
+        bank_key[b] = bank_key[b] | (channel_bank[c][b] ? channel_key[c] : '0);
+        bank_mask[b] = bank_mask[b] | (channel_bank[c][b] ? channel_mask[c] : 16'h0);
       end
-      for (int f = 0; f < 4; f++) begin
-        entry_allocated[e] = entry_allocated[e] | allocated[f][e];
-        new_key[e] = new_key[e] | (allocated[f][e] ? key[f] : '0);
-      end
-      new_mask[e] = new_mask[e] | (allocated[3][e] ? fragment[3].mask : 16'h0);
-      entry_complete[e] = entry_hit[e] & (&merged_mask[e]);
     end
   end
+
+  // take new pieces, and free the pieces of the drained word
+  logic               drained;
+  logic [ENTRIES-1:0] drained_group;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid <= '0;
+      entry_complete <= '0;
     end else begin
-      entry_valid <= entry_allocated | (entry_valid & ~entry_complete);
+      entry_valid <= (entry_valid | entry_allocated) & ~drained_group;
+      entry_complete <= (entry_complete | entry_completed) & ~drained_group;
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (entry_allocated[e]) begin
-        entry_key[e] <= new_key[e];
-        entry_mask[e] <= new_mask[e];
-      end else if (entry_hit[e]) begin
-        entry_mask[e] <= merged_mask[e];
+  // Open the key gate of the first free entry of each bank whenever a channel writes, so that no gate
+  // waits for the bank choice: a free entry's key is read only once the entry is taken. The masks load
+  // without a gate for the same reason. The LLRs follow a cycle later, a new piece taking all bytes so
+  // that those outside its mask are zero. Keys and LLRs are kept inverted, because the library's flops
+  // have an inverting output only, so the compare and the drain read them directly.
+  logic [ENTRIES-1:0]      slot_target;
+  logic [ENTRIES-1:0]      slot_allocated;
+  logic [BANKS-1:0][2:0]   slot_owner;
+  logic [2:0][15:0]        slot_mask;
+  logic [2:0][127:0]       slot_data;
+  logic [BANKS-1:0][15:0]  write_mask;
+  logic [BANKS-1:0][127:0] bank_data;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      write_mask[b] = '0;
+      bank_data[b] = '0;
+      for (int c = 0; c < 3; c++) begin
+        write_mask[b] = write_mask[b] | (slot_owner[b][c] ? slot_mask[c] : 16'h0);
+        bank_data[b] = bank_data[b] | (slot_owner[b][c] ? slot_data[c] : 128'h0);
       end
     end
   end
 
-  // ring address of words that complete
-  logic [1:0][RING_BITS-1:0] word_address;
+  logic [ENTRIES-1:0] key_enable;
 
   always_comb begin
-    word_address[0] = origin[fragment[0].window][fragment[0].occasion] + fragment[0].word[RING_BITS-1:0];
-    word_address[1] = origin[fragment[2].window][fragment[2].occasion] + fragment[2].word[RING_BITS-1:0];
-  end
-
-  // hand entries, fragments and complete words to cycle 12
-  logic [2:0][ENTRIES-1:0]     slot_entry;
-  logic [2:0]                  slot_done;
-  logic [2:0]                  slot_emit;
-  logic [2:0][15:0]            slot_mask;
-  logic [2:0][127:0]           slot_data;
-  logic                        slot_join02;
-  logic [2:0][RING_BITS-1:0]   slot_address;
-  logic [2:0][WINDOW_BITS-1:0] slot_window;
-  logic [ENTRIES-1:0]          leader_entry2;
-
-  always_comb begin
-    if (same02) begin
-      leader_entry2 = allocated[0];
-    end else if (same12) begin
-      leader_entry2 = allocated[1];
-    end else begin
-      leader_entry2 = allocated[2];
+    for (int b = 0; b < BANKS; b++) begin
+      key_enable[b*BANK_ENTRIES +: BANK_ENTRIES] = |write ? bank_first[b] : '0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      slot_entry <= '0;
-      slot_done <= '0;
-      slot_emit <= '0;
-    end else begin
-      slot_entry[0] <= hit[0] | allocated[0];
-      slot_entry[1] <= hit[1] | allocated[1];
-      slot_entry[2] <= hit[2] | leader_entry2;
-      slot_done <= done;
-      slot_emit[0] <= done[0] & ~same02;
-      slot_emit[1] <= done[1] & ~same12;
-      slot_emit[2] <= done[2];
-    end
-  end
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    localparam int BANK = e / BANK_ENTRIES;
 
-  always_ff @(posedge clk) begin
-    for (int f = 0; f < 3; f++) begin
-      slot_mask[f] <= fragment[f].mask;
-      slot_data[f] <= fragment[f].data;
-    end
-    slot_join02 <= same02;
-    slot_address[0] <= word_address[0];
-    slot_address[1] <= word_address[0] + RING_BITS'(1);
-    slot_address[2] <= word_address[1];
-    slot_window[0] <= fragment[0].window;
-    slot_window[1] <= fragment[1].window;
-    slot_window[2] <= fragment[2].window;
-  end
+    logic        key_clk;
+    key_t        key_inverted;
+    logic [15:0] mask_value;
 
-  // Merge the data of part words into their entries: fragments 0 to 2 in cycle 12, fragment 3 at
-  // once into its new entry. No entry is written by both in one cycle, because fragment 3 takes an
-  // entry that was free at the start of cycle 11.
-  logic [3:0][ENTRIES-1:0]   write_entry;
-  logic [3:0][15:0]          write_mask;
-  logic [3:0][127:0]         write_data;
-  logic [ENTRIES-1:0][15:0]  byte_write;
-  logic [ENTRIES-1:0][127:0] next_data;
+    dmp_clock_gate u_key_gate (
+      .clk         (clk),
+      .enable      (key_enable[e]),
+      .test_enable (scan_en),
+      .gated_clk   (key_clk)
+    );
 
-  always_comb begin
-    for (int f = 0; f < 3; f++) begin
-      write_entry[f] = slot_done[f] ? '0 : slot_entry[f];
-      write_mask[f] = slot_mask[f];
-      write_data[f] = slot_data[f];
+    always_ff @(posedge key_clk) begin
+      key_inverted <= ~bank_key[BANK];
     end
-    write_entry[3] = allocated[3];
-    write_mask[3] = fragment[3].mask;
-    write_data[3] = fragment[3].data;
-    for (int e = 0; e < ENTRIES; e++) begin
-      for (int j = 0; j < 16; j++) begin
-        logic [7:0] value;
-        byte_write[e][j] = 1'b0;
-        value = 8'h00;
-        for (int f = 0; f < 4; f++) begin
-          byte_write[e][j] = byte_write[e][j] | (write_entry[f][e] & write_mask[f][j]);
-          value = value | ((write_entry[f][e] & write_mask[f][j]) ? write_data[f][8*j +: 8] : 8'h00);
-        end
-        next_data[e][8*j +: 8] = value;
+
+    always_ff @(posedge clk) begin
+      if (entry_targeted[e]) begin
+        mask_value <= bank_mask[BANK] | (entry_allocated[e] ? 16'h0 : mask_value);
       end
     end
-  end
 
-  // Each byte of an entry has its own clock gate, so that a byte loads its fragment without a hold path.
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_data
     for (genvar j = 0; j < 16; j++) begin : g_byte
       logic       byte_clk;
-      logic [7:0] data;
+      logic [7:0] data_inverted;
 
       dmp_clock_gate u_gate (
         .clk         (clk),
-        .enable      (byte_write[e][j]),
+        .enable      (slot_allocated[e] | (slot_target[e] & write_mask[BANK][j])),
         .test_enable (scan_en),
         .gated_clk   (byte_clk)
       );
 
       always_ff @(posedge byte_clk) begin
-        data <= next_data[e][8*j +: 8];
+        data_inverted <= ~bank_data[BANK][8*j +: 8];
       end
 
-      assign entry_data[e][8*j +: 8] = data;
+      assign entry_data[e][8*j +: 8] = ~data_inverted;
     end
+
+    assign entry_key[e] = ~key_inverted;
+    assign entry_mask[e] = mask_value;
   end
 
-  // assemble complete words from the stored part and the fragments
-  logic [2:0][127:0] stored_data;
+  // keep the word that stays open
+  logic [15:0]            next_open_mask;
+  key_t                   next_open_key;
+  logic [WINDOW_BITS-1:0] next_open_window;
+  logic [127:0]           next_open_data;
 
   always_comb begin
-    for (int c = 0; c < 3; c++) begin
-      stored_data[c] = '0;
-      for (int e = 0; e < ENTRIES; e++) begin
-        stored_data[c] = stored_data[c] | (slot_entry[c][e] ? entry_data[e] : 128'h0);
-      end
-    end
-    for (int j = 0; j < 16; j++) begin
-      complete_data[0][8*j +: 8] = slot_mask[0][j] ? slot_data[0][8*j +: 8] : stored_data[0][8*j +: 8];
-      complete_data[1][8*j +: 8] = slot_mask[1][j] ? slot_data[1][8*j +: 8] : stored_data[1][8*j +: 8];
-      if (slot_mask[2][j]) begin
-        complete_data[2][8*j +: 8] = slot_data[2][8*j +: 8];
-      end else if (slot_join02 & slot_mask[0][j]) begin
-        complete_data[2][8*j +: 8] = slot_data[0][8*j +: 8];
-      end else begin
-        complete_data[2][8*j +: 8] = stored_data[2][8*j +: 8];
-      end
+    if (last[3]) begin
+      next_open_key = key[3];
+      next_open_mask = fragment[3].mask;
+      next_open_window = fragment[3].window;
+      next_open_data = fragment[3].data;
+    end else if (candidate[2]) begin
+      next_open_key = channel_key[2];
+      next_open_mask = channel_mask[2];
+      next_open_window = channel_window[2];
+      next_open_data = channel_data[2];
+    end else if (candidate[1]) begin
+      next_open_key = channel_key[1];
+      next_open_mask = channel_mask[1];
+      next_open_window = channel_window[1];
+      next_open_data = channel_data[1];
+    end else begin
+      next_open_key = channel_key[0];
+      next_open_mask = channel_mask[0];
+      next_open_window = channel_window[0];
+      next_open_data = channel_data[0];
     end
   end
 
-  assign complete_valid = slot_emit;
-  assign complete_address = slot_address;
-  assign complete_window = slot_window;
-  assign overflow = store_full;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_valid <= 1'b0;
+    end else if (busy) begin
+      open_valid <= ~reach_end & ~|(candidate & whole);
+    end else if (open_full) begin
+      open_valid <= 1'b0;
+    end
+  end
 
-  // check the rules of run 1 that the store relies on
+  // keep the pieces of the word that stays open
+  logic [ENTRIES-1:0] next_open_hit;
+  logic               next_open_full;
+
+  always_comb begin
+    if (last[3]) begin
+      next_open_hit = '0;
+      next_open_full = 1'b0;
+    end else if (candidate[2]) begin
+      next_open_hit = hit[2];
+      next_open_full = full[2];
+    end else if (candidate[1]) begin
+      next_open_hit = hit[1];
+      next_open_full = full[1];
+    end else begin
+      next_open_hit = hit[0];
+      next_open_full = full[0];
+    end
+  end
+
+  logic open_clk;
+
+  dmp_clock_gate u_open_gate (
+    .clk         (clk),
+    .enable      (keep_open),
+    .test_enable (scan_en),
+    .gated_clk   (open_clk)
+  );
+
+  always_ff @(posedge open_clk) begin
+    open_key <= next_open_key;
+    open_mask <= next_open_mask;
+    open_window <= next_open_window;
+    open_data <= next_open_data;
+    open_hit <= next_open_hit;
+    open_full <= next_open_full;
+  end
+
+  // hand the new pieces, the whole word and the completions to cycle 12
+  logic [1:0]                  slot_direct;
+  logic [2:0]                  slot_complete;
+  logic [2:0][ENTRIES-1:0]     slot_group;
+  logic [2:0][RING_BITS-1:0]   slot_address;
+  logic [2:0][WINDOW_BITS-1:0] slot_window;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_target <= '0;
+      slot_allocated <= '0;
+      slot_direct <= '0;
+      slot_complete <= '0;
+    end else begin
+      slot_target <= entry_targeted;
+      slot_allocated <= entry_allocated;
+      slot_direct <= direct;
+      slot_complete <= completes & placed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int c = 0; c < 3; c++) begin
+        slot_owner[b][c] <= channel_bank[c][b];
+      end
+    end
+    for (int c = 0; c < 3; c++) begin
+      slot_mask[c] <= channel_mask[c];
+      slot_data[c] <= channel_data[c];
+      slot_group[c] <= hit[c] | allocated[c];
+      slot_address[c] <= channel_address[c];
+      slot_window[c] <= channel_window[c];
+    end
+  end
+
+  // queue complete words with their pieces, ring address and window
+  typedef struct packed {
+    logic [ENTRIES-1:0]     group;
+    logic [RING_BITS-1:0]   address;
+    logic [WINDOW_BITS-1:0] window;
+  } completion_t;
+
+  completion_t [COMPLETIONS-1:0] completion;
+  logic [TALLY_BITS-1:0]         completion_count;
+  logic [TALLY_BITS-1:0]         completion_kept;
+  logic [TALLY_BITS-1:0]         completion_filled;
+  logic                          completion_overflow;
+  completion_t [2:0]             completion_new;
+  completion_t [COMPLETIONS-1:0] completion_following;
+
+  always_comb begin
+    drained = (completion_count != '0) & drain_ready;
+    drained_group = drained ? completion[0].group : '0;
+    completion_kept = completion_count - TALLY_BITS'(drained);
+    completion_filled = completion_kept + TALLY_BITS'(slot_complete[0]) + TALLY_BITS'(slot_complete[1])
+                      + TALLY_BITS'(slot_complete[2]);
+    completion_overflow = completion_filled > TALLY_BITS'(COMPLETIONS);
+    for (int c = 0; c < 3; c++) begin
+      completion_new[c] = '{group: slot_group[c], address: slot_address[c], window: slot_window[c]};
+    end
+    completion_following = {completion_t'('0), completion[COMPLETIONS-1:1]};
+  end
+
+  for (genvar i = 0; i < COMPLETIONS; i++) begin : g_completion
+    logic        load;
+    logic        completion_clk;
+    completion_t value;
+    completion_t next_value;
+
+    always_comb begin
+      logic [TALLY_BITS-1:0] place0;
+      logic [TALLY_BITS-1:0] place1;
+      logic [TALLY_BITS-1:0] place2;
+      place0 = completion_kept;
+      place1 = completion_kept + TALLY_BITS'(slot_complete[0]);
+      place2 = place1 + TALLY_BITS'(slot_complete[1]);
+      load = 1'b1;
+      if (slot_complete[0] && place0 == TALLY_BITS'(i)) begin
+        next_value = completion_new[0];
+      end else if (slot_complete[1] && place1 == TALLY_BITS'(i)) begin
+        next_value = completion_new[1];
+      end else if (slot_complete[2] && place2 == TALLY_BITS'(i)) begin
+        next_value = completion_new[2];
+      end else begin
+        next_value = completion_following[i];
+        load = drained & (i < COMPLETIONS - 1);
+      end
+    end
+
+    dmp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (completion_clk)
+    );
+
+    always_ff @(posedge completion_clk) begin
+      value <= next_value;
+    end
+
+    assign completion[i] = value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      completion_count <= '0;
+    end else if (completion_overflow) begin
+      completion_count <= TALLY_BITS'(COMPLETIONS);
+    end else begin
+      completion_count <= completion_filled;
+    end
+  end
+
+  // join the pieces of the drained word
+  logic [127:0] drain_data;
+
+  always_comb begin
+    drain_data = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      drain_data = drain_data | (completion[0].group[e] ? entry_data[e] : 128'h0);
+    end
+  end
+
+  // the whole words of channels A and B, and the drained word once its queue takes it
+  assign complete_valid = {drained, slot_direct};
+  assign complete_address = {completion[0].address, slot_address[1], slot_address[0]};
+  assign complete_window = {completion[0].window, slot_window[1], slot_window[0]};
+  assign complete_data = {drain_data, slot_data[1], slot_data[0]};
+  assign overflow = store_full | completion_overflow;
+
+  // check the rules that the store relies on
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(fragment[3].valid & |hit[3]))
+      logic found3;
+      found3 = 1'b0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        found3 = found3 | (entry_valid[e] & ~entry_complete[e] & (entry_key[e] == key[3]));
+      end
+      assert (!(fragment[3].valid & found3))
         else $error("run 1 second word found in the store");
-      assert (!(fragment[3].valid & ((fragment[0].valid & (key[0] == key[3])) | (fragment[1].valid & (key[1] == key[3])))))
-        else $error("run 1 second word shared with run 0");
+      assert (!(fragment[3].valid & ((fragment[0].valid & (key[0] == key[3])) | (fragment[1].valid & (key[1] == key[3]))
+                                     | (open_valid & (open_key == key[3])))))
+        else $error("run 1 second word shared with run 0 or the open word");
       assert (!(fragment[3].valid & (&fragment[3].mask)))
         else $error("run 1 second word complete");
-      assert (!(done[2] & same12))
-        else $error("run 0 second word completed with run 1");
+      for (int f = 0; f < 4; f++) begin
+        for (int j = 0; j < 16; j++) begin
+          assert (!(fragment[f].valid & ~fragment[f].mask[j] & (fragment[f].data[8*j +: 8] != 8'h00)))
+            else $error("fragment %0d has LLRs outside its mask", f);
+        end
+      end
+      assert (!(open_alone & fragment[2].valid))
+        else $error("open word and run 1 both on channel C");
+      assert (!(open_valid & open_full & fragment[2].valid))
+        else $error("run 1 beside an open word that completes");
+      for (int e = 0; e < ENTRIES; e++) begin
+        assert (!open_valid || open_hit[e] == (entry_valid[e] & ~entry_complete[e] & (entry_key[e] == open_key)))
+          else $error("open word's pieces changed while it was open");
+      end
+      assert (!(slot_direct[0] & slot_direct[1] & (slot_address[0][1:0] == slot_address[1][1:0])))
+        else $error("two whole words for one SRAM");
       assert (!store_full)
         else $error("staging store overflow");
+      assert (!completion_overflow)
+        else $error("completion queue overflow");
     end
   end
 

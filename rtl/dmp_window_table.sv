@@ -38,12 +38,30 @@ module dmp_window_table
   assign window_ready = ~slot_valid[accept_pointer] & (free_words >= total);
   assign accept = window_valid & window_ready;
 
-  // hand complete windows to the reader in order
-  logic release_window;
+  // Hand complete windows to the reader in order. A window without words is passed over: it goes
+  // with the window behind it when that one can be offered, and is dropped on its own otherwise. The
+  // reader takes one window a cycle, so it would lose a cycle to every window without words.
+  logic [WINDOW_BITS-1:0] behind_pointer;
+  logic                   head_done;
+  logic                   head_empty;
+  logic                   behind_done;
+  logic                   behind_empty;
+  logic                   offer_behind;
+  logic                   release_window;
+  logic                   drop_empty;
 
-  assign ready_valid = slot_valid[ready_pointer] & (remaining[ready_pointer] == '0);
-  assign ready_window = slot_window[ready_pointer];
-  assign release_window = ready_valid & ready_ready;
+  always_comb begin
+    behind_pointer = ready_pointer + WINDOW_BITS'(1);
+    head_done = slot_valid[ready_pointer] & (remaining[ready_pointer] == '0);
+    head_empty = (slot_window[ready_pointer].words0 == '0) & (slot_window[ready_pointer].words1 == '0);
+    behind_done = slot_valid[behind_pointer] & (remaining[behind_pointer] == '0);
+    behind_empty = (slot_window[behind_pointer].words0 == '0) & (slot_window[behind_pointer].words1 == '0);
+    offer_behind = head_done & head_empty & behind_done & ~behind_empty;
+    ready_valid = (head_done & ~head_empty) | offer_behind;
+    ready_window = offer_behind ? slot_window[behind_pointer] : slot_window[ready_pointer];
+    release_window = ready_valid & ready_ready;
+    drop_empty = head_done & head_empty & ~offer_behind;
+  end
 
   // count the words that reach the SRAMs
   logic [SLOTS-1:0][2:0] landed;
@@ -66,9 +84,12 @@ module dmp_window_table
       free_words <= (RING_BITS+1)'(1 << RING_BITS);
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
+        logic leaves;
+        leaves = ((release_window | drop_empty) & (ready_pointer == WINDOW_BITS'(s)))
+               | (release_window & offer_behind & (behind_pointer == WINDOW_BITS'(s)));
         if (accept & (accept_pointer == WINDOW_BITS'(s))) begin
           slot_valid[s] <= 1'b1;
-        end else if (release_window & (ready_pointer == WINDOW_BITS'(s))) begin
+        end else if (leaves) begin
           slot_valid[s] <= 1'b0;
         end
       end
@@ -76,7 +97,9 @@ module dmp_window_table
         accept_pointer <= accept_pointer + WINDOW_BITS'(1);
         head <= head + total[RING_BITS-1:0];
       end
-      if (release_window) begin
+      if (release_window & offer_behind) begin
+        ready_pointer <= ready_pointer + WINDOW_BITS'(2);
+      end else if (release_window | drop_empty) begin
         ready_pointer <= ready_pointer + WINDOW_BITS'(1);
       end
       free_words <= free_words - (accept ? total : '0) + {{RING_BITS{1'b0}}, read_valid};

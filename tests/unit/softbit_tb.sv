@@ -355,6 +355,7 @@ module softbit_tb;
   // coverage of the cases that the vectors aim at
   int store_peak;
   int queue_peak;
+  int completion_peak;
   int double_push [4][4];
   int pending_double [4];
   int pending_age [4];
@@ -365,7 +366,23 @@ module softbit_tb;
   int gap_long;
   int ready_low;
   int reused_key;
-  logic [31:0] completed_before;
+  int held_key;
+  logic [2:0] completed_before;
+  logic [2:0][12:0] completed_key;
+  int drained_words;
+  int drain_held;
+  int open_joins;
+  int open_completed;
+  int second_pieces;
+
+  function automatic int queue_count(input int s);
+    case (s)
+      0: return int'(u_softbit.g_queue[0].u_write_queue.held);
+      1: return int'(u_softbit.g_queue[1].u_write_queue.held);
+      2: return int'(u_softbit.g_queue[2].u_write_queue.held);
+      default: return int'(u_softbit.g_queue[3].u_write_queue.held);
+    endcase
+  endfunction
 
   always @(posedge clk) begin
     if (!rst) begin
@@ -374,20 +391,23 @@ module softbit_tb;
       if (occupancy > store_peak) begin
         store_peak <= occupancy;
       end
-      if (int'(u_softbit.g_queue[0].u_write_queue.count) > queue_peak) begin
-        queue_peak <= int'(u_softbit.g_queue[0].u_write_queue.count);
+      if (int'(u_softbit.u_staging_store.completion_count) > completion_peak) begin
+        completion_peak <= int'(u_softbit.u_staging_store.completion_count);
       end
-      if (int'(u_softbit.g_queue[1].u_write_queue.count) > queue_peak) begin
-        queue_peak <= int'(u_softbit.g_queue[1].u_write_queue.count);
+      if (int'(u_softbit.g_queue[0].u_write_queue.held) > queue_peak) begin
+        queue_peak <= int'(u_softbit.g_queue[0].u_write_queue.held);
       end
-      if (int'(u_softbit.g_queue[2].u_write_queue.count) > queue_peak) begin
-        queue_peak <= int'(u_softbit.g_queue[2].u_write_queue.count);
+      if (int'(u_softbit.g_queue[1].u_write_queue.held) > queue_peak) begin
+        queue_peak <= int'(u_softbit.g_queue[1].u_write_queue.held);
       end
-      if (int'(u_softbit.g_queue[3].u_write_queue.count) > queue_peak) begin
-        queue_peak <= int'(u_softbit.g_queue[3].u_write_queue.count);
+      if (int'(u_softbit.g_queue[2].u_write_queue.held) > queue_peak) begin
+        queue_peak <= int'(u_softbit.g_queue[2].u_write_queue.held);
+      end
+      if (int'(u_softbit.g_queue[3].u_write_queue.held) > queue_peak) begin
+        queue_peak <= int'(u_softbit.g_queue[3].u_write_queue.held);
       end
 
-      // two words into one queue, and where the reader is in the next four cycles
+      // a word pushed behind another in one queue, and where the reader is in the next four cycles
       for (int s = 0; s < 4; s++) begin
         if (pending_double[s] >= 0) begin
           if (read_valid && int'(read_address[1:0]) == s) begin
@@ -399,9 +419,29 @@ module softbit_tb;
             pending_age[s]++;
           end
         end
-        if (u_softbit.push_first[s] && u_softbit.push_second[s]) begin
+        if (u_softbit.push[s] && queue_count(s) != 0) begin
           pending_double[s] = s;
           pending_age[s] = 0;
+        end
+      end
+
+      // words drained from the store, drains held back by their queue, and words that the open word joined
+      if (u_softbit.u_staging_store.drained) begin
+        drained_words++;
+      end
+      if (u_softbit.u_staging_store.completion_count != '0 && !u_softbit.drain_ready) begin
+        drain_held++;
+      end
+      if (u_softbit.u_staging_store.open_to0 || u_softbit.u_staging_store.open_to1
+          || u_softbit.u_staging_store.open_to2) begin
+        open_joins++;
+      end
+      if (u_softbit.u_staging_store.open_valid && u_softbit.u_staging_store.open_full) begin
+        open_completed++;
+      end
+      for (int c = 0; c < 3; c++) begin
+        if (u_softbit.u_staging_store.allocate[c] && u_softbit.u_staging_store.hit[c] != '0) begin
+          second_pieces++;
         end
       end
 
@@ -415,16 +455,27 @@ module softbit_tb;
         wraps++;
       end
 
-      // a fragment that finds its key in an entry that completed one cycle before
+      // a fragment of a word that completed one cycle before, or whose key a complete word still holds
       for (int f = 0; f < 4; f++) begin
-        for (int e = 0; e < 32; e++) begin
-          if (fragment[f].valid && completed_before[e]
-              && u_softbit.u_staging_store.entry_key[e] == {fragment[f].carrier, fragment[f].occasion, fragment[f].word}) begin
+        logic [12:0] fragment_key;
+        fragment_key = {fragment[f].carrier, fragment[f].occasion, fragment[f].word[9:0]};
+        for (int c = 0; c < 3; c++) begin
+          if (fragment[f].valid && completed_before[c] && completed_key[c] == fragment_key) begin
             reused_key++;
           end
         end
+        for (int e = 0; e < $size(u_softbit.u_staging_store.entry_complete); e++) begin
+          if (fragment[f].valid && u_softbit.u_staging_store.entry_complete[e]
+              && u_softbit.u_staging_store.entry_key[e] == fragment_key) begin
+            held_key++;
+          end
+        end
       end
-      completed_before <= u_softbit.u_staging_store.entry_complete;
+      for (int c = 0; c < 3; c++) begin
+        completed_before[c] <= (c < 2 && u_softbit.u_staging_store.direct[c % 2]) | u_softbit.u_staging_store.completes[c]
+                             | (u_softbit.u_staging_store.candidate[c] & u_softbit.u_staging_store.full[c]);
+        completed_key[c] <= u_softbit.u_staging_store.channel_key[c];
+      end
 
       if (llr_tvalid && !llr_tready) begin
         ready_low++;
@@ -439,11 +490,10 @@ module softbit_tb;
     end
   end
 
-  // The reader must not leave a cycle unused while a complete window with words waits. Taking a
-  // window without words costs a cycle only right after another one.
+  // The reader must not leave a cycle unused while a complete window with words waits. A window
+  // without words costs a cycle only right after another one, when the window table drops it alone.
   int  dead_cycles;
   int  zero_in_row;
-  logic taken_zero;
 
   function automatic logic words_waiting();
     logic [WINDOW_BITS-1:0] slot;
@@ -461,13 +511,13 @@ module softbit_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (rst) begin
-      taken_zero <= 1'b0;
-    end else begin
-      logic zero_taken_now;
-      zero_taken_now = ready_valid && ready_ready && ready_window.words0 == '0 && ready_window.words1 == '0;
+    if (!rst) begin
+      if (ready_valid && ready_window.words0 == '0 && ready_window.words1 == '0) begin
+        errors++;
+        $display("ERROR: cycle %0d: a window without words offered to the reader", cycle);
+      end
       if (u_output.room && !u_output.issue && words_waiting()) begin
-        if (zero_taken_now && taken_zero) begin
+        if (u_softbit.u_window_table.drop_empty) begin
           zero_in_row++;
         end else begin
           dead_cycles++;
@@ -476,9 +526,6 @@ module softbit_tb;
             $display("ERROR: cycle %0d: no read while a complete window waits", cycle);
           end
         end
-      end
-      if (ready_valid && ready_ready) begin
-        taken_zero <= zero_taken_now;
       end
     end
   end
@@ -546,8 +593,8 @@ module softbit_tb;
     end
 
     // report the measured latencies and what the run covered
-    $display("softbit: %0d cycles, store peak %0d entries, queue peak %0d words", cycle, store_peak,
-             queue_peak);
+    $display("softbit: %0d cycles, store peak %0d entries, queue peak %0d words, %0d complete words waiting at most",
+             cycle, store_peak, queue_peak, completion_peak);
     for (int d = 3; d < 16; d++) begin
       if (latency_count[d] != 0) begin
         $display("softbit: %0d words written %0d cycles after the lanes", latency_count[d], d);
@@ -558,8 +605,13 @@ module softbit_tb;
     end
     $display("softbit: %0d cycles with two fragments of one word, %0d windows without words, %0d ring wraps",
              same_key, zero_windows, wraps);
-    $display("softbit: %0d keys reused one cycle after completing, %0d single-cycle and %0d long ready gaps",
-             reused_key, gap_single, gap_long);
+    $display("softbit: %0d keys reused one cycle after completing, %0d while a complete word held the key",
+             reused_key, held_key);
+    $display("softbit: %0d single-cycle and %0d long ready gaps", gap_single, gap_long);
+    $display("softbit: %0d words drained from the store, %0d cycles with a drain held back, %0d fragments joined the open word",
+             drained_words, drain_held, open_joins);
+    $display("softbit: %0d open words completed by their pieces, %0d second pieces for a busy bank", open_completed,
+             second_pieces);
     $display("softbit: %0d read cycles spent on a second window without words", zero_in_row);
     missing = 0;
     for (int a = 0; a < 4; a++) begin
@@ -568,7 +620,7 @@ module softbit_tb;
       for (int s = 0; s < 4; s++) begin
         hits += double_push[s][a];
       end
-      $display("softbit: two words in one queue with the reader on it %0d cycles later: %0d", a, hits);
+      $display("softbit: a word pushed behind another with the reader on it %0d cycles later: %0d", a, hits);
       if (hits == 0) begin
         missing++;
       end
@@ -576,7 +628,8 @@ module softbit_tb;
     if (latency_count[3] == 0) begin
       missing++;
     end
-    if (same_key == 0 || zero_windows == 0 || wraps == 0 || reused_key == 0 || gap_single == 0 || gap_long == 0) begin
+    if (same_key == 0 || zero_windows == 0 || wraps == 0 || reused_key == 0 || gap_single == 0 || gap_long == 0
+        || drained_words == 0 || drain_held == 0 || open_joins == 0 || open_completed == 0 || second_pieces == 0) begin
       missing++;
     end
     if (missing != 0) begin
