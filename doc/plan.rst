@@ -260,8 +260,8 @@ Unit                Job
 ``u_lane0/1``       combine, round, scale, max-log LLRs
 ``u_crossbar``      places each RE's LLRs in a 32-slot window at its position
                     modulo 16, two runs in a beat that spans two PRGs
-``u_softbit``       staging store, carry words, ring of 1,024 words over four
-                    fakeram_256x128, write queues
+``u_softbit``       open word, staging store, completion queue, ring of 1,024
+                    words over four fakeram_256x128, SRAM write registers
 ``u_output``        window reader, 4:1 word select, three-word skid queue,
                     output register
 ==================  =========================================================
@@ -316,13 +316,17 @@ Cycle  Stage
 7-8    scale and threshold products
 9      max-log LLRs, 8-bit saturation
 10     crossbar into the 32-slot window
-11     key compare, fill masks and complete words in the staging store
-12     complete word into the SRAM write queue, or LLRs into the store
-13     SRAM write
+11     grouping with the open word, key compare, fill masks, complete words
+12     whole word into the SRAM write register, or LLRs into the store
+13     SRAM write, and a word completed in the store into its write register
+14     SRAM write of a word completed in the store
 =====  ====================================================================
 
-The requirement is 14 cycles at most without backpressure. Between the input
-register and the SRAM write nothing stalls: every stall is taken at the input,
+The requirement is 14 cycles at most without backpressure, counted until the
+LLRs are in the soft-bit buffer, which is the four SRAMs together with their
+staging flops (the open word, the staging store and the SRAM write registers).
+Every LLR is there by the end of cycle 12. Between the input register and the
+SRAM write nothing stalls: every stall is taken at the input,
 where the sequencer lets a beat in only when its register-file entries are
 written and its windows have space in the ring.
 
@@ -330,40 +334,70 @@ Soft-bit buffer
 ~~~~~~~~~~~~~~~
 
 The crossbar turns each beat into at most four word fragments (a word index,
-16 LLRs and a 16-bit fill mask). The staging store holds every part-filled
-word with its mask, keyed by carrier, occasion and word index. A fragment is
-merged with the stored part of its word, and a word whose mask is full is
-written to the ring. The final RE of a codeword marks the word's remaining
-positions as filled with zeros. A word that three PRGs share, or that a PRG
-shares with the next window, is joined the same way, so no word is written
-before all its positions are known.
+16 LLRs and a 16-bit fill mask, with zero LLRs outside the mask). Two REs of a
+beat form one run when RE 1 follows RE 0 in the same codeword and window
+(position 1 = position 0 + ``Qm``), and two runs otherwise. Each run covers at
+most two words, so a beat gives at most four fragments: words ``k`` and ``k+1``
+of run 0, then those of run 1. Run 1 always starts a PRG of at least three REs,
+so its second word is new, shares no word with run 0 or the open word, and is
+never complete in its beat. The buffer relies on these rules, and the
+simulation asserts them. The final RE of a codeword marks the word's remaining
+positions as filled with zeros.
+
+The word that the last run of a beat is filling stays in the open word register,
+and the fragments of the following beats join it there without a search. A run
+therefore completes its inner words in the open word, and only the words at its
+ends, which it shares with other PRGs or windows, go to the staging store. The
+open word is closed when a beat brings other words, when its run has reached
+the word's last position, or when the word is whole. An open word that its
+pieces in the store complete is closed in the next cycle, from a flag kept with
+it, so that no compare with the store stands before the choice of the open
+word. A fragment of its word that arrives then can only belong to a later slot,
+and it starts a piece of its own.
+
+In cycle 11 the fragments and the open word are grouped by word into three
+channels: channel A carries the word of fragment 0, B that of fragment 1, and C
+that of fragment 2 or the open word. Every word of the beat but the one that
+stays open is closed. A closed word whose mask is full goes from channel A or B
+straight to the write register of its SRAM, when that register will be empty in
+the next cycle. Run 0's two words lie at consecutive ring addresses, so two
+such words never meet in one SRAM. Every other closed word is written into the
+store, where it completes a word or waits for the rest of it.
+
+The store has 27 entries in three banks of nine. An entry holds a piece of a
+word: its key (carrier, occasion and the low ten bits of the word index), its
+mask and its LLRs, with zeros outside the mask. The part words of a codeword lie
+in its current window and the word carried into it, less than a ring of words
+apart, so ten bits of the word index tell them apart. Each bank takes one write
+a cycle from its own bus, so every entry has one writer. A closed word merges
+into the first piece of its word unless an earlier channel of the cycle wants
+that piece's bank, and otherwise it takes a free entry in the unclaimed bank
+with the most free entries. A word can therefore have a second piece, and its
+pieces are joined by an OR when it is drained. Keys and masks are written in
+cycle 11, so that the next beat finds them, and the LLRs in cycle 12. A word
+that three PRGs share, or a carry word, collects its parts the same way, so no
+word is written before all its positions are known.
+
+A word is complete when its closed word and its pieces cover all 16 positions.
+Its pieces are then marked complete, so that a later word with the same key,
+which can only belong to a later slot, starts a piece of its own, and the word
+joins the completion queue with the entries of its pieces, its ring address and
+its window. From cycle 13 on, the head of the queue is drained, one word a
+cycle, into the write register of its SRAM in a cycle in which no whole word
+takes that register and the register has room. Its entries are freed as it is
+drained. Because the LLRs of every word are in the open word, the store or a
+write register by the end of cycle 12, a word that completes in the store is
+already in the buffer and may reach its SRAM later.
 
 The four SRAMs hold a ring of 1,024 words, interleaved by address: SRAM
 ``a mod 4``, row ``floor(a/4)``. Ping is the ring's first 512 words and pong its
 last 512, the lower and upper 128 rows of each SRAM. Each window gets the next
 free range of the ring as it is planned, so a window waits for space, not for a
 half to empty. Its words lie in codeword order, occasion 0 first. The reader
-drains complete windows in ring order, one word a cycle, and a write that
-meets the reader on one SRAM waits in that SRAM's queue of four words, which
-takes two words in a cycle.
-
-Two REs of a beat form one run when RE 1 follows RE 0 in the same codeword and
-window (position 1 = position 0 + ``Qm``), and two runs otherwise. Each run
-covers at most two words, so a beat gives at most four fragments: words ``k``
-and ``k+1`` of run 0, then those of run 1. Run 1 always starts a PRG of at
-least three REs, so its second word is new, shares no word with run 0 and is
-never complete in its beat. The store relies on these rules, and the
-simulation asserts them.
-
-The store has 32 entries. In cycle 11 each fragment is compared with the
-stored keys and with the other fragments of its beat, the fill masks are
-merged, and each word is found complete or given a free entry. The LLRs
-follow in cycle 12, in which a complete word is read out of the store, joined
-with its fragments and put in the queue of its SRAM. Four free entries are
-offered to the fragments in every cycle, one for each, and an entry that was
-offered rests for one cycle before it is offered again. Run 0's two words lie
-at consecutive ring addresses, so at most two words of a cycle meet in one
-queue.
+drains complete windows in ring order, one word a cycle. Each SRAM has a write
+register, which drives the SRAM's pins and holds one word. It writes the word
+in the first cycle in which the reader does not take the SRAM, so the reader
+always goes first and no word is lost.
 
 A window descriptor is accepted when its slot of the eight-slot window table
 is free and the ring has ``words0 + words1`` free words, so acceptance depends
@@ -371,17 +405,23 @@ on the descriptor in the same cycle. Its ring range starts at the ring's head.
 A word's ring address is the window's base, plus ``words0`` for occasion 1,
 plus the word's index less the occasion's first word. A window is complete
 when all its words are written in the SRAMs, and a window without words is
-complete at once. A read frees its ring word in the cycle in which it takes
-the SRAM. If the store has no free entry for a new part word, or a queue would
-hold more than four words, the word is dropped and STATUS[7] is set.
+complete at once. The window table never offers a window without words to the
+reader: such a window leaves with the window behind it, or alone when that one
+is not complete, so only a second window without words in a row can cost the
+reader a cycle. A read frees its ring word in the cycle in which it takes the
+SRAM. If the store has no free entry for a piece, or the completion queue is
+full, the word is dropped and STATUS[7] is set.
 
 ================  ====  =======================================================
 Buffer            Size  Need
 ================  ====  =======================================================
-staging store     32    29 entries, for at most 21 part words at a beat
-                        boundary, 4 offered and 4 resting
-write queue       4     2 words in each SRAM's queue over 600 random slots,
-                        with a reader that takes the SRAM every fourth cycle
+open word         1     the word that the last run of a beat is filling
+staging store     27    21 part words at a beat boundary (derived below), plus
+                        complete words waiting to be drained and second
+                        pieces, measured at 23 entries and 8 in one bank
+completion queue  5     measured at 3 words waiting
+write register    1     a whole word goes only to an empty register and a
+                        drained word only to one with room
 skid queue        3     two reads in flight and the one being issued, while
                         the output register holds
 ================  ====  =======================================================
@@ -393,6 +433,13 @@ edge leaves at most one part word. Every other codeword of the slot has
 arrived up to one edge, which is its carry word, and there are at most six of
 them in the three other carriers. In scheme B each occasion of the current
 window has one edge. A slot ends with every codeword complete.
+
+The sizes of the store and the completion queue rest on measurement. The
+occupancy sweep of the unit tests runs a cycle model of the buffer over 1,800
+random slots, with a reader that takes an SRAM in every cycle. Two fifths of
+the slots have PRGs of three REs, in four carriers or beside a wide scheme A
+allocation, because their words collect the most pieces. The simulation asserts
+that neither the store nor the completion queue overflows.
 
 Output
 ~~~~~~
