@@ -155,8 +155,9 @@ CTS_VARIABLES := FAST_LIB_FILES CTS_MAX_SKEW CTS_BUFFERS CTS_ROOT_BUFFER CTS_SRA
 ROUTE_VARIABLES := FAST_LIB_FILES ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN
 export $(CTS_VARIABLES) $(ROUTE_VARIABLES) FILL_CELLS
 
-$(eval $(call router_stage,4_1_cts,flow/cts.tcl,$(FLOW_DIR)/3_3_legalise.odb,$(SDC_FUNC) flow/corners.tcl,$(CTS_VARIABLES)))
-$(eval $(call router_stage,5_1_global_route,flow/global_route.tcl,$(FLOW_DIR)/4_1_cts.odb,$(SDC_FUNC) flow/corners.tcl,\
+$(eval $(call router_stage,4_1_cts,flow/cts.tcl,$(FLOW_DIR)/3_3_legalise.odb,$(SDC_FUNC) $(SDC_SHIFT) flow/corners.tcl,\
+  $(CTS_VARIABLES)))
+$(eval $(call router_stage,5_1_global_route,flow/global_route.tcl,$(FLOW_DIR)/4_1_cts.odb,$(SDC_FUNC) $(SDC_SHIFT) flow/corners.tcl,\
   $(ROUTE_VARIABLES)))
 $(eval $(call router_stage,5_2_route,flow/route.tcl,$(FLOW_DIR)/5_1_global_route.odb,$(SDC_FUNC) flow/corners.tcl,\
   $(ROUTE_VARIABLES)))

@@ -152,10 +152,13 @@ fed from the ungated part of the ``clk`` tree at the net whose arrival leaves th
 ahead of the mean register arrival at the slow corner. Clocked early against the flops that feed it, each SRAM
 meets its 55 ps hold with few hold buffers, and its read data leave early.
 
-``scan_en`` gets a buffer tree of its own in the same stage, since it is held by case analysis in both modes
-and would otherwise keep its whole fanout. Once the tree stands, the functional constraints are read again
-with ``clock_tree_built`` set, so that every port budget counts from the mean arrival of the built tree, and
-setup is repaired at the slow corner and hold at the slow and fast corners with a margin.
+Before the tree is built, every port that switches gets a buffer of its own, and ``scan_en`` gets a buffer
+tree, since it is held by case analysis in both modes and would otherwise keep its whole fanout. Once the tree
+stands, the constraints are read again with ``clock_tree_built`` set, so that every port budget counts from the
+mean arrival of the built tree. Both modes are loaded, each at the slow and the fast corner, and setup and hold
+are repaired in all four. The shift mode needs this because it times the two clocks together: ``cfg_clk``
+reaches its registers about 170 ps before ``clk`` does, so the paths from the register port into the core miss
+hold there unless they are padded.
 
 Global routing uses M2 to M7 for signals and clocks, M8 and M9 being left to the supply mesh. It stops with an
 error on overflow, and ``build/flow/reports/congestion.rpt`` then shows where. The design is repaired again

@@ -19,17 +19,18 @@ foreach inst [$block getInsts] {
 }
 puts "CTS: [llength $srams] SRAM clock pins taken off the clock for the tree"
 
-# Give scan_en a buffer tree of its own. It is held by case analysis in both modes, so the repair of ordinary
-# nets leaves it alone unless told.
+# Put a buffer on every port that switches, and give scan_en a buffer tree of its own. scan_en is held by case
+# analysis in both modes, so the repair of ordinary nets leaves it alone unless told.
+buffer_ports -inputs -outputs
 repair_design -case_ports
 
 # Build the trees of clk and cfg_clk with a bound on skew, so that the port registers stay near the mean
 clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) \
   -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER)
 
-# Read the constraints again, now that port budgets can follow the tree
+# Read the constraints of both modes again, now that port budgets can follow the tree
 set ::clock_tree_built 1
-read_constraints
+read_modes
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
@@ -86,18 +87,16 @@ foreach sram $srams {
 report_clock_skew -setup
 report_clock_skew -hold
 
-# Repair setup at the slow corner and hold at both, with a margin for the routed wires
+# Repair setup at the slow corner and hold at both corners of both modes, with a margin for the routed wires
 repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 
-# Report slack at each corner
+# Report slack at each corner of each mode
 estimate_parasitics -placement
-foreach corner {slow fast} {
-  puts "CTS: $corner setup [format %.1f [worst_slack -corner $corner -max]] ps, hold [format %.1f [worst_slack -corner $corner -min]] ps"
-}
+report_scenes CTS
 puts "CTS: setup TNS [format %.1f [total_negative_slack -max]] ps"
 
 save_stage

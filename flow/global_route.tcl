@@ -2,7 +2,7 @@
 
 source flow/corners.tcl
 set ::clock_tree_built 1
-read_constraints
+read_modes
 set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
 set reports $::env(FLOW_DIR)/reports
 file mkdir $reports
@@ -13,9 +13,7 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 # Time on the global routes and repair what they cost
 estimate_parasitics -global_routing
-foreach corner {slow fast} {
-  puts "Route: before repair, $corner setup [format %.1f [worst_slack -corner $corner -max]] ps, hold [format %.1f [worst_slack -corner $corner -min]] ps"
-}
+report_scenes "Route, before repair"
 repair_design
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
@@ -25,9 +23,7 @@ check_placement -verbose
 # Route again around the repaired cells and time the result
 global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
-foreach corner {slow fast} {
-  puts "Route: after repair, $corner setup [format %.1f [worst_slack -corner $corner -max]] ps, hold [format %.1f [worst_slack -corner $corner -min]] ps"
-}
+report_scenes "Route, after repair"
 puts "Route: setup TNS [format %.1f [total_negative_slack -max]] ps"
 report_clock_skew -setup
 
