@@ -23,7 +23,7 @@ register-port clock and reset     ``cfg_clk`` (4 ns), ``cfg_rst_n``
 modes                             ``func``, ``shift`` (5 ns on both clocks)
 scan ports                        ``scan_en``, ``test_mode``,
                                   ``scan_in[15:0]``, ``scan_out[15:0]``
-register-file depth               ``RF_DEPTH`` (even, 8 to 24, default 16)
+register-file depth               ``RF_DEPTH`` (even, 8 to 24, set to 8)
 ================================  ==========================================
 
 Slots and arrival order
@@ -281,6 +281,16 @@ one spare beat so that ``expected_ready`` never reaches its state.
 
 Register file
 ~~~~~~~~~~~~~
+
+``RF_DEPTH`` is 8. The first synthesis gave about 91,000 cells at 16 entries
+and about 64,000 after the soft-bit buffer was rebuilt, both above the
+estimate of 50,000, so the smallest depth that the requirements accept comes
+nearest. Four entries per TRP still cover the shortest legal run of PRGs: a
+1-RB PRG can only be the first or the last of an allocation, so the next PRG
+of the same TRP holds at least seven data REs (four beats), while an entry is
+refilled eight cycles after its release. The workload keeps two REs a cycle at
+depths 8, 16 and 24.
+
 
 Entries ``0`` to ``RF_DEPTH/2 - 1`` hold TRP 0's PRGs and the rest TRP 1's,
 each half used as a ring in the TRP's arrival order. Rotation path ``t`` writes

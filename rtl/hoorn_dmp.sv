@@ -3,7 +3,7 @@
 module hoorn_dmp
   import dmp_pkg::*;
 #(
-  parameter int RF_DEPTH = 16
+  parameter int RF_DEPTH = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
