@@ -8,7 +8,7 @@ LEF_DIR := $(PLATFORM_DIR)/lef
 THREADS ?= 8
 
 # Design
-RF_DEPTH ?= 16
+RF_DEPTH ?= 8
 RTL_PARAMETERS := RF_DEPTH=$(RF_DEPTH)
 MACRO_NAMES := fakeram_256x64 fakeram_256x128
 MACRO_LIBS := $(foreach name,$(MACRO_NAMES),$(LIB_DIR)/$(name).lib)
