@@ -167,7 +167,9 @@ Second review
      - Two words completed in one cycle on one SRAM while the reader uses it
        overflow a one-word queue.
      - serious
-     - A four-word queue per SRAM that takes two words a cycle.
+     - Words that complete in the staging store wait in a completion queue
+       and reach their SRAM one a cycle; a whole word goes to an SRAM's write
+       register only when it will be empty.
      - run conflicts at four reader alignments
      - open
    * - S3

@@ -133,7 +133,7 @@ weight load and rotator read of one SRAM       the rotator's read goes first, th
 in one cycle                                   in a later cycle; a read never sees a load that
                                                arrived in the same cycle
 soft-bit writer and reader on one SRAM         the reader goes first, the word waits in the
-                                               SRAM's queue and no word is lost
+                                               buffer's staging flops and no word is lost
 register write to a READY bank                 discarded, STATUS[6] set
 register access that starts while the core is  held without ``reg_ack`` until the core is out of
 in reset                                       reset and has seen the request line low, then
@@ -186,5 +186,5 @@ Further outcomes at the register port:
 * SLOT_COUNT counts every slot, including those ended by a tag error.
 * Setting READY of a bank that is already READY has no effect. A READY bank
   with no active carrier ends its slot at once, and the slot is counted.
-* STATUS[7] is never set in use. It flags a soft-bit store or queue overflow,
+* STATUS[7] is never set in use. It flags a soft-bit store or completion queue overflow,
   which the buffer sizes rule out.

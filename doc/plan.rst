@@ -538,6 +538,38 @@ Scan has 16 chains of about 600 flops, balanced within 5%, stitched by
 placement. The clock gates take ``scan_en`` as test enable, and ``test_mode``
 bypasses the reset synchronizers.
 
+Floorplan
+---------
+
+The macro is a rectangle with its long side south and an aspect ratio of
+1.6. Its core is sized so that the synthesized cells and the 7,022.4 um2 of
+SRAMs fill 48% of it, and the die adds a margin of 2.16 um. With the 9,807
+um2 of cells of the synthesis at ``RF_DEPTH`` 8 (62,561 cells), the core is
+``(9,807 + 7,022) / 0.48 = 35,061`` um2, about 236.9 by 148.0 um. The
+outline is fixed at RTL freeze from the frozen netlist's area.
+
+Data flow west to east. The weight SRAMs stand on the west edge beside the
+rotator, the lanes and the register file in the south centre beside the RE
+pins, and the crossbar and soft-bit buffer to the east, below the four
+soft-bit SRAMs, which stand in the north-east as two facing pairs with their
+pins into a shared channel. The 358 pins of the four streams and ``rst_n``
+share the south edge on M5 and M7, at about 0.66 um a pin, or 1.32 um between
+pins of one layer. Clocks, the register port and scan use the other edges.
+The power grid has M1 and M2 rails, M5 and M6 straps, M7 straps that join M6
+to an M8 and M9 mesh, and the supply pins on M9. ``doc/flow.rst`` gives the
+placement of every object and the scripts that find them.
+
+Clocking
+--------
+
+``clk`` reaches about 16,000 registers, the six SRAMs and 576 clock gates
+through one tree. The SRAMs hang on their own branch, built early against the
+registers that feed them, to cover their hold time of 55 ps (50 ps with the
+10% derate of a typical-only view) without long chains of hold buffers.
+``cfg_clk`` reaches only the register port's 87 registers. The two clocks are
+asynchronous. Every path between them passes a two-flop synchronizer or is
+qualified by one, and is bounded to one core period in the constraints.
+
 Latencies and budgets
 ---------------------
 
