@@ -86,9 +86,10 @@ module hoorn_dmp_probe
       written_before[i] = written_now[i];
   end
 
-  // Latency from an accepted beat to its LLRs in the soft-bit buffer, which is the SRAMs with the staging store
-  // and the write queues. An LLR that completes its word counts until the word enters its write queue, and
-  // every other LLR until the store takes it, one edge after the store samples its fragment.
+  // Latency from an accepted beat to its LLRs in the soft-bit buffer, which is the SRAMs with the open word, the
+  // staging store and the SRAM write registers. An LLR is counted until one edge after the store samples its
+  // fragment, when the store or the open word holds it, and a whole word also until it enters its write
+  // register. A word drained from the store later was already in the buffer, so its drain is only reported.
   typedef struct {
     logic [127:0] data;
     longint       last_accept;
@@ -110,6 +111,7 @@ module hoorn_dmp_probe
   longint part_max = -1;
   longint sram_max = -1;
   longint queue_max = -1;
+  longint drain_max = -1;
   longint sram_histogram [32] = '{default: 0};
 
   function automatic int order_of(logic [1:0] modulation);
@@ -149,7 +151,7 @@ module hoorn_dmp_probe
       end
     end
 
-    // Fragments as the staging store samples them; a part word is stored one edge later
+    // Fragments as the staging store samples them, whose LLRs it holds from the next edge
     for (int f = 0; f < 4; f++) begin
       if (!fragment[f].valid)
         continue;
@@ -191,7 +193,7 @@ module hoorn_dmp_probe
       end
     end
 
-    // Full words as they leave the staging store for a write queue
+    // Full words as they leave the staging store for a write register, whole (channels A and B) or drained
     for (int c = 0; c < 3; c++) begin
       if (!complete_valid[c])
         continue;
@@ -204,8 +206,10 @@ module hoorn_dmp_probe
         words_queued++;
         if (pending_words[found].last_accept >= 0) begin
           latency = edge_count - pending_words[found].last_accept;
-          if (latency > queue_max)
+          if (c < 2 && latency > queue_max)
             queue_max = latency;
+          if (c == 2 && latency > drain_max)
+            drain_max = latency;
         end
       end
     end
@@ -258,14 +262,15 @@ module hoorn_dmp_probe
     latency_max = part_max > queue_max ? part_max : queue_max;
     latency_pass = res_seen > 0 && part_measured > 0 && words_queued > 0 && words_written == words_queued &&
                    pending_words.size() == 0 && latency_max <= longint'(latency_limit);
-    $display("WHITEBOX latency: %0d REs, %0d LLRs, %0d full words queued, %0d written, %0d words never written, %0d SRAM writes unmatched",
+    $display("WHITEBOX latency: %0d REs, %0d LLRs, %0d full words into write registers, %0d written, %0d words never written, %0d SRAM writes unmatched",
              res_seen, part_measured, words_queued, words_written, pending_words.size(), unmatched_writes);
     for (int i = 0; i < 32; i++)
       if (sram_histogram[i] > 0)
         $display("WHITEBOX latency: %0d full words written into an SRAM %0d cycles after their last RE", sram_histogram[i], i);
-    $display("WHITEBOX latency: full words written into an SRAM %0d cycles after their last RE at most, which the buffer's queues allow",
-             sram_max);
-    $display("WHITEBOX latency: maximum %0d cycles into the soft-bit buffer (LLR into the staging store %0d, full word into a write queue %0d), limit %0d: %s",
+    $display("WHITEBOX latency: words drained from the store into a write register %0d cycles after their last RE at most",
+             drain_max);
+    $display("WHITEBOX latency: full words written into an SRAM %0d cycles after their last RE at most", sram_max);
+    $display("WHITEBOX latency: maximum %0d cycles into the soft-bit buffer (LLR into the store or open word %0d, whole word into a write register %0d), limit %0d: %s",
              latency_max, part_max, queue_max, latency_limit, latency_pass ? "PASS" : "FAIL");
   end
 
