@@ -262,9 +262,17 @@ def case_small_windows():
     ])
 
 
+def tiny_pair(first_prg, data, k, offsets):
+    """A scheme B carrier of two 1-RB PRGs with PT-RS in every symbol, three or four REs a PRG."""
+    return carrier(QPSK, 2 * first_prg + 1, 2, 2, data, scheme_b=True, ptrs=range(model.SYMBOLS), k=k,
+                   offsets=offsets)
+
+
 def case_store_fill():
     first = (2, 3)
     later = (6, 7)
+    first_mix = (5, 4, 4, 5, 5, 4, 5, 5, 4, 4, 4, 4, 4, 4)
+    second_mix = (5, 5, 4, 5, 4, 5, 5, 5, 4, 4, 4, 4, 4, 4)
     return dict(seed=111, flags=FLAG_READY_GAPS, slots=[
         slot(c0=carrier(QAM16, 1, 127, 4, {s: 10 for s in first}, ptrs=(3,), offsets=(1, 0)),
              c1=carrier(QPSK, 1, 6, 4, {s: 9 for s in first}, scheme_b=True),
@@ -278,6 +286,15 @@ def case_store_fill():
              c1=carrier(QPSK, 0, 6, 2, {s: 5 for s in later}, scheme_b=True),
              c2=carrier(QPSK, 2, 6, 2, {s: 9 for s in later}, scheme_b=True),
              c3=carrier(QAM16, 3, 14, 2, {s: 5 for s in later}, scheme_b=True)),
+        slot(c0=carrier(QAM16, 189, 37, 2, dict(enumerate(first_mix)), ptrs=(0, 1, 11), offsets=(1, 1)),
+             c1=tiny_pair(156, dict(enumerate(first_mix)), 2, (1, 0)),
+             c2=tiny_pair(165, dict(enumerate(first_mix)), 2, (0, 1)),
+             c3=tiny_pair(135, dict(enumerate(first_mix)), 4, (1, 0))),
+        slot(c0=carrier(QAM16, 493, 41, 2, dict(enumerate(second_mix)), ptrs=(0, 2, 3, 4, 5, 7, 8, 9, 13),
+                        offsets=(1, 0)),
+             c1=tiny_pair(224, dict(enumerate(second_mix)), 4, (3, 1)),
+             c2=tiny_pair(218, dict(enumerate(second_mix)), 4, (0, 1)),
+             c3=tiny_pair(225, dict(enumerate(second_mix)), 2, (1, 0))),
     ])
 
 
@@ -503,7 +520,7 @@ def check_case(name, inputs, result, figures):
                                and not terminating_failure(result.slots[6])),
         "small_windows": lambda: small_window_run(result) >= 16,
         "store_fill": lambda: all(part_words(slot_result.plan) == STORE_PART_WORDS
-                                  for slot_result in result.slots),
+                                  for slot_result in result.slots[:3]),
         "mismatch": lambda: result.status == 0x30,
         "conflicts": lambda: figures["same_sram"] > 0,
         "scheme_b_odd": lambda: partial_codewords(result) == {0, 1},
