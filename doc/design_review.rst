@@ -30,15 +30,15 @@ First review
      - ``llr_tready`` is the output register's hold enable, with a three-word
        skid queue in front.
      - runs workload, backpressure
-     - open
+     - passed
    * - R2
      - With both REs of a beat in one PRG, 23-RE PRGs end in a one-RE beat
        (1.92 REs a cycle).
      - serious
      - A beat may hold the last RE of one PRG and the first of the next. Each
        lane reads its current and next entry, and the crossbar places two runs.
-     - run workload (``re_per_cycle``)
-     - open
+     - run workload (``re_per_cycle`` 2.0)
+     - passed
    * - R3
      - One RE count per symbol for every PRG misplaces every LLR after a short
        last PRG (66 RBs in 4-RB PRGs).
@@ -47,22 +47,22 @@ First review
        pattern give each PRG's count; offsets are summed in frequency order a
        window ahead.
      - run schemes
-     - open
+     - passed
    * - R4
      - A toggle handshake turns a reset of one domain into a phantom access.
      - serious
      - Four-phase level handshake with idle reset values, reset states crossed
        both ways, abort flag, request ignored while the port is in reset.
-     - run resets
-     - open
+     - run resets: each reset alone in mid-traffic and mid-access, the first cycle after each, handshakes falling with the reset, ``test_mode``
+     - passed
    * - R5
      - One dropped beat shifts every later RE and the last window never
        completes.
      - serious
      - A slot ends at its terminating ``re_tlast`` whatever happened, with the
        rest of its LLRs written as zero and ``llr_tlast`` sent.
-     - run tag_errors
-     - open
+     - run tag_errors with input stalls, run late_phase
+     - passed
    * - R6
      - Windows assigned to halves by parity stall the input at uneven window
        sizes (1.65 REs a cycle).
@@ -70,22 +70,22 @@ First review
      - A 1,024-word ring over the four SRAMs, each window at the free head,
        read in ring order.
      - run workload (33-PRG carrier)
-     - open
+     - passed
    * - R7
      - Register-port address and data captured by ``clk`` flops against 2 ns
        budgets on ``cfg_clk``.
      - serious
      - The port's own registers run on ``cfg_clk``; crossings are between
        internal registers.
-     - sign-off timing and sdc on ``reg_*``
-     - open
+     - sign-off sdc, constrained and slack on ``reg_*``
+     - passed
    * - R8
      - Read muxes beside the lanes send all 1,024 storage bits across the
        lanes.
      - serious
      - The four read muxes sit with the storage between the lanes.
-     - placed design, congestion map and read-port slack
-     - open
+     - placed and routed design, read-port slack
+     - open: read ports have positive slack, but the register file is placed west of the lanes, not between them
    * - m1
      - A placement-stitched chain may follow a synchronizer's first stage with
        a lockup latch.
@@ -93,52 +93,52 @@ First review
      - The stitcher never places a lockup latch or scan output after a first
        stage.
      - sign-off crossings in both modes
-     - open
+     - passed
    * - m2
      - Weights fetched one PRG ahead miss PRGs of two to four beats.
      - minor
      - The rotator refills each released entry at once, ``RF_DEPTH``/2 deep.
-     - run short_prgs, whitebox throughput at ``RF_DEPTH`` 8
-     - open
+     - run short_prgs, small_windows, whitebox throughput at ``RF_DEPTH`` 8
+     - passed
    * - m3
      - One LLR count for both occasions puts ``llr_tlast`` wrong with 33 PRGs
        in scheme B.
      - minor
      - One LLR count per occasion, and each codeword ends at its final RE.
      - run scheme_b_odd
-     - open
+     - passed
    * - m4
      - The kit's SRAM model ORs writes, so reused ring words read wrong.
      - minor
      - Own SRAM models behind the wrappers.
-     - gate-level runs of the bench
-     - open
+     - sign-off gatesim on the synthesized and final netlists
+     - see the README
    * - m5
      - The soft-bit buffer and register file were booked at the wrong size.
      - minor
      - Units rebooked, about 9,500 flops.
-     - first synthesis run record
-     - open
+     - runs/02_first_synthesis.rst
+     - done
    * - m6
      - Sizing ``RF_DEPTH`` toward 50,000 cells adds entries that throughput
        does not need.
      - minor
      - None. The depth is the requirements' sizing parameter; extra entries
        add slack against late phase inputs and weight loads.
-     - first synthesis run record, whitebox throughput at 8 and 24
-     - open
+     - runs/02_first_synthesis.rst, whitebox throughput at 8, 16 and 24
+     - done, ``RF_DEPTH`` 8
    * - m7
      - The SRAM write registers add a stage, 13 cycles instead of 12.
      - minor
      - Latency booked at 13 of 14 cycles.
-     - whitebox latency
-     - open
+     - whitebox latency: 12 cycles into the buffer
+     - passed
    * - m8
      - ``rst_n`` on the north edge, and 78 register-port bits.
      - minor
      - ``rst_n`` on the south edge; 77 bits.
      - CI floorplan check (pin sides)
-     - open
+     - passed
 
 Second review
 -------------
@@ -161,8 +161,8 @@ Second review
      - Two configuration banks, each with its own weight region per carrier
        and TRP; a slot starts only on a READY bank, and a READY bank is
        write-locked.
-     - run workload (two slots), run registers
-     - open
+     - run workload (two slots), run registers (READY twice, empty banks, counters)
+     - passed
    * - S2
      - Two words completed in one cycle on one SRAM while the reader uses it
        overflow a one-word queue.
@@ -170,15 +170,15 @@ Second review
      - Words that complete in the staging store wait in a completion queue
        and reach their SRAM one a cycle; a whole word goes to an SRAM's write
        register only when it will be empty.
-     - run conflicts at four reader alignments
-     - open
+     - run conflicts, whitebox reader alignments 0 to 3, run backpressure with store_fill
+     - passed
    * - S3
      - PT-RS counted over the whole allocation leaves TRP 1 without PT-RS and
        shifts codeword offsets.
      - serious
      - PT-RS RBs counted over each TRP's own RBs, one offset per TRP.
      - run schemes (K = 4 on 2-RB PRGs)
-     - open
+     - passed
    * - S4
      - Number formats, rotation direction and LLR sign undefined at the
        ports.
@@ -186,7 +186,7 @@ Second review
      - The specification's Arithmetic section gives every format, rounding
        point, the rotation, the LLR sign and bit order.
      - model unit tests, all bench runs
-     - open
+     - passed
    * - S5
      - A word shared by three PRGs across a window boundary is written with
        LLRs missing.
@@ -194,7 +194,7 @@ Second review
      - The staging store keeps a fill mask per word and writes a word only
        when every position is filled.
      - run short_prgs
-     - open
+     - passed
    * - S6
      - A core reset can return wrong read data without abort, or let the core
        perform an aborted write.
@@ -202,4 +202,4 @@ Second review
      - Core read data survives a core reset, and the core takes no request
        after its reset until it has seen the request low.
      - run resets
-     - open
+     - passed
