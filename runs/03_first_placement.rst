@@ -22,11 +22,11 @@ paths (``sin3``/``cos3`` to ``i_sin4``/``q_cos4``, the rotation products),
 all within 44 ps.
 
 The second run missed by 391 ps. The report put its worst paths in the lanes,
-which had not changed. The synthesis log gave the cause::
-
-    [FLOW-042] the clock is out of reach, so gatesyn aims at what is in reach
-    [FLOW-046] the latest path runs from u_crossbar/fragment_word[7] to
-               u_softbit/u_staging_store/g_entry[9].u_mask_gate/u_cell/ENA
+which had not changed. The synthesis log gave the cause: the clock was out of
+reach, so synthesis had stopped aiming at it for the whole design, and the
+latest path ran from ``u_crossbar.fragment_word[7]`` to the enable of the clock
+gate ``u_softbit.u_staging_store.g_entry[9].u_mask_gate`` (the log lines are
+in ``tools/logs/synthesis_clock_out_of_reach.txt``).
 
 One new path in the staging store, from the crossbar's word index through the
 key compare to the store's clock-gate enables, missed by about 440 ps. The
