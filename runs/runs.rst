@@ -1,0 +1,77 @@
+Hoorn-DMP runs
+==============
+
+One row for each run of the flow that decided something. Timing is at the slow
+corner with 5% OCV and 27 ps setup uncertainty; before the clock tree it uses
+ideal clocks and estimated wires. Area is the standard-cell area without the
+SRAMs (7,022.4 um2). The record of each run is beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS ps
+     - TNS ps
+     - Hold ps
+     - Overflow
+     - DRC
+     - Cells
+     - Area um2
+     - Record
+   * - first synthesis
+     - 4650454
+     - synthesis
+     - -361 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 90,938
+     - 13,624
+     - 02_first_synthesis.rst
+   * - soft-bit area change, working tree
+     - a059338 + soft-bit change
+     - global placement
+     - -29.5
+     - -568
+     - -4.0 (ideal clocks)
+     - n/a
+     - n/a
+     - 61,375
+     - 9,630
+     - 03_first_placement.rst
+   * - first pass to GDS
+     - a059338 + soft-bit change, back-end stages before 7ac7eee
+     - GDS
+     - -174.6 (global route)
+     - -173,254
+     - 0.5 (fast, global route)
+     - 10 edges over the 25% reserve
+     - 2 (router)
+     - 79,132
+     - 12,165
+     - 04_first_route.rst
+   * - first sign-off of a routed layout
+     - 7ac7eee + soft-bit change
+     - sign-off, stopped after 54 min
+     - 21.2 (sign-off, func)
+     - 0
+     - 6.2 (func, FF); -100 (shift, SS)
+     - 25 edges over the 25% reserve
+     - 2 (router), 1 (sign-off routing)
+     - 81,146
+     - 12,654
+     - 05_signoff_shift_hold.rst
+   * - RF_DEPTH 8, rebuilt soft-bit staging
+     - 8a1604c, back-end stages of 92d2de9
+     - full sign-off (FAIL: routing, ir, record)
+     - 26.7 (sign-off, func)
+     - 0
+     - 11.2 (func and shift, FF)
+     - none
+     - 2 (router), 1 (sign-off routing), 0 (DRC)
+     - 74,329
+     - 12,183
+     - 06_final_signoff.rst
