@@ -7,6 +7,7 @@ EQUIV := eqcheck
 
 # Synthesis: the script reads its settings from the environment
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
+SYNTH_SUMMARY = grep -E "FLOW-04[0-2]"
 
 # Router: one stage script a run, its log beside the stage's database
 ROUTER_RUN = $(ROUTER) -exit -no_init -no_splash -threads $(THREADS)
