@@ -34,7 +34,7 @@ $(FLOW_DIR)/1_synth.inputs: FORCE
 $(SYNTH_NETLIST): $(FLOW_DIR)/1_synth.inputs
 	@mkdir -p $(SYNTH_DIR)
 	NETLIST=$@ $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -E "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log || true
+	@$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log || true
 
 synth: $(SYNTH_NETLIST)
 	scripts/slvt_share.sh $(SYNTH_NETLIST) $(SLVT_MAX_PCT)

@@ -10,7 +10,7 @@ Clock tree
 
 The tree builder took ``clk`` to 15,915 sinks behind 1,475 buffers in nine levels, with a latency of 291 to
 313 ps and a skew of 22 ps, and ``cfg_clk`` to 90 sinks in three levels. It puts the clock gates about 150 ps
-ahead of the registers (CTS-0927), so the enables of the gates lose that much.
+ahead of the registers (as the tree builder reported), so the enables of the gates lose that much.
 
 The first way of hanging the SRAMs on the tree took the nearest leaf buffer of any register, and four of the six
 SRAMs landed on gated nets of the soft-bit write queues and one on a context register's gate:
@@ -24,18 +24,15 @@ Only one leaf buffer of the ungated tree drives registers at all, since nearly e
 gate. The script now walks the ungated tree from the ``clk`` port, times every buffer of it, and gives each
 SRAM a buffer of its own fed from the net whose arrival leaves the SRAM 40 ps ahead of the mean register. The
 SRAM arrivals then fell between 233 and 265 ps, against an aim of 251 ps and a mean register arrival of 291 ps.
-``-useful_skew`` and ``-clone_clock_gates`` left the tree as it was (CTS-0925: no skew on purpose).
+``-useful_skew`` and ``-clone_clock_gates`` left the tree as it was (the tree builder reported no skew on purpose).
 
 Timing and routing
 ------------------
 
 Setup missed by far on this netlist, in the lanes' product and sum stages (ripple chains of ``FAx1``) and at
-the enables of the staging store's clock gates:
-
-::
-
-  [INFO LPN-0116] The worst path runs from u_crossbar.fragment_word\[42\]$_DFF_P_/CLK to
-  u_softbit.u_staging_store.g_entry\[6\].u_mask_gate.u_cell/ENA, with slack -171.833.
+the enables of the staging store's clock gates. The worst path ran from
+``u_crossbar.fragment_word[42]`` to the enable of ``u_softbit.u_staging_store.g_entry[6].u_mask_gate``,
+with a slack of -171.8 ps.
 
 Global routing ended with 10 gcell edges over the capacity less its 25% reserve, all with free tracks, around
 (150, 40) um. Detailed routing left two spacing markers on M4, both where SRAMs abut:
