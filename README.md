@@ -43,11 +43,11 @@ specification's limits are in `signoff/hoorn_dmp.limits.toml`.
 | layers | signals M1 to M7, power M8 and M9 | held | sign-off routing |
 | static IR drop | <= 2% per rail, 4 mW per SRAM | 3.58% VDD, 3.47% VSS (estimate) | full sign-off, open |
 | SRAM area | 7,022 um2 | 7,022.4 um2 | sign-off goals |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 | CI |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 | CI on bf0a22a (9.6 minutes in all) |
 | DRC, LVS | no error beyond a stock block's | 0 judged markers; LVS passes (SRAMs as black boxes) | full sign-off |
 | clocks | skew, slew, port skew | 47.8 ps skew, 24.4 ps slew, 22.3 ps port skew | full sign-off |
 | power | reported | 73.8 mW on the workload (estimate) | full sign-off |
-| coverage | 90% lines and branches | 99.9% lines, 99.4% branches | CI |
+| coverage | 90% lines and branches | 99.9% lines, 99.4% branches | CI on bf0a22a |
 
 
 ## Closed and open
