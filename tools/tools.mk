@@ -18,3 +18,7 @@ EQUIV_SECONDS ?= 900
 
 # Simulator: sources and options follow it on the command line
 SIMULATE = $(SIMULATOR) sim
+
+# Scan shift and four-state simulations
+include tools/scan.mk
+include tools/xstate.mk
