@@ -10,16 +10,88 @@ and registers are specified in the Hoorn-DMP interface specification.
 Views
 -----
 
-=======================  ===================================================
-View                     Made by
-=======================  ===================================================
-GDS, LEF, final netlist  ``make finish views``, from the routed database
-Liberty (slow, fast)     ``make views``, one session per corner, written
-                         from an SDC without driving cells
-SPEF                     the sign-off run's extraction
-SDC                      ``constraints/func.sdc``, ``constraints/shift.sdc``
-pin order                ``constraints/pin_order.txt``
-=======================  ===================================================
+You build the hand-off views with ``make views``. It takes the final
+database, netlist and GDS from ``build/flow/`` (set ``VIEWS_INPUT`` to take
+them from another folder), writes every view to ``build/views/`` and lists
+them with their sizes and checksums in ``build/views/MANIFEST``.
+
+===========================  ==================================================
+File                         Contents
+===========================  ==================================================
+``hoorn_dmp.gds``            layout, with the kit's cell layouts merged in and
+                             the SRAMs as empty cells
+``hoorn_dmp.lef``            abstract with the signal pins, VDD and VSS as M9
+                             straps, and every layer that the block uses
+                             blocked across its outline
+``hoorn_dmp.v``              final netlist, without fill cells
+``hoorn_dmp_ff.lib``,        timing model of the block as one cell, one file
+``hoorn_dmp_tt.lib``,        for each corner
+``hoorn_dmp_ss.lib``
+``hoorn_dmp_ff.spef``,       parasitics of the routed nets, one file for each
+``hoorn_dmp_tt.spef``,       corner
+``hoorn_dmp_ss.spef``
+``hoorn_dmp_func.sdc``,      constraints of the functional and the scan shift
+``hoorn_dmp_shift.sdc``      mode, as the block is signed off with them
+``hoorn_dmp_pin_order.txt``  south-edge pin order
+===========================  ==================================================
+
+======  ==============  ======================================================
+Corner  Conditions      Cell libraries
+======  ==============  ======================================================
+ss      0.63 V, 100 C   SS, the slow corner of synthesis and of the flow
+tt      0.70 V, 25 C    TT
+ff      0.77 V, 0 C     FF, the fast corner of the flow
+======  ==============  ======================================================
+
+Each Liberty file is written by the router in a session of its own, with only
+that corner's libraries loaded. With the slow corner loaded beside it, the
+fast view was seen to take the slow corner's minimum periods. The SRAMs'
+typical view serves all three corners. The SPEF files are extracted with the
+kit's extraction rules, which hold a single model, so the three files carry
+the same resistance and capacitance.
+
+The timing models cover the functional mode. They are written from the
+functional constraints, with the port budgets counted from the built clock
+tree as at sign-off, but without the ``set_driving_cell`` line. Every input
+table is indexed by the transition at the macro's pin, so the driver is left
+to the top, which times its own cell into that pin. To time the macro in scan
+shift, use the netlist and SPEF with ``hoorn_dmp_shift.sdc``.
+
+Every arc counts from the macro's ``clk`` or ``cfg_clk`` pin and includes the
+block's own clock tree. The insertion delay is also given on each clock pin
+(``min_clock_tree_path`` and ``max_clock_tree_path``), so that the top's tree
+builder can clock the macro early by that amount. The input hold times below
+count from the clock at the macro's pin, so they include that insertion
+delay. The figures are those of the present layout, at zero input
+transition.
+
+==========================================  =========  =========  =========
+Figure (ps)                                 ff         tt         ss
+==========================================  =========  =========  =========
+``clk`` insertion delay, earliest, latest   99, 182    121, 226   158, 305
+``cfg_clk`` insertion delay                 55, 61     65, 73     83, 93
+``clk`` minimum period                      513        638        873
+``cfg_clk`` minimum period                  358        480        704
+latest clock to output                      349        441        607
+largest input hold time                     114        134        175
+==========================================  =========  =========  =========
+
+The setup, hold, pulse-width and period figures include the block's derates
+(5% on cells and nets, 10% on the SRAMs). The clock-to-output arcs and the
+insertion delays are written without them, so your own derate applies there.
+The router leaves exceptions with ``-to`` or ``-through`` out of a model. In
+the functional constraints these are the two clock crossings, which lie
+inside the block, so no port path changes. The Liberty area is the area of
+the cells. Take the outline from the LEF.
+
+``make views-check`` checks that the pins of the LEF and of every Liberty
+file equal the netlist's ports in name and direction, that VDD and VSS are on
+M8 or M9, and that ``clk`` and ``cfg_clk`` are the clock pins. Every
+clock-to-output arc, minimum period and insertion delay must be at least 1%
+shorter at ff than at tt, and at tt than at ss. Each SPEF must name the design
+and hold a ``*D_NET`` for every port and for every hundredth inner net with
+two pins or more. ``make views-check-bad`` gives the check an ff view copied
+from the ss one and passes only when the check refuses it.
 
 The SRAMs are the kit's fakeram_256x64 and fakeram_256x128 abstracts, with a
 typical timing view only. Every figure that rests on them (SRAM access and
