@@ -174,6 +174,8 @@ module dmp_output
   assign push = return_valid & ~(load & (skid_count == '0));
   assign kept = skid_count - {1'b0, pop};
 
+  // Load the word's fields only with a word, so that llr_tlast stays known from reset on while the read side's
+  // unreset registers are still unknown
   always_ff @(posedge clk) begin
     if (rst) begin
       llr_tvalid <= 1'b0;
@@ -186,7 +188,7 @@ module dmp_output
         llr_tdata <= skid_data[0];
         llr_tuser <= skid_user[0];
         llr_tlast <= skid_last[0];
-      end else begin
+      end else if (return_valid) begin
         llr_tdata <= returned_data;
         llr_tuser <= return_user;
         llr_tlast <= return_last;

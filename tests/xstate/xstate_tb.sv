@@ -157,12 +157,12 @@ module xstate_tb;
 
   // Unknown samples by output: control outputs on every sample, data outputs where qualified, and the data
   // outputs where not qualified, which are only counted
-  localparam int Outputs = 12;
-  localparam int FirstData = 7;
+  localparam int Outputs = 13;
+  localparam int FirstData = 6;
   localparam int FirstIdleData = 10;
   string output_names [Outputs] = '{"re_tready", "wgt_ready", "cpe_ready", "llr_tvalid", "llr_tlast", "reg_ack",
-                                    "scan_out", "llr_tdata", "llr_tuser", "reg_rdata", "llr_tdata/tuser idle",
-                                    "reg_rdata idle"};
+                                    "llr_tdata", "llr_tuser", "reg_rdata", "scan_out", "llr_tdata/tuser idle",
+                                    "reg_rdata idle", "scan_out no shift"};
   longint unknown_samples [Outputs];
   longint first_unknown [Outputs];
 
@@ -213,14 +213,21 @@ module xstate_tb;
     expect_known(2, $isunknown(cpe_ready), $sformatf("%b", cpe_ready));
     expect_known(3, $isunknown(llr_tvalid), $sformatf("%b", llr_tvalid));
     expect_known(4, $isunknown(llr_tlast), $sformatf("%b", llr_tlast));
-    expect_known(6, $isunknown(scan_out), $sformatf("%b", scan_out));
+    // Count scan_out as test data: it shows the last flop of each chain, which holds function data without a
+    // reset while scan_en is low, and the scan shift simulation checks it while scan_en is high
+    if (scan_en === 1'b1) begin
+      data_checks++;
+      expect_known(9, $isunknown(scan_out), $sformatf("%b while scan_en is high", scan_out));
+    end else begin
+      expect_known(12, $isunknown(scan_out), $sformatf("%b", scan_out));
+    end
     for (int i = 0; i < 16; i++)
       if ($isunknown(scan_out[i]))
         scan_unknown_bits[i] = 1'b1;
     if (llr_tvalid === 1'b1) begin
       data_checks++;
-      expect_known(7, $isunknown(llr_tdata), $sformatf("%h while llr_tvalid is high", llr_tdata));
-      expect_known(8, $isunknown(llr_tuser), $sformatf("%b while llr_tvalid is high", llr_tuser));
+      expect_known(6, $isunknown(llr_tdata), $sformatf("%h while llr_tvalid is high", llr_tdata));
+      expect_known(7, $isunknown(llr_tuser), $sformatf("%b while llr_tvalid is high", llr_tuser));
     end else begin
       expect_known(10, $isunknown({llr_tdata, llr_tuser}), $sformatf("%b %h", llr_tuser, llr_tdata));
     end
@@ -230,7 +237,7 @@ module xstate_tb;
     expect_known(5, $isunknown(reg_ack), $sformatf("%b", reg_ack));
     if (reg_ack === 1'b1) begin
       data_checks++;
-      expect_known(9, $isunknown(reg_rdata), $sformatf("%h while reg_ack is high", reg_rdata));
+      expect_known(8, $isunknown(reg_rdata), $sformatf("%h while reg_ack is high", reg_rdata));
     end else begin
       expect_known(11, $isunknown(reg_rdata), $sformatf("%h", reg_rdata));
     end
