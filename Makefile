@@ -4,7 +4,8 @@ include tools/tools.mk
 include flow/settings.mk
 
 .DEFAULT_GOAL := place
-.PHONY: ci ci-flow model-check function-check synth floorplan place reports picture checks check-floorplan early equiv cts route finish views signoff FORCE
+.PHONY: ci ci-flow model-check function-check synth floorplan place reports picture checks check-floorplan early equiv cts route \
+  finish views signoff own-checks slvt-final floorplan-final FORCE
 FORCE:
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -17,8 +18,8 @@ SYNTH_VARIABLES := DESIGN RTL_FILES RTL_PARAMETERS MACRO_NAMES MACRO_LIBS LIB_DI
 ROUTER_VARIABLES := DESIGN FLOW_DIR PLATFORM_DIR LEF_FILES LIB_FILES SDC_FUNC ROUTE_LAYERS
 FLOW_VARIABLES := $(SYNTH_VARIABLES) $(ROUTER_VARIABLES) THREADS SYNTH_DIR SDC_SHIFT PIN_ORDER \
   FLOOR_UTILISATION FLOOR_ASPECT FLOOR_MARGIN FLOOR_MACRO_AREA FLOOR_CORE_SIZE MACRO_HALO SOFTBIT_CHANNEL \
-  WEIGHT_GAP PIN_SOUTH_LAYERS PIN_SIDE_LAYERS PIN_NORTH_LAYERS TAP_DISTANCE GRID_STRAP_PITCH GRID_MESH_PITCH \
-  ROUTE_LAYERS SCAN_CHAINS SCAN_BALANCE_PCT SCAN_SYNC_FIRST SCAN_LOCKUP PLACE_DENSITY SLVT_MAX_PCT
+  WEIGHT_GAP SOFTBIT_GAP PIN_SOUTH_LAYERS PIN_SIDE_LAYERS PIN_NORTH_LAYERS TAP_DISTANCE GRID_STRAP_PITCH \
+  GRID_MESH_PITCH GRID_SRAM_PITCH ROUTE_LAYERS SCAN_CHAINS SCAN_BALANCE_PCT SCAN_SYNC_FIRST SCAN_LOCKUP PLACE_DENSITY SLVT_MAX_PCT
 export $(FLOW_VARIABLES)
 settings_text = $(foreach variable,$(1),$(variable)=$($(variable)))
 
@@ -51,11 +52,11 @@ endef
 
 $(eval $(call router_stage,2_1_floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST),$(SDC_FUNC),\
   FLOOR_UTILISATION FLOOR_ASPECT FLOOR_MARGIN FLOOR_MACRO_AREA FLOOR_CORE_SIZE))
-$(eval $(call router_stage,2_2_macros,flow/macros.tcl,$(FLOW_DIR)/2_1_floorplan.odb,,SOFTBIT_CHANNEL WEIGHT_GAP))
+$(eval $(call router_stage,2_2_macros,flow/macros.tcl,$(FLOW_DIR)/2_1_floorplan.odb,,SOFTBIT_CHANNEL WEIGHT_GAP SOFTBIT_GAP))
 $(eval $(call router_stage,2_3_pins,flow/pins.tcl,$(FLOW_DIR)/2_2_macros.odb,$(PIN_ORDER),\
   PIN_ORDER PIN_SOUTH_LAYERS PIN_SIDE_LAYERS PIN_NORTH_LAYERS MACRO_HALO))
 $(eval $(call router_stage,2_4_taps,flow/taps.tcl,$(FLOW_DIR)/2_3_pins.odb,,TAP_DISTANCE MACRO_HALO))
-$(eval $(call router_stage,2_5_grid,flow/grid.tcl,$(FLOW_DIR)/2_4_taps.odb,,GRID_STRAP_PITCH GRID_MESH_PITCH))
+$(eval $(call router_stage,2_5_grid,flow/grid.tcl,$(FLOW_DIR)/2_4_taps.odb,,GRID_STRAP_PITCH GRID_MESH_PITCH GRID_SRAM_PITCH))
 $(eval $(call router_stage,2_6_scan_swap,flow/scan_swap.tcl,$(FLOW_DIR)/2_5_grid.odb))
 $(eval $(call router_stage,3_1_place,flow/place.tcl,$(FLOW_DIR)/2_6_scan_swap.odb,$(SDC_FUNC),PLACE_DENSITY))
 $(eval $(call router_stage,3_2_scan_stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/3_1_place.odb,,\
@@ -120,6 +121,8 @@ ci-flow: synth place checks check-floorplan equiv early
 
 # Verification: simulation targets, the model's own checks and the sign-off function group
 include tests/sim.mk
+include tests/scan/scan.mk
+include tests/xstate/xstate.mk
 SIGNOFF_CONFIG := signoff/hoorn_dmp.toml
 SIGNOFF_JOBS ?= 4
 
@@ -187,12 +190,32 @@ routed-picture: $(FLOW_DIR)/5_2_route.odb
 	convert $(FLOW_DIR)/routed.png -resize 1000x -colors 64 $(ROUTED_PICTURE)
 	@ls -l $(ROUTED_PICTURE)
 
-# Full sign-off of the finished block, both modes and every corner
-SIGNOFF_JOBS ?= 4
+# Full sign-off of the finished block, both modes and every corner, then the project's own checks; both run, and
+# the target fails if either fails
+SIGNOFF_FLAGS ?=
+OWN_CHECKS := scan-sim xstate xstate-netlist slvt-final floorplan-final whitebox views-check
 signoff: $(GDS) $(SYNTH_NETLIST)
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN)
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
-# Stages still to be written
-views:
-	@echo "make $@: this stage of the flow is not written yet" >&2
-	@exit 1
+# Checks that the sign-off command does not make: scan shift, four-state reset, SLVT share, outline, utilisation,
+# macros, pins and scan balance of the final layout, register-file figures, latency and throughput
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "own check: $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own checks: PASS ($(OWN_CHECKS))"
+
+slvt-final: $(FLOW_DIR)/6_1_finish.odb
+	scripts/slvt_share.sh $(FLOW_DIR)/6_1_finish.def $(SLVT_MAX_PCT)
+
+floorplan-final: $(FLOW_DIR)/6_1_finish.odb
+	$(MAKE) --no-print-directory check-floorplan PLACED_DEF=$(FLOW_DIR)/6_1_finish.def
+
+# Hand-off views of the finished block
+include flow/views.mk

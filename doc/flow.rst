@@ -49,8 +49,9 @@ Instances                               Orientation  Place
 ======================================  ===========  =========================================================
 
 The channel of each pair is 21.6 um wide and holds that pair's write registers, queues and read registers. The
-two pairs stand back to back, where no pins are. Rows are cut 1.62 um around every SRAM, which keeps cells out of
-that margin and lets the router reach the pins.
+two pairs stand back to back, where no pins are, 0.54 um apart, and the weight SRAMs stand 0.576 um apart. Abutted,
+the M4 supply stripes of two SRAMs end closer than the M4 spacing rule allows. Rows are cut 1.62 um around every
+SRAM, which keeps cells out of that margin and lets the router reach the pins.
 
 Pins
 ----
@@ -71,11 +72,18 @@ horizontal edge must leave on a vertical track.
 Power grid
 ----------
 
-M1 and M2 carry the rails of every row. Straps on M5 and M6 stand every 10.8 um, and M7 straps every 21.6 um join
-M6 to the M8 and M9 mesh, whose 1.6 um straps also stand every 21.6 um and give the block its supply pins on M9.
-M6 and M8 run the same way, so the M7 straps are the only path between them. The cuts from M6 to M7 and from M8
-to M9 are spaced to the kit's via spacing. The SRAMs' M4 supply stripes join the M5 straps that cross them. Signals
-are routed on M2 to M7.
+M1 and M2 carry the rails of every row. Straps on M5 and M6 stand every 10.8 um. M7, M8 and M9 carry a mesh of
+VDD and VSS pairs every 10.8 um, with 0.544 um straps on M7 and 1.6 um straps on M8 and M9, and the M9 straps are
+the block's supply pins. Each mesh layer is centred in the core, so that both edges of the die lie within 3 um of
+a pair. M6 and M8 run the same way, so the M7 straps are the only path between them. The cuts from M6 to M7 and
+from M8 to M9 are spaced to the kit's via spacing.
+
+Each SRAM draws its whole current, 7.2 mW in sign-off's power figure (the 4 mW of the specification on top of its
+Liberty power), through thin M4 supply stripes. A macro grid covers every SRAM with M5 and M6 straps every
+2.16 um, cut down to its M4 stripes and up to the M7 mesh. With the first grid, whose M7 to M9 pitch was 21.6 um
+and which had no macro grid, the drop reached 3.6% at the soft-bit SRAM on the east edge.
+
+Signals are routed on M2 to M7.
 
 Scan
 ----

@@ -534,7 +534,7 @@ acknowledged and has no effect.
 The configuration registers are clocked through one clock gate per context
 register, open while the core is in reset so that the register clears.
 
-Scan has 16 chains of about 600 flops, balanced within 5%, stitched by
+Scan has 16 chains of about 1,000 flops, balanced within 5%, stitched by
 placement. The clock gates take ``scan_en`` as test enable, and ``test_mode``
 bypasses the reset synchronizers.
 
@@ -545,8 +545,9 @@ The macro is a rectangle with its long side south and an aspect ratio of
 1.6. Its core is sized so that the synthesized cells and the 7,022.4 um2 of
 SRAMs fill 48% of it, and the die adds a margin of 2.16 um. With the 9,807
 um2 of cells of the synthesis at ``RF_DEPTH`` 8 (62,561 cells), the core is
-``(9,807 + 7,022) / 0.48 = 35,061`` um2, about 236.9 by 148.0 um. The
-outline is fixed at RTL freeze from the frozen netlist's area.
+``(9,807 + 7,022) / 0.48 = 35,061`` um2. Rounded to the row and site grid,
+the core is 238.248 by 147.150 um and the die 242.568 by 151.470 um. This
+outline was fixed at RTL freeze and no longer follows the netlist's area.
 
 Data flow west to east. The weight SRAMs stand on the west edge beside the
 rotator, the lanes and the register file in the south centre beside the RE
@@ -555,8 +556,9 @@ soft-bit SRAMs, which stand in the north-east as two facing pairs with their
 pins into a shared channel. The 358 pins of the four streams and ``rst_n``
 share the south edge on M5 and M7, at about 0.66 um a pin, or 1.32 um between
 pins of one layer. Clocks, the register port and scan use the other edges.
-The power grid has M1 and M2 rails, M5 and M6 straps, M7 straps that join M6
-to an M8 and M9 mesh, and the supply pins on M9. ``doc/flow.rst`` gives the
+The power grid has M1 and M2 rails, M5 and M6 straps, denser M5 and M6 straps
+over the SRAMs, M7 straps that join M6 to an M8 and M9 mesh, and the supply
+pins on M9. ``doc/flow.rst`` gives the
 placement of every object and the scripts that find them.
 
 Clocking

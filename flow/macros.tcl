@@ -33,7 +33,8 @@ proc macro_size {name} {
 
 # Keep the SRAMs' M4 pins on the M4 tracks, whose pitch is 0.048 um
 
-# Stack the weight SRAMs on the west edge, centred, mirrored so that their pins face the rotator
+# Stack the weight SRAMs on the west edge, centred, mirrored so that their pins face the rotator, with a gap
+# that keeps their M4 supply stripes apart
 set weights [find_macros fakeram_256x64 {*u_weight_store?u_sram_trp[01]?u_macro} 2]
 lassign [macro_size [lindex $weights 0]] weight_width weight_height
 set stack_height [expr {2 * $weight_height + $::env(WEIGHT_GAP)}]
@@ -44,7 +45,8 @@ foreach name $weights {
   set y [expr {$y + $weight_height + $::env(WEIGHT_GAP)}]
 }
 
-# Put the soft-bit SRAMs in the north-east as two facing pairs, each pair's pins into its own channel
+# Put the soft-bit SRAMs in the north-east as two facing pairs, each pair's pins into its own channel, and
+# leave a gap between the pairs, where abutted M4 supply stripes would break the M4 spacing rule
 set softbits [find_macros fakeram_256x128 {*u_softbit?u_sram[0-3]?u_macro} 4]
 lassign [macro_size [lindex $softbits 0]] softbit_width softbit_height
 set y [snap [expr {$core_top - $softbit_height}] 0.048]
@@ -57,7 +59,7 @@ foreach pair $pairs {
   set x [snap [expr {$x - $::env(SOFTBIT_CHANNEL) - $softbit_width}] 0.054]
   place_macro -macro_name $facing_east -location [list $x $y] -orientation MY
   puts [format "Macros: %s at (%.3f, %.3f) MY" $facing_east $x $y]
-  set x [snap [expr {$x - $softbit_width}] 0.054]
+  set x [snap [expr {$x - $::env(SOFTBIT_GAP) - $softbit_width}] 0.054]
 }
 
 # Fix the macros

@@ -28,13 +28,14 @@ FLOOR_UTILISATION := 0.48
 FLOOR_ASPECT := 1.6
 FLOOR_MARGIN := 2.16
 FLOOR_MACRO_AREA := 7022.4
-# Fixed outline in um (core width and height); empty until the RTL is frozen
-FLOOR_CORE_SIZE :=
+# Fixed outline in um (core width and height), frozen with the RTL: die 242.568 x 151.470 um
+FLOOR_CORE_SIZE := 238.248 147.150
 
 # Macros
 MACRO_HALO := 1.62
 SOFTBIT_CHANNEL := 21.6
-WEIGHT_GAP := 0
+WEIGHT_GAP := 0.576
+SOFTBIT_GAP := 0.54
 
 # Pins
 PIN_SOUTH_LAYERS := M5 M7
@@ -44,7 +45,8 @@ PIN_NORTH_LAYERS := M5 M7
 # Taps and grid
 TAP_DISTANCE := 25
 GRID_STRAP_PITCH := 10.8
-GRID_MESH_PITCH := 21.6
+GRID_MESH_PITCH := 10.8
+GRID_SRAM_PITCH := 2.16
 
 # Routing layers
 ROUTE_LAYERS := M2-M7
