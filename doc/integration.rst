@@ -62,18 +62,18 @@ block's own clock tree. The insertion delay is also given on each clock pin
 (``min_clock_tree_path`` and ``max_clock_tree_path``), so that the top's tree
 builder can clock the macro early by that amount. The input hold times below
 count from the clock at the macro's pin, so they include that insertion
-delay. The figures are those of the present layout, at zero input
-transition.
+delay. The figures are those of the layout of commit ef36387 (RTL of
+16bd6d7), at zero input transition.
 
 ==========================================  =========  =========  =========
 Figure (ps)                                 ff         tt         ss
 ==========================================  =========  =========  =========
-``clk`` insertion delay, earliest, latest   99, 182    121, 226   158, 305
-``cfg_clk`` insertion delay                 55, 61     65, 73     83, 93
-``clk`` minimum period                      513        638        873
-``cfg_clk`` minimum period                  358        480        704
-latest clock to output                      349        441        607
-largest input hold time                     114        134        175
+``clk`` insertion delay, earliest, latest   103, 177   126, 219   164, 296
+``cfg_clk`` insertion delay                 61, 69     72, 81     91, 102
+``clk`` minimum period                      500        624        865
+``cfg_clk`` minimum period                  511        690        1,010
+latest clock to output                      326        410        568
+largest input hold time                     115        136        172
 ==========================================  =========  =========  =========
 
 The setup, hold, pulse-width and period figures include the block's derates
