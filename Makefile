@@ -134,6 +134,7 @@ function-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 ci: model-check
+	$(MAKE) --no-print-directory xstate xstate-bad
 	$(MAKE) -j 2 --output-sync=target function-check ci-flow
 
 # Clock tree, routing and fill, timed at the slow and the fast corner
