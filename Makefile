@@ -213,7 +213,7 @@ own-checks:
 	echo "own checks: PASS ($(OWN_CHECKS))"
 
 slvt-final: $(FLOW_DIR)/6_1_finish.odb
-	scripts/slvt_share.sh $(FLOW_DIR)/6_1_finish.def $(SLVT_MAX_PCT)
+	scripts/slvt_share.sh $(FLOW_DIR)/6_1_finish.v $(SLVT_MAX_PCT)
 
 floorplan-final: $(FLOW_DIR)/6_1_finish.odb
 	$(MAKE) --no-print-directory check-floorplan PLACED_DEF=$(FLOW_DIR)/6_1_finish.def
