@@ -75,3 +75,14 @@ SRAMs (7,022.4 um2). The record of each run is beside this file.
      - 74,329
      - 12,183
      - 06_final_signoff.rst
+   * - frozen RTL, second power grid
+     - 16bd6d7, back-end stages of ef36387
+     - full sign-off (all checks pass; FAIL on the stale pending rows of run 06)
+     - 31.2 (sign-off, func)
+     - 0
+     - 9.5 (shift, FF)
+     - 11 edges over the 25% reserve, all with free tracks
+     - 0 (router), 0 (sign-off routing), 0 (DRC)
+     - 73,584
+     - 12,100
+     - 07_frozen_signoff.rst
