@@ -85,7 +85,7 @@ First review
      - serious
      - The four read muxes sit with the storage between the lanes.
      - placed and routed design, read-port slack
-     - open: read ports have positive slack, but the register file is placed west of the lanes, not between them
+     - miss: the register file is placed beside lane 1, west of both lanes, so lane 0's operands cross lane 1; the read ports have positive slack (run 07)
    * - m1
      - A placement-stitched chain may follow a synchronizer's first stage with
        a lockup latch.
