@@ -88,3 +88,27 @@ DEF: its wire query was no command of the database, and its chain trace stopped 
 hold repair had strung more on the scan path of chain 8. Both were mended in commit 15724c9, after which the
 check passed on this layout (16 chains of 992 to 993 flops, no signal wire above M7) and failed on a copy with
 one M8 segment.
+
+Second run
+----------
+
+``make signoff`` was run again on the same layout from commit d2e2e98, without the pending rows and with the
+recorded figures; its own checks ran with the Makefile of commit 61e71af, which counts the SLVT share on the
+final netlist. Every figure equalled the first run's. It took 80 minutes for the sign-off command and 9 for
+the own checks:
+
+::
+
+  PASS  ir           2 of 2 items passed, 2499 s
+  PASS  routing      6 of 6 items passed, 2517 s
+  PASS  drc          3 of 3 items passed, 4547 s
+  PASS  mutants      2 of 2 items passed, 4789 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS hoorn_dmp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  scan: 16 passed, 0 failed
+  xstate_rtl: 3 passed, 0 failed
+  xstate_netlist: 3 passed, 0 failed
+  slvt_share: 77617 cells, LVT 18150, RVT 53230, SLVT 6237 (8.0%), limit 28%
+  floorplan: PASS
+  views: 40 passed, 0 failed
+  own checks: PASS (scan-sim xstate xstate-netlist slvt-final floorplan-final whitebox views-check)

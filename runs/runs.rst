@@ -77,7 +77,7 @@ SRAMs (7,022.4 um2). The record of each run is beside this file.
      - 06_final_signoff.rst
    * - frozen RTL, second power grid
      - 16bd6d7, back-end stages of ef36387
-     - full sign-off (all checks pass; FAIL on the stale pending rows of run 06)
+     - full sign-off twice: FAIL on the stale pending rows of run 06, then SIGNOFF PASS
      - 31.2 (sign-off, func)
      - 0
      - 9.5 (shift, FF)

@@ -12,70 +12,80 @@ SRAMs.
 
 ## Status
 
-Not signed off. The full design is routed to GDS and the sign-off command
-has been run on it in both modes at every corner (83 minutes): 26 checks
-passed and three failed, all listed in `signoff/pending`. Setup and hold are
-met everywhere. The misses are the static IR drop (3.6% against 2%), one M4
-spacing marker where the two weight SRAMs abut, and the run's figures not yet
-recorded in `runs/signoff.csv`. The RTL is not frozen yet, so the outline still follows the
-synthesized area.
+The RTL is frozen at commit 16bd6d7, and the outline with it: a die of
+242.568 x 151.470 um (core 238.248 x 147.150 um). After freeze, an RTL change
+needs a reason from a report, a review or a failing test.
+
+The full design is routed to GDS and passes every check of the sign-off
+command in both modes at every corner (run 07, `runs/07_frozen_signoff.rst`),
+and every check of its own: scan shift through all 16 chains, the four-state
+reset simulation, SLVT share, outline, scan balance, register-file,
+latency and throughput figures, and the hand-off views. Its second run ended
+`SIGNOFF PASS` (29 checks passed, five not applicable), and `make signoff`
+passed with the own checks. The items under Open below are not judged by
+either and stay open.
+
+There is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Targets and results
 
-Figures come from commit 8a1604c (RTL) with the back-end stages of 92d2de9 unless the row names another run. The
-specification's limits are in `signoff/hoorn_dmp.limits.toml`.
+Figures come from the RTL of commit 16bd6d7 with the back-end stages of
+ef36387 (run 07) unless the row names another run. The specification's limits
+are in `signoff/hoorn_dmp.limits.toml`.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 888.8 ps, slack >= 0 | +26.7 ps (func), +554.5 ps (shift) | full sign-off, `runs/06_final_signoff.rst` |
-| hold at SS and FF, 8 ps | slack >= 0 | +29.3 ps SS, +11.2 ps FF, both modes | full sign-off |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 888.8 ps, slack >= 0 | +31.2 ps (func), +514.4 ps (shift) | full sign-off, run 07 |
+| hold at SS and FF, 8 ps | slack >= 0 | func +33.2 ps SS, +11.8 ps FF; shift +24.3 ps SS, +9.5 ps FF | full sign-off |
 | register-port clock | 4 ns, asynchronous | met; crossings bounded and checked | full sign-off (slack, crossings) |
 | port budgets (356, 400, 444 ps, 2 ns) | from the mean clock arrival | met; sdc, constrained and clocks pass | full sign-off |
 | throughput | 2 REs a cycle, no bubbles | 2.0000 REs a cycle | bench run workload |
 | latency, accepted RE to soft-bit buffer | <= 14 cycles | 12 cycles (SRAM write 13 to 17) | `make whitebox` |
 | register-file read | one cycle, written in n readable in n+1 | one cycle; n+1 shown by the directed bench | `make whitebox` |
 | bit-exact against the Python model | every word | 11 of 11 bench runs pass | sign-off bench |
-| standard cells | about 50,000 (estimate) | 62,561 synthesized; 74,329 placed (12,183 um2) with scan, clock tree and repair | synthesis, `runs/02_first_synthesis.rst` |
+| standard cells | about 50,000 (estimate) | 62,682 synthesized; 73,584 placed (12,100 um2) with scan, clock tree and repair | synthesis, full sign-off |
 | `RF_DEPTH` | 8 to 24, nearest the estimate | 8; throughput 2.0 at 8, 16 and 24 | `make whitebox` |
-| SLVT share | <= 28% of cells | 10.9% | `scripts/slvt_share.sh` on the final netlist |
-| outline | 1.6:1 at 48% starting utilization | die 241.650 x 151.200 um (1.598), 47.99% at the start, 55.1% after routing | `make check-floorplan`, full sign-off |
-| scan | 16 chains within 5% | 16 chains of 1,000 flops | scan stitch, `make check-floorplan` |
-| layers | signals M1 to M7, power M8 and M9 | held | sign-off routing |
-| static IR drop | <= 2% per rail, 4 mW per SRAM | 3.58% VDD, 3.47% VSS (estimate) | full sign-off, open |
+| SLVT share | <= 28% of cells | 8.0% of the final netlist's 77,617 cells | `make slvt-final` |
+| outline | 1.6:1 at 48% starting utilization | die 242.568 x 151.470 um (1.601), 48.07% at the start, 54.9% after routing | `make floorplan-final`, full sign-off |
+| scan | 16 chains within 5% | 16 chains of 992 to 993 flops; all shift | `make floorplan-final`, `make scan-sim` |
+| unknown control outputs after reset | none | none on the RTL and the routed netlist, three release orders each | `make xstate xstate-netlist` |
+| layers | signals M1 to M7, power M8 and M9 | held | sign-off routing, `make floorplan-final` |
+| static IR drop | <= 2% per rail, 4 mW per SRAM | 1.35% VDD, 1.25% VSS (estimate, 7.2 mW per SRAM) | full sign-off |
 | SRAM area | 7,022 um2 | 7,022.4 um2 | sign-off goals |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 | CI on bf0a22a (9.6 minutes in all) |
-| DRC, LVS | no error beyond a stock block's | 0 judged markers; LVS passes (SRAMs as black boxes) | full sign-off |
-| clocks | skew, slew, port skew | 47.8 ps skew, 24.4 ps slew, 22.3 ps port skew | full sign-off |
-| power | reported | 73.8 mW on the workload (estimate) | full sign-off |
-| coverage | 90% lines and branches | 99.9% lines, 99.4% branches | CI on bf0a22a |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 | full sign-off; CI on a89bf10 |
+| DRC, LVS | no error beyond a stock block's | 0 judged markers, 0 router markers; LVS passes (SRAMs as black boxes) | full sign-off |
+| clocks | skew, slew, port skew | 45.4 ps skew, 25.6 ps slew, 16.5 ps port skew | full sign-off |
+| power | reported | 73.2 mW on the workload, 43.2 mW of it in the SRAMs (estimate) | full sign-off |
+| coverage | 90% lines and branches | 99.9% lines, 99.4% branches | full sign-off; CI on a89bf10 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written; 40 of 40 view checks | `make views views-check` |
 
+The sign-off command adds the specification's 4 mW to each SRAM's own Liberty
+power (about 3.2 mW on the workload), so the drop is judged with more current
+than the specification assumes.
 
 ## Closed and open
 
 Closed, with the run that shows it: every bench run (all serious review
 findings R1 to R7 and the second review's cases S1 to S6, see
 `doc/design_review.rst`), mutants and coverage, equivalence of the routed
-netlist to the synthesized one and to the RTL, gate-level simulation of
-both netlists, power, crossings, structure, DRC, LVS,
-grid, macros, electrical rules, clocks, constraints and slack in both modes.
+netlist to the synthesized one and to the RTL, gate-level simulation of both
+netlists, power, IR drop, crossings, structure, DRC, LVS, routing, grid,
+macros, electrical rules, clocks, constraints and slack in both modes, the
+recorded figures, the scan shift and four-state simulations and the views.
 
 Open:
 
-- Static IR drop is 3.6% per rail at the soft-bit SRAM in the north-east
-  corner, against 2%. The M5 straps over the soft-bit SRAMs are too sparse for
-  4 mW per SRAM.
-- One M4 spacing marker where the two weight SRAMs abut; a gap between them
-  removes it in a trial run. A second marker, between the two soft-bit pairs,
-  is not counted by the sign-off routing check and also needs a gap.
-- The sign-off figures are not recorded in `runs/signoff.csv` yet.
 - The register file is placed west of the lanes, not between them (review
   finding R8); its read ports have positive slack.
-- The design has about 62,500 cells against the estimate of 50,000, with
+- The design has about 62,700 cells against the estimate of 50,000, with
   `RF_DEPTH` already at its smallest accepted value.
-- RTL freeze, the frozen outline, the hand-off views (`make views`), a scan
-  shift simulation through every chain and a four-state reset simulation are
-  not done yet.
-- There is one flat level, so flat timing across a hierarchy does not apply.
+- The staging store's 27 entries and the completion queue's 5 slots are
+  sizes measured on the test cases, not proven bounds.
+- Four mutants survive: an unused completion-queue slot and a store entry
+  beyond the measured need, an SRAM write enable held during reads, and a
+  synchronizer's reset. They are argued unobservable and have no test.
+- The sign-off DRC deck runs on a sample of the die's windows (80 of 400 in
+  run 07).
 
 Figures that rest on the SRAMs' abstract views (their timing, which is
 typical-only, their power and the IR drop) are estimates.
@@ -89,7 +99,8 @@ generator, then side by side the sign-off function checks
 and the flow from synthesis through global placement and scan stitching with
 its constraint, macro and supply checks, the floorplan and scan check, the
 proof of the placed netlist against the RTL and the early sign-off on the
-placed DEF.
+placed DEF. It also runs the four-state reset simulation and its check on a
+broken copy. It took 10 minutes on a89bf10 from a fresh checkout.
 
 | Command | Result |
 | --- | --- |
@@ -98,7 +109,10 @@ placed DEF.
 | `make whitebox` | register-file, latency and throughput checks inside the design |
 | `make synth`, `make place` | synthesis, and the flow through legal placement, in `build/flow` |
 | `make cts route finish` | clock tree, routing, fill and GDS |
-| `make signoff` | rebuild to GDS and run the sign-off command |
+| `make signoff` | rebuild to GDS, run the sign-off command, then `make own-checks` |
+| `make own-checks` | scan shift, four-state, SLVT, outline and scan, white-box and view checks |
+| `make views` | hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC) in `build/views` |
+| `make scan-sim`, `make xstate` | scan shift simulation of the final netlist, four-state reset simulation |
 | `python3 tests/gen_cases.py` | regenerate the test cases from the reference model |
 
 `build/` is where every result goes. Make it a link to a cache folder if you
