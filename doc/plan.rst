@@ -547,7 +547,9 @@ SRAMs fill 48% of it, and the die adds a margin of 2.16 um. With the 9,807
 um2 of cells of the synthesis at ``RF_DEPTH`` 8 (62,561 cells), the core is
 ``(9,807 + 7,022) / 0.48 = 35,061`` um2. Rounded to the row and site grid,
 the core is 238.248 by 147.150 um and the die 242.568 by 151.470 um. This
-outline was fixed at RTL freeze and no longer follows the netlist's area.
+outline was fixed at RTL freeze and no longer follows the netlist's area. The
+frozen netlist (62,682 cells, 9,832 um2 after one last change to the output
+register) fills 48.07% of it at the start.
 
 Data flow west to east. The weight SRAMs stand on the west edge beside the
 rotator, the lanes and the register file in the south centre beside the RE
