@@ -92,3 +92,9 @@ max = 7023.0
 [[goal]]
 figure = "bench_re_per_cycle"
 min = 2.0
+
+# the outline fixed at RTL freeze: a 1.6:1 rectangle at 48% starting utilisation, die 242.568 x 151.470 um
+[[goal]]
+figure = "die_area_um2"
+min = 36740.0
+max = 36744.0
