@@ -20,8 +20,9 @@ COMPLETIONS = 5
 
 
 class Fragment:
-    def __init__(self, slot, carrier, occasion, word, mask, window):
+    def __init__(self, slot, carrier, occasion, word, mask, window, address=None):
         self.slot = slot
+        self.address = address
         self.word = (carrier, occasion, word)
         self.key = (carrier, occasion, word % RING)
         self.mask = mask
@@ -39,7 +40,7 @@ def place(re, order, total):
     return mask
 
 
-def beat_fragments(slot, beat, plan, carriers):
+def beat_fragments(slot, beat, plan, carriers, address_of):
     """The crossbar's four fragments of a beat, None where not valid."""
     lanes = []
     for re in beat.res:
@@ -65,14 +66,16 @@ def beat_fragments(slot, beat, plan, carriers):
         fragments[2] = Fragment(slot, prg1.carrier, prg1.occasion, word1, mask1 & FULL, prg1.window)
         if mask1 >> WORD:
             fragments[3] = Fragment(slot, prg1.carrier, prg1.occasion, word1 + 1, mask1 >> WORD, prg1.window)
+    for fragment in fragments:
+        if fragment is not None:
+            fragment.address = address_of[(slot, fragment.word)]
     return fragments
 
 
 class Store:
     """Cycle model of the staging store, its completion queue and the four SRAM write registers."""
 
-    def __init__(self, address_of):
-        self.address_of = address_of
+    def __init__(self):
         self.entries = [None] * ENTRIES
         self.open = None
         self.completions = []
@@ -82,6 +85,7 @@ class Store:
         self.written = {}
         self.peak_entries = 0
         self.peak_bank = 0
+        self.peak_banks = [0] * BANKS
         self.peak_completions = 0
         self.store_full = 0
         self.bank_clashes = 0
@@ -168,15 +172,19 @@ class Store:
         channels = [None] * 3
         if v[0]:
             mask = f[0].mask | (o["mask"] if open_to0 else 0) | (f[2].mask if same02 else 0)
-            channels[0] = {"key": f[0].key, "word": f[0].word, "mask": mask, "slot": f[0].slot}
+            channels[0] = {"key": f[0].key, "word": f[0].word, "mask": mask, "slot": f[0].slot,
+                           "address": f[2].address if same02 else f[0].address}
         if v[1]:
             mask = f[1].mask | (o["mask"] if open_to1 else 0) | (f[2].mask if same12 else 0)
-            channels[1] = {"key": f[1].key, "word": f[1].word, "mask": mask, "slot": f[1].slot}
+            channels[1] = {"key": f[1].key, "word": f[1].word, "mask": mask, "slot": f[1].slot,
+                           "address": f[2].address if same12 else f[1].address}
         if open_alone:
-            channels[2] = {"key": o["key"], "word": o["word"], "mask": o["mask"], "slot": o["slot"]}
+            channels[2] = {"key": o["key"], "word": o["word"], "mask": o["mask"], "slot": o["slot"],
+                           "address": o["address"]}
         elif alone2:
             mask = f[2].mask | (o["mask"] if open_to2 else 0)
-            channels[2] = {"key": f[2].key, "word": f[2].word, "mask": mask, "slot": f[2].slot}
+            channels[2] = {"key": f[2].key, "word": f[2].word, "mask": mask, "slot": f[2].slot,
+                           "address": f[2].address}
 
         # compare with the pieces of part words
         hits = [[], [], []]
@@ -213,8 +221,7 @@ class Store:
         direct = [False, False]
         for c in range(2):
             if close[c] and channels[c]["mask"] == FULL:
-                sram = self.address_of[(channels[c]["slot"], channels[c]["word"])] % 4
-                direct[c] = free[sram]
+                direct[c] = free[channels[c]["address"] % 4]
         write = [close[0] and not direct[0], close[1] and not direct[1], close[2]]
 
         # Each bank takes one write a cycle: merges into the first piece of a word first, in channel
@@ -259,12 +266,12 @@ class Store:
             if full[c]:
                 for e in group:
                     self.entries[e]["complete"] = True
-                sram = self.address_of[(channel["slot"], channel["word"])] % 4
+                sram = channel["address"] % 4
                 next_completions.append((group, sram, channel["slot"], channel["word"], channel["mask"] | channel["stored"]))
         self.slot_direct = []
         for c in range(2):
             if direct[c]:
-                self.slot_direct.append(self.address_of[(channels[c]["slot"], channels[c]["word"])] % 4)
+                self.slot_direct.append(channels[c]["address"] % 4)
                 self.direct_words += 1
                 self.write_word(channels[c]["slot"], channels[c]["word"], channels[c]["mask"])
         if drained is not None:
@@ -283,11 +290,11 @@ class Store:
             if not keep_open:
                 self.open = None
             elif v[3]:
-                self.open = {"key": f[3].key, "word": f[3].word, "mask": f[3].mask, "slot": f[3].slot}
+                self.open = {"key": f[3].key, "word": f[3].word, "mask": f[3].mask, "slot": f[3].slot,
+                             "address": f[3].address}
             else:
                 c = candidate.index(True)
-                self.open = {"key": channels[c]["key"], "word": channels[c]["word"], "mask": channels[c]["mask"],
-                             "slot": channels[c]["slot"]}
+                self.open = dict(channels[c])
 
         # occupancy
         in_use = sum(1 for entry in self.entries if entry)
@@ -295,6 +302,7 @@ class Store:
         for b in range(BANKS):
             used = sum(1 for e in range(b * BANK_ENTRIES, (b + 1) * BANK_ENTRIES) if self.entries[e])
             self.peak_bank = max(self.peak_bank, used)
+            self.peak_banks[b] = max(self.peak_banks[b], used)
         self.peak_completions = max(self.peak_completions, len(self.completions))
 
 
@@ -371,7 +379,7 @@ def main():
     cycle = 0
     part = 0
     words = 0
-    store = Store(address_of)
+    store = Store()
     for number in range(arguments.slots):
         carriers = slot_mix(rng, number)
         plan = model.plan_slot(carriers)
@@ -383,7 +391,7 @@ def main():
             while rng.random() < gap_rate:
                 store.step([None] * 4, cycle % 4)
                 cycle += 1
-            store.step(beat_fragments(number, beat, plan, carriers), cycle % 4)
+            store.step(beat_fragments(number, beat, plan, carriers, address_of), cycle % 4)
             cycle += 1
         if number % 50 == 49:
             print(f"bounds: {number + 1} slots, store peak {store.peak_entries}, "
