@@ -298,6 +298,26 @@ def case_store_fill():
     ])
 
 
+def bound_carrier(scheme_b, modulation, prg_4rb, k4, first_prg, num_prg, first_rbs, last_rbs, ptrs, offsets, data):
+    return model.CarrierConfig(active=True, scheme_b=scheme_b, modulation=modulation, prg_4rb=prg_4rb,
+                               ptrs_k4=k4, first_prg=first_prg, num_prg=num_prg, first_rbs=first_rbs,
+                               last_rbs=last_rbs, ptrs_symbols=ptrs, ptrs_offset=offsets, data_res=data)
+
+
+def case_store_bound():
+    mix = (5, 4, 4, 5, 5, 4, 5, 5, 4, 4, 4, 4, 4, 4)
+    wide = (5, 4, 4, 5, 5, 4, 5, 8, 4, 4, 4, 4, 4, 4)
+    return dict(seed=112, flags=FLAG_READY_GAPS, slots=[
+        slot(c0=bound_carrier(False, QAM16, False, False, 103, 19, 1, 2, 0x0803, (1, 0), wide),
+             c1=bound_carrier(True, QPSK, True, False, 135, 2, 1, 1, 0x3FFF, (1, 0), mix),
+             c3=bound_carrier(True, QPSK, True, True, 93, 2, 1, 1, 0x3FFF, (1, 0), mix)),
+        slot(c0=bound_carrier(True, QPSK, True, True, 165, 2, 1, 1, 0x3F7F, (0, 1), mix[:11] + (6,) + mix[12:]),
+             c1=bound_carrier(True, QPSK, True, False, 135, 2, 1, 1, 0x3FFF, (1, 0), mix),
+             c2=bound_carrier(False, QAM16, False, False, 103, 19, 1, 2, 0x0803, (1, 0), wide[:9] + (6,) + wide[10:]),
+             c3=bound_carrier(True, QPSK, True, True, 93, 2, 1, 1, 0x3FFF, (1, 0), mix)),
+    ])
+
+
 CASES = {
     "basic": case_basic,
     "workload": case_workload,
@@ -310,6 +330,7 @@ CASES = {
     "mixed": case_mixed,
     "small_windows": case_small_windows,
     "store_fill": case_store_fill,
+    "store_bound": case_store_bound,
 }
 
 
