@@ -238,10 +238,11 @@ def evaluate(scenario):
     next_read = scenario["phase"]
     peaks = {"bank": (0, None), "store": (0, None), "queue": (0, None)}
     bank_peaks = [0] * BANKS
+    full_cycles = 0
     words = 0
 
     def step(fragments, where):
-        nonlocal cycle, next_read
+        nonlocal cycle, next_read, full_cycles
         sram = next_read % 4
         if scenario["reader"] == "busy":
             read = True
@@ -257,6 +258,7 @@ def evaluate(scenario):
                 for b in range(BANKS)]
         for b in range(BANKS):
             bank_peaks[b] = max(bank_peaks[b], used[b])
+        full_cycles += max(used) == bounds.BANK_ENTRIES
         figures = {"bank": max(used), "store": sum(used), "queue": len(store.completions)}
         for metric, value in figures.items():
             if value > peaks[metric][0]:
@@ -277,6 +279,7 @@ def evaluate(scenario):
     return {
         "peaks": peaks,
         "bank_peaks": bank_peaks,
+        "full_cycles": full_cycles,
         "cycles": cycle,
         "faults": list(store.faults),
         "store_full": store.store_full,
@@ -287,6 +290,8 @@ def evaluate(scenario):
 
 def score(result, metric):
     p = result["peaks"]
+    if metric == "full":
+        return (p["bank"][0], result["full_cycles"], p["store"][0])
     if metric.startswith("bank") and metric != "bank":
         return (result["bank_peaks"][int(metric[4:])], p["bank"][0], p["store"][0])
     order = {"bank": ("bank", "store", "queue"), "store": ("store", "bank", "queue"),
@@ -323,7 +328,7 @@ def main():
     parser.add_argument("--replay", default=None, help="evaluate the scenarios of a JSON file only")
     parser.add_argument("--start", default=None, help="climb from the scenarios of a JSON file")
     parser.add_argument("--metrics", default="bank,store,queue",
-                        help="metrics to climb on: bank, store, queue or bankN for bank N alone")
+                        help="metrics to climb on: bank, store, queue, bankN for bank N alone, or full for cycles with a full bank")
     arguments = parser.parse_args()
     rng = random.Random(arguments.seed)
     families = ("random", "wide_a", "dense", "short", "fill", "burst")

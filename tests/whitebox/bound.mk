@@ -7,10 +7,10 @@
 BOUND_DIR ?= build/bound
 BOUND_SEED ?= 1
 BOUND_CASE ?= store_bound
-BOUND_TEST ?= backpressure
+BOUND_TEST ?= conflicts
 BOUND_STORE ?= 23
-BOUND_BANK ?= 8
-BOUND_QUEUE ?= 3
+BOUND_BANK ?= 9
+BOUND_QUEUE ?= 2
 BOUND_PROBE := tests/whitebox/store_probe.sv
 BOUND_BINARY := $(BOUND_DIR)/probe/Vtb
 BOUND_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Irtl -j $(SIM_JOBS)
@@ -40,7 +40,8 @@ whitebox-bound: $(BOUND_BINARY)
 	$(BOUND_BINARY) +verilator+seed+1 +test=$(BOUND_TEST) +cases=$(BOUND_CASE) +period_ns=$(SIM_PERIOD) \
 	  +store_trace=$(BOUND_DIR)/$(BOUND_CASE).trace > $$log 2>&1 < /dev/null; \
 	$(call BOUND_JUDGE,$$log); [ $$verdict = PASS ] || bad=$$((bad + 1)); \
-	python3 tests/whitebox/store_replay.py $(BOUND_DIR)/$(BOUND_CASE).trace | tail -4 || bad=$$((bad + 1)); \
+	python3 tests/whitebox/store_replay.py $(BOUND_DIR)/$(BOUND_CASE).trace > $(BOUND_DIR)/replay.log 2>&1; \
+	tail -4 $(BOUND_DIR)/replay.log; grep -qx "REPLAY PASS" $(BOUND_DIR)/replay.log || bad=$$((bad + 1)); \
 	echo "whitebox-bound: $$bad failed checks"; [ $$bad -eq 0 ]
 
 # A trace with one fragment taken out must not replay, and the basic case must not reach the bound
