@@ -75,6 +75,7 @@
       "+test=short_prgs +cases=short_prgs",
       "+test=tag_errors +cases=tag_errors,small_windows",
       "+test=conflicts +cases=conflicts",
+      "+test=conflicts +cases=store_bound",
       "+test=mismatch +cases=mismatch",
       "+test=resets +cases=mixed,basic",
       "+test=registers +cases=basic,mismatch,basic",
