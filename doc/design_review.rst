@@ -203,3 +203,48 @@ Second review
        after its reset until it has seen the request low.
      - run resets
      - passed
+
+Review of the rebuilt soft-bit staging
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - B1
+     - A beat writes all three channels. When the bank left to the third
+       channel is full, or the completion queue is, the word is dropped and
+       STATUS[7] is set. Its window never completes, the reader stops at it
+       and ``re_tready`` stays low until a core reset, and a lost completion
+       never frees its entries. The store and queue sizes were measured on
+       the test cases, not derived.
+     - serious
+     - The worst case is derived where it can be (21 part words) and
+       searched in the cycle model of the store, which matches the RTL cycle
+       for cycle: 9 of 9 entries in one bank, 23 of 27 in the store and 4 of
+       5 in the queue, no overflow found, so the sizes stay. An overflow is
+       made recoverable: the dropped word counts as landed and flags its
+       codeword, and its pieces and queue slot are freed.
+     - bound: ``make bound-search``, bench run conflicts with
+       ``store_bound`` (bank 0 full, STATUS[7] clear), ``make
+       whitebox-bound``; overflow recovery; ``make whitebox-overflow``
+     - bound passed; bank 0 reaches its size; recovery open
+   * - B2
+     - The 14-cycle latency read as a write into the SRAMs cannot hold
+       without a write mask: in scheme A at QPSK with 22-RE PRGs, word 2 gets
+       TRP 0's LLRs in beat 10 and TRP 1's in beat 88. The pipeline table
+       also wrote a word completed in the store in cycle 14, while the second
+       of two completed in one cycle is written in cycle 15 or 16.
+     - minor
+     - The budget ends when an LLR is held in the soft-bit buffer, its
+       staging flops and SRAM write registers included, and the specification
+       gives the example. Row 14 reads "from cycle 14, in queue order".
+     - ``make whitebox``: 12 cycles into the buffer, SRAM writes in cycles
+       13 to 17
+     - done; the whitebox figures are from its last recorded run

@@ -329,16 +329,27 @@ Cycle  Stage
 11     grouping with the open word, key compare, fill masks, complete words
 12     whole word into the SRAM write register, or LLRs into the store
 13     SRAM write, and a word completed in the store into its write register
-14     SRAM write of a word completed in the store
+14     SRAM write of a word completed in the store, from cycle 14, in queue
+       order
 =====  ====================================================================
 
-The requirement is 14 cycles at most without backpressure, counted until the
-LLRs are in the soft-bit buffer, which is the four SRAMs together with their
-staging flops (the open word, the staging store and the SRAM write registers).
-Every LLR is there by the end of cycle 12. Between the input register and the
-SRAM write nothing stalls: every stall is taken at the input,
-where the sequencer lets a beat in only when its register-file entries are
-written and its windows have space in the ring.
+The requirement is 14 cycles at most without backpressure, and the budget ends
+when an LLR is held in the soft-bit buffer. The buffer is the four SRAMs
+together with their staging flops: the open word, the staging store and the
+SRAM write registers. Every LLR is there by the end of cycle 12. Between the
+input register and the SRAM write nothing stalls: every stall is taken at the
+input, where the sequencer lets a beat in only when its register-file entries
+are written and its windows have space in the ring.
+
+The budget cannot be read as a write into the SRAMs, because they have no
+write mask and a word is written only once all its positions are known. In
+scheme A at QPSK with PRGs of 22 REs, word 2 takes positions 32 to 43 from
+TRP 0's PRG 0, which arrive in beat 10, and positions 44 to 47 from TRP 1's
+PRG 1, which arrive in beat 88. Its first LLRs wait 78 beats in the store
+before the word can be written. Words completed in the store also reach their
+SRAMs one a cycle in queue order, so two words completed in one cycle drain in
+cycles 13 and 14, and the second is written in cycle 15, or 16 when the reader
+has that SRAM.
 
 Soft-bit buffer
 ~~~~~~~~~~~~~~~
@@ -426,30 +437,88 @@ full, the word is dropped and STATUS[7] is set.
 Buffer            Size  Need
 ================  ====  =======================================================
 open word         1     the word that the last run of a beat is filling
-staging store     27    21 part words at a beat boundary (derived below), plus
-                        complete words waiting to be drained and second
-                        pieces, measured at 23 entries and 8 in one bank
-completion queue  5     measured at 3 words waiting
+staging store     27    21 part words at a beat boundary, second pieces and
+                        complete words waiting to be drained (derived below);
+                        at most 23 entries and 9 in one bank found
+completion queue  5     at most 4 words waiting found
 write register    1     a whole word goes only to an empty register and a
                         drained word only to one with room
 skid queue        3     two reads in flight and the one being issued, while
                         the output register holds
 ================  ====  =======================================================
 
-The 21 part words are counted at the edges of the arrived positions of each
+Store and queue sizes
+^^^^^^^^^^^^^^^^^^^^^
+
+An entry is taken in cycle 11 by a closed word that neither stays open nor
+goes straight to its write register, and it is freed in the cycle in which its
+word leaves the head of the completion queue. Three kinds of piece hold
+entries:
+
+* the piece of a part word, from the PRG that first closes the word until the
+  PRG that brings its last position;
+* a second piece, taken when two channels of one cycle merge into pieces in
+  one bank and the later channel gets a new entry instead;
+* the pieces of a complete word, for the cycle after it completes and for its
+  wait in the queue.
+
+The part words are counted at the edges of the arrived positions of each
 codeword. In scheme A, after TRP 0's PRGs of a window have arrived, the
 window's positions have at most 15 edges (``P(1)`` to ``P(15)``), and each
 edge leaves at most one part word. Every other codeword of the slot has
 arrived up to one edge, which is its carry word, and there are at most six of
 them in the three other carriers. In scheme B each occasion of the current
-window has one edge. A slot ends with every codeword complete.
+window has one edge. A slot ends with every codeword complete, so at most 21
+part words are live at a beat boundary, the open word among them.
 
-The sizes of the store and the completion queue rest on measurement. The
-occupancy sweep of the unit tests runs a cycle model of the buffer over 1,800
-random slots, with a reader that takes an SRAM in every cycle. Two fifths of
-the slots have PRGs of three REs, in four carriers or beside a wide scheme A
-allocation, because their words collect the most pieces. The simulation asserts
-that neither the store nor the completion queue overflows.
+Each bank takes one write a cycle, so a cycle adds at most three pieces, one
+in each bank. A new piece goes to the unclaimed bank with the most free
+entries, which keeps the banks level while one channel writes. A bank gets
+ahead of the others in a cycle in which two channels merge into pieces in the
+other two banks, because the third channel's new piece must then take the
+remaining bank however full it is. This is also the cycle in which a full bank
+overflows.
+
+A complete word joins the queue one cycle after it completes, up to three in
+a cycle. The head leaves in every cycle except when a whole word takes its
+SRAM's write register or the reader takes that SRAM while the register is
+full. A whole word needs a register that is empty in the next cycle, so it
+takes one register at most every other cycle, and the reader takes one SRAM at
+most once in four cycles. At most two such cycles follow each other, so the
+head leaves at least once in every three cycles while the queue holds a word.
+
+Only the 21 part words are proven. The figures for a bank, the whole store
+and the queue are the largest that a search of the cycle model found. The
+cycle model follows the RTL exactly: a trace of the RTL's store, replayed
+through it, gives the same occupancy in every cycle. The search covers QPSK to
+256QAM, PRGs of 2 and 4 RBs with first and last PRGs of 1 to 4 RBs, 4 to 12
+data REs per RB, PT-RS at ``K`` = 2 and 4 with offsets per TRP, schemes A and
+B, one to four carriers, up to three slots back to back, every reader
+alignment, a reader that stalls at random or takes an SRAM only where it
+holds back a full write register, and random input gaps. It starts from
+random slots, from families of slots aimed at the store and at the queue, and
+from the slots of the ``store_fill`` and ``conflicts`` cases, and then climbs
+on each figure by changing one field at a time.
+
+================  ====  =======  ================================================
+Resource          Size  Largest  Pattern
+================  ====  =======  ================================================
+one store bank    9     9        case ``store_bound``: a scheme A 16QAM carrier
+                                 of 19 2-RB PRGs (1-RB first PRG) with 4 to 8
+                                 data REs per RB in every symbol, beside scheme
+                                 B carriers of two 1-RB QPSK PRGs with PT-RS in
+                                 every symbol; bank 0 fills in the RTL
+whole store       27    23       the same case, and ``store_fill``
+completion queue  5     4        the cycle model only: a scheme A 64QAM carrier
+                                 of 19 2-RB PRGs beside three scheme B QPSK
+                                 carriers, with a reader that holds back full
+                                 write registers
+================  ====  =======  ================================================
+
+Bank 0 holding 9 pieces leaves that bank no spare entry. A tenth piece would
+overflow it, and the search found no pattern that gives one. Because this
+rests on a search and not on a proof, an overflow is not ruled out, and the
+buffer must recover from one (Hoorn-DMP design review, finding B1).
 
 Output
 ~~~~~~
