@@ -47,3 +47,12 @@ worst-paths-bad: $(PATHS_DIR)/func_FF.rpt
 	else grep "^worst paths: FAIL" $(PATHS_BAD)/none.log | sed 's/^/worst paths bad: /'; fi; \
 	if [ $$failed -ne 0 ]; then echo "worst paths bad: FAIL"; exit 1; fi; echo "worst paths bad: PASS, every broken input refused"
 
+# Count the synthesised cells by unit against their bookings, and the placed cells by origin
+UNIT_CELLS_NETLIST ?= $(SYNTH_NETLIST)
+UNIT_CELLS_DEF ?= $(PATHS_DEF)
+.PHONY: unit-cells
+unit-cells: $(UNIT_CELLS_NETLIST) $(UNIT_CELLS_DEF)
+	@mkdir -p $(FLOW_DIR)/reports
+	python3 scripts/unit_cells.py $(UNIT_CELLS_NETLIST) --lef $(filter %_1x_220121a.lef,$(LEF_FILES)) \
+	  --placed $(UNIT_CELLS_DEF) > $(FLOW_DIR)/reports/unit_cells.rst
+	@cat $(FLOW_DIR)/reports/unit_cells.rst
