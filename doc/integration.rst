@@ -62,8 +62,8 @@ block's own clock tree. The insertion delay is also given on each clock pin
 (``min_clock_tree_path`` and ``max_clock_tree_path``), so that the top's tree
 builder can clock the macro early by that amount. The input hold times below
 count from the clock at the macro's pin, so they include that insertion
-delay. The figures are those of the layout of commit ef36387 (RTL of
-16bd6d7), at zero input transition.
+delay. The figures are those of the views of run 07 (the layout of commit
+ef36387 on the RTL of 16bd6d7), at zero input transition.
 
 ==========================================  =========  =========  =========
 Figure (ps)                                 ff         tt         ss
@@ -153,7 +153,9 @@ Power
 
 The static IR drop limit of the specification is 2% of the supply per rail,
 at the workload's power with 4 mW per SRAM. That share belongs to the macro;
-the chip's own grid drop adds to it.
+the chip's own grid drop adds to it. The macro's own drop is 1.35% on VDD and
+1.25% on VSS at sign-off (run 07), an estimate, because it rests on the SRAMs'
+abstract power.
 
 Scan
 ----

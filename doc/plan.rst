@@ -616,8 +616,9 @@ um2 of cells of the synthesis at ``RF_DEPTH`` 8 (62,561 cells), the core is
 ``(9,807 + 7,022) / 0.48 = 35,061`` um2. Rounded to the row and site grid,
 the core is 238.248 by 147.150 um and the die 242.568 by 151.470 um. This
 outline was fixed at RTL freeze and no longer follows the netlist's area. The
-frozen netlist (62,682 cells, 9,832 um2 after one last change to the output
-register) fills 48.07% of it at the start.
+frozen netlist of run 07 (62,676 standard cells and the six SRAMs, 9,832 um2
+after one last change to the output register) fills 48.07% of it at the start,
+and the routed layout 54.9% by sign-off's count.
 
 Data flow west to east. The weight SRAMs stand on the west edge beside the
 rotator, the lanes and the register file in the south centre beside the RE
@@ -634,8 +635,8 @@ placement of every object and the scripts that find them.
 Clocking
 --------
 
-``clk`` reaches about 16,000 registers, the six SRAMs and 576 clock gates
-through one tree. The SRAMs hang on their own branch, built early against the
+``clk`` reaches about 15,800 registers, the six SRAMs and 576 clock gates
+through one tree (the synthesis of run 07). The SRAMs hang on their own branch, built early against the
 registers that feed them, to cover their hold time of 55 ps (50 ps with the
 10% derate of a typical-only view) without long chains of hold buffers.
 ``cfg_clk`` reaches only the register port's 87 registers. The two clocks are
