@@ -112,3 +112,122 @@ the own checks:
   floorplan: PASS
   views: 40 passed, 0 failed
   own checks: PASS (scan-sim xstate xstate-netlist slvt-final floorplan-final whitebox views-check)
+
+Worst paths
+-----------
+
+This record gives each check's slack but not its paths, so ``make worst-paths`` lists them. It reads the final DEF
+and sign-off's extracted parasitics into one OpenROAD session for each mode and corner, sources the mode's SDC
+after the clock tree as sign-off does (propagated clocks, 5% OCV and 10% on the SRAMs from the SDC, recovery,
+removal and clock-gating checks on), and lists the five worst paths of each check, one per endpoint. The three
+sessions take about ten minutes side by side (``make -j3 worst-paths``). On the layout of run 07, with sign-off's
+own extraction, every worst slack equals sign-off's:
+
+==============================  ============  ==========
+Check                           Worst paths   Sign-off
+==============================  ============  ==========
+setup, func, SS                 31.2 ps       31.2 ps
+setup, func, FF                 204.4 ps      204.4 ps
+hold, func, SS                  33.2 ps       33.2 ps
+hold, func, FF                  11.8 ps       11.8 ps
+setup, shift, FF                734.1 ps      734.1 ps
+hold, shift, FF                 9.5 ps        9.5 ps
+==============================  ============  ==========
+
+The tables below are written by the target (``build/flow/reports/paths/worst_paths.rst``). Depth counts the cells
+of the data path after the launching register or the port's driver, with the buffers and inverters among them in
+parentheses. Wire is the share of the data path's delay spent in the wires' own RC delay, so a wire's load shows
+in the delay of the cell that drives it. Skew is the capture clock's arrival less the launch clock's, or at an
+input port less the mean arrival from which the port budget counts. Path is the data path's delay from the
+launching clock pin or the input delay. Register names are given without the suffix that synthesis adds (such as
+``$_DFF_P_``).
+
+Setup in ``func`` at SS:
+
+========  ========================  ==============================  ================  ======  =======  ======  =======
+Slack ps  Start                     End                             Units             Depth   Path ps  Wire %  Skew ps
+========  ========================  ==============================  ================  ======  =======  ======  =======
+31.2      ``u_lane1.samples2[31]``  ``u_lane1.product_qq3[1][20]``  u_lane1           19 (2)  772.3    1       -54.0
+31.8      ``u_lane1.samples2[31]``  ``u_lane1.product_qq3[1][19]``  u_lane1           19 (2)  768.4    1       -54.0
+32.8      ``llr_tready``            ``u_output.skid_last[0]``       port to u_output  9 (4)   293.2    1       -59.3
+33.4      ``llr_tready``            ``u_output.skid_data[132]``     port to u_output  11 (6)  290.3    2       -60.7
+36.0      ``llr_tready``            ``u_output.skid_last[1]``       port to u_output  11 (6)  295.1    2       -54.1
+========  ========================  ==============================  ================  ======  =======  ======  =======
+
+Hold in ``func`` at FF:
+
+========  ====================================================================  ====================================================================  ================  =====  =======  ======  =======
+Slack ps  Start                                                                 End                                                                   Units             Depth  Path ps  Wire %  Skew ps
+========  ====================================================================  ====================================================================  ================  =====  =======  ======  =======
+11.8      ``reg_wdata[24]``                                                     ``u_config.u_regport.port_wdata[24]``                                 port to u_config  2 (1)  34.2     3       12.5
+12.2      ``reg_wdata[21]``                                                     ``u_config.u_regport.port_wdata[21]``                                 port to u_config  2 (1)  33.8     2       12.2
+12.4      ``u_softbit.u_staging_store.g_entry[23].g_byte[8].data_inverted[7]``  ``u_softbit.u_staging_store.g_entry[22].g_byte[8].data_inverted[7]``  u_softbit         0 (0)  37.0     0       29.3
+12.4      ``reg_wdata[28]``                                                     ``u_config.u_regport.port_wdata[28]``                                 port to u_config  2 (1)  34.1     3       11.9
+12.6      ``reg_wdata[19]``                                                     ``u_config.u_regport.port_wdata[19]``                                 port to u_config  2 (1)  34.5     3       12.3
+========  ====================================================================  ====================================================================  ================  =====  =======  ======  =======
+
+Hold in ``shift`` at FF:
+
+========  =================  =====================================  =========================  =====  =======  ======  =======
+Slack ps  Start              End                                    Units                      Depth  Path ps  Wire %  Skew ps
+========  =================  =====================================  =========================  =====  =======  ======  =======
+9.5       ``cfg_rst_n``      ``u_port_reset_sync.stage1``           port to u_port_reset_sync  3 (3)  47.3     10      12.7
+9.6       ``cfg_rst_n``      ``u_port_reset_sync.stage2``           port to u_port_reset_sync  3 (3)  47.3     10      12.7
+11.8      ``reg_wdata[24]``  ``u_config.u_regport.port_wdata[24]``  port to u_config           2 (1)  34.2     3       12.5
+12.2      ``reg_wdata[21]``  ``u_config.u_regport.port_wdata[21]``  port to u_config           2 (1)  33.8     2       12.2
+12.4      ``reg_wdata[28]``  ``u_config.u_regport.port_wdata[28]``  port to u_config           2 (1)  34.1     3       11.9
+========  =================  =====================================  =========================  =====  =======  ======  =======
+
+The worst setup path is a whole multiplier in one cycle: the 12 by 10 product of antenna 1's Q weight and Q sample
+in lane 1 (cycle 3, ``samples2`` to ``product_qq3``). It runs through the partial-product select (``AO33x2``),
+four full adders and a carry-propagate adder. The four ``FAx1`` cells, the kit's only full adder, take 233 ps of
+the 772 ps, and wires 1%. The two registers are clocked through different stage clock gates of the lane
+(``stage_clk[2]`` and ``stage_clk[3]``), and the capture clock arrives 54 ps before the launch clock, of which the
+reconvergence credit gives 28 ps back:
+
+::
+
+                              299.1279  299.1279   clock network delay (propagated)
+       1    1.4780   58.8565   75.2564  699.5093 v u_lane1._12397_/SN (FAx1_ASAP7_75t_L)
+       3    1.8715   73.1807   83.9914  783.5919 v u_lane1._12398_/SN (FAx1_ASAP7_75t_L)
+                                       1071.4414   data arrival time
+                              245.0919 1133.8918   clock network delay (propagated)
+                               28.1407 1135.0326   clock reconvergence pessimism
+                                         31.1758   slack (MET)
+
+The next three are ``llr_tready``, the one input that is not registered first. After its 444 ps budget it reaches
+the skid queue's registers through the port buffer and eight to ten more cells, and the skid registers are clocked
+54 to 61 ps before the mean arrival from which the budget counts.
+
+Every hold slack in the tables lies within 3 ps of the 10 ps margin to which hold is repaired on the global routes
+(``ROUTE_HOLD_MARGIN``), so that margin sets them, not the design. The register-port inputs (``reg_wdata``) have a
+hold budget of 0 ps, a data path of an input buffer and the enable multiplexer (34 ps), and capture registers
+clocked 12 ps after the mean arrival:
+
+::
+
+                               67.9553   67.9553   clock network delay (propagated)
+                                0.0000   67.9553 v input external delay
+       1    2.6587   10.5409   14.9380   85.4154 v input5859/Y (BUFx2_ASAP7_75t_R)
+                                        102.1127   data arrival time
+                               80.4614   80.4614   clock network delay (propagated)
+                                         11.7693   slack (MET)
+
+The worst hold of ``shift`` is the removal check of ``cfg_rst_n`` at the port's reset synchronizer, through three
+buffers (47 ps). The staging-store path in ``func`` is a scan hop from one flop's ``QN`` to the next flop's ``SI``
+without a cell between them, which the timer checks in ``func`` as well, and its capture flop is clocked 29 ps
+after the launching one.
+
+To recover margin, you would try these next. None of them has been run.
+
+- Balance the clock branches behind the lane's stage gates, or let the tree builder give ``product_qq3`` the
+  skew that its path needs. The 26 ps that remain after the credit come close to the path's 31 ps of slack.
+- Move the product stage's full adders and carry cells to SLVT. The final netlist has 8.0% SLVT cells against
+  the specification's limit of 28%.
+- Clock the skid registers of ``u_output`` nearer the mean arrival, or drive ``llr_tready`` with a stronger port
+  buffer than ``BUFx2``.
+- For more hold margin, raise ``ROUTE_HOLD_MARGIN`` above 10 ps. That adds hold buffers to the 5,405 already
+  placed.
+
+The worst paths were timed on the layout of run 07 only. The report was not run on any other layout, and the hold
+paths at the slow corner and the setup paths of ``shift`` are not tabulated.
