@@ -636,9 +636,10 @@ Clocking
 --------
 
 ``clk`` reaches about 15,800 registers, the six SRAMs and 576 clock gates
-through one tree (the synthesis of run 07). The SRAMs hang on their own branch, built early against the
-registers that feed them, to cover their hold time of 55 ps (50 ps with the
-10% derate of a typical-only view) without long chains of hold buffers.
+through one tree (the synthesis of run 07). The SRAMs hang on their own
+branch, built early against the registers that feed them, to cover their hold
+time of 55 ps (50 ps with the 10% derate of a typical-only view) without long
+chains of hold buffers.
 ``cfg_clk`` reaches only the register port's 87 registers. The two clocks are
 asynchronous. Every path between them passes a two-flop synchronizer or is
 qualified by one, and is bounded to one core period in the constraints.
