@@ -221,3 +221,4 @@ floorplan-final: $(FLOW_DIR)/6_1_finish.odb
 
 # Hand-off views of the finished block
 include flow/views.mk
+include flow/figures.mk
