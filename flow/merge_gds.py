@@ -48,7 +48,10 @@ def main():
         print(f"merge_gds: FAIL, no layout for {' '.join(absent[:20])}", flush=True)
         sys.exit(1)
 
-    layout.write(out_file)
+    # Write zero dates, so that the same layout always gives the same file and checksum
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(out_file, save_options)
     print(f"merge_gds: wrote {out_file}, top cell {top.name}, {top.child_instances()} instances", flush=True)
 
 
