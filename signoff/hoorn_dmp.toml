@@ -60,6 +60,28 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "the synchroniser's asynchronous set passes the assertion on to the synchronous resets of its domain, which see it for at least two clock edges; the release reaches them only through the synchroniser"
 
+# Hand-off views: each committed copy must equal the view that make views has just built from the final layout.
+# The manifest carries the checksums of the GDS, netlist, parasitics and chain order, which are not committed.
+[[rebuilt]]
+committed = "handoff/hoorn_dmp.lef"
+built = "build/views/hoorn_dmp.lef"
+
+[[rebuilt]]
+committed = "handoff/hoorn_dmp_*.lib"
+built = "build/views/hoorn_dmp_*.lib"
+
+[[rebuilt]]
+committed = "handoff/hoorn_dmp_*.sdc"
+built = "build/views/hoorn_dmp_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/hoorn_dmp_pin_order.txt"
+built = "build/views/hoorn_dmp_pin_order.txt"
+
+[[rebuilt]]
+committed = "handoff/MANIFEST"
+built = "build/views/MANIFEST"
+
 [power]
 workload = "test=workload,cases=workload"
 from_ns = "workload_start_ns"
