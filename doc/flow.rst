@@ -180,12 +180,17 @@ Command                        Result
 ``make cts``                   clock tree and repair, ``build/flow/4_1_cts.odb``, SLVT share
 ``make route``                 global and detailed routes, ``build/flow/5_2_route.odb``, SLVT share
 ``make finish``                fill, final DEF and netlist, and ``build/flow/hoorn_dmp.gds``
-``make signoff``               all of the above, the full sign-off in ``build/signoff/hoorn_dmp``, then
-                               ``make own-checks``
+``make signoff``               all of the above and the hand-off views, the full sign-off in
+                               ``build/signoff/hoorn_dmp``, then ``make own-checks``
 ``make own-checks``            scan shift and four-state simulations, SLVT share of the final
                                netlist, outline and scan check of the final DEF, white-box and
                                view checks
 ``make views``                 hand-off views in ``build/views``, from the final database
+``make handoff``               the committed views and their manifest, copied to ``handoff/``
+``make port-margins``          setup and hold left at each interface's pins, both modes, every corner
+``make mode-power``            power of the idle functional mode and of scan shift, estimated
+``make integration-figures``   clock latency, output hold, IR drop, power and south pins of a
+                               sign-off run
 ``make routed-picture``        ``doc/images/routed.png`` from the routed DEF
 =============================  ====================================================================
 
