@@ -7,33 +7,84 @@ modem carries two instances, one per downlink cluster. This note gives what
 you need to place, connect and time the macro at the chip level. The ports
 and registers are specified in the Hoorn-DMP interface specification.
 
-Views
------
+Every figure below comes from run 07 (RTL of commit 16bd6d7, back-end stages
+of ef36387) and names the command that made it. The last section lists the
+figures that must be taken again from the final run.
 
-You build the hand-off views with ``make views``. It takes the final
-database, netlist and GDS from ``build/flow/`` (set ``VIEWS_INPUT`` to take
-them from another folder), writes every view to ``build/views/`` and lists
-them with their sizes and checksums in ``build/views/MANIFEST``.
+Hand-off package
+----------------
 
-===========================  ==================================================
-File                         Contents
-===========================  ==================================================
-``hoorn_dmp.gds``            layout, with the kit's cell layouts merged in and
-                             the SRAMs as empty cells
-``hoorn_dmp.lef``            abstract with the signal pins, VDD and VSS as M9
-                             straps, and every layer that the block uses
-                             blocked across its outline
-``hoorn_dmp.v``              final netlist, without fill cells
-``hoorn_dmp_ff.lib``,        timing model of the block as one cell, one file
-``hoorn_dmp_tt.lib``,        for each corner
-``hoorn_dmp_ss.lib``
-``hoorn_dmp_ff.spef``,       parasitics of the routed nets, one file for each
-``hoorn_dmp_tt.spef``,       corner
-``hoorn_dmp_ss.spef``
-``hoorn_dmp_func.sdc``,      constraints of the functional and the scan shift
-``hoorn_dmp_shift.sdc``      mode, as the block is signed off with them
-``hoorn_dmp_pin_order.txt``  south-edge pin order
-===========================  ==================================================
+The views are made from the final layout in ``build/flow`` and kept in two
+places. The text views that you read into your own tools are committed in
+``handoff/``. The layout, netlist, parasitics and scan chain order are not
+committed, because the project keeps no netlists, GDS or SPEF files under
+version control. ``make views`` rebuilds them in ``build/views``, and
+``handoff/MANIFEST`` gives the size and SHA-256 of every view, so you can show
+that a rebuilt file is the released one.
+
+===============================  ===========  =====================================
+File                             Kept in      Contents
+===============================  ===========  =====================================
+``hoorn_dmp.lef``                handoff      abstract with the signal pins, VDD
+                                              and VSS as M9 straps, and every layer
+                                              that the block uses blocked across
+                                              its outline
+``hoorn_dmp_ff.lib``             handoff      timing model of the block as one
+                                              cell, fast corner
+``hoorn_dmp_tt.lib``             handoff      the same, typical corner
+``hoorn_dmp_ss.lib``             handoff      the same, slow corner
+``hoorn_dmp_func.sdc``           handoff      functional constraints with the
+                                              port budgets
+``hoorn_dmp_shift.sdc``          handoff      scan shift constraints
+``hoorn_dmp_pin_order.txt``      handoff      south-edge pin order, west to east
+``MANIFEST``                     handoff      size and SHA-256 of every view
+``hoorn_dmp.gds``                build/views  layout, with the kit's cell layouts
+                                              merged in and the SRAMs as empty
+                                              cells
+``hoorn_dmp.v``                  build/views  final netlist, without fill cells
+``hoorn_dmp_ff.spef``            build/views  parasitics of the routed nets, one
+                                              file for each corner
+``hoorn_dmp_tt.spef``            build/views
+``hoorn_dmp_ss.spef``            build/views
+``hoorn_dmp_scan_chains.txt``    build/views  every scan chain, flop by flop
+===============================  ===========  =====================================
+
+Each view is rebuilt as follows.
+
+=======================================  ==========================================
+View                                     How it is made
+=======================================  ==========================================
+LEF                                      ``make views``: the router writes the
+                                         abstract of the final database
+Liberty, SPEF                            ``make views``: one router session per
+                                         corner extracts the routed wires and
+                                         writes the timing model
+netlist, GDS                             ``make views`` copies the final netlist
+                                         and the merged GDS of ``make finish``
+SDC, pin order                           ``make views`` copies
+                                         ``constraints/func.sdc``,
+                                         ``constraints/shift.sdc`` and
+                                         ``constraints/pin_order.txt``
+scan chain order                         ``make views`` traces the chains through
+                                         the final netlist
+``handoff/``                             ``make handoff`` copies the committed
+                                         views and the manifest
+=======================================  ==========================================
+
+Every view starts with a comment line that says it is generated and names the
+script that wrote it, and the manifest says the same of itself. The GDS is
+written with zero dates, so the same layout always gives the same file. A
+rebuild of run 07 from synthesis to GDS at four threads gave the same
+synthesized netlist, DEF and final netlist byte for byte as the original run
+at eight, and the same GDS once both were written with zero dates, so the
+manifest's checksums hold for a fresh build of the same commit.
+
+``make signoff`` builds the views before it runs the sign-off command, and the
+command's rebuilt check then proves every file in ``handoff/`` equal to the
+one just built, the Liberty figures within 1%. Because the manifest is among
+them, a GDS, netlist, SPEF or chain order that differs from the released one
+fails sign-off too. After the final layout, run ``make views handoff`` and
+commit ``handoff/``.
 
 ======  ==============  ======================================================
 Corner  Conditions      Cell libraries
@@ -55,15 +106,18 @@ functional constraints, with the port budgets counted from the built clock
 tree as at sign-off, but without the ``set_driving_cell`` line. Every input
 table is indexed by the transition at the macro's pin, so the driver is left
 to the top, which times its own cell into that pin. To time the macro in scan
-shift, use the netlist and SPEF with ``hoorn_dmp_shift.sdc``.
+shift, use the netlist and SPEF with ``hoorn_dmp_shift.sdc``. Both SDC files
+source the sign-off command's helper (``/opt/signoff/sdc.tcl``), which counts
+the port budgets from the mean clock arrival at the registers, so you need it
+to read them as they are. Their times are in ps and their loads in fF.
 
 Every arc counts from the macro's ``clk`` or ``cfg_clk`` pin and includes the
 block's own clock tree. The insertion delay is also given on each clock pin
 (``min_clock_tree_path`` and ``max_clock_tree_path``), so that the top's tree
 builder can clock the macro early by that amount. The input hold times below
 count from the clock at the macro's pin, so they include that insertion
-delay. The figures are those of the layout of commit ef36387 (RTL of
-16bd6d7), at zero input transition.
+delay. The figures are read from the Liberty files of run 07 at zero input
+transition.
 
 ==========================================  =========  =========  =========
 Figure (ps)                                 ff         tt         ss
@@ -93,13 +147,8 @@ and hold a ``*D_NET`` for every port and for every hundredth inner net with
 two pins or more. ``make views-check-bad`` gives the check an ff view copied
 from the ss one and passes only when the check refuses it.
 
-The SRAMs are the kit's fakeram_256x64 and fakeram_256x128 abstracts, with a
-typical timing view only. Every figure that rests on them (SRAM access and
-setup, the SRAMs' power and the IR drop that follows from it) is an estimate,
-taken with a 10% derate on their timing and 4 mW per SRAM.
-
-Clocks and resets
------------------
+Clocks
+------
 
 ==============  ==========  ==================================================
 Clock           Period      Notes
@@ -109,18 +158,37 @@ Clock           Period      Notes
 both, scan      5 ns        shift mode, driven by the tester
 ==============  ==========  ==================================================
 
-Both resets are active low, assert asynchronously and are released inside the
-macro through two-flop synchronizers, so you can drive them from any domain.
-They need no relation to each other: each domain's reset alone is specified
-in the interface specification. In test mode (``test_mode`` high) the
-synchronizers are bypassed and the reset pins act directly.
+The clock arrives at the registers after the block's own tree. The table
+gives the arrival from the macro's clock pin to the clock pins of every
+register in the functional mode, as sign-off timed it with its own extraction
+and the 5% derates (``make integration-figures``, run 07). Skew is the latest
+arrival less the earliest. The SRAMs are clocked early on a branch of their
+own and are not in the table.
+
+===========  ======  ========  ======  ======  ======
+Clock        Corner  Earliest  Mean    Latest  Skew
+===========  ======  ========  ======  ======  ======
+``clk``      SS      257.2     274.8   302.7   45.4
+``clk``      TT      189.5     202.6   224.0   34.5
+``clk``      FF      151.5     162.8   180.5   29.0
+``cfg_clk``  SS      114.0     115.5   117.1   3.0
+``cfg_clk``  TT      87.7      88.9    90.6    2.8
+``cfg_clk``  FF      72.5      73.7    75.4    2.8
+===========  ======  ========  ======  ======  ======
+
+All figures are in ps. The registers on port paths lie within 16.5 ps of the
+mean arrival of their clock, and the clock slew at the registers is at most
+25.6 ps at the typical corner (sign-off, run 07). If you balance the macro
+into a chip-level tree, take the mean arrival as its insertion delay, because
+the port budgets count from it.
 
 Port timing
 -----------
 
 Budgets count from the mean clock arrival at the macro's registers, so they
 hold whatever insertion delay the macro's own tree has. Each port is timed
-with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load.
+with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load, and with a minimum delay
+of zero outside the macro.
 
 =================  ==========================================================
 Ports              Budget inside the macro (input and output)
@@ -135,35 +203,171 @@ Ports              Budget inside the macro (input and output)
 ``llr_tready`` drives the hold enable of the LLR output register directly, so
 it is the one input that reaches more than a single register. Every other
 input is registered first, and every handshake output comes from a register
-gated by the asserted reset of its domain.
+gated by the asserted reset of its domain, so ``rst_n`` reaches
+``re_tready``, ``wgt_ready``, ``cpe_ready`` and ``llr_tvalid``, and
+``cfg_rst_n`` reaches ``reg_ack``, through logic.
+
+The table gives the slack left at the pins of each interface in the
+functional mode: setup at the slow corner, and hold at every corner. A hold
+slack is what a parent's flat timing may use. Data that changes that much
+earlier than the budget's zero minimum delay still meets hold inside the
+macro. The figures come from ``make port-margins``, which times the final
+database with the views' SPEF and the committed constraints, one corner at a
+time (run 07).
+
+=============  =============  ===================  =============  ===================
+Interface      Input setup    Input hold           Output setup   Output hold
+               ss             ff / tt / ss         ss             ff / tt / ss
+=============  =============  ===================  =============  ===================
+``re_*``       57.8           26.2 / 43.1 / 75.1   72.0           49.9 / 73.8 / 108.6
+``wgt_*``      104.6          27.4 / 46.5 / 81.4   56.0           61.9 / 88.3 / 127.3
+``cpe_*``      154.2          21.0 / 32.4 / 55.6   58.5           65.8 / 94.9 / 137.8
+``llr_*``      24.9           29.0 / 41.5 / 64.9   51.0           42.7 / 62.1 / 103.5
+``reg_*``      1,730.8        12.7 / 20.9 / 40.2   1,539.2        65.5 / 94.7 / 146.6
+=============  =============  ===================  =============  ===================
+
+All figures are in ps. The smallest hold margin is at ``reg_wdata`` (12.7 ps
+at ff), and the smallest setup margin at ``llr_tready`` (24.9 ps at ss). The
+worst output setup of the ready and valid outputs starts at ``rst_n``. In
+scan shift the scan inputs keep 28.1 / 43.0 / 69.5 ps of hold and the scan
+outputs 60.3 / 85.3 / 127.0 ps (ff / tt / ss), with more than 2.6 ns of setup.
+
+With sign-off's own extraction, the input hold figures come out within 2 ps of
+these. Sign-off's output hold figures are 18 to 29 ps larger (at ``llr_tdata``
+60.4, 85.0 and 132.5 ps), and the cause of the difference was not found, so
+take the smaller figures above.
 
 Pins and layers
 ---------------
 
 Every bus and ``rst_n`` is on the south (long) edge on M5 and M7, west to east
-``wgt_*``, ``cpe_*``, ``rst_n``, ``re_*``, ``llr_*``, bit by bit as
-``constraints/pin_order.txt`` gives it. The west edge carries ``cfg_rst_n``,
-``reg_*`` and ``scan_in[7:0]``, the east edge ``scan_in[15:8]`` and
-``scan_out[15:0]``, and the north edge ``clk``, ``cfg_clk``, ``scan_en`` and
-``test_mode``. Signals use M1 to M7. M8 and M9 carry the power mesh, and the
-supply pins (VDD, VSS) are M9 straps across the macro.
+``wgt_*``, ``cpe_*``, ``rst_n``, ``re_*``, ``llr_*``. The west edge carries
+``cfg_rst_n``, ``reg_*`` and ``scan_in[7:0]``, the east edge ``scan_in[15:8]``
+and ``scan_out[15:0]``, and the north edge ``clk``, ``cfg_clk``, ``scan_en``
+and ``test_mode``. Signals use M1 to M7. M8 and M9 carry the power mesh, and
+the supply pins (VDD, VSS) are M9 straps across the macro.
+
+The pin-order file (``hoorn_dmp_pin_order.txt``, a copy of
+``constraints/pin_order.txt``) lists the 358 south pins one name a line, west
+to east, with comment lines that start with ``#``. The pins lie in exactly
+that order in the LEF, from ``wgt_valid`` at x = 3.468 um to
+``llr_tdata[127]`` at x = 239.056 um, 0.612 to 0.708 um apart, alternately on
+M5 and M7 (``make integration-figures`` checks the order and gives the span).
+The stream switch that abuts the south edge takes its facing pins in the same
+order from the same file, so that every bit runs straight across the gap on
+its own track and no two buses cross. Take the exact positions from the LEF.
 
 Power
 -----
 
-The static IR drop limit of the specification is 2% of the supply per rail,
-at the workload's power with 4 mW per SRAM. That share belongs to the macro;
-the chip's own grid drop adds to it.
+The macro's supply pins are the M9 straps of VDD and VSS. Sign-off computes
+the static drop inside the macro from those pins, with ideal supplies there.
+
+=====  ========================  ==============  ==========================
+Rail   Drop in the macro         Limit           Left for the parent
+=====  ========================  ==============  ==========================
+VDD    1.35% (9.5 mV)            2% (14 mV)      0.65% (4.5 mV)
+VSS    1.25% (8.8 mV)            2% (14 mV)      0.75% (5.2 mV)
+=====  ========================  ==============  ==========================
+
+The figures are of a 0.70 V rail at the workload's power with the SRAMs' own
+power plus the specification's 4 mW each, so they are estimates (sign-off,
+run 07). In a hierarchy the IR-drop limit is shared out between the levels,
+because their drops add. Where the chip holds 2% per rail from its supply to
+the cells, the macro takes the share that it measures, and the parent's grid
+may drop no more than the rest between its supply and the macro's M9 pins.
+The macro draws about 105 mA on the workload (73.2 mW at 0.70 V), so the
+parent's grid must stay below about 43 mOhm to each instance on VDD and
+50 mOhm on VSS. If the final run's drop rises, the parent's share falls with
+it.
+
+Power by mode, at the typical corner:
+
+=================  ==========================  =======  ============  =========================
+Mode               Condition                   Power    Of it, SRAMs  Source
+=================  ==========================  =======  ============  =========================
+functional         testbench workload, 2 REs   73.2 mW  43.2 mW       sign-off, run 07
+                   a cycle at 1.125 GHz
+functional, idle   clocks running, no          40.3 mW  18.9 mW       ``make mode-power``,
+                   transfer                                           estimate
+scan shift         both clocks at 200 MHz,     24.6 mW  4.0 mW        ``make mode-power``,
+                   random data on every chain                         estimate
+clocks stopped     leakage                     0.86 mW  0.77 mW       both
+=================  ==========================  =======  ============  =========================
+
+The workload figure takes its activity from the testbench and adds the
+specification's 4 mW to each SRAM. The idle and shift figures have no
+workload: every data input is held (in shift, each ``scan_in`` toggles at half
+the clock rate), the register outputs follow from the cells' functions, and
+the SRAMs draw their Liberty power alone. The idle estimate gives the clock
+tree 10.0 mW, more than the workload's 7.8 mW, so it takes the gated clocks
+as running and is an upper figure.
+
+Resets
+------
+
+Both resets are active low, assert asynchronously and are released inside the
+macro through two-flop synchronizers, so you can drive them from any domain.
+Each domain's reset state reaches the other through a synchronizer of its
+own, so the two resets need no order. In test mode (``test_mode`` high) the
+synchronizers are bypassed and the reset pins act directly.
+
+==============  ==============================================================
+Reset alone     Effect
+==============  ==============================================================
+``rst_n``       clears configuration, status, counters, pipeline and soft-bit
+                buffer, and the weight SRAMs keep their contents.
+                ``re_tready``, ``wgt_ready``, ``cpe_ready`` and ``llr_tvalid``
+                fall at once. A register access that the reset cuts ends with
+                ``reg_ack`` and the abort flag, unless the core had already
+                acknowledged it.
+``cfg_rst_n``   returns the register port to idle, and ``reg_ack`` falls at
+                once. The core finishes its side of an access and ignores the
+                request line until the reset has ended. A write cut by this
+                reset takes effect only if the core had seen the request.
+==============  ==============================================================
+
+At power-up, assert both, start both clocks and release the resets in either
+order. The stream ready outputs stay low until the synchronizer of ``rst_n``
+has let the core go. The register port takes no access in the two
+``cfg_clk`` cycles after ``cfg_rst_n`` is released. Read PORT_STATUS until bit 1 reads 0, which
+shows that the core is out of reset and has seen the request line low, then
+load the weights and write the first bank. A core reset alone later needs the
+same PORT_STATUS read before the next access, and every bank must be written
+again.
 
 Scan
 ----
 
 The macro has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, balanced
-within 5%, shifted at 5 ns with ``scan_en`` high and ``test_mode`` high. Scan
-flops drive the next flop from their inverting output, so each chain inverts
-at every stage. The clock gates take ``scan_en`` as their test enable. The
-chain that starts with the ``cfg_clk`` flops passes a lockup latch before its
-``clk`` flops, so both clocks may shift in phase.
+within 5%, shifted at 5 ns with ``scan_en`` high and ``test_mode`` high.
+Shift is the only test mode that is signed off. In the functional mode both
+pins must be held low, as the functional constraints assume. Scan flops
+drive the next flop from their inverting output. The clock gates take
+``scan_en`` as their test enable. The chain that starts with the ``cfg_clk``
+flops passes a lockup latch before its ``clk`` flops, so both clocks may
+shift in phase.
+
+``make views`` traces the chains through the final netlist and writes
+``build/views/hoorn_dmp_scan_chains.txt``. It starts with a table of every
+chain (flops, polarity from scan input to scan output, lockup latches,
+buffers and inverters, and the clock of each run of flops), followed by every
+chain from its scan input, one flop or latch a line under its netlist name.
+In run 07, 15 chains have 993 flops and chain 15 has 992. Chain 4 has 87
+``cfg_clk`` flops, the lockup latch and 906 ``clk`` flops. Chains 0 to 14
+invert from scan input to scan output and chain 15 does not. ``make
+scan-sim`` shifts every chain of the final netlist in simulation against this
+trace.
+
+SRAM estimates
+--------------
+
+The SRAMs are the kit's fakeram_256x64 and fakeram_256x128 abstracts, with a
+typical timing view only. Every figure that rests on them is an estimate: the
+setup and hold of paths to and from the SRAMs (taken with a 10% derate on
+their timing), the SRAMs' power, which the sign-off power and IR drop take as
+their Liberty power plus 4 mW each, the IR drop that follows from it, and the
+idle and shift power above.
 
 Programming
 -----------
@@ -174,3 +378,31 @@ with bank 0, so you prepare the next slot's bank, and load its weights into a
 weight region that the running slot does not read, while the other bank runs.
 Phase inputs must be sent for every symbol, carrier and TRP with data, in
 arrival order, even in a slot that ends by a tag error.
+
+Figures to refresh
+------------------
+
+The figures of this note are those of run 07. After the final run, take them
+again as follows and replace them here.
+
+======================================  ========================================
+Figures                                 Command
+======================================  ========================================
+committed views and manifest            ``make views handoff``, then commit
+                                        ``handoff/``
+Liberty figures (insertion delay,       read from ``handoff/hoorn_dmp_*.lib``
+minimum period, clock to output,
+input hold)
+clock latency and skew, sign-off's      ``make integration-figures`` on the
+output hold, IR drop, workload power    final sign-off run (``INTEGRATION_RUN``,
+                                        ``build/signoff/hoorn_dmp`` by default)
+port margins                            ``make port-margins``
+idle and shift power                    ``make mode-power``
+scan chain lengths and polarity         head of
+                                        ``build/views/hoorn_dmp_scan_chains.txt``
+south pin span                          ``make integration-figures``
+======================================  ========================================
+
+``make port-margins``, ``make mode-power`` and ``make integration-figures``
+fail when an input is missing, a port group matches no port or a report lacks
+a figure.
