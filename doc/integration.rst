@@ -232,10 +232,12 @@ worst output setup of the ready and valid outputs starts at ``rst_n``. In
 scan shift the scan inputs keep 28.1 / 43.0 / 69.5 ps of hold and the scan
 outputs 60.3 / 85.3 / 127.0 ps (ff / tt / ss), with more than 2.6 ns of setup.
 
-With sign-off's own extraction, the input hold figures come out within 2 ps of
-these. Sign-off's output hold figures are 18 to 29 ps larger (at ``llr_tdata``
-60.4, 85.0 and 132.5 ps), and the cause of the difference was not found, so
-take the smaller figures above.
+The same session on sign-off's own parasitics at the slow corner gave input
+hold figures 1.4 to 3.5 ps smaller than the table's, because the two
+extractions differ. Sign-off's own output hold figures are 14 to 39 ps larger
+than the table's (at ``llr_tdata`` 60.4, 85.0 and 132.5 ps), and the cause of
+that difference was not found. Take the smaller figure of the two in each
+case, and keep 4 ps of the input hold margins in reserve.
 
 Pins and layers
 ---------------
@@ -297,9 +299,9 @@ clocks stopped     leakage                     0.86 mW  0.77 mW       both
 
 The workload figure takes its activity from the testbench and adds the
 specification's 4 mW to each SRAM. The idle and shift figures have no
-workload: every data input is held (in shift, each ``scan_in`` toggles at half
-the clock rate), the register outputs follow from the cells' functions, and
-the SRAMs draw their Liberty power alone. The idle estimate gives the clock
+workload: every data input is held (in shift, each ``scan_in`` changes in
+half the cycles, as random data does), the register outputs follow from the
+cells' functions, and the SRAMs draw their Liberty power alone. The idle estimate gives the clock
 tree 10.0 mW, more than the workload's 7.8 mW, so it takes the gated clocks
 as running and is an upper figure.
 
