@@ -1495,6 +1495,46 @@ module hoorn_dmp_tb;
     end while (!re_tready && edges < 100);
   endtask
 
+  // Times of the last two clk edges, to place a reset between two samples of the core
+  realtime clk_edge_time = 0;
+  realtime clk_period_seen = 0;
+
+  always @(posedge clk) begin
+    clk_period_seen = $realtime - clk_edge_time;
+    clk_edge_time = $realtime;
+  end
+
+  // Start an access and pulse rst_n across the first clk edge after the port has passed the request to the
+  // core. The port samples reg_req at the first cfg_clk edge and raises its request at the second, so the core
+  // cannot have acknowledged it and the access must end as aborted. In test_mode the reset reaches the core
+  // unstretched and lasts exactly that one edge. The caller holds the port.
+  task automatic reset_meets_request(input bit write, input logic [9:0] address, input logic [31:0] wdata,
+                                     output logic [31:0] read_data, output bit cut);
+    realtime gap;
+    realtime delay;
+    fork
+      register_access(write, address, wdata, read_data, cut);
+      begin
+        wait (reg_req);
+        repeat (2) @(posedge cfg_clk);
+        gap = clk_edge_time + clk_period_seen - $realtime;
+        delay = gap > 2.0 * DriveDelay ? DriveDelay : gap / 2.0;
+        if (delay < 0.001)
+          $display("note: a clk edge meets the cfg_clk edge, so the reset also covers the core's first sample of the request");
+        #(delay);
+        rst_n = 1'b0;
+        slot_base = 0;
+        slots_done = '0;
+        error_slots_done = '0;
+        @(posedge clk);
+        #0.3;
+        rst_n = 1'b1;
+        $display("resets: test_mode %0d: rst_n low from %0.3f ns after the port raised its %0s request to the next clk edge, %0.3f ns later",
+                 test_mode, delay, write ? "write" : "read", gap - delay);
+      end
+    join
+  endtask
+
   task automatic test_resets();
     bit complete;
     bit cut;
@@ -1861,6 +1901,45 @@ module hoorn_dmp_tb;
     if (release_edges[1] != release_edges[0] - 2)
       fail($sformatf("test_mode moves re_tready after a core reset from edge %0d to %0d, expected two edges earlier",
                      release_edges[0], release_edges[1]));
+
+    // A core reset that meets a request on its way into the core aborts it. In test_mode the reset lasts one clk
+    // edge, so the request synchronizer must clear at that edge or the core serves the access after the reset.
+    for (int mode = 0; mode < 2; mode++) begin
+      $display("resets: core reset as a request reaches the core, test_mode %0d", mode);
+      #(DriveDelay);
+      test_mode = 1'(mode);
+      reset_meets_request(1'b0, AddrId, '0, value, cut);
+      if (cut)
+        fail($sformatf("test_mode %0d: the read met by a core reset got no reg_ack", mode));
+      else if (value !== 32'h0)
+        fail($sformatf("test_mode %0d: a read met by a core reset before the core acknowledged returned %h, expected 0",
+                       mode, value));
+      raw_read(AddrPortStatus, data);
+      if (data[0] !== 1'b1)
+        fail($sformatf("test_mode %0d: PORT_STATUS %h after a read met by a core reset, expected the abort flag",
+                       mode, data));
+      wait_core_running();
+      raw_read(AddrId, data);
+      if (data !== IdValue)
+        fail($sformatf("test_mode %0d: ID reads %h after the aborted read", mode, data));
+
+      reset_meets_request(1'b1, spare, 32'h0000_3333, value, cut);
+      if (cut)
+        fail($sformatf("test_mode %0d: the write met by a core reset got no reg_ack", mode));
+      raw_read(AddrPortStatus, data);
+      if (data[0] !== 1'b1)
+        fail($sformatf("test_mode %0d: PORT_STATUS %h after a write met by a core reset, expected the abort flag",
+                       mode, data));
+      wait_core_running();
+      raw_read(spare, data);
+      if (data !== 32'h0)
+        fail($sformatf("test_mode %0d: a write aborted by a core reset took effect: register reads %h", mode, data));
+      raw_read(AddrPortStatus, data);
+      if (data !== 32'h0)
+        fail($sformatf("test_mode %0d: PORT_STATUS %h after the aborted write", mode, data));
+    end
+    #(DriveDelay);
+    test_mode = 1'b0;
     register_unlock();
 
     // A case runs after the test-mode resets
