@@ -176,6 +176,12 @@ Further outcomes at the register port:
 
 * A core reset that comes after the core has acknowledged an access leaves
   the abort flag clear, and a read returns the core's data.
+* A core reset that asserts after the port has passed a request to the core
+  and before the core has acknowledged it aborts the access. The port passes
+  a request at the second ``cfg_clk`` edge after ``reg_req`` rises. This also
+  holds in test mode, where the reset pins act directly and a core reset can
+  last a single ``clk`` edge: the core then serves no request until it has
+  seen the request line low after that edge.
 * A write cut by a register-port reset takes effect if and only if the core
   had seen the request before the reset, so either outcome can be observed.
 * A request that is high when the port leaves reset starts an access, two
