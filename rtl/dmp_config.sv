@@ -26,7 +26,8 @@ module dmp_config
   input  logic [1:0]                       tag_error_carrier,
   input  logic                             phase_error,
   input  logic                             count_mismatch,
-  input  logic                             store_overflow
+  input  logic                             store_overflow,
+  input  logic [3:0]                       store_overflow_carrier
 );
 
   logic        port_request;
@@ -58,28 +59,29 @@ module dmp_config
   );
 
   dmp_registers u_registers (
-    .clk               (clk),
-    .rst               (core_reset),
-    .scan_en           (scan_en),
-    .port_request      (port_request),
-    .port_write        (port_write),
-    .port_address      (port_address),
-    .port_wdata        (port_wdata),
-    .port_reset        (port_reset),
-    .core_ack          (core_ack),
-    .core_rdata        (core_rdata),
-    .core_blocked      (core_blocked),
-    .core_refuse       (core_refuse),
-    .bank_cfg          (bank_cfg),
-    .bank_ready        (bank_ready),
-    .active_bank       (active_bank),
-    .slot_busy         (slot_busy),
-    .slot_done         (slot_done),
-    .tag_error         (tag_error),
-    .tag_error_carrier (tag_error_carrier),
-    .phase_error       (phase_error),
-    .count_mismatch    (count_mismatch),
-    .store_overflow    (store_overflow)
+    .clk                    (clk),
+    .rst                    (core_reset),
+    .scan_en                (scan_en),
+    .port_request           (port_request),
+    .port_write             (port_write),
+    .port_address           (port_address),
+    .port_wdata             (port_wdata),
+    .port_reset             (port_reset),
+    .core_ack               (core_ack),
+    .core_rdata             (core_rdata),
+    .core_blocked           (core_blocked),
+    .core_refuse            (core_refuse),
+    .bank_cfg               (bank_cfg),
+    .bank_ready             (bank_ready),
+    .active_bank            (active_bank),
+    .slot_busy              (slot_busy),
+    .slot_done              (slot_done),
+    .tag_error              (tag_error),
+    .tag_error_carrier      (tag_error_carrier),
+    .phase_error            (phase_error),
+    .count_mismatch         (count_mismatch),
+    .store_overflow         (store_overflow),
+    .store_overflow_carrier (store_overflow_carrier)
   );
 
 endmodule

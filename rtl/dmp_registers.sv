@@ -27,7 +27,8 @@ module dmp_registers
   input  logic [1:0]                       tag_error_carrier,
   input  logic                             phase_error,
   input  logic                             count_mismatch,
-  input  logic                             store_overflow
+  input  logic                             store_overflow,
+  input  logic [3:0]                       store_overflow_carrier
 );
 
   localparam logic [31:0] ID_VALUE = 32'h444D_5001;
@@ -133,7 +134,7 @@ module dmp_registers
   end
 
   // STATUS, an event in the cycle of its clearing write wins
-  assign status_set[3:0] = tag_error ? (4'b0001 << tag_error_carrier) : 4'b0000;
+  assign status_set[3:0] = (tag_error ? (4'b0001 << tag_error_carrier) : 4'b0000) | store_overflow_carrier;
   assign status_set[4] = phase_error;
   assign status_set[5] = count_mismatch;
   assign status_set[6] = discard;

@@ -2,7 +2,11 @@
 
 module dmp_softbit
   import dmp_pkg::*;
-(
+#(
+  parameter int STORE_BANK_ENTRIES = 9,
+  parameter int STORE_COMPLETIONS = 5,
+  parameter int STORE_LOST_ENTRIES = 3
+) (
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  scan_en,
@@ -16,27 +20,32 @@ module dmp_softbit
   input  logic                  read_valid,
   input  logic [RING_BITS-1:0]  read_address,
   output logic [3:0][127:0]     read_data,
-  output logic                  overflow
+  output logic                  overflow,
+  output logic [3:0]            overflow_carrier
 );
 
   // window table
   logic [3:0]                                      written;
   logic [3:0][WINDOW_BITS-1:0]                     written_window;
+  logic [2:0]                                      unwritten;
+  logic [2:0][WINDOW_BITS-1:0]                     unwritten_window;
   logic [(1<<WINDOW_BITS)-1:0][1:0][RING_BITS-1:0] origin;
 
   dmp_window_table u_window_table (
-    .clk            (clk),
-    .rst            (rst),
-    .window_valid   (window_valid),
-    .window_ready   (window_ready),
-    .window         (window),
-    .ready_valid    (ready_valid),
-    .ready_ready    (ready_ready),
-    .ready_window   (ready_window),
-    .read_valid     (read_valid),
-    .written        (written),
-    .written_window (written_window),
-    .origin         (origin)
+    .clk              (clk),
+    .rst              (rst),
+    .window_valid     (window_valid),
+    .window_ready     (window_ready),
+    .window           (window),
+    .ready_valid      (ready_valid),
+    .ready_ready      (ready_ready),
+    .ready_window     (ready_window),
+    .read_valid       (read_valid),
+    .written          (written),
+    .written_window   (written_window),
+    .unwritten        (unwritten),
+    .unwritten_window (unwritten_window),
+    .origin           (origin)
   );
 
   // staging store
@@ -47,8 +56,13 @@ module dmp_softbit
   logic [3:0]                  queue_free;
   logic                        drain_ready;
   logic                        store_overflow;
+  logic [3:0]                  store_overflow_carrier;
 
-  dmp_staging_store u_staging_store (
+  dmp_staging_store #(
+    .BANK_ENTRIES (STORE_BANK_ENTRIES),
+    .COMPLETIONS  (STORE_COMPLETIONS),
+    .LOST_ENTRIES (STORE_LOST_ENTRIES)
+  ) u_staging_store (
     .clk              (clk),
     .rst              (rst),
     .scan_en          (scan_en),
@@ -60,7 +74,10 @@ module dmp_softbit
     .complete_address (complete_address),
     .complete_window  (complete_window),
     .complete_data    (complete_data),
-    .overflow         (store_overflow)
+    .unwritten_valid  (unwritten),
+    .unwritten_window (unwritten_window),
+    .overflow         (store_overflow),
+    .overflow_carrier (store_overflow_carrier)
   );
 
   // The whole words were sent only to SRAMs whose registers are empty in this cycle. The drained word
@@ -177,12 +194,14 @@ module dmp_softbit
     .rdata (read_data[3])
   );
 
-  // flag an overflow
+  // flag an overflow and the carriers that lost LLRs
   always_ff @(posedge clk) begin
     if (rst) begin
       overflow <= 1'b0;
+      overflow_carrier <= '0;
     end else begin
       overflow <= store_overflow | (|queue_overflow);
+      overflow_carrier <= store_overflow_carrier;
     end
   end
 

@@ -2,7 +2,11 @@
 
 module dmp_staging_store
   import dmp_pkg::*;
-(
+#(
+  parameter int BANK_ENTRIES = 9,
+  parameter int COMPLETIONS = 5,
+  parameter int LOST_ENTRIES = 3
+) (
   input  logic                                            clk,
   input  logic                                            rst,
   input  logic                                            scan_en,
@@ -14,13 +18,16 @@ module dmp_staging_store
   output logic [2:0][RING_BITS-1:0]                       complete_address,
   output logic [2:0][WINDOW_BITS-1:0]                     complete_window,
   output logic [2:0][127:0]                               complete_data,
-  output logic                                            overflow
+  output logic [2:0]                                      unwritten_valid,
+  output logic [2:0][WINDOW_BITS-1:0]                     unwritten_window,
+  output logic                                            overflow,
+  output logic [3:0]                                      overflow_carrier
 );
 
   localparam int BANKS = 3;
-  localparam int BANK_ENTRIES = 9;
   localparam int ENTRIES = BANKS * BANK_ENTRIES;
-  localparam int COMPLETIONS = 5;
+  localparam int ALL_ENTRIES = ENTRIES + LOST_ENTRIES;
+  localparam int FREE_BITS = $clog2(BANK_ENTRIES + 1);
   localparam int TALLY_BITS = $clog2(COMPLETIONS + 4);
   localparam int KEY_BITS = 3 + RING_BITS;
 
@@ -39,12 +46,13 @@ module dmp_staging_store
 
   // An entry holds a piece of a word: its LLRs where its mask is set and zeros elsewhere. A word has
   // one piece unless two channels needed one bank in a cycle, and its pieces are joined by an OR when
-  // it is drained. Each entry is written only from its bank's bus.
-  logic [ENTRIES-1:0]        entry_valid;
-  logic [ENTRIES-1:0]        entry_complete;
-  key_t [ENTRIES-1:0]        entry_key;
-  logic [ENTRIES-1:0][15:0]  entry_mask;
-  logic [ENTRIES-1:0][127:0] entry_data;
+  // it is drained. Each entry is written only from its bank's bus. The lost entries above the banks
+  // hold only the key and mask of LLRs that found no entry, so that their word still completes.
+  logic [ALL_ENTRIES-1:0]        entry_valid;
+  logic [ALL_ENTRIES-1:0]        entry_complete;
+  key_t [ALL_ENTRIES-1:0]        entry_key;
+  logic [ALL_ENTRIES-1:0][15:0]  entry_mask;
+  logic [ALL_ENTRIES-1:0][127:0] entry_data;
 
   // The open word is the word that the last run of the last beat is filling. It takes the next
   // fragments of its word without a search, so the store only sees the words at the ends of a run.
@@ -59,7 +67,7 @@ module dmp_staging_store
   // which it was chosen. Its pieces cannot change while it is open, because a fragment of its word
   // joins it. No fragment joins an open word that its pieces complete: such a fragment can only
   // belong to a later slot.
-  logic [ENTRIES-1:0]     open_hit;
+  logic [ALL_ENTRIES-1:0] open_hit;
   logic                   open_full;
 
   // The part words of a codeword lie in its current window and the carry word before it, less than
@@ -124,8 +132,8 @@ module dmp_staging_store
 
   // Compare the fragments' own keys, not the grouped ones, to keep the compare near the registers. The
   // pieces of an open word that completes now belong to channel C.
-  logic [ENTRIES-1:0]      unclaimed;
-  logic [2:0][ENTRIES-1:0] hit;
+  logic [ALL_ENTRIES-1:0]      unclaimed;
+  logic [2:0][ALL_ENTRIES-1:0] hit;
   logic [2:0][15:0]        stored_mask;
   logic [2:0]              whole;
   logic [2:0]              full;
@@ -136,7 +144,7 @@ module dmp_staging_store
       logic present;
       present = (c == 2) ? alone2 : fragment[c].valid;
       stored_mask[c] = '0;
-      for (int e = 0; e < ENTRIES; e++) begin
+      for (int e = 0; e < ALL_ENTRIES; e++) begin
         hit[c][e] = present & unclaimed[e] & (entry_key[e] == key[c]);
         stored_mask[c] = stored_mask[c] | (hit[c][e] ? entry_mask[e] : 16'h0);
       end
@@ -208,18 +216,18 @@ module dmp_staging_store
   // remaining banks, in channel order and the bank with most free entries first.
   logic [BANKS-1:0][BANK_ENTRIES-1:0] bank_free;
   logic [BANKS-1:0][BANK_ENTRIES-1:0] bank_first;
-  logic [BANKS-1:0][3:0]              bank_count;
+  logic [BANKS-1:0][FREE_BITS-1:0]    bank_count;
   logic [BANKS-1:0][BANKS-1:0]        bank_better;
   logic [2:0][BANKS-1:0]              hit_bank;
   logic [2:0][BANKS-1:0]              wanted_bank;
-  logic [2:0][ENTRIES-1:0]            first_hit;
+  logic [2:0][ALL_ENTRIES-1:0]        first_hit;
   logic [BANKS-1:0]                   claimed;
   logic [2:0]                         merge;
   logic [2:0]                         allocate;
   logic [2:0][1:0]                    turn;
   logic [2:0][BANKS-1:0]              channel_bank;
-  logic [2:0][ENTRIES-1:0]            target;
-  logic [2:0][ENTRIES-1:0]            allocated;
+  logic [2:0][ALL_ENTRIES-1:0]        target;
+  logic [2:0][ALL_ENTRIES-1:0]        allocated;
   logic [2:0]                         placed;
   logic                               store_full;
 
@@ -229,7 +237,7 @@ module dmp_staging_store
       bank_first[b] = first_one(bank_free[b]);
       bank_count[b] = '0;
       for (int e = 0; e < BANK_ENTRIES; e++) begin
-        bank_count[b] = bank_count[b] + 4'(bank_free[b][e]);
+        bank_count[b] = bank_count[b] + FREE_BITS'(bank_free[b][e]);
       end
     end
     for (int b = 0; b < BANKS; b++) begin
@@ -242,6 +250,7 @@ module dmp_staging_store
     for (int c = 0; c < 3; c++) begin
       logic seen;
       seen = 1'b0;
+      first_hit[c] = '0;
       for (int b = 0; b < BANKS; b++) begin
         hit_bank[c][b] = |hit[c][b*BANK_ENTRIES +: BANK_ENTRIES];
         wanted_bank[c][b] = write[c] & hit_bank[c][b] & ~seen;
@@ -283,20 +292,55 @@ module dmp_staging_store
     end
   end
 
+  // A word that finds no entry loses the LLRs that it brings. When they complete its word, or no lost
+  // entry is free, the word is completed at once with the pieces it has, so it is written with zeros
+  // in their place. Otherwise a lost entry keeps their key and mask, and the word completes later as
+  // usual. Each writing channel is offered its own free lost entry, so that the offer waits for no
+  // placement.
+  logic [LOST_ENTRIES-1:0]      lost_free;
+  logic [2:0][LOST_ENTRIES-1:0] lost_offer;
+  logic [2:0]                   dropped;
+  logic [2:0]                   keep_lost;
+  logic [2:0]                   finish;
+  logic [3:0]                   dropped_carrier;
+
+  always_comb begin
+    lost_free = ~entry_valid[ALL_ENTRIES-1:ENTRIES];
+    for (int c = 0; c < 3; c++) begin
+      logic seen;
+      seen = 1'b0;
+      for (int g = 0; g < LOST_ENTRIES; g++) begin
+        lost_offer[c][g] = write[c] & lost_free[g] & ~seen;
+        seen = seen | lost_free[g];
+      end
+      lost_free = lost_free & ~lost_offer[c];
+    end
+    dropped_carrier = '0;
+    for (int c = 0; c < 3; c++) begin
+      dropped[c] = write[c] & ~placed[c];
+      keep_lost[c] = dropped[c] & ~full[c] & |lost_offer[c];
+      finish[c] = (completes[c] & placed[c]) | (dropped[c] & ~keep_lost[c]);
+      dropped_carrier = dropped_carrier | (dropped[c] ? 4'b0001 << channel_key[c][KEY_BITS-1 -: 2] : 4'b0000);
+    end
+  end
+
   // write the keys of new pieces and the masks of all written pieces, and mark the pieces of words
   // that complete
-  logic [ENTRIES-1:0]     entry_allocated;
+  logic [ALL_ENTRIES-1:0] entry_allocated;
   logic [ENTRIES-1:0]     entry_targeted;
-  logic [ENTRIES-1:0]     entry_completed;
+  logic [ALL_ENTRIES-1:0] entry_completed;
+  logic [ALL_ENTRIES-1:0] entry_lost;
   key_t [BANKS-1:0]       bank_key;
   logic [BANKS-1:0][15:0] bank_mask;
 
   always_comb begin
     entry_allocated = allocated[0] | allocated[1] | allocated[2];
-    entry_targeted = target[0] | target[1] | target[2];
+    entry_targeted = target[0][ENTRIES-1:0] | target[1][ENTRIES-1:0] | target[2][ENTRIES-1:0];
     entry_completed = '0;
+    entry_lost = '0;
     for (int c = 0; c < 3; c++) begin
-      entry_completed = entry_completed | (completes[c] & placed[c] ? hit[c] | allocated[c] : '0);
+      entry_completed = entry_completed | (finish[c] ? hit[c] | allocated[c] : '0);
+      entry_lost[ALL_ENTRIES-1:ENTRIES] = entry_lost[ALL_ENTRIES-1:ENTRIES] | (keep_lost[c] ? lost_offer[c] : '0);
     end
     for (int b = 0; b < BANKS; b++) begin
       bank_key[b] = '0;
@@ -308,17 +352,18 @@ module dmp_staging_store
     end
   end
 
-  // take new pieces, and free the pieces of the drained word
-  logic               drained;
-  logic [ENTRIES-1:0] drained_group;
+  // take new pieces, and free the pieces of the drained word and of completions that the queue lost
+  logic                   drained;
+  logic [ALL_ENTRIES-1:0] drained_group;
+  logic [ALL_ENTRIES-1:0] spilled_group;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid <= '0;
       entry_complete <= '0;
     end else begin
-      entry_valid <= (entry_valid | entry_allocated) & ~drained_group;
-      entry_complete <= (entry_complete | entry_completed) & ~drained_group;
+      entry_valid <= (entry_valid | entry_allocated | entry_lost) & ~drained_group & ~spilled_group;
+      entry_complete <= (entry_complete | entry_completed) & ~drained_group & ~spilled_group;
     end
   end
 
@@ -400,6 +445,43 @@ module dmp_staging_store
     assign entry_mask[e] = mask_value;
   end
 
+  // Load a free lost entry whenever the channel that it is offered to writes, as the key gates do
+  for (genvar g = 0; g < LOST_ENTRIES; g++) begin : g_lost
+    logic        load;
+    logic        lost_clk;
+    key_t        lost_key;
+    logic [15:0] lost_mask;
+    key_t        next_key;
+    logic [15:0] next_mask;
+
+    always_comb begin
+      load = 1'b0;
+      next_key = '0;
+      next_mask = '0;
+      for (int c = 0; c < 3; c++) begin
+        load = load | lost_offer[c][g];
+        next_key = next_key | (lost_offer[c][g] ? channel_key[c] : '0);
+        next_mask = next_mask | (lost_offer[c][g] ? channel_mask[c] : 16'h0);
+      end
+    end
+
+    dmp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (lost_clk)
+    );
+
+    always_ff @(posedge lost_clk) begin
+      lost_key <= next_key;
+      lost_mask <= next_mask;
+    end
+
+    assign entry_key[ENTRIES + g] = lost_key;
+    assign entry_mask[ENTRIES + g] = lost_mask;
+    assign entry_data[ENTRIES + g] = '0;
+  end
+
   // keep the word that stays open
   logic [15:0]            next_open_mask;
   key_t                   next_open_key;
@@ -441,7 +523,7 @@ module dmp_staging_store
   end
 
   // keep the pieces of the word that stays open
-  logic [ENTRIES-1:0] next_open_hit;
+  logic [ALL_ENTRIES-1:0] next_open_hit;
   logic               next_open_full;
 
   always_comb begin
@@ -481,9 +563,10 @@ module dmp_staging_store
   // hand the new pieces, the whole word and the completions to cycle 12
   logic [1:0]                  slot_direct;
   logic [2:0]                  slot_complete;
-  logic [2:0][ENTRIES-1:0]     slot_group;
+  logic [2:0][ALL_ENTRIES-1:0] slot_group;
   logic [2:0][RING_BITS-1:0]   slot_address;
   logic [2:0][WINDOW_BITS-1:0] slot_window;
+  logic [2:0][1:0]             slot_carrier;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -493,9 +576,9 @@ module dmp_staging_store
       slot_complete <= '0;
     end else begin
       slot_target <= entry_targeted;
-      slot_allocated <= entry_allocated;
+      slot_allocated <= entry_allocated[ENTRIES-1:0];
       slot_direct <= direct;
-      slot_complete <= completes & placed;
+      slot_complete <= finish;
     end
   end
 
@@ -511,12 +594,13 @@ module dmp_staging_store
       slot_group[c] <= hit[c] | allocated[c];
       slot_address[c] <= channel_address[c];
       slot_window[c] <= channel_window[c];
+      slot_carrier[c] <= channel_key[c][KEY_BITS-1 -: 2];
     end
   end
 
   // queue complete words with their pieces, ring address and window
   typedef struct packed {
-    logic [ENTRIES-1:0]     group;
+    logic [ALL_ENTRIES-1:0] group;
     logic [RING_BITS-1:0]   address;
     logic [WINDOW_BITS-1:0] window;
   } completion_t;
@@ -592,6 +676,39 @@ module dmp_staging_store
     end
   end
 
+  // A completion that the full queue does not take frees its pieces, and its word is counted as written
+  // in its window a cycle later, so that the window still completes.
+  logic [2:0]            spilled;
+  logic [3:0]            spilled_carrier;
+  logic [TALLY_BITS-1:0] spill_place1;
+  logic [TALLY_BITS-1:0] spill_place2;
+
+  always_comb begin
+    spill_place1 = completion_kept + TALLY_BITS'(slot_complete[0]);
+    spill_place2 = spill_place1 + TALLY_BITS'(slot_complete[1]);
+    spilled[0] = slot_complete[0] & (completion_kept >= TALLY_BITS'(COMPLETIONS));
+    spilled[1] = slot_complete[1] & (spill_place1 >= TALLY_BITS'(COMPLETIONS));
+    spilled[2] = slot_complete[2] & (spill_place2 >= TALLY_BITS'(COMPLETIONS));
+    spilled_group = '0;
+    spilled_carrier = '0;
+    for (int c = 0; c < 3; c++) begin
+      spilled_group = spilled_group | (spilled[c] ? slot_group[c] : '0);
+      spilled_carrier = spilled_carrier | (spilled[c] ? 4'b0001 << slot_carrier[c] : 4'b0000);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unwritten_valid <= '0;
+    end else begin
+      unwritten_valid <= spilled;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    unwritten_window <= slot_window;
+  end
+
   // join the pieces of the drained word
   logic [127:0] drain_data;
 
@@ -608,13 +725,14 @@ module dmp_staging_store
   assign complete_window = {completion[0].window, slot_window[1], slot_window[0]};
   assign complete_data = {drain_data, slot_data[1], slot_data[0]};
   assign overflow = store_full | completion_overflow;
+  assign overflow_carrier = dropped_carrier | spilled_carrier;
 
   // check the rules that the store relies on
   always_ff @(posedge clk) begin
     if (!rst) begin
       logic found3;
       found3 = 1'b0;
-      for (int e = 0; e < ENTRIES; e++) begin
+      for (int e = 0; e < ALL_ENTRIES; e++) begin
         found3 = found3 | (entry_valid[e] & ~entry_complete[e] & (entry_key[e] == key[3]));
       end
       assert (!(fragment[3].valid & found3))
@@ -634,7 +752,7 @@ module dmp_staging_store
         else $error("open word and run 1 both on channel C");
       assert (!(open_valid & open_full & fragment[2].valid))
         else $error("run 1 beside an open word that completes");
-      for (int e = 0; e < ENTRIES; e++) begin
+      for (int e = 0; e < ALL_ENTRIES; e++) begin
         assert (!open_valid || open_hit[e] == (entry_valid[e] & ~entry_complete[e] & (entry_key[e] == open_key)))
           else $error("open word's pieces changed while it was open");
       end

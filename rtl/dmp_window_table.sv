@@ -14,6 +14,8 @@ module dmp_window_table
   input  logic                                            read_valid,
   input  logic [3:0]                                      written,
   input  logic [3:0][WINDOW_BITS-1:0]                     written_window,
+  input  logic [2:0]                                      unwritten,
+  input  logic [2:0][WINDOW_BITS-1:0]                     unwritten_window,
   output logic [(1<<WINDOW_BITS)-1:0][1:0][RING_BITS-1:0] origin
 );
 
@@ -63,7 +65,7 @@ module dmp_window_table
     drop_empty = head_done & head_empty & ~offer_behind;
   end
 
-  // count the words that reach the SRAMs
+  // Count the words that reach the SRAMs, and those that an overflow of the completion queue lost
   logic [SLOTS-1:0][2:0] landed;
 
   always_comb begin
@@ -71,6 +73,9 @@ module dmp_window_table
       landed[s] = '0;
       for (int q = 0; q < 4; q++) begin
         landed[s] = landed[s] + {2'b00, written[q] & (written_window[q] == WINDOW_BITS'(s))};
+      end
+      for (int c = 0; c < 3; c++) begin
+        landed[s] = landed[s] + {2'b00, unwritten[c] & (unwritten_window[c] == WINDOW_BITS'(s))};
       end
     end
   end

@@ -3,7 +3,10 @@
 module hoorn_dmp
   import dmp_pkg::*;
 #(
-  parameter int RF_DEPTH = 8
+  parameter int RF_DEPTH = 8,
+  parameter int STORE_BANK_ENTRIES = 9,
+  parameter int STORE_COMPLETIONS = 5,
+  parameter int STORE_LOST_ENTRIES = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -95,29 +98,31 @@ module hoorn_dmp
   logic                             phase_error;
   logic                             count_mismatch;
   logic                             store_overflow;
+  logic [3:0]                       store_overflow_carrier;
 
   dmp_config u_config (
-    .clk               (clk),
-    .core_reset        (core_reset),
-    .cfg_clk           (cfg_clk),
-    .port_reset        (port_reset),
-    .scan_en           (scan_en),
-    .reg_req           (reg_req),
-    .reg_ack           (reg_ack_q),
-    .reg_write         (reg_write),
-    .reg_addr          (reg_addr),
-    .reg_wdata         (reg_wdata),
-    .reg_rdata         (reg_rdata),
-    .bank_cfg          (bank_cfg),
-    .bank_ready        (bank_ready),
-    .active_bank       (active_bank),
-    .slot_busy         (slot_busy),
-    .slot_done         (slot_done),
-    .tag_error         (tag_error),
-    .tag_error_carrier (tag_error_carrier),
-    .phase_error       (phase_error),
-    .count_mismatch    (count_mismatch),
-    .store_overflow    (store_overflow)
+    .clk                    (clk),
+    .core_reset             (core_reset),
+    .cfg_clk                (cfg_clk),
+    .port_reset             (port_reset),
+    .scan_en                (scan_en),
+    .reg_req                (reg_req),
+    .reg_ack                (reg_ack_q),
+    .reg_write              (reg_write),
+    .reg_addr               (reg_addr),
+    .reg_wdata              (reg_wdata),
+    .reg_rdata              (reg_rdata),
+    .bank_cfg               (bank_cfg),
+    .bank_ready             (bank_ready),
+    .active_bank            (active_bank),
+    .slot_busy              (slot_busy),
+    .slot_done              (slot_done),
+    .tag_error              (tag_error),
+    .tag_error_carrier      (tag_error_carrier),
+    .phase_error            (phase_error),
+    .count_mismatch         (count_mismatch),
+    .store_overflow         (store_overflow),
+    .store_overflow_carrier (store_overflow_carrier)
   );
 
   // sequencer
@@ -299,21 +304,26 @@ module hoorn_dmp
   logic [RING_BITS-1:0]       ring_read_address;
   logic [3:0][127:0]          ring_read_data;
 
-  dmp_softbit u_softbit (
-    .clk          (clk),
-    .rst          (core_reset),
-    .scan_en      (scan_en),
-    .fragment     (fragment),
-    .window_valid (window_valid),
-    .window_ready (window_ready),
-    .window       (window),
-    .ready_valid  (ready_valid),
-    .ready_ready  (ready_ready),
-    .ready_window (ready_window),
-    .read_valid   (ring_read_valid),
-    .read_address (ring_read_address),
-    .read_data    (ring_read_data),
-    .overflow     (store_overflow)
+  dmp_softbit #(
+    .STORE_BANK_ENTRIES (STORE_BANK_ENTRIES),
+    .STORE_COMPLETIONS  (STORE_COMPLETIONS),
+    .STORE_LOST_ENTRIES (STORE_LOST_ENTRIES)
+  ) u_softbit (
+    .clk              (clk),
+    .rst              (core_reset),
+    .scan_en          (scan_en),
+    .fragment         (fragment),
+    .window_valid     (window_valid),
+    .window_ready     (window_ready),
+    .window           (window),
+    .ready_valid      (ready_valid),
+    .ready_ready      (ready_ready),
+    .ready_window     (ready_window),
+    .read_valid       (ring_read_valid),
+    .read_address     (ring_read_address),
+    .read_data        (ring_read_data),
+    .overflow         (store_overflow),
+    .overflow_carrier (store_overflow_carrier)
   );
 
   // output
