@@ -5,7 +5,7 @@ include flow/settings.mk
 
 .DEFAULT_GOAL := place
 .PHONY: ci ci-flow model-check function-check synth floorplan place reports picture checks check-floorplan early equiv cts route \
-  finish views signoff own-checks slvt-final floorplan-final FORCE
+  eco finish views signoff own-checks slvt-final floorplan-final FORCE
 FORCE:
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -153,11 +153,14 @@ CTS_HOLD_MARGIN := 15
 ROUTE_ADJUSTMENT := 0.25
 ROUTE_SETUP_MARGIN := 5
 ROUTE_HOLD_MARGIN := 10
+ECO_SETUP_MARGIN := 0
+ECO_HOLD_MARGIN := 0
 FILL_CELLS := $(foreach vt,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
 CTS_VARIABLES := FAST_LIB_FILES CTS_MAX_SKEW CTS_BUFFERS CTS_ROOT_BUFFER CTS_SRAM_BUFFER CTS_SRAM_EARLY \
   CTS_SRAM_BUFFER_DELAY CTS_WIRE_DELAY CTS_SETUP_MARGIN CTS_HOLD_MARGIN
 ROUTE_VARIABLES := FAST_LIB_FILES ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN
-export $(CTS_VARIABLES) $(ROUTE_VARIABLES) FILL_CELLS
+ECO_VARIABLES := FAST_LIB_FILES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REPAIR_OPTIONS
+export $(CTS_VARIABLES) $(ROUTE_VARIABLES) $(ECO_VARIABLES) FILL_CELLS
 
 $(eval $(call router_stage,4_1_cts,flow/cts.tcl,$(FLOW_DIR)/3_3_legalise.odb,$(SDC_FUNC) $(SDC_SHIFT) flow/corners.tcl,\
   $(CTS_VARIABLES)))
@@ -165,7 +168,9 @@ $(eval $(call router_stage,5_1_global_route,flow/global_route.tcl,$(FLOW_DIR)/4_
   $(ROUTE_VARIABLES)))
 $(eval $(call router_stage,5_2_route,flow/route.tcl,$(FLOW_DIR)/5_1_global_route.odb,$(SDC_FUNC) flow/corners.tcl,\
   $(ROUTE_VARIABLES)))
-$(eval $(call router_stage,6_1_finish,flow/finish.tcl,$(FLOW_DIR)/5_2_route.odb,,FILL_CELLS))
+$(eval $(call router_stage,5_3_eco,flow/eco.tcl,$(FLOW_DIR)/5_2_route.odb,$(SDC_FUNC) $(SDC_SHIFT) flow/corners.tcl,\
+  $(ECO_VARIABLES)))
+$(eval $(call router_stage,6_1_finish,flow/finish.tcl,$(FLOW_DIR)/5_3_eco.odb,,FILL_CELLS))
 
 # Merge the cells' layouts into the block's GDS; the SRAMs have none and stay empty cells
 PYTHON_EXE ?= python3
@@ -180,6 +185,8 @@ cts: $(FLOW_DIR)/4_1_cts.odb
 	scripts/slvt_share.sh $(FLOW_DIR)/4_1_cts.def $(SLVT_MAX_PCT)
 route: $(FLOW_DIR)/5_2_route.odb
 	scripts/slvt_share.sh $(FLOW_DIR)/5_2_route.def $(SLVT_MAX_PCT)
+eco: $(FLOW_DIR)/5_3_eco.odb
+	@grep "^ECO:" $(FLOW_DIR)/5_3_eco.log
 finish: $(GDS)
 
 # Picture of the routed design, without fill and supply straps

@@ -1,0 +1,156 @@
+# Hoorn-DMP post-route repair
+
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_modes
+set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
+set block [ord::get_db_block]
+set reports $::env(FLOW_DIR)/reports
+file mkdir $reports
+set output $::env(FLOW_DIR)/$::env(STAGE)
+
+# Extract the routed wires with the platform's rules and hand them to every scene
+proc extract_routed {spef} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
+# Count what fails: slack under the margin in any scene, and slew, capacitance or fanout over its limit
+proc failures {label} {
+  report_scenes $label
+  set failed {}
+  foreach scene {slow fast slow_shift fast_shift} {
+    set setup [worst_slack -scene $scene -max]
+    set hold [worst_slack -scene $scene -min]
+    if {$setup < $::env(ECO_SETUP_MARGIN)} {
+      lappend failed [format "%s setup %.1f ps" $scene $setup]
+    }
+    if {$hold < $::env(ECO_HOLD_MARGIN)} {
+      lappend failed [format "%s hold %.1f ps" $scene $hold]
+    }
+  }
+  foreach scene {slow fast slow_shift fast_shift} {
+    set_scene $scene
+    foreach limit {slew capacitance fanout} {
+      set count [sta::max_${limit}_violation_count]
+      if {$count > 0} {
+        lappend failed "$scene $count pins over their $limit limit"
+      }
+    }
+  }
+  set_scene slow
+  puts [format "%s: %d failing" $label [llength $failed]]
+  return $failed
+}
+
+# Describe each cell by master, place and connections, to find what a repair changed
+proc cell_states {block} {
+  set states [dict create]
+  foreach inst [$block getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend pins [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+  }
+  return $states
+}
+
+# Time the routed layout on its extracted wires
+extract_routed $output.spef
+set failed [failures "ECO, before repair"]
+
+# Keep the routed database as it is when nothing fails, so that the flow's result does not change
+if {[llength $failed] == 0} {
+  puts [format "ECO: nothing fails (setup margin %s ps, hold margin %s ps), %s kept unchanged" \
+    $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(IN_DB)]
+  file copy -force $::env(IN_DB) $output.odb
+  file copy -force [file rootname $::env(IN_DB)].def $output.def
+  file mtime $output.odb [clock seconds]
+  file mtime $output.def [clock seconds]
+  exit
+}
+puts "ECO: failing: [join $failed {, }]"
+
+# Repair on the extracted wires with the routes open for edits. The router's own options in ECO_REPAIR_OPTIONS
+# keep the placed cells where they stand, so that only new and resized cells need room.
+set before [cell_states $block]
+global_route -start_incremental
+set repair_options [expr {[info exists ::env(ECO_REPAIR_OPTIONS)] ? $::env(ECO_REPAIR_OPTIONS) : ""}]
+puts "ECO: repair options: $repair_options"
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$repair_options
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$repair_options
+
+# Legalise the new and resized cells around the others, which are locked meanwhile
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  set status [$inst getPlacementStatus]
+  if {$status ne "PLACED"} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Find the changed cells and take the wires off every net that they touch
+set after [cell_states $block]
+set changed {}
+set nets {}
+dict for {name state} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+  lappend changed $name
+  foreach {pin net} [lindex $state 3] {
+    dict set nets $net 1
+  }
+  if {[dict exists $before $name]} {
+    foreach {pin net} [lindex [dict get $before $name] 3] {
+      dict set nets $net 1
+    }
+  }
+}
+set removed 0
+dict for {name state} $before {
+  if {[dict exists $after $name]} continue
+  incr removed
+  foreach {pin net} [lindex $state 3] {
+    dict set nets $net 1
+  }
+}
+set rerouted 0
+foreach name [dict keys $nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts [format "ECO: %d cells new or changed, %d removed, %d nets to route again" [llength $changed] $removed $rerouted]
+
+# Route the touched nets on the grid, then on the tracks
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+check_antennas
+
+# Time the repaired layout on freshly extracted wires
+extract_routed $output.spef
+set failed [failures "ECO, after repair"]
+if {[llength $failed] > 0} {
+  puts "ECO: still failing: [join $failed {, }]"
+} else {
+  puts "ECO: every scene meets its margins"
+}
+
+save_stage
