@@ -74,83 +74,114 @@ if {[llength $failed] == 0} {
   file mtime $output.def [clock seconds]
   exit
 }
-puts "ECO: failing: [join $failed {, }]"
 
-# Repair on the extracted wires with the routes open for edits. The router's own options in ECO_REPAIR_OPTIONS
-# keep the placed cells where they stand, so that only new and resized cells need room.
-set before [cell_states $block]
-global_route -start_incremental
+# Repair and reroute in rounds until nothing fails. The router's own options in ECO_REPAIR_OPTIONS keep the
+# placed cells where they stand, so that only new and resized cells need room, and ECO_HOLD_OPTIONS pads only
+# the ends that miss the hold margin.
 set repair_options [expr {[info exists ::env(ECO_REPAIR_OPTIONS)] ? $::env(ECO_REPAIR_OPTIONS) : ""}]
-puts "ECO: repair options: $repair_options"
-repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$repair_options
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$repair_options
+set hold_options [expr {[info exists ::env(ECO_HOLD_OPTIONS)] ? $::env(ECO_HOLD_OPTIONS) : ""}]
+puts "ECO: repair options: $repair_options, for hold also: $hold_options"
+set round 0
+while {[llength $failed] > 0 && $round < $::env(ECO_ROUNDS)} {
+  incr round
+  puts "ECO: round $round, failing: [join $failed {, }]"
 
-# Legalise the new and resized cells around the others, which are locked meanwhile
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  set status [$inst getPlacementStatus]
-  if {$status ne "PLACED"} continue
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+  # Repair on the extracted wires with the routes open for edits
+  set before [cell_states $block]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$repair_options
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$repair_options {*}$hold_options
 
-# Find the changed cells and take the wires off every net that they touch
-set after [cell_states $block]
-set changed {}
-set nets {}
-dict for {name state} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-  lappend changed $name
-  foreach {pin net} [lindex $state 3] {
-    dict set nets $net 1
+  # Legalise the new and resized cells around the others, which are locked meanwhile
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-  if {[dict exists $before $name]} {
-    foreach {pin net} [lindex [dict get $before $name] 3] {
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Find the new, resized and rewired cells and the removed ones, and take the wires off every net they touch
+  set after [cell_states $block]
+  set nets [dict create]
+  set counts [dict create new 0 resized 0 rewired 0 removed 0]
+  dict for {name state} $after {
+    if {![dict exists $before $name]} {
+      dict incr counts new
+    } elseif {[dict get $before $name] eq $state} {
+      continue
+    } elseif {[lindex [dict get $before $name] 0] ne [lindex $state 0]} {
+      dict incr counts resized
+    } else {
+      dict incr counts rewired
+    }
+    foreach {pin net} [lindex $state 3] {
+      dict set nets $net 1
+    }
+    if {[dict exists $before $name]} {
+      foreach {pin net} [lindex [dict get $before $name] 3] {
+        dict set nets $net 1
+      }
+    }
+  }
+  dict for {name state} $before {
+    if {[dict exists $after $name]} continue
+    dict incr counts removed
+    foreach {pin net} [lindex $state 3] {
       dict set nets $net 1
     }
   }
-}
-set removed 0
-dict for {name state} $before {
-  if {[dict exists $after $name]} continue
-  incr removed
-  foreach {pin net} [lindex $state 3] {
-    dict set nets $net 1
+  set rerouted 0
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
   }
-}
-set rerouted 0
-foreach name [dict keys $nets] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  puts [format "ECO: round %d, cells new %d, resized %d, rewired %d, removed %d, nets to route again %d" $round \
+    [dict get $counts new] [dict get $counts resized] [dict get $counts rewired] [dict get $counts removed] $rerouted]
+
+  # Route the touched nets on the grid, then on the tracks
+  global_route -end_incremental
+  set drc_report $reports/eco_drc_$round.rpt
+  detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  set antennas [check_antennas]
+
+  # Count the router's markers; a report that holds lines but no marker that can be read counts as a failure
+  set report [open $drc_report]
+  set text [read $report]
+  close $report
+  set markers [regexp -all -line {^\s*violation type} $text]
+  if {$markers == 0 && [string trim $text] ne ""} {
+    set markers -1
   }
-  incr rerouted
+
+  # Time the repaired layout on freshly extracted wires
+  extract_routed $output.spef
+  set failed [failures "ECO, round $round"]
+  if {$markers != 0} {
+    lappend failed "router markers $markers (-1: report not read)"
+  }
+  if {$antennas != 0} {
+    lappend failed "antenna violations $antennas"
+  }
+  puts "ECO: round $round, router markers $markers, antenna violations $antennas"
 }
-puts [format "ECO: %d cells new or changed, %d removed, %d nets to route again" [llength $changed] $removed $rerouted]
 
-# Route the touched nets on the grid, then on the tracks
-global_route -end_incremental
-detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-check_antennas
-
-# Time the repaired layout on freshly extracted wires
-extract_routed $output.spef
-set failed [failures "ECO, after repair"]
 if {[llength $failed] > 0} {
-  puts "ECO: still failing: [join $failed {, }]"
+  puts "ECO: still failing after $round rounds: [join $failed {, }]"
 } else {
-  puts "ECO: every scene meets its margins"
+  puts "ECO: every scene meets its margins after $round rounds"
 }
 
 save_stage
