@@ -157,25 +157,23 @@ while {[llength $failed] > 0 && $round < $::env(ECO_ROUNDS)} {
   detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
   set antennas [check_antennas]
 
-  # Count the router's markers; a report that holds lines but no marker that can be read counts as a failure
+  # Stop on any marker the router leaves, and on a report with lines but no marker that can be read, since
+  # extraction refuses shorts and the round can't be timed
   set report [open $drc_report]
   set text [read $report]
   close $report
   set markers [regexp -all -line {^\s*violation type} $text]
-  if {$markers == 0 && [string trim $text] ne ""} {
-    set markers -1
+  puts "ECO: round $round, router markers $markers, antenna violations $antennas"
+  if {$markers > 0 || [string trim $text] ne ""} {
+    error "ECO: round $round left router markers ($markers read) in $drc_report"
   }
 
   # Time the repaired layout on freshly extracted wires
   extract_routed $output.spef
   set failed [failures "ECO, round $round"]
-  if {$markers != 0} {
-    lappend failed "router markers $markers (-1: report not read)"
-  }
   if {$antennas != 0} {
     lappend failed "antenna violations $antennas"
   }
-  puts "ECO: round $round, router markers $markers, antenna violations $antennas"
 }
 
 if {[llength $failed] > 0} {
