@@ -80,7 +80,8 @@ if {[llength $failed] == 0} {
 # the ends that miss the hold margin.
 set repair_options [expr {[info exists ::env(ECO_REPAIR_OPTIONS)] ? $::env(ECO_REPAIR_OPTIONS) : ""}]
 set hold_options [expr {[info exists ::env(ECO_HOLD_OPTIONS)] ? $::env(ECO_HOLD_OPTIONS) : ""}]
-puts "ECO: repair options: $repair_options, for hold also: $hold_options"
+puts [format "ECO: repair options: %s, for hold also: %s" [expr {$repair_options eq "" ? "none" : $repair_options}] \
+  [expr {$hold_options eq "" ? "none" : $hold_options}]]
 set round 0
 while {[llength $failed] > 0 && $round < $::env(ECO_ROUNDS)} {
   incr round
