@@ -179,6 +179,7 @@ Command                        Result
 =============================  ====================================================================
 ``make cts``                   clock tree and repair, ``build/flow/4_1_cts.odb``, SLVT share
 ``make route``                 global and detailed routes, ``build/flow/5_2_route.odb``, SLVT share
+``make eco``                   post-route repair, ``build/flow/5_3_eco.odb``, and its verdict
 ``make finish``                fill, final DEF and netlist, and ``build/flow/hoorn_dmp.gds``
 ``make signoff``               all of the above, the full sign-off in ``build/signoff/hoorn_dmp``, then
                                ``make own-checks``
@@ -192,3 +193,87 @@ Command                        Result
 The stage logs print the slack at each corner after every repair (lines that begin with ``CTS:`` and
 ``Route:``), and the detailed router writes what its checker still finds to
 ``build/flow/reports/route_drc.rpt``.
+
+Post-route repair
+-----------------
+
+The stage ``5_3_eco`` stands between detailed routing and fill, and the fill stage reads its database. It
+extracts the routed wires with the platform's extraction rules (``rcx_patterns.rules``), reads them back as
+SPEF into both modes at the slow and the fast corner, and checks setup and hold slack, slew, capacitance and
+fanout there. It extracts rather than estimating from the routes, because on the run-07 layout the
+extraction came closer to sign-off in both directions. At the fast corner of the shift mode it read 1.4 ps more
+hold than sign-off, where the global route estimate read 2.8 ps more, and at the slow corner it read 7.0 ps less
+setup than sign-off, where the estimate read 12.4 ps less.
+
+A path fails when its slack is under the stage's margin. When nothing fails, the stage copies the routed
+database and its DEF unchanged and says so in its log, so the flow's result is the same as without the stage.
+When something fails, it repairs in rounds. Each round opens an incremental global route, repairs slew,
+capacitance and fanout, then setup, then hold, with every placed cell held where it stands. The new and resized
+cells are then legalised while all other cells are locked. The wires of every net whose pins changed or moved
+are removed, and those nets are routed again on the grid and then on the tracks. The round ends with a new
+extraction and the same checks. The stage stops with an error when the router leaves a marker, because the
+extraction refuses shorts. The router's own repair options are kept in ``tools/eco.mk``.
+
+======================  =======  ==============================================================
+Setting                 Value    Meaning
+======================  =======  ==============================================================
+``ECO_SETUP_MARGIN``    0 ps     setup slack under which a path fails and which repair aims for
+``ECO_HOLD_MARGIN``     0 ps     the same for hold
+``ECO_ROUNDS``          3        most rounds of repair and routing
+======================  =======  ==============================================================
+
+Every line of the stage's verdict begins with ``ECO`` in ``build/flow/5_3_eco.log``. It gives the worst
+slack of each mode and corner before repair and after each round, the cells that each round added, resized
+or rewired, the nets it routed again and the router's markers. ``build/flow/reports/eco_drc_N.rpt`` holds the
+router's report of round N. The run that showed the stage at work, with a hold margin of 20 ps, is recorded
+in ``runs/09_eco_stage.rst``.
+
+Functional change on the released layout
+----------------------------------------
+
+The released layout is the one that ``make`` builds from the frozen RTL, constraints and flow scripts. You
+keep all three as they are, so that the release can always be rebuilt, and you make a functional change as
+an ECO on top of it. The change lives in a folder ``eco/`` of its own. It holds the RTL change as a patch that
+make applies to a copy of the RTL, any test that the change needs, the script that edits the released
+database and a sign-off configuration of its own.
+
+A metal-only change leaves the base layers alone. Every cell of the released layout keeps its master, place
+and orientation, fill and taps included, and only wires and vias change. The released layout holds no spare
+cells, so such a change can only rewire cells that are already there, for example to swap two inputs, tie an
+input off or reuse a gate that the change leaves without a load. A change that needs new gates needs spare
+cells, which only a new placement can add (placed after global placement, inputs tied and kept from repair),
+and is then no longer metal-only.
+
+You make the change in these steps.
+
+1. Apply the patch to a copy of the RTL and synthesise it. The registers keep their names, so you can compare
+   the two netlists register by register and find the cones that changed.
+2. In a script of ``eco/``, read ``6_1_finish.odb``, open an incremental global route
+   (``global_route -start_incremental``), make the new connections, remove the wires of every net whose pins
+   changed (``odb::dbWire_destroy``), close the incremental route (``global_route -end_incremental``) and run
+   ``detailed_route``. Nets that you did not touch keep their wires.
+3. Time the result as the post-route repair stage does, on extracted wires in both modes at both corners.
+   Repair must not size or add cells, since that changes the base layers. A path that then fails is mended by
+   another choice of cells or wires, or the change is not metal-only.
+4. Write the final DEF and netlist, and prove the netlist equal to the patched RTL with the equivalence
+   checker.
+
+The change is proved by a sign-off run with its own configuration. It includes the same limits file as
+``signoff/hoorn_dmp.toml``, names the ECO's DEF, GDS and netlist under ``[files]``, takes the synthesised
+patched RTL as ``files.synth``, and adds a ``[frozen]`` table that compares the new layout with the released
+one:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/flow/6_1_finish.def"
+   keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+   layers = ["M1"]
+   reason = "metal-only change on the released layout"
+
+``start`` is the released DEF. ``base_layers`` fails on any cell that was added, removed, resized or moved,
+fill included. ``clock_tree``, ``pins``, ``pin_order`` and ``outline`` hold the tree, the pin shapes and
+order and the die. ``layers`` lists the metal layers whose wires, vias and fill must stay as released, so you
+leave out every layer that the change reroutes. A cell that the change is allowed to touch is listed under
+``except`` with its reason, and the figures of the check (cells added, removed, resized and moved, nets
+rerouted) go into the run record of the change.
