@@ -268,12 +268,11 @@ one:
    [frozen]
    start = "build/flow/6_1_finish.def"
    keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-   layers = ["M1"]
    reason = "metal-only change on the released layout"
 
 ``start`` is the released DEF. ``base_layers`` fails on any cell that was added, removed, resized or moved,
 fill included. ``clock_tree``, ``pins``, ``pin_order`` and ``outline`` hold the tree, the pin shapes and
-order and the die. ``layers`` lists the metal layers whose wires, vias and fill must stay as released, so you
-leave out every layer that the change reroutes. A cell that the change is allowed to touch is listed under
+order and the die. ``layers`` can add metal layers whose wires, vias and fill must stay as released, for
+example the upper layers when the change is held to the lower ones. A cell that the change is allowed to touch is listed under
 ``except`` with its reason, and the figures of the check (cells added, removed, resized and moved, nets
 rerouted) go into the run record of the change.
