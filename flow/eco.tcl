@@ -16,7 +16,8 @@ proc extract_routed {spef} {
   read_spef $spef
 }
 
-# Count what fails: slack under the margin in any scene, and slew, capacitance or fanout over its limit
+# Count what fails: slack under the margin in any scene, and slew, capacitance or fanout over its limit. The
+# limits are read from a report of each scene, since the timer's own violation counts take the first scene alone.
 proc failures {label} {
   report_scenes $label
   set failed {}
@@ -31,15 +32,15 @@ proc failures {label} {
     }
   }
   foreach scene {slow fast slow_shift fast_shift} {
-    set_scene $scene
-    foreach limit {slew capacitance fanout} {
-      set count [sta::max_${limit}_violation_count]
-      if {$count > 0} {
-        lappend failed "$scene $count pins over their $limit limit"
-      }
+    set file $::reports/eco_limits_$scene.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes $scene > $file
+    set report [open $file]
+    set count [regexp -all {\(VIOLATED\)} [read $report]]
+    close $report
+    if {$count > 0} {
+      lappend failed "$scene $count pins over their slew, capacitance or fanout limit"
     }
   }
-  set_scene slow
   puts [format "%s: %d failing" $label [llength $failed]]
   return $failed
 }
