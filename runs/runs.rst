@@ -86,3 +86,14 @@ SRAMs (7,022.4 um2). The record of each run is beside this file.
      - 73,584
      - 12,100
      - 07_frozen_signoff.rst
+   * - post-route repair, hold margin 20 ps
+     - 150ec22, on the routed layout of run 07
+     - post-route repair and fill, sign-off slack and electrical (PASS)
+     - 31.2 (sign-off, func)
+     - 0
+     - 18.4 (func and shift, FF, sign-off)
+     - n/a (incremental routes)
+     - 0 (router)
+     - 76,247
+     - 12,297
+     - 09_eco_stage.rst
