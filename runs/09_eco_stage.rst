@@ -93,6 +93,13 @@ slew, capacitance, fanout       pass                       pass
 the same command as ``make equiv`` runs on the placed netlist (exit 0, in 1 to 1.5 minutes). The checker left out
 4,033 cells of the netlist, which are its tap cells.
 
+Since the equivalence proof holds ``scan_en`` at 0 and hold buffers went onto scan paths, the scan shift
+simulation was run on the new netlist as well
+(``make scan-sim SCAN_NETLIST=build/eco_demo/6_1_finish.v SCAN_DIR=build/eco_demo/scan``), and all 16 chains
+shifted (``scan: 16 passed, 0 failed``). The four-state simulation of the netlist
+(``make xstate-netlist XSTATE_NETLIST=build/eco_demo/6_1_finish.v XSTATE_DIR=build/eco_demo/xstate``) passed
+3 of 3.
+
 The first version of the stage padded every end that met the margin narrowly as well. It met the margin in two
 rounds, but the second round added 1,501 buffers for 51 failing ends, and the case took 5,517 buffers and 882
 resized cells in all. Padding only the ends that miss the margin brought that to 2,663 buffers and 85 resized
@@ -117,6 +124,4 @@ What was not checked
   routing and other checks are open for it.
 - No case failed setup, slew or capacitance, and no cell was removed, so those parts of the repair ran but
   changed nothing.
-- The scan shift and four-state simulations were not run on the repaired netlist, although hold buffers were
-  added on scan paths. The equivalence proof holds ``scan_en`` at 0 and does not cover shift.
 - The case was not taken through the GDS merge or a ``[frozen]`` comparison with the run-07 layout.
