@@ -22,3 +22,6 @@ SIMULATE = $(SIMULATOR) sim
 # Scan shift and four-state simulations
 include tools/scan.mk
 include tools/xstate.mk
+
+# Post-route repair options
+include tools/eco.mk
