@@ -311,6 +311,39 @@ for the entry that follows it in arrival order. The operand register takes one
 of them by the sequencer's ``use_next`` bit, so a PRG or TRP change inside a
 beat costs no bubble.
 
+The requirements ask for the worst slack of each port, so each port is defined
+by the endpoints of its paths in the flat netlist. A read port is one cycle
+from the lane's registered entry index (five bits of ``u_input.stage_entry``
+per port) through the decode and the read mux to the lane's read register,
+which the pipeline table counts as the end of cycle 1. Paths from the storage
+flops through the read mux end at the same pins and belong to the port too. A
+write port is a rotation path's write data, entry and enable
+(``u_rotator.gen_trp[t].u_path.write_*``) to the storage flops of its half and
+to the enables of their clock gates. Synthesis optimizes across unit borders
+and names the read-mux cells after the lanes (``u_lane0._*``), so you find the
+read logic as the fan-in of the read registers, less the registers at either
+end.
+
+=======  =====================================================================
+Port     Endpoints (``H`` is ``RF_DEPTH/2``)
+=======  =====================================================================
+read 0   ``u_lane0.current1*/D``, lane 0's entry of its previous RE
+read 1   ``u_lane0.next1*/D``, lane 0's next entry
+read 2   ``u_lane1.current1*/D``
+read 3   ``u_lane1.next1*/D``
+write 0  ``u_regfile.gen_entry[i].value*/D`` and
+         ``u_regfile.gen_entry[i].u_gate.u_cell/ENA`` for ``i`` from 0 to
+         ``H - 1``
+write 1  the same pins for ``i`` from ``H`` to ``RF_DEPTH - 1``
+=======  =====================================================================
+
+``make regfile-ports`` reports each port's worst setup slack in ``func`` at the
+slow corner and its worst hold slack at the fast corner in ``func`` and
+``shift``, each with its start and end point, from the final layout and
+sign-off's parasitics. It also counts the register file's cells and area in
+the final netlist and gives where the storage, the read logic and the lanes
+are placed.
+
 Pipeline
 ~~~~~~~~
 
