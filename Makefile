@@ -19,8 +19,7 @@ ROUTER_VARIABLES := DESIGN FLOW_DIR PLATFORM_DIR LEF_FILES LIB_FILES SDC_FUNC RO
 FLOW_VARIABLES := $(SYNTH_VARIABLES) $(ROUTER_VARIABLES) THREADS SYNTH_DIR SDC_SHIFT PIN_ORDER \
   FLOOR_UTILISATION FLOOR_ASPECT FLOOR_MARGIN FLOOR_MACRO_AREA FLOOR_CORE_SIZE MACRO_HALO SOFTBIT_CHANNEL \
   WEIGHT_GAP SOFTBIT_GAP PIN_SOUTH_LAYERS PIN_SIDE_LAYERS PIN_NORTH_LAYERS TAP_DISTANCE GRID_STRAP_PITCH \
-  GRID_MESH_PITCH GRID_SRAM_PITCH ROUTE_LAYERS SCAN_CHAINS SCAN_BALANCE_PCT SCAN_SYNC_FIRST SCAN_LOCKUP PLACE_DENSITY REGFILE_DENSITY \
-  SLVT_MAX_PCT
+  GRID_MESH_PITCH GRID_SRAM_PITCH ROUTE_LAYERS SCAN_CHAINS SCAN_BALANCE_PCT SCAN_SYNC_FIRST SCAN_LOCKUP PLACE_DENSITY SLVT_MAX_PCT
 export $(FLOW_VARIABLES)
 settings_text = $(foreach variable,$(1),$(variable)=$($(variable)))
 
@@ -59,7 +58,7 @@ $(eval $(call router_stage,2_3_pins,flow/pins.tcl,$(FLOW_DIR)/2_2_macros.odb,$(P
 $(eval $(call router_stage,2_4_taps,flow/taps.tcl,$(FLOW_DIR)/2_3_pins.odb,,TAP_DISTANCE MACRO_HALO))
 $(eval $(call router_stage,2_5_grid,flow/grid.tcl,$(FLOW_DIR)/2_4_taps.odb,,GRID_STRAP_PITCH GRID_MESH_PITCH GRID_SRAM_PITCH))
 $(eval $(call router_stage,2_6_scan_swap,flow/scan_swap.tcl,$(FLOW_DIR)/2_5_grid.odb))
-$(eval $(call router_stage,3_1_place,flow/place.tcl,$(FLOW_DIR)/2_6_scan_swap.odb,$(SDC_FUNC),PLACE_DENSITY REGFILE_DENSITY))
+$(eval $(call router_stage,3_1_place,flow/place.tcl,$(FLOW_DIR)/2_6_scan_swap.odb,$(SDC_FUNC),PLACE_DENSITY))
 $(eval $(call router_stage,3_2_scan_stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/3_1_place.odb,,\
   SCAN_CHAINS SCAN_SYNC_FIRST SCAN_LOCKUP))
 $(eval $(call router_stage,3_3_legalise,flow/legalise.tcl,$(FLOW_DIR)/3_2_scan_stitch.odb,$(SDC_FUNC)))

@@ -59,5 +59,3 @@ SCAN_LOCKUP := DLLx1_ASAP7_75t_R
 
 # Placement
 PLACE_DENSITY ?= 0.62
-# Share of the register file's region that its cells fill
-REGFILE_DENSITY := 0.6
