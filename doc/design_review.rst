@@ -84,8 +84,13 @@ First review
        lanes.
      - serious
      - The four read muxes sit with the storage between the lanes.
-     - placed and routed design, read-port slack
-     - miss: the register file is placed beside lane 1, west of both lanes, so lane 0's operands cross lane 1; the read ports have positive slack (run 07)
+     - placed and routed design, read-port slack (``make regfile-ports``), read-port slack and crossbar tracks at
+       global route (``make regfile-route``)
+     - miss, kept: the register file stands west of both lanes, with its read muxes and the lanes' read registers
+       beside the storage, so lane 0's read results cross lane 1. Its ports meet timing with sign-off's
+       parasitics (read setup +164.9 ps, write setup +378.3 ps, hold +23.3 ps at the fast corner in both
+       modes, run 07). A strip between the lanes was worse at global route: worst read-port setup +112.4
+       against +160.0 ps, 4.1% more wire and 30.9 against 27.9% of the crossbar's tracks (run 08)
    * - m1
      - A placement-stitched chain may follow a synchronizer's first stage with
        a lockup latch.

@@ -184,7 +184,13 @@ Command                        Result
                                ``make own-checks``
 ``make own-checks``            scan shift and four-state simulations, SLVT share of the final
                                netlist, outline and scan check of the final DEF, white-box and
-                               view checks
+                               view checks, register-file ports
+``make regfile-ports``         each register-file port's worst setup and hold slack on the final
+                               layout with sign-off's parasitics, the register file's cells and
+                               area, and where it is placed, in
+                               ``build/flow/reports/regfile_ports.txt``
+``make regfile-route``         the ports' slack on the global routes and the share of tracks used
+                               over the crossbar, in ``build/flow/reports/regfile_route.txt``
 ``make views``                 hand-off views in ``build/views``, from the final database
 ``make routed-picture``        ``doc/images/routed.png`` from the routed DEF
 =============================  ====================================================================

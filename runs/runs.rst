@@ -86,3 +86,14 @@ SRAMs (7,022.4 um2). The record of each run is beside this file.
      - 73,584
      - 12,100
      - 07_frozen_signoff.rst
+   * - register file between the lanes
+     - 64dcd68, reverted in 7adfdac
+     - global route
+     - 11.3 (global route)
+     - 0
+     - 11.8 (fast, global route)
+     - 14 edges over the 25% reserve, all with free tracks
+     - n/a
+     - 74,753
+     - 12,177
+     - 08_regfile_placement.rst
