@@ -203,7 +203,7 @@ routed-picture: $(FLOW_DIR)/5_2_route.odb
 # Full sign-off of the finished block, both modes and every corner, then the project's own checks; both run, and
 # the target fails if either fails
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := scan-sim xstate xstate-netlist slvt-final floorplan-final whitebox views-check
+OWN_CHECKS := scan-sim xstate xstate-netlist slvt-final floorplan-final whitebox views-check regfile-ports
 signoff: $(GDS) $(SYNTH_NETLIST)
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
@@ -230,3 +230,4 @@ floorplan-final: $(FLOW_DIR)/6_1_finish.odb
 # Hand-off views of the finished block
 include flow/views.mk
 include flow/figures.mk
+include scripts/regfile.mk
