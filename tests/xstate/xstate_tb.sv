@@ -19,9 +19,8 @@ module xstate_tb;
   // Inputs change this long after the edge that samples them
   localparam real DriveDelay = 0.05;
 
-  // Core cycles of each idle check, and the edges after a release before it starts
+  // Core cycles of each idle check
   localparam int IdleCycles = 400;
-  localparam int SettleCycles = 4;
 
   // Synchronizer edges after a release in which the handshake outputs must still be low
   localparam int HoldEdges = 2;
@@ -428,19 +427,18 @@ module xstate_tb;
     endcase
   endtask
 
-  // Start checking each side a few edges after its reset has ended, and keep checking to the end
+  // Start checking each side in the first cycle after its reset pin rises, and keep checking to the end. The
+  // reset-hold checks cover the cycles before.
   task automatic start_checking();
     fork
       begin
         wait (rst_n === 1'b1);
-        repeat (SettleCycles) @(posedge clk);
         @(negedge clk);
         core_checking = 1'b1;
         $display("checking the core outputs from cycle %0d", cycle);
       end
       begin
         wait (cfg_rst_n === 1'b1);
-        repeat (SettleCycles) @(posedge cfg_clk);
         @(negedge cfg_clk);
         port_checking = 1'b1;
         $display("checking the register-port outputs from cycle %0d", cycle);
