@@ -1,16 +1,20 @@
 # Four-state reset simulation
 
-# make xstate          the bench on the RTL, once for each order of releasing the resets
+# make xstate          the bench on the RTL, once for each order of releasing the resets and once for each
+#                      reset alone in mid-traffic
 # make xstate-netlist  the same on the routed netlist in XSTATE_NETLIST
 # make xstate-bad      the bench on a copy of the RTL without the reset of llr_tvalid, which must fail
 
 XSTATE_DIR ?= build/xstate
 XSTATE_SEED ?= 1
 XSTATE_ORDERS ?= 0 1 2
+XSTATE_TRAFFIC_RESETS ?= core port
 XSTATE_NETLIST ?= build/flow/6_1_finish.v
 XSTATE_KIT_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 XSTATE_BENCH := tests/xstate/xstate_tb.sv
+XSTATE_RTL_PROBE := tests/xstate/probe_rtl.sv
+XSTATE_NETLIST_PROBE := tests/xstate/probe_netlist.sv
 XSTATE_MACROS := models/fakeram_256x64.v models/fakeram_256x128.v
 XSTATE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 XSTATE_CELLS := $(XSTATE_DIR)/cells
@@ -18,11 +22,15 @@ XSTATE_ENV = XSTATE_DIR=$(XSTATE_DIR) XSTATE_SIMULATE="$(XSTATE_SIMULATE)"
 
 .PHONY: xstate xstate-netlist xstate-bad xstate-cells
 
-# Run each release order and close with the counts
-define xstate_orders
+# Run each release order and each reset in mid-traffic, and close with the counts
+define xstate_runs
 passed=0; failed=0; \
 for order in $(XSTATE_ORDERS); do \
   if $(XSTATE_ENV) tests/xstate/run.sh $(1)_order$$order $(2) $(3) +order=$$order; then \
+    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+done; \
+for reset in $(XSTATE_TRAFFIC_RESETS); do \
+  if $(XSTATE_ENV) tests/xstate/run.sh $(1)_$${reset}_traffic $(2) $(3) +traffic_reset=$$reset; then \
     passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 done; \
 echo "$(1): $$passed passed, $$failed failed"; \
@@ -31,8 +39,9 @@ endef
 
 xstate:
 	@mkdir -p $(XSTATE_DIR)
-	@printf '%s\n' $(XSTATE_MACROS) models/ICGx1_ASAP7_75t_R.v $(XSTATE_RTL) $(XSTATE_BENCH) > $(XSTATE_DIR)/rtl.f
-	@$(call xstate_orders,xstate_rtl,$(XSTATE_DIR)/rtl.f,)
+	@printf '%s\n' $(XSTATE_MACROS) models/ICGx1_ASAP7_75t_R.v $(XSTATE_RTL) $(XSTATE_RTL_PROBE) $(XSTATE_BENCH) \
+	  > $(XSTATE_DIR)/rtl.f
+	@$(call xstate_runs,xstate_rtl,$(XSTATE_DIR)/rtl.f,)
 
 # The kit has models of its regular-Vt cells only. The low and super-low Vt cells get copies of them under
 # their own names, without the shared primitives, which must be defined once.
@@ -48,9 +57,10 @@ xstate-cells:
 	@echo "cell models in $(XSTATE_CELLS): $$(ls $(XSTATE_CELLS) | wc -l) files"
 
 xstate-netlist: xstate-cells
-	@printf '%s\n' $(XSTATE_CELLS)/*.v $(XSTATE_MACROS) $(XSTATE_NETLIST) $(XSTATE_BENCH) > $(XSTATE_DIR)/netlist.f
+	@printf '%s\n' $(XSTATE_CELLS)/*.v $(XSTATE_MACROS) $(XSTATE_NETLIST) $(XSTATE_NETLIST_PROBE) $(XSTATE_BENCH) \
+	  > $(XSTATE_DIR)/netlist.f
 	@echo "netlist $(XSTATE_NETLIST)"
-	@$(call xstate_orders,xstate_netlist,$(XSTATE_DIR)/netlist.f,$(XSTATE_NETLIST_OPTIONS))
+	@$(call xstate_runs,xstate_netlist,$(XSTATE_DIR)/netlist.f,$(XSTATE_NETLIST_OPTIONS))
 
 # Remove the reset of llr_tvalid in a copy of the RTL. llr_tready is low while the bench is idle, so the
 # register holds its unknown value after the release.
@@ -62,6 +72,6 @@ xstate-bad:
 	@[ "$$(diff rtl/dmp_output.sv $(XSTATE_DIR)/bad/rtl/dmp_output.sv | grep -c '^<')" -eq 1 ] \
 	  || { echo "FAIL  xstate-bad: the copy does not differ from the RTL by exactly one line"; exit 1; }
 	@printf '%s\n' $(XSTATE_MACROS) models/ICGx1_ASAP7_75t_R.v $(addprefix $(XSTATE_DIR)/bad/,$(XSTATE_RTL)) \
-	  $(XSTATE_BENCH) > $(XSTATE_DIR)/bad.f
+	  $(XSTATE_RTL_PROBE) $(XSTATE_BENCH) > $(XSTATE_DIR)/bad.f
 	@$(XSTATE_ENV) XSTATE_EXPECT_UNKNOWN=llr_tvalid tests/xstate/run.sh xstate_bad $(XSTATE_DIR)/bad.f +order=0 \
 	  && echo "xstate-bad: 1 passed, 0 failed" || { echo "xstate-bad: 0 passed, 1 failed"; exit 1; }

@@ -29,6 +29,13 @@ module xstate_tb;
   localparam int AccessCycles = 400;
   localparam int TrafficCycles = 20000;
 
+  // Resets in mid-traffic: their lengths, the cycles that llr_tready is low before the core reset, and the
+  // longest wait for a reset point
+  localparam int CoreResetCycles = 20;
+  localparam int PortResetCycles = 10;
+  localparam int HeldCycles = 8;
+  localparam int ReachCycles = 400;
+
   // Clocks
   logic clk = 1'b0;
   logic cfg_clk = 1'b0;
@@ -124,6 +131,13 @@ module xstate_tb;
     .test_mode(test_mode),
     .scan_in(scan_in),
     .scan_out(scan_out)
+  );
+
+  // SRAM write registers that hold a word, from the RTL or the netlist
+  logic [3:0] writes_held;
+
+  xstate_probe probe (
+    .writes_held(writes_held)
   );
 
   // Results
@@ -334,29 +348,29 @@ module xstate_tb;
   end
 
   // One four-phase access, with the inputs held while the request is high
-  task automatic register_access(input bit write, input logic [9:0] address, input logic [31:0] data,
-                                 output logic [31:0] read_data);
-    int waited;
-    read_data = 'x;
-
-    @(posedge cfg_clk);
-    #(DriveDelay);
+  task automatic raise_request(input bit write, input logic [9:0] address, input logic [31:0] data);
     reg_write = write;
     reg_addr = address;
     reg_wdata = data;
     reg_req = 1'b1;
+  endtask
 
+  task automatic wait_acknowledge(input logic [9:0] address, output logic [31:0] read_data);
+    int waited;
     waited = 0;
     do begin
       @(negedge cfg_clk);
       if (++waited > AccessCycles) begin
-        fail($sformatf("register %s of %h: no reg_ack after %0d cfg_clk cycles", write ? "write" : "read",
+        fail($sformatf("register %s of %h: no reg_ack after %0d cfg_clk cycles", reg_write ? "write" : "read",
                        address, AccessCycles));
         finish_bench();
       end
     end while (reg_ack !== 1'b1);
     read_data = reg_rdata;
+  endtask
 
+  task automatic end_access(input logic [9:0] address);
+    int waited;
     @(posedge cfg_clk);
     #(DriveDelay);
     reg_req = 1'b0;
@@ -373,6 +387,16 @@ module xstate_tb;
     reg_write = 1'b0;
     reg_addr = '0;
     reg_wdata = '0;
+  endtask
+
+  task automatic register_access(input bit write, input logic [9:0] address, input logic [31:0] data,
+                                 output logic [31:0] read_data);
+    read_data = 'x;
+    @(posedge cfg_clk);
+    #(DriveDelay);
+    raise_request(write, address, data);
+    wait_acknowledge(address, read_data);
+    end_access(address);
   endtask
 
   task automatic register_write(input logic [9:0] address, input logic [31:0] data);
@@ -494,19 +518,25 @@ module xstate_tb;
              case_folder, slot_count, register_count, weight_count, phase_count, beat_count, word_count);
   endtask
 
-  // Traffic drivers
+  // Traffic drivers. Each stops at the next edge once traffic_stop is set, as a sender does after a reset, and
+  // with at_once it drives its first item at once instead of after the next edge.
   int beats_sent = 0;
   int phases_sent = 0;
   int words_seen = 0;
   int word_mismatches = 0;
   bit traffic_on = 1'b0;
+  bit traffic_stop = 1'b0;
+  bit config_done = 1'b0;
+  longint traffic_start = 0;
 
-  task automatic drive_beats();
+  task automatic drive_beats(bit at_once);
     logic [119:0] line;
     bit taken;
-    @(posedge clk);
-    for (int i = 0; i < beat_count; i++) begin
+    if (!at_once) begin
+      @(posedge clk);
       #(DriveDelay);
+    end
+    for (int i = 0; i < beat_count && !traffic_stop; i++) begin
       line = beat_lines[i];
       re_tvalid = 1'b1;
       re_tlast = line[116];
@@ -517,10 +547,11 @@ module xstate_tb;
         @(negedge clk);
         taken = re_tready === 1'b1;
         @(posedge clk);
-      end while (!taken);
-      beats_sent++;
+      end while (!taken && !traffic_stop);
+      if (taken)
+        beats_sent++;
+      #(DriveDelay);
     end
-    #(DriveDelay);
     re_tvalid = 1'b0;
     re_tlast = 1'b0;
     re_tkeep = 2'b11;
@@ -532,7 +563,7 @@ module xstate_tb;
     logic [79:0] line;
     bit taken;
     @(posedge clk);
-    for (int i = 0; i < weight_count; i++) begin
+    for (int i = 0; i < weight_count && !traffic_stop; i++) begin
       line = weight_lines[i];
       if (int'(line[79:76]) != slot)
         continue;
@@ -545,7 +576,7 @@ module xstate_tb;
         @(negedge clk);
         taken = wgt_ready === 1'b1;
         @(posedge clk);
-      end while (!taken);
+      end while (!taken && !traffic_stop);
     end
     #(DriveDelay);
     wgt_valid = 1'b0;
@@ -554,12 +585,14 @@ module xstate_tb;
     wgt_data = '0;
   endtask
 
-  task automatic drive_phases();
+  task automatic drive_phases(bit at_once);
     logic [39:0] line;
     bit taken;
-    @(posedge clk);
-    for (int i = 0; i < phase_count; i++) begin
+    if (!at_once) begin
+      @(posedge clk);
       #(DriveDelay);
+    end
+    for (int i = 0; i < phase_count && !traffic_stop; i++) begin
       line = phase_lines[i];
       cpe_valid = 1'b1;
       cpe_trp = line[32];
@@ -570,10 +603,11 @@ module xstate_tb;
         @(negedge clk);
         taken = cpe_ready === 1'b1;
         @(posedge clk);
-      end while (!taken);
-      phases_sent++;
+      end while (!taken && !traffic_stop);
+      if (taken)
+        phases_sent++;
+      #(DriveDelay);
     end
-    #(DriveDelay);
     cpe_valid = 1'b0;
     cpe_trp = 1'b0;
     cpe_carrier = '0;
@@ -583,15 +617,16 @@ module xstate_tb;
 
   task automatic configure_slots();
     logic [47:0] line;
-    for (int slot = 0; slot < slot_count; slot++) begin
+    for (int slot = 0; slot < slot_count && !traffic_stop; slot++) begin
       drive_weights(slot);
-      for (int i = 0; i < register_count; i++) begin
+      for (int i = 0; i < register_count && !traffic_stop; i++) begin
         line = register_lines[i];
         if (int'(line[47:44]) == slot)
           register_write(line[41:32], line[31:0]);
       end
       $display("slot %0d configured at cycle %0d", slot, cycle);
     end
+    config_done = 1'b1;
   endtask
 
   // Compare each LLR word with the case, in the middle of the cycle whose edge takes it
@@ -612,21 +647,30 @@ module xstate_tb;
       words_seen++;
     end
 
-  task automatic run_traffic();
-    longint start;
-    load_case();
-    start = cycle;
-    #(DriveDelay);
+  // Start the case's beats and phase inputs from the first, with every word compared from the first
+  task automatic start_streams(bit at_once);
+    beats_sent = 0;
+    phases_sent = 0;
+    words_seen = 0;
+    word_mismatches = 0;
+    config_done = 1'b0;
+    traffic_stop = 1'b0;
+    traffic_start = cycle;
+    if (!at_once)
+      #(DriveDelay);
     llr_tready = 1'b1;
     traffic_on = 1'b1;
     fork
-      configure_slots();
-      drive_phases();
-      drive_beats();
+      drive_phases(at_once);
+      drive_beats(at_once);
     join_none
-    while (words_seen < word_count || beats_sent < beat_count || phases_sent < phase_count) begin
+  endtask
+
+  // Wait for every beat, phase input and word, then check the final registers
+  task automatic finish_traffic();
+    while (words_seen < word_count || beats_sent < beat_count || phases_sent < phase_count || !config_done) begin
       @(posedge clk);
-      if (cycle - start > TrafficCycles) begin
+      if (cycle - traffic_start > TrafficCycles) begin
         fail($sformatf("traffic stalled: %0d of %0d beats, %0d of %0d phase inputs, %0d of %0d words", beats_sent,
                        beat_count, phases_sent, phase_count, words_seen, word_count));
         finish_bench();
@@ -638,10 +682,19 @@ module xstate_tb;
     #(DriveDelay);
     llr_tready = 1'b0;
     $display("traffic: %0d beats in, %0d words out in %0d cycles, %0d mismatches", beats_sent, words_seen,
-             cycle - start, word_mismatches);
+             cycle - traffic_start, word_mismatches);
     expect_register(AddrStatus, meta[6], 32'hFFFF_FFFF);
     expect_register(AddrSlotCount, 32'(slot_count), 32'hFFFF_FFFF);
     expect_register(AddrErrorSlotCount, meta[8], 32'hFFFF_FFFF);
+  endtask
+
+  task automatic run_traffic();
+    load_case();
+    start_streams(1'b0);
+    fork
+      configure_slots();
+    join_none
+    finish_traffic();
   endtask
 
   // Core reset alone, with a read that is raised once the port has seen the core in reset and must wait for it.
@@ -702,11 +755,166 @@ module xstate_tb;
     expect_register(AddrContext, 32'h0000_0035, 32'h3F);
   endtask
 
+  // Mid-traffic state: the register port idle after the configuration and half the words out, then llr_tready
+  // low, so that the output register and its skid queue fill
+  task automatic hold_output();
+    wait (config_done && words_seen >= word_count / 2);
+    @(posedge clk);
+    #(DriveDelay);
+    llr_tready = 1'b0;
+    repeat (HeldCycles) @(posedge clk);
+  endtask
+
+  // Wait for the middle of a cycle in which a word is held at the output, an SRAM write register holds a word
+  // and beats are still to come, and leave the caller there to assert its reset
+  task automatic wait_reset_point(string name);
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      if (++waited > ReachCycles) begin
+        fail($sformatf("%s: no cycle in %0d with a held word, a write pending and beats to come", name,
+                       ReachCycles));
+        finish_bench();
+      end
+    end while (!(llr_tvalid === 1'b1 && llr_tready === 1'b0 && (|writes_held) === 1'b1 && beats_sent > 0 &&
+                 beats_sent < beat_count && words_seen < word_count));
+    $display("%s at cycle %0d: %0d of %0d beats and %0d of %0d words taken, a word held, write registers %b",
+             name, cycle, beats_sent, beat_count, words_seen, word_count, writes_held);
+  endtask
+
+  // Transfers while the register-port reset is low, which the core must go on with
+  int beats_in_port_reset = 0;
+  int words_in_port_reset = 0;
+
+  always @(negedge clk)
+    if (traffic_on && cfg_rst_n === 1'b0) begin
+      if (re_tvalid === 1'b1 && re_tready === 1'b1)
+        beats_in_port_reset++;
+      if (llr_tvalid === 1'b1 && llr_tready === 1'b1)
+        words_in_port_reset++;
+    end
+
+  // Core reset alone in mid-traffic. In the first cycle after it ends, the first beat and phase input of the
+  // case are driven and a read of the first register that the case wrote is raised, which must find it
+  // cleared. The whole case must then run bit-exact.
+  task automatic core_reset_in_traffic();
+    logic [47:0] first;
+    longint release_cycle;
+    load_case();
+    start_streams(1'b0);
+    fork
+      configure_slots();
+    join_none
+    hold_output();
+    expect_register(AddrBankControl, 32'h20, 32'h20);
+    wait_reset_point("core reset in mid-traffic");
+
+    // Assert the reset in the middle of the cycle and stop every sender
+    #0.01;
+    rst_n = 1'b0;
+    traffic_stop = 1'b1;
+    traffic_on = 1'b0;
+    wait fork;
+    repeat (CoreResetCycles) @(posedge clk);
+    #(DriveDelay);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    $display("core reset released at cycle %0d, the case starts again in the first cycle after it", cycle);
+
+    // Restart the case at once, with a register read raised at the first cfg_clk edge after the release
+    first = register_lines[0];
+    if (first[41:40] != 2'b01 || first[31:0] == '0) begin
+      fail($sformatf("the case's first register write (%h) is no nonzero context write", first));
+      finish_bench();
+    end
+    start_streams(1'b1);
+    fork
+      begin
+        expect_register(first[41:32], 32'h0, 32'hFFFF_FFFF);
+        $display("first register read after the core reset acknowledged at cycle %0d", cycle);
+        expect_register(AddrPortStatus, 32'h0, 32'h3);
+        expect_register(AddrBankControl, 32'h0, 32'h33);
+        register_write(first[41:32], first[31:0]);
+        expect_register(first[41:32], first[31:0], 32'hFFFF_FFFF);
+        configure_slots();
+      end
+    join_none
+    wait (beats_sent > 0);
+    $display("first beat after the core reset taken at cycle %0d, %0d cycles after the release", cycle,
+             cycle - release_cycle);
+    finish_traffic();
+  endtask
+
+  // Register-port reset alone in mid-traffic, cutting a read at its acknowledge. A read is raised in the first
+  // cycle after the reset ends, and the case must go on and end bit-exact.
+  task automatic port_reset_in_traffic();
+    logic [31:0] data;
+    load_case();
+    start_streams(1'b0);
+    fork
+      configure_slots();
+    join_none
+    hold_output();
+
+    // Hold a BANK_CONTROL read at its acknowledge
+    @(posedge cfg_clk);
+    #(DriveDelay);
+    raise_request(1'b0, AddrBankControl, '0);
+    wait_acknowledge(AddrBankControl, data);
+    if (data[5] !== 1'b1)
+      fail($sformatf("BANK_CONTROL reads %h before the register-port reset, with no slot in progress", data));
+    wait_reset_point("register-port reset in mid-traffic");
+
+    // Assert the reset in the middle of a core cycle, let the words flow again while it is low, and drop the
+    // request as a reset master does
+    #0.01;
+    cfg_rst_n = 1'b0;
+    fork
+      begin
+        repeat (16) @(posedge clk);
+        #(DriveDelay);
+        llr_tready = 1'b1;
+      end
+    join_none
+    @(posedge cfg_clk);
+    #(DriveDelay);
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    repeat (PortResetCycles - 1) @(posedge cfg_clk);
+    #(DriveDelay);
+    cfg_rst_n = 1'b1;
+
+    // Raise an ID read in the first cycle after the release
+    raise_request(1'b0, AddrId, '0);
+    $display("register-port reset released at cycle %0d with an ID read raised", cycle);
+    wait_acknowledge(AddrId, data);
+    $display("ID read acknowledged %0d cfg_clk edges after the release", port_edges);
+    if (data !== IdValue)
+      fail($sformatf("ID read in the first cycle after the register-port reset returned %h", data));
+    end_access(AddrId);
+    expect_register(AddrPortStatus, 32'h0, 32'h3);
+
+    // The core must not have stopped
+    $display("while cfg_rst_n was low: %0d beats and %0d words taken", beats_in_port_reset, words_in_port_reset);
+    if (beats_in_port_reset == 0 || words_in_port_reset == 0)
+      fail("the core stopped taking beats or sending words while cfg_rst_n was low");
+    finish_traffic();
+  endtask
+
   initial begin
+    string traffic_reset;
     void'($value$plusargs("case=%s", case_folder));
     void'($value$plusargs("order=%d", release_order));
     release_gap = 8 + $urandom_range(0, 40);
     void'($value$plusargs("gap=%d", release_gap));
+    traffic_reset = "";
+    void'($value$plusargs("traffic_reset=%s", traffic_reset));
+    if (traffic_reset != "" && traffic_reset != "core" && traffic_reset != "port") begin
+      fail($sformatf("+traffic_reset=%s: expected core or port", traffic_reset));
+      finish_bench();
+    end
 
     // Power-on reset from unknown state
     fork
@@ -714,6 +922,18 @@ module xstate_tb;
       start_checking();
     join
     idle_check("after the power-on reset");
+
+    // One reset alone in mid-traffic
+    if (traffic_reset == "core") begin
+      core_reset_in_traffic();
+      idle_check("after the case");
+      finish_bench();
+    end
+    if (traffic_reset == "port") begin
+      port_reset_in_traffic();
+      idle_check("after the case");
+      finish_bench();
+    end
 
     // Short register traffic
     expect_register(AddrId, IdValue, 32'hFFFF_FFFF);
