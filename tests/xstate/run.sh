@@ -9,8 +9,9 @@ list=$2
 shift 2
 log=$XSTATE_DIR/$name.log
 
-# An output name here turns the run into a negative check, which passes only if the bench fails on it
-expect=${XSTATE_EXPECT_UNKNOWN:-}
+# A pattern here turns the run into a negative check, which passes only if the bench fails with an error
+# line that matches it
+expect=${XSTATE_EXPECT:-}
 
 # Refuse a run without a simulator command or with a missing source
 if [ -z "${XSTATE_SIMULATE:-}" ]; then
@@ -42,9 +43,10 @@ if [ -z "$expect" ]; then
   echo "FAIL  $name  $seconds s  exit $status, ${verdict:-no closing line}  $log"
   exit 1
 fi
-if [ "$status" -ne 0 ] && [ "$verdict" = "XSTATE FAIL" ] && grep -qE "^ERROR at .*: $expect is " "$log"; then
-  echo "PASS  $name  $seconds s  the bench failed and reported $expect unknown"
+found=$(grep -m 1 -E "^ERROR at .*: .*$expect" "$log")
+if [ "$status" -ne 0 ] && [ "$verdict" = "XSTATE FAIL" ] && [ -n "$found" ]; then
+  echo "PASS  $name  $seconds s  the bench failed as it must: ${found#ERROR at }"
   exit 0
 fi
-echo "FAIL  $name  $seconds s  expected a failure that reports $expect unknown: exit $status, ${verdict:-no closing line}  $log"
+echo "FAIL  $name  $seconds s  expected a failure with an error on '$expect': exit $status, ${verdict:-no closing line}  $log"
 exit 1

@@ -3,7 +3,7 @@
 # make xstate          the bench on the RTL, once for each order of releasing the resets and once for each
 #                      reset alone in mid-traffic
 # make xstate-netlist  the same on the routed netlist in XSTATE_NETLIST
-# make xstate-bad      the bench on a copy of the RTL without the reset of llr_tvalid, which must fail
+# make xstate-bad      the bench on broken copies of the RTL, each of which must fail
 
 XSTATE_DIR ?= build/xstate
 XSTATE_SEED ?= 1
@@ -62,16 +62,41 @@ xstate-netlist: xstate-cells
 	@echo "netlist $(XSTATE_NETLIST)"
 	@$(call xstate_runs,xstate_netlist,$(XSTATE_DIR)/netlist.f,$(XSTATE_NETLIST_OPTIONS))
 
-# Remove the reset of llr_tvalid in a copy of the RTL. llr_tready is low while the bench is idle, so the
-# register holds its unknown value after the release.
+# Broken copies, each made by one sed expression that must change exactly one line of one RTL file, and each
+# run in the bench that must find it. Arguments: name, file, sed expression, plusargs, pattern of the error.
+define xstate_bad_run
+rm -rf $(XSTATE_DIR)/$(1) && mkdir -p $(XSTATE_DIR)/$(1) && cp --parents $(XSTATE_RTL) $(XSTATE_DIR)/$(1)/ \
+  && sed -i -e $(3) $(XSTATE_DIR)/$(1)/$(2); \
+diff $(2) $(XSTATE_DIR)/$(1)/$(2) | sed -n 's/^< */$(1): was     /p; s/^> */$(1): becomes /p'; \
+if [ "$$(diff $(2) $(XSTATE_DIR)/$(1)/$(2) | grep -c '^<')" -ne 1 ]; then \
+  echo "FAIL  xstate_$(1): the copy does not differ from the RTL in exactly one line"; failed=$$((failed + 1)); \
+else \
+  printf '%s\n' $(XSTATE_MACROS) models/ICGx1_ASAP7_75t_R.v $(addprefix $(XSTATE_DIR)/$(1)/,$(XSTATE_RTL)) \
+    $(XSTATE_RTL_PROBE) $(XSTATE_BENCH) > $(XSTATE_DIR)/$(1).f; \
+  if $(XSTATE_ENV) XSTATE_EXPECT='$(5)' tests/xstate/run.sh xstate_$(1) $(XSTATE_DIR)/$(1).f $(4); then \
+    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+fi
+endef
+
+# Broken copies
+# bad_reset: llr_tvalid has no reset. llr_tready is low while the bench is idle, so the register holds its
+#   unknown value after the release.
+# bad_hold: llr_tvalid is taken low by the register-port reset instead of the core reset, so a word held by a
+#   low llr_tready is still offered after rst_n falls alone in mid-traffic.
+# bad_ack: reg_ack is taken low by the core reset instead of the register-port reset, so an acknowledged read
+#   that cfg_rst_n cuts alone in mid-traffic keeps reg_ack high.
+# bad_context: MODE of each carrier context has no reset, so it keeps its value through a core reset in
+#   mid-traffic. At power-on it is unknown, but the cases write it before every read.
+XSTATE_BAD_RESET := '/^ *llr_tvalid <= 1.b0;$$/d'
+XSTATE_BAD_HOLD := 's/^\( *assign llr_tvalid = llr_valid_q & ~\)core_reset;/\1port_reset;/'
+XSTATE_BAD_ACK := 's/^\( *assign reg_ack = reg_ack_q & ~\)port_reset;/\1core_reset;/'
+XSTATE_BAD_CONTEXT := '/^ *mode <= .0;$$/d'
+
 xstate-bad:
-	@rm -rf $(XSTATE_DIR)/bad && mkdir -p $(XSTATE_DIR)/bad
-	@cp --parents $(XSTATE_RTL) $(XSTATE_DIR)/bad/
-	@sed -i '/^ *llr_tvalid <= 1.b0;$$/d' $(XSTATE_DIR)/bad/rtl/dmp_output.sv
-	@diff rtl/dmp_output.sv $(XSTATE_DIR)/bad/rtl/dmp_output.sv | sed -n 's/^< */removed from dmp_output.sv: /p'
-	@[ "$$(diff rtl/dmp_output.sv $(XSTATE_DIR)/bad/rtl/dmp_output.sv | grep -c '^<')" -eq 1 ] \
-	  || { echo "FAIL  xstate-bad: the copy does not differ from the RTL by exactly one line"; exit 1; }
-	@printf '%s\n' $(XSTATE_MACROS) models/ICGx1_ASAP7_75t_R.v $(addprefix $(XSTATE_DIR)/bad/,$(XSTATE_RTL)) \
-	  $(XSTATE_RTL_PROBE) $(XSTATE_BENCH) > $(XSTATE_DIR)/bad.f
-	@$(XSTATE_ENV) XSTATE_EXPECT_UNKNOWN=llr_tvalid tests/xstate/run.sh xstate_bad $(XSTATE_DIR)/bad.f +order=0 \
-	  && echo "xstate-bad: 1 passed, 0 failed" || { echo "xstate-bad: 0 passed, 1 failed"; exit 1; }
+	@passed=0; failed=0; \
+	$(call xstate_bad_run,bad_reset,rtl/dmp_output.sv,$(XSTATE_BAD_RESET),+order=0,llr_tvalid is x); \
+	$(call xstate_bad_run,bad_hold,rtl/hoorn_dmp.sv,$(XSTATE_BAD_HOLD),+traffic_reset=core,llr_tvalid 1); \
+	$(call xstate_bad_run,bad_ack,rtl/hoorn_dmp.sv,$(XSTATE_BAD_ACK),+traffic_reset=port,reg_ack is 1); \
+	$(call xstate_bad_run,bad_context,rtl/dmp_context.sv,$(XSTATE_BAD_CONTEXT),+traffic_reset=core,register 100 reads 00000005); \
+	echo "xstate-bad: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -eq 4 ]
