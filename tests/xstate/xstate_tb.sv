@@ -31,7 +31,7 @@ module xstate_tb;
 
   // Resets in mid-traffic: their lengths, the cycles that llr_tready is low before the core reset, and the
   // longest wait for a reset point
-  localparam int CoreResetCycles = 20;
+  localparam int CoreResetCycles = 60;
   localparam int PortResetCycles = 10;
   localparam int HeldCycles = 8;
   localparam int ReachCycles = 400;
@@ -795,6 +795,20 @@ module xstate_tb;
         words_in_port_reset++;
     end
 
+  task automatic expect_contexts_cleared();
+    logic [47:0] line;
+    int checked;
+    checked = 0;
+    for (int i = 1; i < register_count; i++) begin
+      line = register_lines[i];
+      if (line[41:40] == 2'b01 && line[31:0] != '0) begin
+        expect_register(line[41:32], 32'h0, 32'hFFFF_FFFF);
+        checked++;
+      end
+    end
+    $display("%0d more context registers read zero after the core reset", checked);
+  endtask
+
   // Core reset alone in mid-traffic. In the first cycle after it ends, the first beat and phase input of the
   // case are driven and a read of the first register that the case wrote is raised, which must find it
   // cleared. The whole case must then run bit-exact.
@@ -810,19 +824,28 @@ module xstate_tb;
     expect_register(AddrBankControl, 32'h20, 32'h20);
     wait_reset_point("core reset in mid-traffic");
 
-    // Assert the reset in the middle of the cycle and stop every sender
+    // Assert the reset in the middle of the cycle, stop every sender and read PORT_STATUS in the reset
     #0.01;
     rst_n = 1'b0;
     traffic_stop = 1'b1;
     traffic_on = 1'b0;
     wait fork;
-    repeat (CoreResetCycles) @(posedge clk);
+    fork
+      begin
+        repeat (4) @(posedge cfg_clk);
+        expect_register(AddrPortStatus, 32'h2, 32'hFFFF_FFFF);
+        $display("PORT_STATUS read in the core reset at cycle %0d", cycle);
+      end
+      repeat (CoreResetCycles) @(posedge clk);
+    join
+    @(posedge clk);
     #(DriveDelay);
     rst_n = 1'b1;
     release_cycle = cycle;
     $display("core reset released at cycle %0d, the case starts again in the first cycle after it", cycle);
 
-    // Restart the case at once, with a register read raised at the first cfg_clk edge after the release
+    // Restart the case at once, with a register read raised at the first cfg_clk edge after the release. Every
+    // other context register that the case writes must read zero as well.
     first = register_lines[0];
     if (first[41:40] != 2'b01 || first[31:0] == '0) begin
       fail($sformatf("the case's first register write (%h) is no nonzero context write", first));
@@ -835,6 +858,7 @@ module xstate_tb;
         $display("first register read after the core reset acknowledged at cycle %0d", cycle);
         expect_register(AddrPortStatus, 32'h0, 32'h3);
         expect_register(AddrBankControl, 32'h0, 32'h33);
+        expect_contexts_cleared();
         register_write(first[41:32], first[31:0]);
         expect_register(first[41:32], first[31:0], 32'hFFFF_FFFF);
         configure_slots();
@@ -846,8 +870,8 @@ module xstate_tb;
     finish_traffic();
   endtask
 
-  // Register-port reset alone in mid-traffic, cutting a read at its acknowledge. A read is raised in the first
-  // cycle after the reset ends, and the case must go on and end bit-exact.
+  // Register-port reset alone in mid-traffic, cutting a read at its acknowledge. A PORT_STATUS read is raised in
+  // the first cycle after the reset ends, and the case must go on and end bit-exact.
   task automatic port_reset_in_traffic();
     logic [31:0] data;
     load_case();
@@ -886,15 +910,15 @@ module xstate_tb;
     #(DriveDelay);
     cfg_rst_n = 1'b1;
 
-    // Raise an ID read in the first cycle after the release
-    raise_request(1'b0, AddrId, '0);
-    $display("register-port reset released at cycle %0d with an ID read raised", cycle);
-    wait_acknowledge(AddrId, data);
-    $display("ID read acknowledged %0d cfg_clk edges after the release", port_edges);
-    if (data !== IdValue)
-      fail($sformatf("ID read in the first cycle after the register-port reset returned %h", data));
-    end_access(AddrId);
-    expect_register(AddrPortStatus, 32'h0, 32'h3);
+    // Raise a PORT_STATUS read in the first cycle after the release, then read ID through the core
+    raise_request(1'b0, AddrPortStatus, '0);
+    $display("register-port reset released at cycle %0d with a PORT_STATUS read raised", cycle);
+    wait_acknowledge(AddrPortStatus, data);
+    $display("PORT_STATUS read acknowledged %0d cfg_clk edges after the release", port_edges);
+    if (data !== 32'h0)
+      fail($sformatf("PORT_STATUS read in the first cycle after the register-port reset returned %h", data));
+    end_access(AddrPortStatus);
+    expect_register(AddrId, IdValue, 32'hFFFF_FFFF);
 
     // The core must not have stopped
     $display("while cfg_rst_n was low: %0d beats and %0d words taken", beats_in_port_reset, words_in_port_reset);
