@@ -122,6 +122,7 @@ ci-flow: synth place checks check-floorplan equiv early
 # Verification: simulation targets, the model's own checks and the sign-off function group
 include tests/sim.mk
 include tests/whitebox/bound.mk
+include tests/whitebox/overflow.mk
 include tests/scan/scan.mk
 include tests/xstate/xstate.mk
 SIGNOFF_CONFIG := signoff/hoorn_dmp.toml
