@@ -234,12 +234,18 @@ Review of the rebuilt soft-bit staging
        searched in the cycle model of the store, which matches the RTL cycle
        for cycle: 9 of 9 entries in one bank, 23 of 27 in the store and 4 of
        5 in the queue, no overflow found, so the sizes stay. An overflow is
-       made recoverable: the dropped word counts as landed and flags its
-       codeword, and its pieces and queue slot are freed.
+       made recoverable (commit ee5e53a): a word that finds no entry is
+       completed with zeros for its lost LLRs, or held by one of three lost
+       entries (key and mask only) until its other parts arrive, and a
+       completion that the full queue cannot take frees its pieces and is
+       counted without a write. STATUS[7] and the carrier's bit in
+       STATUS[3:0] are set, and the block goes on.
      - bound: ``make bound-search``, bench run conflicts with
        ``store_bound`` (bank 0 full, STATUS[7] clear), ``make
        whitebox-bound``; overflow recovery; ``make whitebox-overflow``
-     - bound passed; bank 0 reaches its size; recovery open
+     - bound passed, bank 0 reaches its size; recovery passed with a store
+       of 21 entries and a one-word queue; more than three waiting words with
+       lost LLRs can still hang (a store of 18 entries shows it)
    * - B2
      - The 14-cycle latency read as a write into the SRAMs cannot hold
        without a write mask: in scheme A at QPSK with 22-RE PRGs, word 2 gets

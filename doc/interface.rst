@@ -84,10 +84,10 @@ Address    Name              Type  Fields
 0x001      BANK_CONTROL      RW    write: [0] sets READY of bank 0, [1] of bank 1;
                                    read: [1:0] READY, [4] bank of the current or
                                    next slot, [5] slot in progress
-0x002      STATUS            W1C   [3:0] tag error in a slot of carrier 0 to 3,
-                                   [4] phase input out of order, [5] LLR count
-                                   mismatch, [6] write to a READY bank discarded,
-                                   [7] soft-bit store overflow
+0x002      STATUS            W1C   [3:0] tag error or lost LLRs in a slot of
+                                   carrier 0 to 3, [4] phase input out of order,
+                                   [5] LLR count mismatch, [6] write to a READY
+                                   bank discarded, [7] soft-bit store overflow
 0x003      SLOT_COUNT        RO    slots completed, wraps
 0x004      ERROR_SLOT_COUNT  RO    slots ended by a tag error, wraps
 0x100+     carrier context   RW    bank ``b``, carrier ``c``, register ``r`` at
@@ -192,5 +192,41 @@ Further outcomes at the register port:
 * SLOT_COUNT counts every slot, including those ended by a tag error.
 * Setting READY of a bank that is already READY has no effect. A READY bank
   with no active carrier ends its slot at once, and the slot is counted.
-* STATUS[7] is never set in use. It flags a soft-bit store or completion queue overflow,
-  which the buffer sizes rule out.
+* STATUS[7] flags an overflow of the soft-bit staging store or of its
+  completion queue. The block goes on through it: the slot ends as usual,
+  every codeword still ends with ``llr_tlast``, and the word count of every
+  window stays right. What is lost is described below.
+
+Soft-bit overflow
+~~~~~~~~~~~~~~~~~
+
+A beat brings new LLRs to up to three words of the staging store. When a
+word finds no free entry, the LLRs that it brings in that beat are lost and
+STATUS[7] is set together with STATUS[c] for the word's carrier ``c``. The
+register does not say which occasion or word was hit. ERROR_SLOT_COUNT does
+not count such a slot, and no other output changes.
+
+=====================================  =============================================
+Overflow                               What you see
+=====================================  =============================================
+no store entry, and the lost LLRs      the word is sent in its place with those
+complete their word                    LLRs as zero and its other LLRs intact
+no store entry, the word still         the same: one of three lost entries keeps
+waits for other LLRs                   their positions, and the word is sent when
+                                       its other LLRs have arrived
+no store entry and no free lost entry  the word is sent at once with the LLRs that
+                                       had arrived, zero elsewhere; see below
+completion queue full                  the complete word is not written, so its
+                                       ring word is sent with what the SRAM held
+                                       before, from an earlier window
+=====================================  =============================================
+
+Every other word of the slot and every later slot are bit-exact, unless the
+third row happens. The third row needs more than three words with lost LLRs
+waiting for their other LLRs at once. LLRs of such a word that arrive after it
+was sent either stay in the store, where a word of a later slot with the same
+carrier, occasion and word index can take them, or are counted as a second
+word of their window. The block can then send wrong LLRs in a later slot, send
+a window before all its words are written, or stop accepting beats until a
+core reset.
+

@@ -463,8 +463,22 @@ complete at once. The window table never offers a window without words to the
 reader: such a window leaves with the window behind it, or alone when that one
 is not complete, so only a second window without words in a row can cost the
 reader a cycle. A read frees its ring word in the cycle in which it takes the
-SRAM. If the store has no free entry for a piece, or the completion queue is
-full, the word is dropped and STATUS[7] is set.
+SRAM.
+
+An overflow must not stop the block, because a word that never lands keeps
+its window from completing, and the reader and then the input stop with it.
+A closed word that finds no entry loses the LLRs that it brings, and STATUS[7]
+and its carrier's bit in STATUS[3:0] are set. When those LLRs complete the
+word, the word joins the completion queue at once with the pieces it has and
+is written with zeros at their positions. Otherwise one of three lost entries
+above the banks takes their key and mask, with no LLRs, and the word completes
+as usual when its other parts arrive. When no lost entry is free, the word
+also completes at once, and its later parts are not accounted for (see the
+interface specification, Soft-bit overflow). A completion that the full queue
+does not take frees its pieces, and its word is counted in its window a cycle
+later without being written. The bank size, the queue depth and the number of lost entries are
+parameters of the top level (``STORE_BANK_ENTRIES``, ``STORE_COMPLETIONS`` and
+``STORE_LOST_ENTRIES``), so a white-box run can make the store smaller.
 
 ================  ====  =======================================================
 Buffer            Size  Need
@@ -474,6 +488,7 @@ staging store     27    21 part words at a beat boundary, second pieces and
                         complete words waiting to be drained (derived below);
                         at most 23 entries and 9 in one bank found
 completion queue  5     at most 4 words waiting found
+lost entries      3     key and mask only, used after an overflow
 write register    1     a whole word goes only to an empty register and a
                         drained word only to one with room
 skid queue        3     two reads in flight and the one being issued, while
