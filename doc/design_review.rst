@@ -53,7 +53,10 @@ First review
      - serious
      - Four-phase level handshake with idle reset values, reset states crossed
        both ways, abort flag, request ignored while the port is in reset.
-     - run resets: each reset alone in mid-traffic and mid-access, the first cycle after each, handshakes falling with the reset, ``test_mode``
+     - run resets: each reset alone in mid-traffic and mid-access, the first cycle after each, handshakes falling
+       with the reset, ``test_mode``, and a core reset of one edge in test mode between the port's request and the
+       core's acknowledge (aborted); ``make xstate xstate-netlist``: each reset alone in mid-traffic in four
+       states, with an access in the first cycle after it
      - passed
    * - R5
      - One dropped beat shifts every later RE and the last window never
