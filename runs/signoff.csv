@@ -2,16 +2,16 @@ name,figure,value
 hoorn_dmp,bench_re_per_cycle,2
 hoorn_dmp,bench_workload_end_ns,17486.9
 hoorn_dmp,bench_workload_start_ns,1496.7
-hoorn_dmp,cell_area_um2,12100.5
+hoorn_dmp,cell_area_um2,12197.4
 hoorn_dmp,core_area_um2,35058.2
 hoorn_dmp,die_area_um2,36741.8
-hoorn_dmp,excepted_endpoints,6999
+hoorn_dmp,excepted_endpoints,7025
 hoorn_dmp,exceptions,9
-hoorn_dmp,hold_slack_ns,0.009504
+hoorn_dmp,hold_slack_ns,0.011559
 hoorn_dmp,max_delays_ns,4.8888
 hoorn_dmp,period_ns,0.8888
-hoorn_dmp,power_mw,73.1677
-hoorn_dmp,setup_slack_ns,0.031176
-hoorn_dmp,synth_cells,62676
-hoorn_dmp,timed_endpoints,66292
-hoorn_dmp,wire_length_um,509265
+hoorn_dmp,power_mw,73.4837
+hoorn_dmp,setup_slack_ns,0.031198
+hoorn_dmp,synth_cells,62347
+hoorn_dmp,timed_endpoints,66866
+hoorn_dmp,wire_length_um,511392
