@@ -108,3 +108,14 @@ SRAMs (7,022.4 um2). The record of each run is beside this file.
      - 76,247
      - 12,297
      - 09_eco_stage.rst
+   * - overflow recovery and post-route repair stage, closure sign-off
+     - cbb7726 (RTL of ee5e53a), clean checkout
+     - make signoff: SIGNOFF PASS and own checks; DRC with four more seeds
+     - 31.2 (sign-off, func)
+     - 0
+     - 11.6 (func and shift, FF)
+     - 22 edges over the 25% reserve, all with free tracks
+     - 0 (router), 0 (sign-off routing), 0 (DRC, five seeds)
+     - 74,022
+     - 12,197
+     - 10_closure_signoff.rst
