@@ -19,20 +19,20 @@ The core is sized so that the synthesised cells and the 7,022.4 um2 of SRAMs fil
 aspect ratio of 1.6 with a margin of 2.16 um around the core. Until the RTL is frozen, the floorplan stage
 measures the netlist and prints these figures. At the freeze you copy the core size into ``FLOOR_CORE_SIZE`` in
 ``flow/settings.mk``, and the outline stays fixed from then on. The table gives the frozen outline with the
-netlist of run 07.
+netlist of run 10.
 
 =====================================  ==========================
-Figure                                 Run 07
+Figure                                 Run 10
 =====================================  ==========================
-synthesised cells                      62,676 and six SRAMs
-synthesised cell area                  9,832 um2
+synthesised cells                      62,347 and six SRAMs
+synthesised cell area                  9,867 um2
 SRAM area                              7,022.4 um2
 core                                   238.248 x 147.150 um
 die                                    242.568 x 151.470 um
 aspect ratio of the die                1.601
-starting utilisation                   48.07%
-placed cells after routing             73,584 (12,100 um2)
-utilisation after routing, sign-off    54.9%
+starting utilisation                   48.17%
+placed cells after routing             74,022 (12,197 um2)
+utilisation after routing, sign-off    55.2%
 =====================================  ==========================
 
 SRAMs
@@ -82,11 +82,11 @@ the block's supply pins. Each mesh layer is centred in the core, so that both ed
 a pair. M6 and M8 run the same way, so the M7 straps are the only path between them. The cuts from M6 to M7 and
 from M8 to M9 are spaced to the kit's via spacing.
 
-Each SRAM draws its whole current, about 7.2 mW in sign-off's power figure of run 07 (the 4 mW of the
+Each SRAM draws its whole current, about 7.2 mW in sign-off's power figure of run 10 (the 4 mW of the
 specification on top of its Liberty power), through thin M4 supply stripes. A macro grid covers every SRAM with M5
 and M6 straps every 2.16 um, cut down to its M4 stripes and up to the M7 mesh. With the first grid, whose M7 to M9
 pitch was 21.6 um and which had no macro grid, the drop reached 3.6% at the soft-bit SRAM on the east edge (run
-06). The present grid gives 1.35% on VDD and 1.25% on VSS at sign-off (run 07).
+06). The present grid gives 1.46% on VDD and 1.28% on VSS at sign-off (run 10).
 
 Signals are routed on M2 to M7.
 
@@ -96,7 +96,7 @@ Scan
 Every plain flop is swapped for its scan twin after the floorplan, with ``scan_en`` on its test enable. The four
 flops of the two reset synchronizers stay plain, because no scan flop of the kit has an asynchronous set, and
 ``test_mode`` bypasses them. After the first global placement the flops are stitched into 16 chains of equal
-length (992 to 993 flops in run 07), each in its own band of the die. A chain with a west scan input runs east
+length (1,001 to 1,002 flops in run 10), each in its own band of the die. A chain with a west scan input runs east
 through its band, one with an east input runs west and comes back. The 87 ``cfg_clk`` flops lead one west chain,
 followed by a lockup latch (``DLLx1``) on ``cfg_clk`` before its ``clk`` flops. A synchronizer's first stage is
 never followed by the lockup latch or the scan output. ``build/flow/scan_chains.txt`` lists every chain in shift
@@ -170,8 +170,8 @@ since it is held by case analysis in both modes and would otherwise keep its who
 the constraints are read again with ``clock_tree_built`` set, so that every port budget counts from the mean
 arrival of the built tree. Both modes are loaded, each at the slow and the fast corner, and setup and hold are
 repaired in all four. The shift mode needs this because it times the two clocks together: ``cfg_clk`` reaches its
-registers about 160 ps before ``clk`` does at the slow corner and 90 ps at the fast one (mean arrivals at
-sign-off, run 07), so the paths from the register port into the core miss hold there unless they are padded.
+registers 172 ps before ``clk`` does at the slow corner and 97 ps at the fast one (mean arrivals at
+sign-off, run 10), so the paths from the register port into the core miss hold there unless they are padded.
 
 Global routing uses M2 to M7 for signals and clocks, M8 and M9 being left to the supply mesh. It stops with an
 error on overflow, and ``build/flow/reports/congestion.rpt`` then shows where. The design is repaired again
