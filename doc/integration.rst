@@ -7,9 +7,10 @@ modem carries two instances, one per downlink cluster. This note gives what
 you need to place, connect and time the macro at the chip level. The ports
 and registers are specified in the Hoorn-DMP interface specification.
 
-Every figure below comes from run 07 (RTL of commit 16bd6d7, back-end stages
-of ef36387) and names the command that made it. The last section lists the
-figures that must be taken again from the final run.
+Every figure below comes from run 10 (commit cbb7726, the RTL with the
+soft-bit overflow recovery and the back-end stages with post-route repair)
+unless it names another run, and names the command that made it. The last
+section lists the figures to take again after a new final run.
 
 Hand-off package
 ----------------
@@ -116,18 +117,18 @@ block's own clock tree. The insertion delay is also given on each clock pin
 (``min_clock_tree_path`` and ``max_clock_tree_path``), so that the top's tree
 builder can clock the macro early by that amount. The input hold times below
 count from the clock at the macro's pin, so they include that insertion
-delay. The figures are those of the views of run 07 (the layout of commit
-ef36387 on the RTL of 16bd6d7), at zero input transition.
+delay. The figures are those of the views of run 10 (``make views`` on the
+layout of commit cbb7726), at zero input transition.
 
 ==========================================  =========  =========  =========
 Figure (ps)                                 ff         tt         ss
 ==========================================  =========  =========  =========
-``clk`` insertion delay, earliest, latest   103, 177   126, 219   164, 296
-``cfg_clk`` insertion delay                 61, 69     72, 81     91, 102
-``clk`` minimum period                      500        624        865
-``cfg_clk`` minimum period                  511        690        1,010
-latest clock to output                      326        410        568
-largest input hold time                     115        136        172
+``clk`` insertion delay, earliest, latest   105, 170   129, 211   171, 282
+``cfg_clk`` insertion delay                 56, 63     66, 74     83, 94
+``clk`` minimum period                      507        628        865
+``cfg_clk`` minimum period                  438        591        869
+latest clock to output                      355        446        614
+largest input hold time                     118        135        165
 ==========================================  =========  =========  =========
 
 The setup, hold, pulse-width and period figures include the block's derates
@@ -161,24 +162,24 @@ both, scan      5 ns        shift mode, driven by the tester
 The clock arrives at the registers after the block's own tree. The table
 gives the arrival from the macro's clock pin to the clock pins of every
 register in the functional mode, as sign-off timed it with its own extraction
-and the 5% derates (``make integration-figures``, run 07). Skew is the latest
+and the 5% derates (``make integration-figures``, run 10). Skew is the latest
 arrival less the earliest. The SRAMs are clocked early on a branch of their
 own and are not in the table.
 
 ===========  ======  ========  ======  ======  ======
 Clock        Corner  Earliest  Mean    Latest  Skew
 ===========  ======  ========  ======  ======  ======
-``clk``      SS      257.2     274.8   302.7   45.4
-``clk``      TT      189.5     202.6   224.0   34.5
-``clk``      FF      151.5     162.8   180.5   29.0
-``cfg_clk``  SS      114.0     115.5   117.1   3.0
-``cfg_clk``  TT      87.7      88.9    90.6    2.8
-``cfg_clk``  FF      72.5      73.7    75.4    2.8
+``clk``      SS      263.9     278.5   296.5   32.7
+``clk``      TT      194.8     205.8   220.5   25.7
+``clk``      FF      154.6     165.2   177.5   22.9
+``cfg_clk``  SS      105.4     106.6   107.2   1.9
+``cfg_clk``  TT      81.3      82.4    83.1    1.9
+``cfg_clk``  FF      67.0      68.4    69.3    2.3
 ===========  ======  ========  ======  ======  ======
 
-All figures are in ps. The registers on port paths lie within 16.5 ps of the
+All figures are in ps. The registers on port paths lie within 14.8 ps of the
 mean arrival of their clock, and the clock slew at the registers is at most
-25.6 ps at the typical corner (sign-off, run 07). If you balance the macro
+29.8 ps at the typical corner (sign-off, run 10). If you balance the macro
 into a chip-level tree, take the mean arrival as its insertion delay, because
 the port budgets count from it.
 
@@ -213,30 +214,32 @@ slack is what a parent's flat timing may use. Data that changes that much
 earlier than the budget's zero minimum delay still meets hold inside the
 macro. The figures come from ``make port-margins``, which times the final
 database with the views' SPEF and the committed constraints, one corner at a
-time (run 07).
+time (run 10).
 
 =============  =============  ===================  =============  ===================
 Interface      Input setup    Input hold           Output setup   Output hold
                ss             ff / tt / ss         ss             ff / tt / ss
 =============  =============  ===================  =============  ===================
-``re_*``       57.8           26.2 / 43.1 / 75.1   72.0           49.9 / 73.8 / 108.6
-``wgt_*``      104.6          27.4 / 46.5 / 81.4   56.0           61.9 / 88.3 / 127.3
-``cpe_*``      154.2          21.0 / 32.4 / 55.6   58.5           65.8 / 94.9 / 137.8
-``llr_*``      24.9           29.0 / 41.5 / 64.9   51.0           42.7 / 62.1 / 103.5
-``reg_*``      1,730.8        12.7 / 20.9 / 40.2   1,539.2        65.5 / 94.7 / 146.6
+``re_*``       47.7           17.3 / 34.6 / 63.8   61.3           48.7 / 74.3 / 106.2
+``wgt_*``      51.0           24.6 / 46.1 / 80.7   140.7          60.7 / 89.2 / 125.8
+``cpe_*``      165.3          29.4 / 50.3 / 78.8   71.2           74.8 / 110.7 / 159.8
+``llr_*``      44.3           31.9 / 48.5 / 71.0   78.6           42.9 / 64.3 / 99.4
+``reg_*``      1,789.9        17.9 / 28.1 / 51.0   1,546.0        73.0 / 104.8 / 158.0
 =============  =============  ===================  =============  ===================
 
-All figures are in ps. The smallest hold margin is at ``reg_wdata`` (12.7 ps
-at ff), and the smallest setup margin at ``llr_tready`` (24.9 ps at ss). The
+All figures are in ps. The smallest hold margin is at ``re_tdata`` (17.3 ps
+at ff), and the smallest setup margin at ``llr_tready`` (44.3 ps at ss). The
 worst output setup of the ready and valid outputs starts at ``rst_n``. In
-scan shift the scan inputs keep 28.1 / 43.0 / 69.5 ps of hold and the scan
-outputs 60.3 / 85.3 / 127.0 ps (ff / tt / ss), with more than 2.6 ns of setup.
+scan shift the scan inputs keep 23.6 / 40.7 / 66.8 ps of hold and the scan
+outputs 51.8 / 78.9 / 122.6 ps (ff / tt / ss), with more than 2.6 ns of setup.
 
-The same session on sign-off's own parasitics at the slow corner gave input
-hold figures 1.4 to 3.5 ps smaller than the table's, because the two
-extractions differ. Sign-off's own output hold figures are 14 to 39 ps larger
-than the table's (at ``llr_tdata`` 60.4, 85.0 and 132.5 ps), and the cause of
-that difference was not found. Take the smaller figure of the two in each
+On the layout of run 07, the same session on sign-off's own parasitics at the
+slow corner gave input hold figures 1.4 to 3.5 ps smaller than the table's,
+because the two extractions differ. That comparison was not repeated on run
+10. In run 10, sign-off's own output hold figures are 17 to 36 ps larger than
+the table's on the four streams (at ``llr_tdata`` 60.6, 87.9 and 134.9 ps),
+and at ``reg_rdata`` up to 2.5 ps smaller. The cause of the difference on the
+streams was not found. Take the smaller figure of the two in each
 case, and keep 4 ps of the input hold margins in reserve.
 
 Pins and layers
@@ -268,19 +271,19 @@ the static drop inside the macro from those pins, with ideal supplies there.
 =====  ========================  ==============  ==========================
 Rail   Drop in the macro         Limit           Left for the parent
 =====  ========================  ==============  ==========================
-VDD    1.35% (9.5 mV)            2% (14 mV)      0.65% (4.5 mV)
-VSS    1.25% (8.8 mV)            2% (14 mV)      0.75% (5.2 mV)
+VDD    1.46% (10.2 mV)           2% (14 mV)      0.54% (3.8 mV)
+VSS    1.28% (9.0 mV)            2% (14 mV)      0.72% (5.0 mV)
 =====  ========================  ==============  ==========================
 
 The figures are of a 0.70 V rail at the workload's power with the SRAMs' own
 power plus the specification's 4 mW each, so they are estimates (sign-off,
-run 07). In a hierarchy the IR-drop limit is shared out between the levels,
+run 10). In a hierarchy the IR-drop limit is shared out between the levels,
 because their drops add. Where the chip holds 2% per rail from its supply to
 the cells, the macro takes the share that it measures, and the parent's grid
 may drop no more than the rest between its supply and the macro's M9 pins.
-The macro draws about 105 mA on the workload (73.2 mW at 0.70 V), so the
-parent's grid must stay below about 43 mOhm to each instance on VDD and
-50 mOhm on VSS. If the final run's drop rises, the parent's share falls with
+The macro draws about 105 mA on the workload (73.5 mW at 0.70 V), so the
+parent's grid must stay below about 36 mOhm to each instance on VDD and
+48 mOhm on VSS. If the final run's drop rises, the parent's share falls with
 it.
 
 Power by mode, at the typical corner:
@@ -288,11 +291,11 @@ Power by mode, at the typical corner:
 =================  ==========================  =======  ============  =========================
 Mode               Condition                   Power    Of it, SRAMs  Source
 =================  ==========================  =======  ============  =========================
-functional         testbench workload, 2 REs   73.2 mW  43.2 mW       sign-off, run 07
+functional         testbench workload, 2 REs   73.5 mW  43.2 mW       sign-off, run 10
                    a cycle at 1.125 GHz
-functional, idle   clocks running, no          40.3 mW  18.9 mW       ``make mode-power``,
+functional, idle   clocks running, no          40.9 mW  18.9 mW       ``make mode-power``,
                    transfer                                           estimate
-scan shift         both clocks at 200 MHz,     24.6 mW  4.0 mW        ``make mode-power``,
+scan shift         both clocks at 200 MHz,     24.7 mW  4.0 mW        ``make mode-power``,
                    random data on every chain                         estimate
 clocks stopped     leakage                     0.86 mW  0.77 mW       both
 =================  ==========================  =======  ============  =========================
@@ -302,7 +305,7 @@ specification's 4 mW to each SRAM. The idle and shift figures have no
 workload: every data input is held (in shift, each ``scan_in`` changes in
 half the cycles, as random data does), the register outputs follow from the
 cells' functions, and the SRAMs draw their Liberty power alone. The idle estimate gives the clock
-tree 10.0 mW, more than the workload's 7.8 mW, so it takes the gated clocks
+tree 10.3 mW, more than the workload's 8.0 mW, so it takes the gated clocks
 as running and is an upper figure.
 
 Resets
@@ -355,9 +358,10 @@ shift in phase.
 chain (flops, polarity from scan input to scan output, lockup latches,
 buffers and inverters, and the clock of each run of flops), followed by every
 chain from its scan input, one flop or latch a line under its netlist name.
-In run 07, 15 chains have 993 flops and chain 15 has 992. Chain 4 has 87
-``cfg_clk`` flops, the lockup latch and 906 ``clk`` flops. Chains 0 to 14
-invert from scan input to scan output and chain 15 does not. ``make
+In run 10, chains 0 to 12 have 1,002 flops and chains 13 to 15 have 1,001.
+Chain 6 has 87 ``cfg_clk`` flops, the lockup latch and 915 ``clk`` flops.
+Chains 13 to 15 invert from scan input to scan output and chains 0 to 12 do
+not. ``make
 scan-sim`` shifts every chain of the final netlist in simulation against this
 trace.
 
@@ -384,8 +388,8 @@ arrival order, even in a slot that ends by a tag error.
 Figures to refresh
 ------------------
 
-The figures of this note are those of run 07. After the final run, take them
-again as follows and replace them here.
+The figures of this note are those of run 10 unless they name another run.
+After a new final run, take them again as follows and replace them here.
 
 ======================================  ========================================
 Figures                                 Command
