@@ -18,6 +18,7 @@ margin_mode = $(firstword $(subst _, ,$(1)))
 margin_corner = $(lastword $(subst _, ,$(1)))
 
 $(VIEWS_RUN_DIR)/margins_%.txt: $(VIEWS_MANIFEST) flow/port_margins.tcl constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(VIEWS_RUN_DIR)
 	LIB_FILES="$(VIEWS_LIBS_$(call margin_corner,$*))" IN_DB=$(VIEWS_DB) MARGIN_MODE=$(call margin_mode,$*) \
 	  MARGIN_CORNER=$(call margin_corner,$*) MARGIN_SPEF=$(VIEWS_DIR)/$(DESIGN)_$(call margin_corner,$*).spef \
 	  MARGIN_SDC=constraints/$(call margin_mode,$*).sdc MARGIN_REPORT=$@ \
@@ -41,6 +42,7 @@ POWER_TOGGLING_shift := scan_in[*]
 POWER_ACTIVITY_shift := 0.5
 
 $(VIEWS_RUN_DIR)/power_%.txt: $(VIEWS_MANIFEST) flow/mode_power.tcl constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(VIEWS_RUN_DIR)
 	LIB_FILES="$(VIEWS_LIBS_tt)" IN_DB=$(VIEWS_DB) POWER_MODE=$* POWER_SPEF=$(VIEWS_DIR)/$(DESIGN)_tt.spef \
 	  POWER_SDC=$(POWER_SDC_$*) POWER_TOGGLING='$(POWER_TOGGLING_$*)' POWER_ACTIVITY=$(or $(POWER_ACTIVITY_$*),0) \
 	  POWER_REPORT=$@ $(ROUTER_RUN) -log $(@:.txt=.log) flow/mode_power.tcl > /dev/null || { tail -20 $(@:.txt=.log); rm -f $@; exit 1; }
