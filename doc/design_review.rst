@@ -91,8 +91,8 @@ First review
        global route (``make regfile-route``)
      - miss, kept: the register file stands west of both lanes, with its read muxes and the lanes' read registers
        beside the storage, so lane 0's read results cross lane 1. Its ports meet timing with sign-off's
-       parasitics (read setup +164.9 ps, write setup +378.3 ps, hold +23.3 ps at the fast corner in both
-       modes, run 07). A strip between the lanes was worse at global route: worst read-port setup +112.4
+       parasitics (read setup +188.2 ps, write setup +348.6 ps, hold +26.3 ps at the fast corner in both
+       modes, run 10; +164.9, +378.3 and +23.3 ps in run 07). A strip between the lanes was worse at global route: worst read-port setup +112.4
        against +160.0 ps, 4.1% more wire and 30.9 against 27.9% of the crossbar's tracks (run 08)
    * - m1
      - A placement-stitched chain may follow a synchronizer's first stage with

@@ -12,80 +12,116 @@ SRAMs.
 
 ## Status
 
-The RTL is frozen at commit 16bd6d7, and the outline with it: a die of
-242.568 x 151.470 um (core 238.248 x 147.150 um). After freeze, an RTL change
-needs a reason from a report, a review or a failing test.
+This is release 1.0. Its figures come from run 10, `make signoff` on a clean
+checkout of commit cbb7726 with an empty `build/` (`runs/10_closure_signoff.rst`),
+and from the release run 11, `signoff run signoff/hoorn_dmp.toml --release` on
+the same build at commit 7da1671 (`runs/11_release.rst`). Later commits change
+documents and tests only. Both runs end `SIGNOFF PASS`, and the project's own
+checks pass. The items under Open below are not judged by either and stay
+open. What is delivered and where is in `doc/release.rst`.
 
-The full design is routed to GDS and passes every check of the sign-off
-command in both modes at every corner (run 07, `runs/07_frozen_signoff.rst`),
-and every check of its own: scan shift through all 16 chains, the four-state
-reset simulation, SLVT share, outline, scan balance, register-file,
-latency and throughput figures, and the hand-off views. Its second run ended
-`SIGNOFF PASS` (29 checks passed, five not applicable), and `make signoff`
-passed with the own checks. The items under Open below are not judged by
-either and stay open.
+The RTL was frozen at commit 16bd6d7 with the outline, a die of 242.568 x
+151.470 um (core 238.248 x 147.150 um), which the limits now hold as a goal.
+One change followed, with its reason: commit ee5e53a makes an overflow of the
+soft-bit staging store or completion queue recoverable (review finding B1).
 
 There is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Targets and results
 
-Figures come from the RTL of commit 16bd6d7 with the back-end stages of
-ef36387 (run 07) unless the row names another run. The specification's limits
-are in `signoff/hoorn_dmp.limits.toml`.
+Figures come from run 10 unless the row names another run or command. The
+specification's limits are in `signoff/hoorn_dmp.limits.toml`.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 888.8 ps, slack >= 0 | +31.2 ps (func), +514.4 ps (shift) | full sign-off, run 07 |
-| hold at SS and FF, 8 ps | slack >= 0 | func +33.2 ps SS, +11.8 ps FF; shift +24.3 ps SS, +9.5 ps FF | full sign-off |
-| register-port clock | 4 ns, asynchronous | met; crossings bounded and checked | full sign-off (slack, crossings) |
-| port budgets (356, 400, 444 ps, 2 ns) | from the mean clock arrival | met; sdc, constrained and clocks pass | full sign-off |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 888.8 ps, slack >= 0 | +31.2 ps (func), +504.8 ps (shift) | sign-off, runs 10 and 11 |
+| hold at SS, TT and FF, 8 ps | slack >= 0 | +27.3, +20.5, +11.6 ps in both modes | sign-off, runs 10 and 11 |
+| register-port clock | 4 ns, asynchronous | met; crossings bounded and checked | sign-off (slack, crossings) |
+| port budgets (356, 400, 444 ps, 2 ns) | from the mean clock arrival | met; sdc, constrained and clocks pass | sign-off |
 | throughput | 2 REs a cycle, no bubbles | 2.0000 REs a cycle | bench run workload |
-| latency, accepted RE to soft-bit buffer | <= 14 cycles | 12 cycles (SRAM write 13 to 17) | `make whitebox` |
-| register-file read | one cycle, written in n readable in n+1 | one cycle; n+1 shown by the directed bench | `make whitebox` |
-| bit-exact against the Python model | every word | 11 of 11 bench runs pass | sign-off bench |
-| standard cells | about 50,000 (estimate) | 62,682 synthesized; 73,584 placed (12,100 um2) with scan, clock tree and repair | synthesis, full sign-off |
+| latency, accepted RE to soft-bit buffer | <= 14 cycles | 12 cycles (SRAM write 13 to 17) | `make whitebox`, run 10 |
+| register-file read | one cycle, written in n readable in n+1 | one cycle; n+1 shown by the directed bench | `make whitebox`, run 10 |
+| register-file ports, worst slack | reported | see the table below; 1,806 cells, 348.3 um2 | `make regfile-ports`, run 10 |
+| bit-exact against the Python model | every word | 12 of 12 bench runs pass | sign-off bench |
+| soft-bit staging size | no overflow | worst case found 9 of 9 entries in one bank, 23 of 27 in the store, 4 of 5 queued; none overflows | `make bound-search`, bench run `store_bound` |
+| soft-bit overflow | recoverable | store of 21 entries and a one-word queue recover, next case exact | `make whitebox-overflow` |
+| standard cells | about 50,000, corrected to about 63,000 synthesised at `RF_DEPTH` 8 | 62,347 synthesised; 74,022 placed (12,197 um2) with scan, clock tree and repair | synthesis, sign-off |
 | `RF_DEPTH` | 8 to 24, nearest the estimate | 8; throughput 2.0 at 8, 16 and 24 | `make whitebox` |
-| SLVT share | <= 28% of cells | 8.0% of the final netlist's 77,617 cells | `make slvt-final` |
-| outline | 1.6:1 at 48% starting utilization | die 242.568 x 151.470 um (1.601), 48.07% at the start, 54.9% after routing | `make floorplan-final`, full sign-off |
-| scan | 16 chains within 5% | 16 chains of 992 to 993 flops; all shift | `make floorplan-final`, `make scan-sim` |
-| unknown control outputs after reset | none | none on the RTL and the routed netlist, three release orders each | `make xstate xstate-netlist` |
+| SLVT share | <= 28% of cells | 8.7% of the final netlist's 78,055 cells | `make slvt-final` |
+| outline | 1.6:1 at 48% starting utilization | die 242.568 x 151.470 um (1.601, 36,742 um2), 48.17% at the start, 55.2% after routing | `make floorplan-final`, sign-off goals |
+| scan | 16 chains within 5% | 16 chains of 1,001 to 1,002 flops; all shift | `make floorplan-final`, `make scan-sim` |
+| unknown control outputs after reset | none | none on the RTL and the routed netlist, three release orders and each reset alone in mid-traffic; four broken copies found | `make xstate xstate-netlist xstate-bad` |
 | layers | signals M1 to M7, power M8 and M9 | held | sign-off routing, `make floorplan-final` |
-| static IR drop | <= 2% per rail, 4 mW per SRAM | 1.35% VDD, 1.25% VSS (estimate, 7.2 mW per SRAM) | full sign-off |
+| static IR drop | <= 2% per rail, 4 mW per SRAM | 1.46% VDD, 1.28% VSS (estimate, 7.2 mW per SRAM) | sign-off |
 | SRAM area | 7,022 um2 | 7,022.4 um2 | sign-off goals |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 | full sign-off; CI on a89bf10 |
-| DRC, LVS | no error beyond a stock block's | 0 judged markers, 0 router markers; LVS passes (SRAMs as black boxes) | full sign-off |
-| clocks | skew, slew, port skew | 45.4 ps skew, 25.6 ps slew, 16.5 ps port skew | full sign-off |
-| power | reported | 73.2 mW on the workload, 43.2 mW of it in the SRAMs (estimate) | full sign-off |
-| coverage | 90% lines and branches | 99.9% lines, 99.4% branches | full sign-off; CI on a89bf10 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written; 40 of 40 view checks | `make views views-check` |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | sign-off |
+| DRC, LVS | no error beyond a stock block's | 0 judged markers in five draws of 80 windows (221 of 400 windows); 0 router markers; LVS passes (SRAMs as black boxes) | sign-off, `--only drc --seed 1` to `4` |
+| clocks | skew, slew, port skew | 32.7 ps skew, 29.8 ps slew, 14.8 ps port skew | sign-off |
+| power | reported | 73.5 mW on the workload, 43.2 mW of it in the SRAMs (estimate) | sign-off |
+| coverage | 90% lines and branches | 99.86% lines, 99.38% branches | sign-off |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written; 40 of 40 view checks; 8 of 8 committed views equal to the built ones | `make views views-check`, sign-off rebuilt |
 
 The sign-off command adds the specification's 4 mW to each SRAM's own Liberty
 power (about 3.2 mW on the workload), so the drop is judged with more current
 than the specification assumes.
 
+Register-file ports with sign-off's parasitics (ps):
+
+| Port | Setup, func, SS | Hold, func, FF | Hold, shift, FF | Worst setup path |
+| --- | --- | --- | --- | --- |
+| read 0 | +196.8 | +37.5 | +37.5 | `u_input.stage_entry[2]` to `u_lane0.current1[19]` |
+| read 1 | +188.8 | +37.3 | +37.3 | `u_input.stage_entry[8]` to `u_lane0.next1[6]` |
+| read 2 | +203.4 | +39.5 | +39.5 | `u_input.stage_entry[13]` to `u_lane1.current1[37]` |
+| read 3 | +188.2 | +39.4 | +39.4 | `u_input.stage_entry[16]` to `u_lane1.next1[22]` |
+| write 0 | +384.4 | +26.3 | +26.3 | `u_rotator.gen_trp[0].u_path.write_enable` to `u_regfile.gen_entry[3].u_gate` enable |
+| write 1 | +348.6 | +31.4 | +31.4 | `u_rotator.gen_trp[1].u_path.write_enable` to `u_regfile.gen_entry[7].u_gate` enable |
+
+The register file has 1,806 cells and 348.3 um2: 512 storage flops (186.6
+um2), 16 clock gates, 1,148 read-logic cells (153.1 um2) and 130 others
+(`make regfile-ports`, run 10). The port paths are defined in the
+specification.
+
 ## Closed and open
 
 Closed, with the run that shows it: every bench run (all serious review
-findings R1 to R7 and the second review's cases S1 to S6, see
-`doc/design_review.rst`), mutants and coverage, equivalence of the routed
-netlist to the synthesized one and to the RTL, gate-level simulation of both
-netlists, power, IR drop, crossings, structure, DRC, LVS, routing, grid,
-macros, electrical rules, clocks, constraints and slack in both modes, the
-recorded figures, the scan shift and four-state simulations and the views.
+findings R1 to R7, the second review's cases S1 to S6 and the staging review's
+B1 and B2, see `doc/design_review.rst`), mutants and coverage, equivalence of
+the routed netlist to the synthesized one and to the RTL, gate-level
+simulation of both netlists, power, IR drop, crossings, structure, DRC, LVS,
+routing, grid, macros, electrical rules, clocks, constraints and slack in both
+modes, the outline goal, the committed hand-off views, the recorded figures,
+the scan shift and four-state simulations, the register-file port figures and
+the views. The size estimate is corrected to about 63,000 synthesised cells
+at `RF_DEPTH` 8 (about 74,000 placed), with each unit's cells against its
+booking in the specification.
 
 Open:
 
 - The register file is placed west of the lanes, not between them (review
-  finding R8); its read ports have positive slack.
-- The design has about 62,700 cells against the estimate of 50,000, with
-  `RF_DEPTH` already at its smallest accepted value.
-- The staging store's 27 entries and the completion queue's 5 slots are
-  sizes measured on the test cases, not proven bounds.
-- Four mutants survive: an unused completion-queue slot and a store entry
-  beyond the measured need, an SRAM write enable held during reads, and a
-  synchronizer's reset. They are argued unobservable and have no test.
-- The sign-off DRC deck runs on a sample of the die's windows (80 of 400 in
-  run 07).
+  finding R8). Its ports meet timing (worst read setup +188.2 ps), and a
+  strip between the lanes was worse at global route: worst read-port setup
+  +112.4 against +160.0 ps, 4.1% more wire and 30.9 against 27.9% of the
+  crossbar's tracks (run 08).
+- The overflow recovery holds while at most three words with lost LLRs wait
+  at once. A fourth can hang the block or corrupt a later slot (a store of 18
+  entries shows it). The worst case found by the search does not overflow,
+  but bank 0 reaches its full 9 entries and the bound is a search result, not
+  a proof. A word lost to a full completion queue is not written, so its
+  place in the ring reads what it held before.
+- Three mutants survive without a test, each argued in the test notes:
+  completion-queue slot 4 (4 words found at most), store entry 17 (bank 1
+  found at 8 of 9) and SRAM 1's write enable held during reads (it writes a
+  row that the same read frees).
+- The sign-off DRC deck cuts windows of the die by a draw: five draws cut
+  221 of the 400 windows (55.2%), and the other 179 are not checked.
+- The hand-off SDC files source the sign-off command's SDC helper
+  (`/opt/signoff/sdc.tcl`), so a parent's tools need it to read them.
+
+Known weaknesses of the own checks: the scan shift simulation has no timing
+and no capture; the four-state runs use one case and one reset point, never
+cut a register access by a core reset and never use `test_mode` or
+`scan_en`; the views' three SPEFs share one RC model; the idle and shift power
+figures are vectorless estimates.
 
 Figures that rest on the SRAMs' abstract views (their timing, which is
 typical-only, their power and the IR drop) are estimates.
@@ -94,24 +130,28 @@ typical-only, their power and the IR drop) are estimates.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the reference
 model's tests and the check that the committed test cases match their
-generator, then side by side the sign-off function checks
+generator, the four-state reset simulation and its check on broken copies,
+then side by side the sign-off function checks
 (`signoff run signoff/hoorn_dmp.toml --only lock,design,bench,coverage,mutants`)
 and the flow from synthesis through global placement and scan stitching with
 its constraint, macro and supply checks, the floorplan and scan check, the
 proof of the placed netlist against the RTL and the early sign-off on the
-placed DEF. It also runs the four-state reset simulation and its check on a
-broken copy. It took 10 minutes on a89bf10 from a fresh checkout.
+placed DEF. It took 15 minutes on commit 3440597 from a fresh checkout, on a
+loaded machine.
 
 | Command | Result |
 | --- | --- |
 | `make ci` | everything that CI runs |
 | `make sim` / `make sim TEST=resets` | the testbench runs of `design.json` in Verilator |
 | `make whitebox` | register-file, latency and throughput checks inside the design |
+| `make whitebox-overflow` | the staging store and completion queue made smaller until they overflow, and the recovery |
+| `make bound-search`, `make whitebox-bound` | worst-case search of the staging store's cycle model, and the bound case on the RTL |
 | `make synth`, `make place` | synthesis, and the flow through legal placement, in `build/flow` |
-| `make cts route finish` | clock tree, routing, fill and GDS |
-| `make signoff` | rebuild to GDS, run the sign-off command, then `make own-checks` |
-| `make own-checks` | scan shift, four-state, SLVT, outline and scan, white-box and view checks |
-| `make views` | hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC) in `build/views` |
+| `make cts route eco finish` | clock tree, routing, post-route repair, fill and GDS |
+| `make signoff` | rebuild to GDS and views, run the sign-off command, then `make own-checks` |
+| `make own-checks` | scan shift, four-state, SLVT, outline and scan, white-box, view and register-file port checks |
+| `make views`, `make handoff` | hand-off views in `build/views`, and the text views and manifest copied to `handoff/` |
+| `make worst-paths`, `make unit-cells` | worst paths with sign-off's parasitics, cells by unit |
 | `make scan-sim`, `make xstate` | scan shift simulation of the final netlist, four-state reset simulation |
 | `python3 tests/gen_cases.py` | regenerate the test cases from the reference model |
 
@@ -134,6 +174,8 @@ ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
 | `doc/interface.rst` | ports, registers and the outcome wherever requests meet |
 | `doc/flow.rst` | floorplan, pins, power grid, scan, constraints, clock tree and routing |
 | `doc/integration.rst` | what chip integration needs to know |
+| `doc/release.rst` | release 1.0: what is delivered, where, how to rebuild it, and its known limits |
+| `handoff/README.rst` | the committed hand-off views and their manifest |
 | `doc/design_review.rst` | the review findings and what covers each |
 | `tests/README.rst` | the test cases and their file format |
 | `runs/runs.rst` | the table of flow runs, with a record of each |
