@@ -136,8 +136,8 @@ then side by side the sign-off function checks
 and the flow from synthesis through global placement and scan stitching with
 its constraint, macro and supply checks, the floorplan and scan check, the
 proof of the placed netlist against the RTL and the early sign-off on the
-placed DEF. It took 15 minutes on commit 3440597 from a fresh checkout, on a
-loaded machine.
+placed DEF. It took 11.5 minutes on commit 9b422e2 from a fresh checkout with
+an empty home folder.
 
 | Command | Result |
 | --- | --- |
