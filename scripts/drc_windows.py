@@ -2,7 +2,9 @@
 # DRC window coverage of sign-off runs
 
 import argparse
+import functools
 import math
+import multiprocessing
 import pathlib
 import sys
 
@@ -14,6 +16,7 @@ SMALL_UM = 3.0
 
 def window_of(path, columns, lines, die):
     """The window that a cut GDS was written for: the centre of its small shapes, which end near the cut's edge."""
+    die = db.DBox(*die)
     layout = db.Layout()
     layout.read(str(path))
     top = layout.top_cell()
@@ -38,16 +41,19 @@ def window_of(path, columns, lines, die):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--die", nargs=2, type=float, required=True, help="die width and height in um")
+    parser.add_argument("--jobs", type=int, default=1, help="cut files read side by side")
     parser.add_argument("runs", nargs="+", help="the drc folders of sign-off runs")
     args = parser.parse_args()
     die = db.DBox(0, 0, *args.die)
     columns, lines = (math.ceil(size / WINDOW_UM) for size in args.die)
     total, union = columns * lines, set()
+    locate = functools.partial(window_of, columns=columns, lines=lines, die=(die.left, die.bottom, die.right, die.top))
     for run in args.runs:
         files = sorted(pathlib.Path(run).glob("window*.gds"))
         if not files:
             raise SystemExit(f"drc_windows: no window GDS in {run}")
-        windows = {window_of(path, columns, lines, die) for path in files}
+        with multiprocessing.Pool(args.jobs) as pool:
+            windows = set(pool.map(locate, files))
         if len(windows) != len(files):
             raise SystemExit(f"drc_windows: {run} has {len(files)} cuts but {len(windows)} distinct windows")
         union |= windows
