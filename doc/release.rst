@@ -79,7 +79,7 @@ Known limits
 - Three mutants survive without a test. The test notes give the reason for
   each.
 - The DRC deck of the sign-off command checks a draw of the die's windows.
-  Five draws covered 221 of the 400 windows with no marker.
+  Nine draws covered 268 of the 400 windows with no marker.
 - The SRAMs' timing, power and the IR drop rest on their abstract views and
   are estimates.
 - The SDC files source the sign-off command's SDC helper, which a parent's

@@ -100,9 +100,9 @@ DRC over more windows
 ---------------------
 
 Sign-off's DRC deck cuts 80 of the die's 400 windows of about 10 um, drawn by a seed and weighted toward the windows
-that hold more wires. Four more draws ran on the GDS of this run, each as ``signoff run signoff/hoorn_dmp.toml
---only drc --seed N -j 2 --out build/drc_final_seedN``, side by side, and ``scripts/drc_windows.py`` counted the
-windows that the five draws cut from the cut files of each run.
+that hold more wires. Eight more draws ran on the GDS of this run, each as ``signoff run signoff/hoorn_dmp.toml
+--only drc --seed N -j 2 --out build/drc_final_seedN``, four side by side during the sign-off and four after it, and
+``scripts/drc_windows.py`` counted the windows that the draws cut from the cut files of each run.
 
 ======  ========  ==========================  ===========================
 Seed    Windows   Judged markers              Markers of stock rules
@@ -112,12 +112,16 @@ Seed    Windows   Judged markers              Markers of stock rules
 2       80        0                           45,784 in 13 rules
 3       80        0                           45,733 in 15 rules
 4       80        0                           45,145 in 14 rules
-all     221       0
+5       80        0                           44,783 in 14 rules
+6       80        0                           45,562 in 14 rules
+7       80        0                           45,308 in 13 rules
+8       80        0                           46,621 in 13 rules
+all     268       0
 ======  ========  ==========================  ===========================
 
-The five draws cut 221 of the 400 windows (55.2%). Each draw favours the windows with more signal wires, so the
-draws overlap, and the 179 windows that none of them cut are among those with fewer wires. Which they are was not
-listed.
+The first five draws cut 221 of the 400 windows (55.2%), all nine 268 (67.0%). Each draw favours the windows with
+more signal wires, so the draws overlap more and more, and the 132 windows that none of them cut are among those
+with fewer wires. Which they are was not listed.
 Seeds 1 and 2 had also run on run 07's GDS (134 of 400 windows together, no judged marker). No marker was found,
 so nothing was fixed. The remaining windows are not checked.
 
@@ -154,6 +158,6 @@ allowed is used). None of this was run.
 Not checked
 -----------
 
-The whole layout was not checked by the DRC deck (179 windows were not cut). The white-box overflow runs are not
+The whole layout was not checked by the DRC deck (132 windows were not cut by any of the nine draws). The white-box overflow runs are not
 part of ``make signoff``; they ran separately on the RTL of ee5e53a. The SRAMs' timing, power and the drop rest
 on their abstract views and are estimates.

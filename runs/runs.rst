@@ -110,12 +110,23 @@ SRAMs (7,022.4 um2). The record of each run is beside this file.
      - 09_eco_stage.rst
    * - overflow recovery and post-route repair stage, closure sign-off
      - cbb7726 (RTL of ee5e53a), clean checkout
-     - make signoff: SIGNOFF PASS and own checks; DRC with four more seeds
+     - make signoff: SIGNOFF PASS and own checks; DRC with eight more seeds
      - 31.2 (sign-off, func)
      - 0
      - 11.6 (func and shift, FF)
      - 22 edges over the 25% reserve, all with free tracks
-     - 0 (router), 0 (sign-off routing), 0 (DRC, five seeds)
+     - 0 (router), 0 (sign-off routing), 0 (DRC, nine seeds)
      - 74,022
      - 12,197
      - 10_closure_signoff.rst
+   * - release 1.0
+     - 7da1671, on the build of run 10
+     - signoff --release: SIGNOFF PASS, recorded figures equal
+     - 31.2 (sign-off, func)
+     - 0
+     - 11.6 (func and shift, FF)
+     - as run 10
+     - 0 (DRC)
+     - 74,022
+     - 12,197
+     - 11_release.rst

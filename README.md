@@ -44,7 +44,7 @@ specification's limits are in `signoff/hoorn_dmp.limits.toml`.
 | register-file ports, worst slack | reported | see the table below; 1,806 cells, 348.3 um2 | `make regfile-ports`, run 10 |
 | bit-exact against the Python model | every word | 12 of 12 bench runs pass | sign-off bench |
 | soft-bit staging size | no overflow | worst case found 9 of 9 entries in one bank, 23 of 27 in the store, 4 of 5 queued; none overflows | `make bound-search`, bench run `store_bound` |
-| soft-bit overflow | recoverable | store of 21 entries and a one-word queue recover, next case exact | `make whitebox-overflow` |
+| soft-bit overflow | recoverable (review finding B1) | store of 21 entries and a one-word queue recover, next case exact | `make whitebox-overflow` on the RTL of ee5e53a |
 | standard cells | about 50,000, corrected to about 63,000 synthesised at `RF_DEPTH` 8 | 62,347 synthesised; 74,022 placed (12,197 um2) with scan, clock tree and repair | synthesis, sign-off |
 | `RF_DEPTH` | 8 to 24, nearest the estimate | 8; throughput 2.0 at 8, 16 and 24 | `make whitebox` |
 | SLVT share | <= 28% of cells | 8.7% of the final netlist's 78,055 cells | `make slvt-final` |
@@ -55,7 +55,7 @@ specification's limits are in `signoff/hoorn_dmp.limits.toml`.
 | static IR drop | <= 2% per rail, 4 mW per SRAM | 1.46% VDD, 1.28% VSS (estimate, 7.2 mW per SRAM) | sign-off |
 | SRAM area | 7,022 um2 | 7,022.4 um2 | sign-off goals |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | sign-off |
-| DRC, LVS | no error beyond a stock block's | 0 judged markers in five draws of 80 windows (221 of 400 windows); 0 router markers; LVS passes (SRAMs as black boxes) | sign-off, `--only drc --seed 1` to `4` |
+| DRC, LVS | no error beyond a stock block's | 0 judged markers in nine draws of 80 windows (268 of 400 windows); 0 router markers; LVS passes (SRAMs as black boxes) | sign-off, `--only drc --seed 1` to `8` |
 | clocks | skew, slew, port skew | 32.7 ps skew, 29.8 ps slew, 14.8 ps port skew | sign-off |
 | power | reported | 73.5 mW on the workload, 43.2 mW of it in the SRAMs (estimate) | sign-off |
 | coverage | 90% lines and branches | 99.86% lines, 99.38% branches | sign-off |
@@ -112,8 +112,8 @@ Open:
   completion-queue slot 4 (4 words found at most), store entry 17 (bank 1
   found at 8 of 9) and SRAM 1's write enable held during reads (it writes a
   row that the same read frees).
-- The sign-off DRC deck cuts windows of the die by a draw: five draws cut
-  221 of the 400 windows (55.2%), and the other 179 are not checked.
+- The sign-off DRC deck cuts windows of the die by a draw: nine draws cut
+  268 of the 400 windows (67.0%), and the other 132 are not checked.
 - The hand-off SDC files source the sign-off command's SDC helper
   (`/opt/signoff/sdc.tcl`), so a parent's tools need it to read them.
 
