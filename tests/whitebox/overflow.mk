@@ -3,6 +3,8 @@
 # make whitebox-overflow         a store overflow and a queue overflow run on the present RTL, each of
 #                                which must recover
 # make whitebox-overflow-before  the same runs on the RTL before the recovery, each of which must fail
+# make whitebox-overflow-any     a store of 18 entries, which needs more than the three lost entries, on
+#                                the present RTL: a listed miss, see tests/README.rst
 
 OVERFLOW_DIR ?= build/whitebox_overflow
 OVERFLOW_CASES := store_fill,basic
@@ -11,13 +13,14 @@ OVERFLOW_PARAMETERS_store := .STORE_BANK_ENTRIES(7)
 OVERFLOW_PARAMETERS_queue := .STORE_COMPLETIONS(1)
 OVERFLOW_LOCALPARAM_store := BANK_ENTRIES = 7
 OVERFLOW_LOCALPARAM_queue := COMPLETIONS = 1
+OVERFLOW_PARAMETERS_store18 := .STORE_BANK_ENTRIES(6)
 OVERFLOW_BEFORE ?= dd5a23f
 OVERFLOW_WATCHDOG_US ?= 200
 OVERFLOW_SECONDS ?= 600
 OVERFLOW_PROBE := tests/whitebox/overflow_probe.sv
 comma := ,
 
-.PHONY: whitebox-overflow whitebox-overflow-before
+.PHONY: whitebox-overflow whitebox-overflow-before whitebox-overflow-any
 
 # Bench copies whose block has the smaller store or queue
 $(OVERFLOW_DIR)/tb_%.sv: $(SIM_BENCH)
@@ -69,3 +72,8 @@ whitebox-overflow-before: $(foreach run,$(OVERFLOW_RUNS),$(OVERFLOW_DIR)/before_
 	done; \
 	if [ $$passed -eq 0 ]; then echo "whitebox-overflow-before: every run failed, as expected"; \
 	else echo "whitebox-overflow-before: $$passed runs passed on the RTL before the recovery"; exit 1; fi
+
+# More words wait with lost LLRs than there are lost entries
+whitebox-overflow-any: $(OVERFLOW_DIR)/store18/Vtb
+	@$(call OVERFLOW_RUN,$(OVERFLOW_DIR)/store18/Vtb,$(OVERFLOW_DIR)/store18.log,store18) \
+	  && echo "whitebox-overflow-any: PASS" || { echo "whitebox-overflow-any: FAIL"; exit 1; }
