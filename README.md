@@ -103,8 +103,9 @@ Open:
   +112.4 against +160.0 ps, 4.1% more wire and 30.9 against 27.9% of the
   crossbar's tracks (run 08).
 - The overflow recovery holds while at most three words with lost LLRs wait
-  at once. A fourth can hang the block or corrupt a later slot (a store of 18
-  entries shows it). The worst case found by the search does not overflow,
+  at once. A fourth can hang the block or corrupt a later slot: the run of
+  `make whitebox-overflow-any`, with a store of 18 entries, stops the block
+  and fails, and stays in as a listed miss (see `tests/README.rst`). The worst case found by the search does not overflow,
   but bank 0 reaches its full 9 entries and the bound is a search result, not
   a proof. A word lost to a full completion queue is not written, so its
   place in the ring reads what it held before.
