@@ -204,7 +204,8 @@ routed-picture: $(FLOW_DIR)/5_2_route.odb
 # Full sign-off of the finished block, both modes and every corner, then the project's own checks; both run, and
 # the target fails if either fails
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := scan-sim xstate xstate-netlist slvt-final floorplan-final whitebox views-check regfile-ports
+OWN_CHECKS := scan-sim xstate xstate-netlist slvt-final floorplan-final whitebox views-check handoff-sdc-check \
+  regfile-ports
 signoff: $(GDS) $(SYNTH_NETLIST)
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
@@ -212,7 +213,8 @@ signoff: $(GDS) $(SYNTH_NETLIST)
 	exit $$status
 
 # Checks that the sign-off command does not make: scan shift, four-state reset, SLVT share, outline, utilisation,
-# macros, pins and scan balance of the final layout, register-file figures, latency and throughput
+# macros, pins and scan balance of the final layout, views, port slacks of the stand-alone constraints,
+# register-file figures, latency and throughput
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \

@@ -1,6 +1,6 @@
 # Hoorn-DMP hand-off package
 
-.PHONY: handoff port-margins integration-figures mode-power
+.PHONY: handoff port-margins integration-figures mode-power handoff-sdc-check handoff-sdc-check-bad
 
 # Copy the committed views and the manifest from the views just built
 handoff: $(VIEWS_MANIFEST)
@@ -50,3 +50,63 @@ $(VIEWS_RUN_DIR)/power_%.txt: $(VIEWS_MANIFEST) flow/mode_power.tcl constraints/
 
 mode-power: $(POWER_REPORTS)
 	@for report in $^; do echo "mode-power: $$report"; grep -A9 "^Group" $$report; done
+
+# Port slacks of the hand-off netlist and parasitics at the slow and fast corners. The stand-alone SDC is read
+# in a plain timer, one corner a session, as a parent reads it, with no helper to source. The project's constraints
+# are read with the helper in the router's timer twice: with both corners in one session, as the stand-alone file
+# was resolved, and one corner a session, as at sign-off, where the helper may choose another pin at each corner.
+SDC_CHECK_MODES := func shift
+SDC_CHECK_DIR = $(VIEWS_RUN_DIR)/sdc_check
+SDC_CHECK_BAD_DIR = $(VIEWS_RUN_DIR)/sdc_check_bad
+SDC_CHECK_JOINT = $(foreach mode,$(SDC_CHECK_MODES),$(SDC_CHECK_DIR)/joint_$(mode).txt)
+SDC_CHECK_PROJECT = $(foreach mode,$(SDC_CHECK_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+  $(SDC_CHECK_DIR)/project_$(mode)_$(corner).txt))
+SDC_CHECK_HANDOFF = $(subst /project_,/handoff_,$(SDC_CHECK_PROJECT))
+SDC_CHECK = python3 flow/handoff_sdc_check.py --corners "$(HANDOFF_SDC_CORNERS)"
+
+# Session: report, mode, corners, constraints, timer, whether the helper is read
+define slack_session
+$(1): $(4) flow/port_slacks.tcl $(VIEWS_DIR)/$(DESIGN).v $(foreach corner,$(3),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
+	@mkdir -p $$(dir $$@)
+	env -u SIGNOFF_SDC_DIR SLACK_MODE=$(2) SLACK_CORNERS="$(3)" SLACK_SDC=$(strip $(4)) SLACK_HELPER=$(6) \
+	  SLACK_NETLIST=$(VIEWS_DIR)/$(DESIGN).v $$(call corner_views,SLACK,$(3)) SLACK_REPORT=$$@ \
+	  $(5) -no_init -no_splash -exit -threads 1 flow/port_slacks.tcl > $$(@:.txt=.log) 2>&1 \
+	  || { tail -20 $$(@:.txt=.log); rm -f $$@; exit 1; }
+endef
+$(foreach mode,$(SDC_CHECK_MODES),\
+  $(eval $(call slack_session,$(SDC_CHECK_DIR)/joint_$(mode).txt,$(mode),$(HANDOFF_SDC_CORNERS),constraints/$(mode).sdc,openroad,1))\
+  $(foreach corner,$(HANDOFF_SDC_CORNERS),\
+    $(eval $(call slack_session,$(SDC_CHECK_DIR)/project_$(mode)_$(corner).txt,$(mode),$(corner),constraints/$(mode).sdc,openroad,1))\
+    $(eval $(call slack_session,$(SDC_CHECK_DIR)/handoff_$(mode)_$(corner).txt,$(mode),$(corner),\
+      $(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc,sta,0))))
+$(foreach corner,$(HANDOFF_SDC_CORNERS),$(eval $(call slack_session,$(SDC_CHECK_BAD_DIR)/handoff_func_$(corner).txt,func,$(corner),\
+  $(SDC_CHECK_BAD_DIR)/$(DESIGN)_func.sdc,sta,0)))
+
+# Run the sessions side by side, one thread each, and compare every group's slack
+handoff-sdc-check: SHELL := /bin/bash
+handoff-sdc-check:
+	$(MAKE) --no-print-directory -j $(THREADS) $(SDC_CHECK_JOINT) $(SDC_CHECK_PROJECT) $(SDC_CHECK_HANDOFF)
+	set -o pipefail; $(SDC_CHECK) --modes "$(SDC_CHECK_MODES)" --joint $(SDC_CHECK_JOINT) \
+	  --project $(SDC_CHECK_PROJECT) --handoff $(SDC_CHECK_HANDOFF) | tee $(SDC_CHECK_DIR)/check.log
+
+# Show that the check refuses a functional SDC whose weight-load input budget is 1 ps longer. The target passes
+# only when the check fails on that group's input setup at both corners and on nothing else.
+$(SDC_CHECK_BAD_DIR)/$(DESIGN)_func.sdc: $(HANDOFF_DIR)/$(DESIGN)_func.sdc
+	@mkdir -p $(dir $@)
+	sed 's/-max 400 \$$wgt_inputs$$/-max 401 $$wgt_inputs/' $< > $@
+	@if cmp -s $< $@; then echo "handoff-sdc-check-bad: no budget changed in $@"; rm -f $@; exit 1; fi
+
+SDC_CHECK_BAD_JOINT = $(filter %/joint_func.txt,$(SDC_CHECK_JOINT))
+SDC_CHECK_BAD_PROJECT = $(filter %/project_func_ss.txt %/project_func_ff.txt,$(SDC_CHECK_PROJECT))
+SDC_CHECK_BAD_HANDOFF = $(foreach corner,$(HANDOFF_SDC_CORNERS),$(SDC_CHECK_BAD_DIR)/handoff_func_$(corner).txt)
+handoff-sdc-check-bad:
+	$(MAKE) --no-print-directory -j $(THREADS) $(SDC_CHECK_BAD_JOINT) $(SDC_CHECK_BAD_PROJECT) $(SDC_CHECK_BAD_HANDOFF)
+	@if $(SDC_CHECK) --modes func --joint $(SDC_CHECK_BAD_JOINT) --project $(SDC_CHECK_BAD_PROJECT) \
+	    --handoff $(SDC_CHECK_BAD_HANDOFF) \
+	    > $(SDC_CHECK_BAD_DIR)/check.log; then \
+	  cat $(SDC_CHECK_BAD_DIR)/check.log; echo "handoff-sdc-check-bad: the check passed a changed budget"; exit 1; fi
+	@grep "FAIL" $(SDC_CHECK_BAD_DIR)/check.log
+	@test "$$(grep -c '^handoff-sdc: FAIL func  *[a-z]*  *wgt  *input_setup ' $(SDC_CHECK_BAD_DIR)/check.log)" = \
+	  "$(words $(HANDOFF_SDC_CORNERS))" && test "$$(grep -c '^handoff-sdc: FAIL' $(SDC_CHECK_BAD_DIR)/check.log)" = \
+	  "$(words $(HANDOFF_SDC_CORNERS))" || { echo "handoff-sdc-check-bad: the check failed on other slacks"; exit 1; }
+	@echo "handoff-sdc-check-bad: the check refused the changed weight-load budget"
