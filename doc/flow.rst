@@ -190,7 +190,7 @@ Command                        Result
                                ``build/signoff/hoorn_dmp``, then ``make own-checks``
 ``make own-checks``            scan shift and four-state simulations, SLVT share of the final
                                netlist, outline and scan check of the final DEF, white-box and
-                               view checks, register-file ports
+                               view checks, port slacks of the hand-off SDC, register-file ports
 ``make regfile-ports``         each register-file port's worst setup and hold slack on the final
                                layout with sign-off's parasitics, the register file's cells and
                                area, and where it is placed, in
@@ -199,6 +199,8 @@ Command                        Result
                                over the crossbar, in ``build/flow/reports/regfile_route.txt``
 ``make views``                 hand-off views in ``build/views``, from the final database
 ``make handoff``               the committed views and their manifest, copied to ``handoff/``
+``make handoff-sdc-check``     port slacks of the stand-alone hand-off SDC in a plain timer against
+                               the project's constraints, both modes at ss and ff
 ``make port-margins``          setup and hold left at each interface's pins, both modes, every corner
 ``make mode-power``            power of the idle functional mode and of scan shift, estimated
 ``make integration-figures``   clock latency, output hold, IR drop, power and south pins of a

@@ -62,9 +62,12 @@ Liberty, SPEF                            ``make views``: one router session per
                                          writes the timing model
 netlist, GDS                             ``make views`` copies the final netlist
                                          and the merged GDS of ``make finish``
-SDC, pin order                           ``make views`` copies
-                                         ``constraints/func.sdc``,
-                                         ``constraints/shift.sdc`` and
+SDC                                      ``make views`` writes each mode's
+                                         constraints with the port budgets'
+                                         reference pins resolved on the final
+                                         netlist and parasitics
+                                         (``flow/handoff_sdc.tcl``)
+pin order                                ``make views`` copies
                                          ``constraints/pin_order.txt``
 scan chain order                         ``make views`` traces the chains through
                                          the final netlist
@@ -107,10 +110,8 @@ functional constraints, with the port budgets counted from the built clock
 tree as at sign-off, but without the ``set_driving_cell`` line. Every input
 table is indexed by the transition at the macro's pin, so the driver is left
 to the top, which times its own cell into that pin. To time the macro in scan
-shift, use the netlist and SPEF with ``hoorn_dmp_shift.sdc``. Both SDC files
-source the sign-off command's helper (``/opt/signoff/sdc.tcl``), which counts
-the port budgets from the mean clock arrival at the registers, so you need it
-to read them as they are. Their times are in ps and their loads in fF.
+shift, use the netlist and SPEF with ``hoorn_dmp_shift.sdc``. Both SDC files are
+plain SDC (see the next section). Their times are in ps and their loads in fF.
 
 Every arc counts from the macro's ``clk`` or ``cfg_clk`` pin and includes the
 block's own clock tree. The insertion delay is also given on each clock pin
@@ -147,6 +148,89 @@ shorter at ff than at tt, and at tt than at ss. Each SPEF must name the design
 and hold a ``*D_NET`` for every port and for every hundredth inner net with
 two pins or more. ``make views-check-bad`` gives the check an ff view copied
 from the ss one and passes only when the check refuses it.
+
+Stand-alone constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's constraints in ``constraints/`` count every port budget from
+the mean clock arrival at the macro's registers. They take it from the
+sign-off command's SDC helper, which returns, once the clock tree is built,
+the clock with one register clock pin as its ``-reference_pin``. Your tools
+do not have the helper, so ``make views`` resolves it. ``flow/handoff_sdc.tcl``
+reads the final netlist with the ss and ff libraries and SPEF in one
+session, reads the mode's constraints with the helper, and writes them again
+with ``-clock clk -reference_pin [get_pins {PIN}]`` (and the same for
+``cfg_clk``) in place of the helper's words. It also writes
+``set_propagated_clock [all_clocks]``, which the helper sets. The first line of
+each file names the generator, and a comment names each pin with its
+arrival.
+
+With both corners loaded, the helper takes the register whose clock
+arrival, midway between early and late, lies nearest its clock's mean
+arrival at both corners together, so that the larger of the two gaps is the
+smallest. SRAMs and clock gates are not counted in the mean. These are the
+pins of the views of run 10's layout, rebuilt at commit d7fb05e. Every other
+view of that rebuild is byte-equal to the released one.
+
+=====  ===========  =====================================================================  ==============  ==============
+Mode   Clock        Reference pin                                                          ss, mean (ps)   ff, mean (ps)
+=====  ===========  =====================================================================  ==============  ==============
+func   ``clk``      ``u_lane1.samples1[39]$_DFF_P_/CLK``                                   277.55, 277.47  164.13, 164.21
+shift  ``clk``      ``u_softbit.u_staging_store.g_entry[23].mask_value[7]$_DFFE_PP_/CLK``  274.81, 274.81  165.02, 165.03
+both   ``cfg_clk``  ``u_config.u_regport.reg_rdata[25]$_DFFE_PP_/CLK``                     104.98, 104.92  66.91, 66.95
+=====  ===========  =====================================================================  ==============  ==============
+
+Sign-off times one corner a session, and there the helper picks the pin
+nearest the mean of that corner alone. That is another register at each
+corner (for ``clk`` in the functional mode, ``u_output.skid_data[248]`` at
+ss and ``u_softbit.u_staging_store.g_entry[1].g_byte[0].data_inverted[7]``
+at ff). One file must serve every corner, so the hand-off keeps the pin
+chosen with both corners loaded. Pins with the same midpoint can still
+differ in their early and late arrivals, and a port slack then moves by that
+difference. In the functional mode this is at most 0.33 ps, and in scan
+shift at ss 2.05 ps, against more than 60 ps of hold and 2.5 ns of setup
+there. Where the stand-alone file is the more optimistic of the two in the
+functional mode, it gives at most 0.17 ps more hold (inputs at ff), well
+inside the 4 ps of input hold kept in reserve under Port timing, and
+0.14 ps more setup (scan outputs at ss).
+
+``make handoff-sdc-check`` shows that the files time the ports as the
+project's constraints do. On the netlist and SPEF in ``build/views`` it runs
+ten timing sessions: the committed stand-alone files in OpenSTA's own
+``sta``, one corner a session and with no helper, as you would read them;
+the project's constraints with the helper in ``openroad`` with ss and ff in
+one session, as the files were resolved; and the project's constraints one
+corner a session, as at sign-off. Each session writes the reference pins
+with their early and late arrival, and for every port group (``re_*``,
+``wgt_*``, ``cpe_*``, ``llr_*``, ``reg_*``, ``scan_*`` and the two resets)
+the worst setup and hold slack into the macro and out of it. The check
+fails when a stand-alone slack differs by more than 0.005 ps from the
+two-corner reading, or from the one-corner reading by more than the gap
+between the two pins' arrivals. It also fails when the stand-alone file
+names another pin than the helper, and on a missing report, group, pin or
+line count and on a line that it cannot parse. A plain session that finds
+the helper loaded fails as well.
+
+=============  ========  ==============================  ==============================
+Mode, corner   Slacks    Largest difference to the       Largest difference to the
+                         two-corner reading (ps)         one-corner reading (ps)
+=============  ========  ==============================  ==============================
+func, ss       25        0.000                           0.139
+func, ff       25        0.000                           0.331
+shift, ss      26        0.000                           2.053
+shift, ff      26        0.000                           0.045
+=============  ========  ==============================  ==============================
+
+The figures come from ``make handoff-sdc-check`` on those views, which
+passed with 102 slacks compared (the resets' input hold is a false path in
+the functional mode, so it has no slack in any of the readings). ``make handoff-sdc-check-bad`` gives the
+check a functional file whose weight-load input budget is 401 ps, not 400 ps,
+and passes only when the check refuses exactly that group's input setup at
+both corners. On those views it refused them by 1.000 ps at both corners
+against the two-corner reading and passed. The check was also seen to fail
+on a missing report, on a report with one line removed, on a reference pin
+removed and on a slack written with its unit, and a plain session fails on
+``constraints/func.sdc``, which loads the helper.
 
 Clocks
 ------
@@ -396,6 +480,8 @@ Figures                                 Command
 ======================================  ========================================
 committed views and manifest            ``make views handoff``, then commit
                                         ``handoff/``
+stand-alone SDC and its port slacks     ``make views handoff``, then
+                                        ``make handoff-sdc-check``
 Liberty figures (insertion delay,       read from ``handoff/hoorn_dmp_*.lib``
 minimum period, clock to output,
 input hold)
@@ -409,6 +495,6 @@ scan chain lengths and polarity         head of
 south pin span                          ``make integration-figures``
 ======================================  ========================================
 
-``make port-margins``, ``make mode-power`` and ``make integration-figures``
-fail when an input is missing, a port group matches no port or a report lacks
+``make port-margins``, ``make mode-power``, ``make handoff-sdc-check`` and
+``make integration-figures`` fail when an input is missing, a port group matches no port or a report lacks
 a figure.

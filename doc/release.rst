@@ -82,5 +82,7 @@ Known limits
   Nine draws covered 268 of the 400 windows with no marker.
 - The SRAMs' timing, power and the IR drop rest on their abstract views and
   are estimates.
-- The SDC files source the sign-off command's SDC helper, which a parent's
-  tools must be able to read.
+- The SDC files name one reference pin a clock for every corner, where
+  sign-off picks one at each corner. Port slacks differ from sign-off's by
+  up to 0.33 ps in the functional mode and 2.05 ps in scan shift (integration
+  notes, stand-alone constraints).

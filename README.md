@@ -114,8 +114,11 @@ Open:
   row that the same read frees).
 - The sign-off DRC deck cuts windows of the die by a draw: nine draws cut
   268 of the 400 windows (67.0%), and the other 132 are not checked.
-- The hand-off SDC files source the sign-off command's SDC helper
-  (`/opt/signoff/sdc.tcl`), so a parent's tools need it to read them.
+- The hand-off SDC files name one reference pin a clock for every corner.
+  Sign-off's own reading picks the pin nearest the mean at each corner
+  alone, so a port slack of the hand-off files differs from it by up to
+  0.33 ps in the functional mode and 2.05 ps in scan shift
+  (`make handoff-sdc-check`, integration notes).
 
 Known weaknesses of the own checks: the scan shift simulation has no timing
 and no capture; the four-state runs use one case and one reset point, never
@@ -149,8 +152,9 @@ an empty home folder.
 | `make synth`, `make place` | synthesis, and the flow through legal placement, in `build/flow` |
 | `make cts route eco finish` | clock tree, routing, post-route repair, fill and GDS |
 | `make signoff` | rebuild to GDS and views, run the sign-off command, then `make own-checks` |
-| `make own-checks` | scan shift, four-state, SLVT, outline and scan, white-box, view and register-file port checks |
+| `make own-checks` | scan shift, four-state, SLVT, outline and scan, white-box, view, hand-off SDC and register-file port checks |
 | `make views`, `make handoff` | hand-off views in `build/views`, and the text views and manifest copied to `handoff/` |
+| `make handoff-sdc-check` | port slacks of the stand-alone hand-off SDC against the project's constraints, both modes at ss and ff |
 | `make worst-paths`, `make unit-cells` | worst paths with sign-off's parasitics, cells by unit |
 | `make scan-sim`, `make xstate` | scan shift simulation of the final netlist, four-state reset simulation |
 | `python3 tests/gen_cases.py` | regenerate the test cases from the reference model |
