@@ -53,7 +53,7 @@ mode-power: $(POWER_REPORTS)
 
 # Port slacks of the hand-off netlist and parasitics at the slow and fast corners. The stand-alone SDC is read
 # in a plain timer, one corner a session, as a parent reads it, with no helper to source. The project's constraints
-# are read with the helper in the router's timer twice: with both corners in one session, as the stand-alone file
+# are read with the helper in OpenROAD twice: with both corners in one session, as the stand-alone file
 # was resolved, and one corner a session, as at sign-off, where the helper may choose another pin at each corner.
 SDC_CHECK_MODES := func shift
 SDC_CHECK_DIR = $(VIEWS_RUN_DIR)/sdc_check
