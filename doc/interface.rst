@@ -200,33 +200,60 @@ Further outcomes at the register port:
 Soft-bit overflow
 ~~~~~~~~~~~~~~~~~
 
-A beat brings new LLRs to up to three words of the staging store. When a
-word finds no free entry, the LLRs that it brings in that beat are lost and
+A beat brings new LLRs to up to three words of the staging store. When a word
+finds no free entry, the LLRs that it brings in that beat are lost and
 STATUS[7] is set together with STATUS[c] for the word's carrier ``c``. The
 register does not say which occasion or word was hit. ERROR_SLOT_COUNT does
-not count such a slot, and no other output changes.
+not count such a slot, and no other output changes. After any number of such
+losses the block keeps accepting beats and needs no core reset. Every window
+of the slot is sent in its turn with its full word count, every codeword ends
+with ``llr_tlast``, and every later slot is exact.
 
-=====================================  =============================================
-Overflow                               What you see
-=====================================  =============================================
-no store entry, and the lost LLRs      the word is sent in its place with those
-complete their word                    LLRs as zero and its other LLRs intact
-no store entry, the word still         the same: one of three lost entries keeps
-waits for other LLRs                   their positions, and the word is sent when
-                                       its other LLRs have arrived
-no store entry and no free lost entry  the word is sent at once with the LLRs that
-                                       had arrived, zero elsewhere; see below
-completion queue full                  the complete word is not written, so its
-                                       ring word is sent with what the SRAM held
-                                       before, from an earlier window
-=====================================  =============================================
+A word is written into the ring only once all its positions are accounted
+for, so a word whose lost LLRs cannot be accounted for is not written, and
+you read its ring word as it stands. That word holds what was last written at
+the same ring address, by an earlier window of this slot or of an earlier
+slot, or is undefined if nothing was written there since power-up. Such a
+word is called stale below.
 
-Every other word of the slot and every later slot are bit-exact, unless the
-third row happens. The third row needs more than three words with lost LLRs
-waiting for their other LLRs at once. LLRs of such a word that arrive after it
-was sent either stay in the store, where a word of a later slot with the same
-carrier, occasion and word index can take them, or are counted as a second
-word of their window. The block can then send wrong LLRs in a later slot, send
-a window before all its words are written, or stop accepting beats until a
-core reset.
+=======================================  =============================================
+Overflow                                 What you see
+=======================================  =============================================
+no store entry, and the lost LLRs        the word with those LLRs as zero and its
+complete their word                      other LLRs intact
+no store entry, the word waits for       the same, once its other LLRs have arrived:
+other LLRs, and a lost entry is          the lost entry keeps the lost positions
+offered to it
+no store entry and no lost entry         the stale ring word, except as below
+offered to it
+completion queue full                    the stale ring word
+=======================================  =============================================
+
+The store has three lost entries. In each cycle the free ones are offered in
+turn to the words that the cycle writes into the store, in the order of their
+channels (A, B, C, as the specification's soft-bit buffer section defines
+them), whether or not those words find a store entry. A word that finds no
+entry can therefore miss a free lost entry that was offered to an earlier
+word of the same cycle, and the third row applies to it.
+
+Every other word of the slot is exact. A word that the third row hits stays
+stale even when some of its LLRs arrive after the loss: they are dropped when
+the window that owns the word ends. The one exception is the word that holds
+the last LLR of the window's last RE in arrival order. It is sent with the
+LLRs that arrived and zero at the lost positions when all of these hold:
+
+* that RE is the last RE of its beat (RE 1, or the RE of a one-RE beat),
+* its LLRs end before position 15 of the word, and
+* the word is not the carry word that the window shares with the next one.
+
+The final RE of a codeword fills the rest of its word with zeros, so that word
+never meets the exception. A word of a later slot whose key equals that of a
+dropped word starts a piece of its own and is exact.
+
+A window that lacks words is sent once nothing is left to write anywhere in
+the soft-bit buffer, which can hold its reader until the input has stopped for
+a few cycles, at most until the ring or the window table fills. Release 1.0
+differed in the third row: it sent the word at once with the LLRs that had
+arrived, and the later LLRs could then be counted as a second word of their
+window, send a window early or stop the block until a core reset.
 

@@ -472,9 +472,38 @@ and its carrier's bit in STATUS[3:0] are set. When those LLRs complete the
 word, the word joins the completion queue at once with the pieces it has and
 is written with zeros at their positions. Otherwise one of three lost entries
 above the banks takes their key and mask, with no LLRs, and the word completes
-as usual when its other parts arrive. When no lost entry is free, the word
-also completes at once, and its later parts are not accounted for (see the
-interface specification, Soft-bit overflow). A completion that the full queue
+as usual when its other parts arrive. When no lost entry is free, the word can
+no longer complete, and it is never completed early, so that no word is
+written or counted twice.
+
+Such words are cleared when their window ends. The walker marks the RE that
+ends each window, the last RE of its last PRG in arrival order, and the mark
+goes with the beat to the input register and then through a fixed delay of
+the lanes' nine stages to the crossbar, which hands it to the store with the
+fragments of that RE in cycle 11. In normal operation every word of the
+window's carrier and occasion that lies before the window's carry word is
+complete by then, because a window owns no word that gets LLRs from a later
+window. The window table gives the carrier and, for each occasion, the index
+of the carry word (the window's first word plus its word count). A word is
+before the carry word when ``(carry - word - 1) mod 1024`` is below 512, since
+a window spans at most 384 words of an occasion. In the mark's cycle a word
+that stays open and lies before the carry word is marked complete, so it is
+written in the next cycle with the LLRs it has. In the next cycle every piece
+and lost entry of the carrier that lies before the carry word and is not
+complete is freed. A window can leave the table before its last RE reaches the
+store, when it has no words or that RE only brings LLRs of the next window's
+carry word, so the mark carries the lap of the table's slot pointer and is
+ignored when the slot holds a later window. A cycle later the store closes the
+window in the table. Once nothing waits to be written anywhere in the buffer
+(completion queue, cycle-12 registers, spilled completions and SRAM write
+registers all empty), a closed window that still lacks words is completed, and
+its missing words are read as the ring holds them (see the interface
+specification, Soft-bit overflow). In normal operation a closed window is
+complete by then, and the simulation asserts that no piece is freed and no
+window completed this way. Release 1.0 completed a word at once when no lost
+entry was free, and its later parts could then be counted a second time.
+
+A completion that the full queue
 does not take frees its pieces, and its word is counted in its window a cycle
 later without being written. The bank size, the queue depth and the number of lost entries are
 parameters of the top level (``STORE_BANK_ENTRIES``, ``STORE_COMPLETIONS`` and
