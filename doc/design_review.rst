@@ -262,3 +262,63 @@ Review of the rebuilt soft-bit staging
      - ``make whitebox``: 12 cycles into the buffer, SRAM writes in cycles
        13 to 17
      - done; the whitebox figures are from its last recorded run
+
+Review of the overflow recovery at any count
+--------------------------------------------
+
+The change that makes the overflow recovery hold after any number of words
+with lost LLRs (window-end mark, sweep of words that can no longer complete,
+forced completion of closed windows) was reviewed before its patch was made,
+by a reviewer who had only the requirements, the specification's soft-bit
+buffer section and the proposed change. The cases worked through were more
+waiting words than any fixed resource, a word whose other LLRs arrive in the
+next slot, a core reset and a full completion queue while such words are
+held, schemes A and B, and four carriers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - V1
+     - A carrier's last window of a slot ends while the store holds a piece
+       of a word that lost LLRs, and the first beat of the next slot brings
+       a word with the same key (a one-window carrier, back-to-back slots).
+       In the sweep cycle the new word merges into the piece that is being
+       freed, so the word is written with another word's LLRs and the later
+       word's piece is lost, with no status bit set.
+     - serious
+     - A store piece that the sweep frees takes no hit in the same cycle,
+       so the new word starts a piece of its own.
+     - ``tests/whitebox/overflow_faults.sh`` (sweep race unit bench)
+     - fails on the proposed change, passes after the fix
+   * - V2
+     - The proposed overflow table promised that a word holding the last
+       LLR of a window's last RE at positions 0 to 14 is sent with the LLRs
+       it had. It is stale when that RE is RE 0 and RE 1 starts another PRG,
+       when the word is a codeword's final word, and when it is the carry
+       word into the next window (a store of 6 entries delivered such a word
+       stale).
+     - minor
+     - The interface specification states the exception exactly: the RE
+       ends its beat, its LLRs end before position 15, and the word is not
+       the carry word. The RTL was not changed.
+     - ``tests/whitebox/overflow_faults.sh`` (end-word unit bench: written
+       when the RE ends its beat, stale when it is RE 0)
+     - passed
+   * - V3
+     - With stores of 12 and 9 entries the bench stops after 200 differing
+       words, so the overflow runs reported a hang that the block did not
+       have, and the overflow check accepted any differing word without
+       comparing it with the overflow table.
+     - minor
+     - The overflow runs' bench copies run to their end, and the runs
+       classify every word of the overflowing slot by the overflow table.
+     - ``make whitebox-overflow`` (stores of 21, 18, 12 and 6 entries, a
+       one-word queue)
+     - see ``tests/README.rst``
