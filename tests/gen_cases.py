@@ -298,6 +298,26 @@ def case_store_fill():
     ])
 
 
+def store_mix_slot(only_scheme_a=False):
+    """The fourth slot of store_fill: a scheme A 16QAM carrier beside three pairs of 1-RB PRGs."""
+    mix = (5, 4, 4, 5, 5, 4, 5, 5, 4, 4, 4, 4, 4, 4)
+    scheme_a = carrier(QAM16, 189, 37, 2, dict(enumerate(mix)), ptrs=(0, 1, 11), offsets=(1, 1))
+    if only_scheme_a:
+        return slot(c0=scheme_a)
+    return slot(c0=scheme_a,
+                c1=tiny_pair(156, dict(enumerate(mix)), 2, (1, 0)),
+                c2=tiny_pair(165, dict(enumerate(mix)), 2, (0, 1)),
+                c3=tiny_pair(135, dict(enumerate(mix)), 4, (1, 0)))
+
+
+def case_overflow_keys():
+    return dict(seed=113, flags=FLAG_READY_GAPS, slots=[store_mix_slot(), store_mix_slot(only_scheme_a=True)])
+
+
+def case_overflow_reset():
+    return dict(seed=114, flags=FLAG_READY_GAPS, slots=[store_mix_slot()])
+
+
 def bound_carrier(scheme_b, modulation, prg_4rb, k4, first_prg, num_prg, first_rbs, last_rbs, ptrs, offsets, data):
     return model.CarrierConfig(active=True, scheme_b=scheme_b, modulation=modulation, prg_4rb=prg_4rb,
                                ptrs_k4=k4, first_prg=first_prg, num_prg=num_prg, first_rbs=first_rbs,
@@ -331,6 +351,8 @@ CASES = {
     "small_windows": case_small_windows,
     "store_fill": case_store_fill,
     "store_bound": case_store_bound,
+    "overflow_keys": case_overflow_keys,
+    "overflow_reset": case_overflow_reset,
 }
 
 

@@ -1,40 +1,85 @@
 # Soft-bit overflow recovery, with the staging store or the completion queue made smaller
 
-# make whitebox-overflow         a store overflow and a queue overflow run on the present RTL, each of
-#                                which must recover
-# make whitebox-overflow-before  the same runs on the RTL before the recovery, each of which must fail
-# make whitebox-overflow-any     a store of 18 entries, which needs more than the three lost entries, on
-#                                the present RTL: a listed miss, see tests/README.rst
+# make whitebox-overflow           every overflow run on the present RTL, each word judged against the
+#                                  interface specification's overflow table
+# make whitebox-overflow-release   the same runs on the RTL of release 1.0
+# make whitebox-overflow-before    the store and queue runs on the RTL before the recovery, each of which
+#                                  must fail
+# make whitebox-overflow-any       the store of 18 entries alone, which needs more than the three lost entries
+# make whitebox-overflow-selftest  each word check on a bad input, each of which must fail
+# make whitebox-overflow-race      the same_keys run on an RTL copy without the sweep race fix: a listed miss
 
 OVERFLOW_DIR ?= build/whitebox_overflow
 OVERFLOW_CASES := store_fill,basic
-OVERFLOW_RUNS := store queue
+OVERFLOW_RUNS := store queue store18 store12 store6 store_queue reset same_keys
+OVERFLOW_BUILDS := store queue store18 store12 store6 store_queue
+
+# Block parameters of each build
 OVERFLOW_PARAMETERS_store := .STORE_BANK_ENTRIES(7)
 OVERFLOW_PARAMETERS_queue := .STORE_COMPLETIONS(1)
+OVERFLOW_PARAMETERS_store18 := .STORE_BANK_ENTRIES(6)
+OVERFLOW_PARAMETERS_store12 := .STORE_BANK_ENTRIES(4)
+OVERFLOW_PARAMETERS_store6 := .STORE_BANK_ENTRIES(2)
+OVERFLOW_PARAMETERS_store_queue := .STORE_BANK_ENTRIES(6), .STORE_COMPLETIONS(1)
 OVERFLOW_LOCALPARAM_store := BANK_ENTRIES = 7
 OVERFLOW_LOCALPARAM_queue := COMPLETIONS = 1
-OVERFLOW_PARAMETERS_store18 := .STORE_BANK_ENTRIES(6)
+
+# Build, bench test, cases and checker options of each run, where they differ from the store_fill run
+OVERFLOW_BUILD_reset := store18
+OVERFLOW_TEST_reset := resets
+OVERFLOW_CASES_reset := overflow_reset,basic
+OVERFLOW_OPTIONS_reset := --reset
+OVERFLOW_BUILD_same_keys := store18
+OVERFLOW_CASES_same_keys := overflow_keys,basic
+OVERFLOW_OPTIONS_same_keys := --same-keys
+
 OVERFLOW_BEFORE ?= dd5a23f
-OVERFLOW_WATCHDOG_US ?= 200
-OVERFLOW_SECONDS ?= 600
+OVERFLOW_RELEASE ?= ee5e53a
+OVERFLOW_WATCHDOG_US ?= 400
+OVERFLOW_SECONDS ?= 300
 OVERFLOW_PROBE := tests/whitebox/overflow_probe.sv
+OVERFLOW_TRACE := tests/whitebox/overflow_trace.sv
 comma := ,
 
-.PHONY: whitebox-overflow whitebox-overflow-before whitebox-overflow-any
+overflow_build = $(or $(OVERFLOW_BUILD_$(1)),$(1))
+overflow_test = $(or $(OVERFLOW_TEST_$(1)),schemes)
+overflow_cases = $(or $(OVERFLOW_CASES_$(1)),$(OVERFLOW_CASES))
 
-# Bench copies whose block has the smaller store or queue
+.PHONY: whitebox-overflow whitebox-overflow-release whitebox-overflow-before whitebox-overflow-any \
+  whitebox-overflow-selftest whitebox-overflow-race
+
+# Bench copies whose block has the smaller store or queue. The bench stops a run after 200 errors, and a
+# small store makes more words of the overflowing slot differ than that, so the copies run to the end.
 $(OVERFLOW_DIR)/tb_%.sv: $(SIM_BENCH)
 	@mkdir -p $(OVERFLOW_DIR)
-	sed 's/^  hoorn_dmp dut (/  hoorn_dmp #($(OVERFLOW_PARAMETERS_$*)) dut (/' $(SIM_BENCH) > $@
+	sed 's/^  hoorn_dmp dut (/  hoorn_dmp #($(OVERFLOW_PARAMETERS_$*)) dut (/; s/if (errors >= 200)/if (errors >= 1000000)/' \
+	  $(SIM_BENCH) > $@
 	@grep -qF "$(OVERFLOW_PARAMETERS_$*)" $@ || { echo "no dut instance found in $(SIM_BENCH)"; rm -f $@; exit 1; }
+	@grep -qF "if (errors >= 1000000)" $@ || { echo "no error limit found in $(SIM_BENCH)"; rm -f $@; exit 1; }
 
-$(OVERFLOW_DIR)/%/Vtb: $(OVERFLOW_DIR)/tb_%.sv $(SIM_RTL) $(SIM_MODELS) $(OVERFLOW_PROBE)
+$(OVERFLOW_DIR)/%/Vtb: $(OVERFLOW_DIR)/tb_%.sv $(SIM_RTL) $(SIM_MODELS) $(OVERFLOW_PROBE) $(OVERFLOW_TRACE)
 	@echo "whitebox-overflow: building the $* run"
-	verilator $(WHITEBOX_FLAGS) --top-module $(SIM_TOP) --Mdir $(OVERFLOW_DIR)/$* -o Vtb $(SIM_MODELS) $(SIM_RTL) $(OVERFLOW_PROBE) $< \
-	  > $(OVERFLOW_DIR)/$*.build.log 2>&1 || { grep %Error $(OVERFLOW_DIR)/$*.build.log | head; exit 1; }
+	verilator $(WHITEBOX_FLAGS) --top-module $(SIM_TOP) --Mdir $(OVERFLOW_DIR)/$* -o Vtb $(SIM_MODELS) $(SIM_RTL) \
+	  $(OVERFLOW_PROBE) $(OVERFLOW_TRACE) $< > $(OVERFLOW_DIR)/$*.build.log 2>&1 \
+	  || { grep %Error $(OVERFLOW_DIR)/$*.build.log | head; exit 1; }
 	@find $(OVERFLOW_DIR)/$* -type f ! -name Vtb -delete
 
-# The RTL before the recovery has the sizes as local parameters, so its copy is edited instead
+# A copy of the RTL of release 1.0, which has the sizes as top-level parameters too
+$(OVERFLOW_DIR)/release/rtl.stamp:
+	@rm -rf $(OVERFLOW_DIR)/release/rtl && mkdir -p $(OVERFLOW_DIR)/release/rtl
+	for file in $(SIM_RTL); do git show $(OVERFLOW_RELEASE):$$file > $(OVERFLOW_DIR)/release/$$file || exit 1; done
+	@touch $@
+
+$(OVERFLOW_DIR)/release/%/Vtb: $(OVERFLOW_DIR)/tb_%.sv $(OVERFLOW_DIR)/release/rtl.stamp $(SIM_MODELS) $(OVERFLOW_PROBE) \
+  $(OVERFLOW_TRACE)
+	@echo "whitebox-overflow: building the $* run on the RTL of $(OVERFLOW_RELEASE)"
+	verilator $(WHITEBOX_FLAGS) --top-module $(SIM_TOP) --Mdir $(OVERFLOW_DIR)/release/$* -o Vtb $(SIM_MODELS) \
+	  $(addprefix $(OVERFLOW_DIR)/release/,$(SIM_RTL)) $(OVERFLOW_PROBE) $(OVERFLOW_TRACE) $< \
+	  > $(OVERFLOW_DIR)/release/$*.build.log 2>&1 || { grep %Error $(OVERFLOW_DIR)/release/$*.build.log | head; exit 1; }
+	@find $(OVERFLOW_DIR)/release/$* -type f ! -name Vtb -delete
+
+# The RTL before the recovery has the sizes as local parameters, so its copy is edited instead. It has none of the
+# signals that the trace follows, so its runs are judged without the word checks.
 $(OVERFLOW_DIR)/before_%/Vtb: $(SIM_BENCH) $(SIM_MODELS) $(OVERFLOW_PROBE)
 	@echo "whitebox-overflow: building the $* run on the RTL of $(OVERFLOW_BEFORE)"
 	@rm -rf $(OVERFLOW_DIR)/before_$* && mkdir -p $(OVERFLOW_DIR)/before_$*/rtl
@@ -49,25 +94,40 @@ $(OVERFLOW_DIR)/before_%/Vtb: $(SIM_BENCH) $(SIM_MODELS) $(OVERFLOW_PROBE)
 	@find $(OVERFLOW_DIR)/before_$*/obj -type f ! -name Vtb -delete
 	@mv $(OVERFLOW_DIR)/before_$*/obj/Vtb $@
 
-# Run one binary with a hard time limit and judge its log: $(1) binary, $(2) log, $(3) run name
-OVERFLOW_RUN = echo "whitebox-overflow: running $(3), cases $(OVERFLOW_CASES)"; \
-  timeout $(OVERFLOW_SECONDS) $(1) +test=schemes +cases=$(OVERFLOW_CASES) +period_ns=$(SIM_PERIOD) \
+# Run one binary with a hard time limit and judge its log: $(1) binary, $(2) log, $(3) run name, $(4) bench test,
+# $(5) cases, $(6) checker options
+OVERFLOW_RUN = echo "whitebox-overflow: running $(3), test $(4), cases $(5)"; \
+  timeout $(OVERFLOW_SECONDS) $(1) +test=$(4) +cases=$(5) +period_ns=$(SIM_PERIOD) \
     +watchdog_us=$(OVERFLOW_WATCHDOG_US) +verilator+error+limit+1000000 > $(2) 2>&1 < /dev/null; \
   [ $$? -eq 124 ] && echo "watchdog: no end after $(OVERFLOW_SECONDS) s" >> $(2); \
-  python3 tests/whitebox/overflow_check.py $(2) $(3) $(word 1,$(subst $(comma), ,$(OVERFLOW_CASES))) \
-    $(word 2,$(subst $(comma), ,$(OVERFLOW_CASES)))
+  python3 tests/whitebox/overflow_check.py $(2) $(3) $(subst $(comma), ,$(5)) $(6)
 
-whitebox-overflow: $(foreach run,$(OVERFLOW_RUNS),$(OVERFLOW_DIR)/$(run)/Vtb)
-	@failed=0; \
-	for run in $(OVERFLOW_RUNS); do \
-	  $(call OVERFLOW_RUN,$(OVERFLOW_DIR)/$$run/Vtb,$(OVERFLOW_DIR)/$$run.log,$$run) || failed=$$((failed + 1)); \
-	done; \
+# Judge every run of a list on one RTL: $(1) binary folder prefix, $(2) log prefix, $(3) runs
+OVERFLOW_ALL = failed=0; \
+  $(foreach run,$(3),$(call OVERFLOW_RUN,$(1)$(call overflow_build,$(run))/Vtb,$(2)$(run).log,$(run),$(call \
+    overflow_test,$(run)),$(call overflow_cases,$(run)),$(OVERFLOW_OPTIONS_$(run))) || failed=$$((failed + 1));)
+
+whitebox-overflow: $(foreach build,$(OVERFLOW_BUILDS),$(OVERFLOW_DIR)/$(build)/Vtb)
+	@$(call OVERFLOW_ALL,$(OVERFLOW_DIR)/,$(OVERFLOW_DIR)/,$(OVERFLOW_RUNS)) \
 	if [ $$failed -eq 0 ]; then echo "whitebox-overflow: PASS"; else echo "whitebox-overflow: FAIL ($$failed runs)"; exit 1; fi
 
-whitebox-overflow-before: $(foreach run,$(OVERFLOW_RUNS),$(OVERFLOW_DIR)/before_$(run)/Vtb)
+# Release 1.0 sent a word that found no lost entry at once, which the table's third row no longer allows, so every run
+# with such a word must fail there and the others must pass
+OVERFLOW_RELEASE_PASSES := store queue
+
+whitebox-overflow-release: $(foreach build,$(OVERFLOW_BUILDS),$(OVERFLOW_DIR)/release/$(build)/Vtb)
+	@bad=0; \
+	$(foreach run,$(OVERFLOW_RUNS),$(call OVERFLOW_RUN,$(OVERFLOW_DIR)/release/$(call overflow_build,$(run))/Vtb,$(OVERFLOW_DIR)/release/$(run).log,release_$(run),$(call \
+	  overflow_test,$(run)),$(call overflow_cases,$(run)),$(OVERFLOW_OPTIONS_$(run))) > $(OVERFLOW_DIR)/release/$(run).judged; \
+	  result=$$?; expect=$(if $(filter $(run),$(OVERFLOW_RELEASE_PASSES)),0,1); tail -1 $(OVERFLOW_DIR)/release/$(run).judged; \
+	  [ $$((result == 0)) -eq $$((expect == 0)) ] || { echo "  unexpected, see $(OVERFLOW_DIR)/release/$(run).judged"; bad=$$((bad + 1)); };) \
+	if [ $$bad -eq 0 ]; then echo "whitebox-overflow-release: $(OVERFLOW_RELEASE_PASSES) pass, every other run fails, as expected"; \
+	else echo "whitebox-overflow-release: $$bad runs with an unexpected result on the RTL of $(OVERFLOW_RELEASE)"; exit 1; fi
+
+whitebox-overflow-before: $(OVERFLOW_DIR)/before_store/Vtb $(OVERFLOW_DIR)/before_queue/Vtb
 	@passed=0; \
-	for run in $(OVERFLOW_RUNS); do \
-	  $(call OVERFLOW_RUN,$(OVERFLOW_DIR)/before_$$run/Vtb,$(OVERFLOW_DIR)/before_$$run.log,before_$$run) \
+	for run in store queue; do \
+	  $(call OVERFLOW_RUN,$(OVERFLOW_DIR)/before_$$run/Vtb,$(OVERFLOW_DIR)/before_$$run.log,before_$$run,schemes,$(OVERFLOW_CASES),--no-words) \
 	    && passed=$$((passed + 1)); \
 	done; \
 	if [ $$passed -eq 0 ]; then echo "whitebox-overflow-before: every run failed, as expected"; \
@@ -75,5 +135,89 @@ whitebox-overflow-before: $(foreach run,$(OVERFLOW_RUNS),$(OVERFLOW_DIR)/before_
 
 # More words wait with lost LLRs than there are lost entries
 whitebox-overflow-any: $(OVERFLOW_DIR)/store18/Vtb
-	@$(call OVERFLOW_RUN,$(OVERFLOW_DIR)/store18/Vtb,$(OVERFLOW_DIR)/store18.log,store18) \
+	@$(call OVERFLOW_RUN,$(OVERFLOW_DIR)/store18/Vtb,$(OVERFLOW_DIR)/store18.log,store18,schemes,$(OVERFLOW_CASES),) \
 	  && echo "whitebox-overflow-any: PASS" || { echo "whitebox-overflow-any: FAIL"; exit 1; }
+
+# Copies of the present RTL with a one-line fault in the staging store: lost entries that forget position 0, no lost
+# entry ever kept, no piece freed at a window end, and a new word that merges into a piece that the sweep frees
+OVERFLOW_FAULTS := lost_mask no_lost no_sweep sweep_race
+OVERFLOW_FAULT_lost_mask := s/(lost_offer\[c\]\[g\] ? channel_mask\[c\] : 16'h0)/(lost_offer[c][g] ? channel_mask[c] \& 16'hfffe : 16'h0)/
+OVERFLOW_FAULT_no_lost := s/keep_lost\[c\] = dropped\[c\]/keep_lost[c] = 1'b0 \& dropped[c]/
+OVERFLOW_FAULT_no_sweep := s/freed\[e\] = sweep/freed[e] = 1'b0 \& sweep/
+OVERFLOW_FAULT_sweep_race := s/unclaimed\[e\] \& ~freed\[e\] \&/unclaimed[e] \&/
+OVERFLOW_FAULT_BUILD_lost_mask := store
+OVERFLOW_FAULT_BUILD_no_lost := store
+OVERFLOW_FAULT_BUILD_no_sweep := store18
+OVERFLOW_FAULT_BUILD_sweep_race := store18
+
+define OVERFLOW_FAULT_RULE
+$(OVERFLOW_DIR)/fault_$(1)/Vtb: $(OVERFLOW_DIR)/tb_$(OVERFLOW_FAULT_BUILD_$(1)).sv $(SIM_RTL) $(SIM_MODELS) $(OVERFLOW_PROBE) $(OVERFLOW_TRACE)
+	@echo "whitebox-overflow: building the RTL copy with the fault $(1)"
+	@rm -rf $(OVERFLOW_DIR)/fault_$(1) && mkdir -p $(OVERFLOW_DIR)/fault_$(1)/rtl
+	cp $(SIM_RTL) $(OVERFLOW_DIR)/fault_$(1)/rtl/
+	sed -i "$(OVERFLOW_FAULT_$(1))" $(OVERFLOW_DIR)/fault_$(1)/rtl/dmp_staging_store.sv
+	@! cmp -s rtl/dmp_staging_store.sv $(OVERFLOW_DIR)/fault_$(1)/rtl/dmp_staging_store.sv \
+	  || { echo "the fault $(1) changed nothing"; exit 1; }
+	verilator $(WHITEBOX_FLAGS) --top-module $(SIM_TOP) --Mdir $(OVERFLOW_DIR)/fault_$(1)/obj -o Vtb $(SIM_MODELS) \
+	  $(addprefix $(OVERFLOW_DIR)/fault_$(1)/,$(SIM_RTL)) $(OVERFLOW_PROBE) $(OVERFLOW_TRACE) $$< \
+	  > $(OVERFLOW_DIR)/fault_$(1).build.log 2>&1 || { grep %Error $(OVERFLOW_DIR)/fault_$(1).build.log | head; exit 1; }
+	@find $(OVERFLOW_DIR)/fault_$(1)/obj -type f ! -name Vtb -delete
+	@mv $(OVERFLOW_DIR)/fault_$(1)/obj/Vtb $$@
+endef
+
+$(foreach fault,$(OVERFLOW_FAULTS),$(eval $(call OVERFLOW_FAULT_RULE,$(fault))))
+
+# Run a binary and keep its log: $(1) binary, $(2) log, $(3) bench test, $(4) cases
+OVERFLOW_SIM = timeout $(OVERFLOW_SECONDS) $(1) +test=$(3) +cases=$(4) +period_ns=$(SIM_PERIOD) +watchdog_us=$(OVERFLOW_WATCHDOG_US) \
+  +verilator+error+limit+1000000 > $(2) 2>&1 < /dev/null
+
+# Judge a log that must fail one verdict: $(1) log, $(2) checker arguments, $(3) text of the verdict
+OVERFLOW_EXPECT_FAIL = python3 tests/whitebox/overflow_check.py $(1) $(2) > $(1).judged; line=$$(grep -m 1 -F "$(3)" $(1).judged); \
+  echo "$${line:-no verdict with: $(3)}"; case "$$line" in *": FAIL") ;; *) echo "  expected FAIL, see $(1)"; bad=$$((bad + 1)) ;; esac
+
+OVERFLOW_SELF := $(OVERFLOW_DIR)/selftest
+
+whitebox-overflow-selftest: $(OVERFLOW_DIR)/store/Vtb $(foreach fault,lost_mask no_lost no_sweep,$(OVERFLOW_DIR)/fault_$(fault)/Vtb)
+	@bad=0; rm -rf $(OVERFLOW_SELF) && mkdir -p $(OVERFLOW_SELF); \
+	echo "whitebox-overflow-selftest: the store run on the present RTL, edited below"; \
+	$(call OVERFLOW_SIM,$(OVERFLOW_DIR)/store/Vtb,$(OVERFLOW_SELF)/store.log,schemes,$(OVERFLOW_CASES)); \
+	log=$(OVERFLOW_SELF)/store.log; \
+	data=$$(sed -n 's/^OVERFLOW word .* data=\([0-9a-f]*\)$$/\1/p' $$log | head -1); \
+	sed "s/data=$$data/data=ffffffffffffffffffffffffffffffff/" $$log > $(OVERFLOW_SELF)/word.log; \
+	$(call OVERFLOW_EXPECT_FAIL,$(OVERFLOW_SELF)/word.log,selftest store_fill basic,words as the overflow table allows); \
+	sed '0,/^OVERFLOW take /s/^\(OVERFLOW take .* words=\)\([0-9]*\)/\1999/' $$log > $(OVERFLOW_SELF)/take.log; \
+	$(call OVERFLOW_EXPECT_FAIL,$(OVERFLOW_SELF)/take.log,selftest store_fill basic,windows read); \
+	sed '0,/^OVERFLOW accept /s/^\(OVERFLOW accept .* carrier=\)[0-9]/\19/' $$log > $(OVERFLOW_SELF)/accept.log; \
+	$(call OVERFLOW_EXPECT_FAIL,$(OVERFLOW_SELF)/accept.log,selftest store_fill basic,accepted as the model plans them); \
+	sed '0,/^OVERFLOW drop /s/ data=[0-9a-f]*/ data=ffffffffffffffffffffffffffffffff/' $$log > $(OVERFLOW_SELF)/drop.log; \
+	$(call OVERFLOW_EXPECT_FAIL,$(OVERFLOW_SELF)/drop.log,selftest store_fill basic,dropped LLRs equal to the model's); \
+	sed '0,/^OVERFLOW read /{/^OVERFLOW read /d}' $$log > $(OVERFLOW_SELF)/read.log; \
+	$(call OVERFLOW_EXPECT_FAIL,$(OVERFLOW_SELF)/read.log,selftest store_fill basic,words as the overflow table allows); \
+	sed 's/^\([0-9]*\) errors at /1\1 errors at /' $$log > $(OVERFLOW_SELF)/errors.log; \
+	$(call OVERFLOW_EXPECT_FAIL,$(OVERFLOW_SELF)/errors.log,selftest store_fill basic,testbench errors); \
+	$(call OVERFLOW_SIM,$(OVERFLOW_DIR)/store/Vtb,$(OVERFLOW_SELF)/keys.log,schemes,overflow_keys$(comma)basic); \
+	data=$$(sed -n 's/^OVERFLOW word .* data=\([0-9a-f]*\)$$/\1/p' $(OVERFLOW_SELF)/keys.log | sed -n 594p); \
+	sed "s/data=$$data/data=ffffffffffffffffffffffffffffffff/" $(OVERFLOW_SELF)/keys.log > $(OVERFLOW_SELF)/later.log; \
+	$(call OVERFLOW_EXPECT_FAIL,$(OVERFLOW_SELF)/later.log,selftest overflow_keys basic,words of slots after); \
+	echo "whitebox-overflow-selftest: runs that miss what they are for"; \
+	$(call OVERFLOW_SIM,$(OVERFLOW_DIR)/store/Vtb,$(OVERFLOW_SELF)/clean.log,resets,basic$(comma)basic); \
+	$(call OVERFLOW_EXPECT_FAIL,$(OVERFLOW_SELF)/clean.log,selftest basic basic --reset,dropped writes and spilled completions seen); \
+	$(call OVERFLOW_EXPECT_FAIL,$(OVERFLOW_SELF)/clean.log,selftest basic basic --reset,core reset inside a slot); \
+	$(call OVERFLOW_SIM,$(OVERFLOW_DIR)/store/Vtb,$(OVERFLOW_SELF)/one_slot.log,schemes,overflow_reset$(comma)basic); \
+	$(call OVERFLOW_EXPECT_FAIL,$(OVERFLOW_SELF)/one_slot.log,selftest overflow_reset basic --same-keys,the next slot has the keys); \
+	echo "whitebox-overflow-selftest: RTL copies with a fault"; \
+	$(call OVERFLOW_SIM,$(OVERFLOW_DIR)/fault_lost_mask/Vtb,$(OVERFLOW_SELF)/lost_mask.log,schemes,$(OVERFLOW_CASES)); \
+	$(call OVERFLOW_EXPECT_FAIL,$(OVERFLOW_SELF)/lost_mask.log,fault_lost_mask store_fill basic,words as the overflow table allows); \
+	$(call OVERFLOW_SIM,$(OVERFLOW_DIR)/fault_no_lost/Vtb,$(OVERFLOW_SELF)/no_lost.log,schemes,$(OVERFLOW_CASES)); \
+	$(call OVERFLOW_EXPECT_FAIL,$(OVERFLOW_SELF)/no_lost.log,fault_no_lost store_fill basic,words as the overflow table allows); \
+	$(call OVERFLOW_SIM,$(OVERFLOW_DIR)/fault_no_sweep/Vtb,$(OVERFLOW_SELF)/no_sweep.log,schemes,overflow_keys$(comma)basic); \
+	$(call OVERFLOW_EXPECT_FAIL,$(OVERFLOW_SELF)/no_sweep.log,fault_no_sweep overflow_keys basic --same-keys,words as the overflow table allows); \
+	echo "whitebox-overflow-selftest: $$bad checks did not fail on a bad input"; [ $$bad -eq 0 ]
+
+# The sweep race of the design review (finding V1) in the same_keys run: a listed miss, because no overflow run meets
+# the race, which the unit bench of tests/whitebox/overflow_faults.sh covers
+whitebox-overflow-race: $(OVERFLOW_DIR)/fault_sweep_race/Vtb
+	@bad=0; mkdir -p $(OVERFLOW_SELF); \
+	$(call OVERFLOW_SIM,$(OVERFLOW_DIR)/fault_sweep_race/Vtb,$(OVERFLOW_SELF)/sweep_race.log,schemes,overflow_keys$(comma)basic); \
+	$(call OVERFLOW_EXPECT_FAIL,$(OVERFLOW_SELF)/sweep_race.log,fault_sweep_race overflow_keys basic --same-keys,words as the overflow table allows); \
+	[ $$bad -eq 0 ] || { echo "whitebox-overflow-race: the sweep race was not found"; exit 1; }

@@ -1,14 +1,24 @@
 #!/usr/bin/env python3
 """Judge a testbench log of a soft-bit overflow run."""
 
+import argparse
+import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import overflow_words  # noqa: E402
+
 # the store's and the queue's own overflow assertions are expected here, every other one is a fault
-EXPECTED_ASSERTIONS = ("staging store overflow", "completion queue overflow")
+EXPECTED_ASSERTIONS = ("staging store overflow", "completion queue overflow",
+                       "pieces of a word with lost LLRs freed at its window end",
+                       "open word with lost LLRs completed at its window end",
+                       "completed without all its words")
 
 
-def judge(log_path, run, overflow_case, next_case):
+def judge(log_path, run, overflow_case, next_case, words=True, reset=False, same_keys=False,
+          cases=overflow_words.CASES):
     try:
         text = open(log_path).read()
     except OSError as error:
@@ -25,7 +35,8 @@ def judge(log_path, run, overflow_case, next_case):
               for m in re.finditer(r"^case (\w+): \d+ slots, .*?, (\d+) words, status", text, re.M)}
     done = {m.group(1): (int(m.group(2)), int(m.group(3)))
             for m in re.finditer(r"^case (\w+): \d+ beats, .*?, (\d+) words, (\d+) mismatches", text, re.M)}
-    hang = re.search(r"watchdog|stalled for|stopped at beat", text)
+    # a case that a core reset of the resets test cuts stops without a hang
+    hang = re.search(r"watchdog|stalled for" if reset else r"watchdog|stalled for|stopped at beat", text)
     if hang:
         print(f"WHITEBOX overflow {run}: hang seen: {hang.group(0)}")
 
@@ -66,14 +77,27 @@ def judge(log_path, run, overflow_case, next_case):
         print(f"  {line}")
     verdict(f"other assertion messages: {len(others)}", not others)
 
+    # every word against the overflow table
+    if words:
+        verdicts.append(overflow_words.judge(log_path, run, cases, reset, same_keys))
+    else:
+        print(f"WHITEBOX overflow {run}: words not judged one by one, the RTL has no trace signals")
+
     passed = bool(verdicts) and all(verdicts)
     print(f"WHITEBOX overflow {run}: {'PASS' if passed else 'FAIL'}")
     return passed
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 5:
-        print("usage: overflow_check.py LOG RUN OVERFLOW_CASE NEXT_CASE")
-        print("WHITEBOX overflow: FAIL")
-        sys.exit(2)
-    sys.exit(0 if judge(*sys.argv[1:]) else 1)
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("log")
+    parser.add_argument("run")
+    parser.add_argument("overflow_case")
+    parser.add_argument("next_case")
+    parser.add_argument("--no-words", action="store_true", help="judge the counts and STATUS only")
+    parser.add_argument("--reset", action="store_true", help="expect a core reset inside a slot with losses")
+    parser.add_argument("--same-keys", action="store_true", help="expect a next slot with the same word keys")
+    parser.add_argument("--cases", default=overflow_words.CASES, help="folder of the expected words")
+    args = parser.parse_args()
+    sys.exit(0 if judge(args.log, args.run, args.overflow_case, args.next_case, not args.no_words, args.reset,
+                        args.same_keys, args.cases) else 1)
