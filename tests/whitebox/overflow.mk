@@ -1,15 +1,22 @@
 # Soft-bit overflow recovery, with the staging store or the completion queue made smaller
 
-# make whitebox-overflow           every overflow run on the present RTL, each word judged against the
-#                                  interface specification's overflow table
+# make whitebox-overflow           every overflow run on the RTL with the overflow patch of eco/, each word
+#                                  judged against the interface specification's overflow table
 # make whitebox-overflow-release   the same runs on the RTL of release 1.0
 # make whitebox-overflow-before    the store and queue runs on the RTL before the recovery, each of which
 #                                  must fail
-# make whitebox-overflow-any       the store of 18 entries alone, which needs more than the three lost entries
+# make whitebox-overflow-any       the store of 18 entries, which needs more than the three lost entries: it
+#                                  must fail on the RTL of release 1.0 and pass with the patch
+# make whitebox-overflow-faults    the unit benches of the sweep race and the end word, with the patch
 # make whitebox-overflow-selftest  each word check on a bad input, each of which must fail
 # make whitebox-overflow-race      the same_keys run on an RTL copy without the sweep race fix: a listed miss
 
 OVERFLOW_DIR ?= build/whitebox_overflow
+
+# The patched copy of the RTL that flow/functional_eco.mk makes from rtl/ and eco/
+OVERFLOW_RTL_ROOT := build/eco/src
+OVERFLOW_RTL := $(addprefix $(OVERFLOW_RTL_ROOT)/,$(SIM_RTL))
+$(OVERFLOW_RTL): build/eco/design.json ;
 OVERFLOW_CASES := store_fill,basic
 OVERFLOW_RUNS := store queue store18 store12 store6 store_queue reset same_keys
 OVERFLOW_BUILDS := store queue store18 store12 store6 store_queue
@@ -46,7 +53,7 @@ overflow_test = $(or $(OVERFLOW_TEST_$(1)),schemes)
 overflow_cases = $(or $(OVERFLOW_CASES_$(1)),$(OVERFLOW_CASES))
 
 .PHONY: whitebox-overflow whitebox-overflow-release whitebox-overflow-before whitebox-overflow-any \
-  whitebox-overflow-selftest whitebox-overflow-race
+  whitebox-overflow-selftest whitebox-overflow-race whitebox-overflow-faults
 
 # Bench copies whose block has the smaller store or queue. The bench stops a run after 200 errors, and a
 # small store makes more words of the overflowing slot differ than that, so the copies run to the end.
@@ -57,9 +64,9 @@ $(OVERFLOW_DIR)/tb_%.sv: $(SIM_BENCH)
 	@grep -qF "$(OVERFLOW_PARAMETERS_$*)" $@ || { echo "no dut instance found in $(SIM_BENCH)"; rm -f $@; exit 1; }
 	@grep -qF "if (errors >= 1000000)" $@ || { echo "no error limit found in $(SIM_BENCH)"; rm -f $@; exit 1; }
 
-$(OVERFLOW_DIR)/%/Vtb: $(OVERFLOW_DIR)/tb_%.sv $(SIM_RTL) $(SIM_MODELS) $(OVERFLOW_PROBE) $(OVERFLOW_TRACE)
-	@echo "whitebox-overflow: building the $* run"
-	verilator $(WHITEBOX_FLAGS) --top-module $(SIM_TOP) --Mdir $(OVERFLOW_DIR)/$* -o Vtb $(SIM_MODELS) $(SIM_RTL) \
+$(OVERFLOW_DIR)/%/Vtb: $(OVERFLOW_DIR)/tb_%.sv $(OVERFLOW_RTL) $(SIM_MODELS) $(OVERFLOW_PROBE) $(OVERFLOW_TRACE)
+	@echo "whitebox-overflow: building the $* run on the patched RTL"
+	verilator $(WHITEBOX_FLAGS) --top-module $(SIM_TOP) --Mdir $(OVERFLOW_DIR)/$* -o Vtb $(SIM_MODELS) $(OVERFLOW_RTL) \
 	  $(OVERFLOW_PROBE) $(OVERFLOW_TRACE) $< > $(OVERFLOW_DIR)/$*.build.log 2>&1 \
 	  || { grep %Error $(OVERFLOW_DIR)/$*.build.log | head; exit 1; }
 	@find $(OVERFLOW_DIR)/$* -type f ! -name Vtb -delete
@@ -133,10 +140,19 @@ whitebox-overflow-before: $(OVERFLOW_DIR)/before_store/Vtb $(OVERFLOW_DIR)/befor
 	if [ $$passed -eq 0 ]; then echo "whitebox-overflow-before: every run failed, as expected"; \
 	else echo "whitebox-overflow-before: $$passed runs passed on the RTL before the recovery"; exit 1; fi
 
-# More words wait with lost LLRs than there are lost entries
-whitebox-overflow-any: $(OVERFLOW_DIR)/store18/Vtb
-	@$(call OVERFLOW_RUN,$(OVERFLOW_DIR)/store18/Vtb,$(OVERFLOW_DIR)/store18.log,store18,schemes,$(OVERFLOW_CASES),) \
-	  && echo "whitebox-overflow-any: PASS" || { echo "whitebox-overflow-any: FAIL"; exit 1; }
+# More words wait with lost LLRs than there are lost entries: release 1.0 fails, the patched RTL passes
+whitebox-overflow-any: $(OVERFLOW_DIR)/release/store18/Vtb $(OVERFLOW_DIR)/store18/Vtb
+	@$(call OVERFLOW_RUN,$(OVERFLOW_DIR)/release/store18/Vtb,$(OVERFLOW_DIR)/release/store18.log,release_store18,schemes,$(OVERFLOW_CASES),) \
+	  > $(OVERFLOW_DIR)/release/store18.judged && released=pass || released=fail; \
+	tail -1 $(OVERFLOW_DIR)/release/store18.judged; \
+	$(call OVERFLOW_RUN,$(OVERFLOW_DIR)/store18/Vtb,$(OVERFLOW_DIR)/store18.log,store18,schemes,$(OVERFLOW_CASES),) \
+	  && patched=pass || patched=fail; \
+	if [ $$released = fail ] && [ $$patched = pass ]; then \
+	  echo "whitebox-overflow-any: fails on the RTL of $(OVERFLOW_RELEASE) and passes with the patch, as expected"; \
+	else echo "whitebox-overflow-any: FAIL ($$released on the RTL of $(OVERFLOW_RELEASE), $$patched with the patch)"; exit 1; fi
+
+whitebox-overflow-faults: $(OVERFLOW_RTL)
+	OVERFLOW_RTL_DIR=$(OVERFLOW_RTL_ROOT)/rtl sh tests/whitebox/overflow_faults.sh
 
 # Copies of the present RTL with a one-line fault in the staging store: lost entries that forget position 0, no lost
 # entry ever kept, no piece freed at a window end, and a new word that merges into a piece that the sweep frees
@@ -151,12 +167,12 @@ OVERFLOW_FAULT_BUILD_no_sweep := store18
 OVERFLOW_FAULT_BUILD_sweep_race := store18
 
 define OVERFLOW_FAULT_RULE
-$(OVERFLOW_DIR)/fault_$(1)/Vtb: $(OVERFLOW_DIR)/tb_$(OVERFLOW_FAULT_BUILD_$(1)).sv $(SIM_RTL) $(SIM_MODELS) $(OVERFLOW_PROBE) $(OVERFLOW_TRACE)
-	@echo "whitebox-overflow: building the RTL copy with the fault $(1)"
+$(OVERFLOW_DIR)/fault_$(1)/Vtb: $(OVERFLOW_DIR)/tb_$(OVERFLOW_FAULT_BUILD_$(1)).sv $(OVERFLOW_RTL) $(SIM_MODELS) $(OVERFLOW_PROBE) $(OVERFLOW_TRACE)
+	@echo "whitebox-overflow: building the patched RTL copy with the fault $(1)"
 	@rm -rf $(OVERFLOW_DIR)/fault_$(1) && mkdir -p $(OVERFLOW_DIR)/fault_$(1)/rtl
-	cp $(SIM_RTL) $(OVERFLOW_DIR)/fault_$(1)/rtl/
+	cp $(OVERFLOW_RTL) $(OVERFLOW_DIR)/fault_$(1)/rtl/
 	sed -i "$(OVERFLOW_FAULT_$(1))" $(OVERFLOW_DIR)/fault_$(1)/rtl/dmp_staging_store.sv
-	@! cmp -s rtl/dmp_staging_store.sv $(OVERFLOW_DIR)/fault_$(1)/rtl/dmp_staging_store.sv \
+	@! cmp -s $(OVERFLOW_RTL_ROOT)/rtl/dmp_staging_store.sv $(OVERFLOW_DIR)/fault_$(1)/rtl/dmp_staging_store.sv \
 	  || { echo "the fault $(1) changed nothing"; exit 1; }
 	verilator $(WHITEBOX_FLAGS) --top-module $(SIM_TOP) --Mdir $(OVERFLOW_DIR)/fault_$(1)/obj -o Vtb $(SIM_MODELS) \
 	  $(addprefix $(OVERFLOW_DIR)/fault_$(1)/,$(SIM_RTL)) $(OVERFLOW_PROBE) $(OVERFLOW_TRACE) $$< \

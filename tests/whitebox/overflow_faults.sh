@@ -5,7 +5,10 @@ set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/overflow_faults
 mkdir -p "$out"
-sources="$root/rtl/dmp_pkg.sv $root/rtl/dmp_clock_gate.sv $root/models/ICGx1_ASAP7_75t_R.v $root/rtl/dmp_staging_store.sv"
+rtl=${OVERFLOW_RTL_DIR:-$root/rtl}
+[ -f "$rtl/dmp_staging_store.sv" ] || { echo "overflow-faults: no staging store in $rtl"; exit 1; }
+echo "overflow-faults: RTL from $rtl"
+sources="$rtl/dmp_pkg.sv $rtl/dmp_clock_gate.sv $root/models/ICGx1_ASAP7_75t_R.v $rtl/dmp_staging_store.sv"
 failed=0
 
 # build and run each bench
