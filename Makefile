@@ -201,14 +201,15 @@ routed-picture: $(FLOW_DIR)/5_2_route.odb
 	convert $(FLOW_DIR)/routed.png -resize 1000x -colors 64 $(ROUTED_PICTURE)
 	@ls -l $(ROUTED_PICTURE)
 
-# Full sign-off of the finished block, both modes and every corner, then the project's own checks; both run, and
-# the target fails if either fails
+# Full sign-off of the finished block, both modes and every corner, then the project's own checks, then the same
+# for the functional ECO of the block; all run, and the target fails if any fails
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-sim xstate xstate-netlist slvt-final floorplan-final whitebox views-check regfile-ports
 signoff: $(GDS) $(SYNTH_NETLIST)
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # Checks that the sign-off command does not make: scan shift, four-state reset, SLVT share, outline, utilisation,
@@ -232,3 +233,6 @@ floorplan-final: $(FLOW_DIR)/6_1_finish.odb
 include flow/views.mk
 include flow/figures.mk
 include scripts/regfile.mk
+
+# Functional ECO of the released layout, with its own sign-off
+include flow/functional_eco.mk
