@@ -73,10 +73,11 @@ ECO_NETS_LIST := $(ECO_FLOW_DIR)/7_1_patch_nets.txt
 ECO_SCAN_CHAINS := $(FLOW_DIR)/scan_chains.txt
 ECO_PLACE_DENSITY := 0.8
 
-# Repair of the patch: the release's margins, and more rounds than the release's post-route repair, since the
-# patch starts far from closure
+# Repair of the patch in more rounds than the release's post-route repair, since the patch starts far from
+# closure. Hold is repaired to 8 ps, because the scan paths into new flops are short: at a margin of 0 one of them
+# met hold at FF by 0.3 ps on the router's parasitics and by 0.08 ps at sign-off.
 FUNCTIONAL_ECO_SETUP_MARGIN := 0
-FUNCTIONAL_ECO_HOLD_MARGIN := 0
+FUNCTIONAL_ECO_HOLD_MARGIN := 8
 FUNCTIONAL_ECO_ROUNDS := 5
 FUNCTIONAL_ECO_VARIABLES := TYPICAL_LIB_FILES FAST_LIB_FILES FUNCTIONAL_ECO_SETUP_MARGIN FUNCTIONAL_ECO_HOLD_MARGIN \
   FUNCTIONAL_ECO_ROUNDS ECO_REPAIR_OPTIONS ECO_HOLD_OPTIONS

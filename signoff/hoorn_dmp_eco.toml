@@ -1,0 +1,110 @@
+# Hoorn-DMP functional ECO sign-off configuration
+include = ["signoff/hoorn_dmp.limits.toml", "signoff/hoorn_dmp_eco.frozen.toml"]
+design = "build/eco/design.json"
+patience = 3
+
+[files]
+synth = "build/eco/1_synth.v"
+def = "build/eco/flow/7_4_finish.def"
+gds = "build/eco/flow/hoorn_dmp.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are inserted after the floorplan"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch on cfg_clk between the register port's flops and the core's flops in their shared scan chain, so that the chain shifts across the two clock trees"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.u_regport.port_request", "u_config.u_registers.core_ack", "u_config.u_registers.core_blocked", "u_config.u_registers.core_refuse", "u_port_reset_sync.stage2"]
+modes = ["func"]
+reason = "request, acknowledge, the core's blocked and refuse flags and the port domain's reset state each pass a two-flop synchroniser in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.u_regport.port_address", "u_config.u_regport.port_write", "u_config.u_regport.port_wdata", "u_config.u_registers.core_rdata"]
+modes = ["func"]
+reason = "address, write flag and write data are held while the synchronised request is high; read data are held while the synchronised acknowledge is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_port_reset_sync.stage1", "u_port_reset_sync.stage2"]
+modes = ["func"]
+reason = "each reset asserts asynchronously into its reset synchroniser and is released after two edges of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "the synchroniser's asynchronous set passes the assertion on to the synchronous resets of its domain, which see it for at least two clock edges; the release reaches them only through the synchroniser"
+
+[power]
+workload = "test=workload,cases=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# Ports that the specification gives no budget: scan, clocks and resets in func, and every port in shift, where the
+# tester drives them. They take the tightest stream budget in func and 2 ns at the 5 ns shift clock.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# The released layout of release 1.0. The ECO keeps its ports, pins and outline, its supply straps on M8 and M9,
+# and the place of every cell that it does not touch. The cells that it removes, moves after a new size or adds
+# to the clock tree are listed in the generated file that the include names, each group with its reason.
+[frozen]
+start = "build/flow/6_1_finish.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M8", "M9"]
+reason = "a functional ECO on the signed-off layout of release 1.0: the patch removes dead gates and adds flops, and its repair resizes cells"
+
+# Size of the ECO, from the overflow patch: 2,389 cells added and 299 removed by the netlist ECO, and the repair
+# stages' buffers and sizes on top. A run that rebuilt the block would add, remove and reroute about 78,000.
+[[goal]]
+figure = "cells_added"
+min = 2000
+max = 3000
+
+[[goal]]
+figure = "cells_removed"
+min = 250
+max = 400
+
+[[goal]]
+figure = "nets_rerouted"
+min = 5000
+max = 8500
