@@ -130,3 +130,14 @@ SRAMs (7,022.4 um2). The record of each run is beside this file.
      - 74,022
      - 12,197
      - 11_release.rst
+   * - functional ECO of the overflow recovery (release 1.1)
+     - ad1c53b, on the build of release 1.0
+     - make eco-signoff: SIGNOFF PASS and the ECO's own checks
+     - 10.3 (sign-off, func)
+     - 0
+     - 8.8 (func and shift, FF)
+     - n/a (incremental routes)
+     - 0 (router), 0 (DRC)
+     - 76,142
+     - 12,464
+     - 12_functional_eco.rst
