@@ -254,46 +254,45 @@ Functional change on the released layout
 
 The released layout is the one that ``make`` builds from the frozen RTL, constraints and flow scripts. You
 keep all three as they are, so that the release can always be rebuilt, and you make a functional change as
-an ECO on top of it. The change lives in a folder ``eco/`` of its own. It holds the RTL change as a patch that
-make applies to a copy of the RTL, any test that the change needs, the script that edits the released
-database and a sign-off configuration of its own.
+an ECO on top of it. The RTL change, and any test change, is a patch in ``eco/`` that make applies to a copy
+in ``build/eco/src``. The ECO has its own stages and its own sign-off configuration,
+``signoff/hoorn_dmp_eco.toml``, and ``make signoff`` signs it after the release.
 
-A metal-only change leaves the base layers alone. Every cell of the released layout keeps its master, place
-and orientation, fill and taps included, and only wires and vias change. The released layout holds no spare
-cells, so such a change can only rewire cells that are already there, for example to swap two inputs, tie an
-input off or reuse a gate that the change leaves without a load. A change that needs new gates needs spare
-cells, which only a new placement can add (placed after global placement, inputs tied and kept from repair),
-and is then no longer metal-only.
+===============================  ===================================================================
+Command                          Result
+===============================  ===================================================================
+``make eco-synth``               the patched copy, synthesised with the release's script and settings
+``make eco-diff``                the netlist edits in ``build/eco/changes.txt``, figures in ``patch.json``
+``make eco-apply``               ``7_1_patch``: the edits on ``6_1_finish.odb``, placed, stitched, routed
+``make eco-repair``              ``7_2_repair`` and the release's post-route repair as ``7_3_eco``
+``make eco-finish``              ``7_4_finish`` with fill, and the GDS
+``make eco-frozen``              the changed cells for the frozen table, from both final DEFs
+``make eco-signoff``             the ECO's sign-off, then its own checks (scan, four-state, SLVT,
+                                 floorplan, register-file ports)
+===============================  ===================================================================
 
-You make the change in these steps.
+The netlist ECO (``scripts/netlist_eco.py``) compares the patched synthesis with the released netlist
+endpoint by endpoint, since registers keep their names. Nets are paired by their values on random patterns,
+and every pairing and every unchanged endpoint of a changed unit is proved with an SMT solver. Only the
+cones of the changed endpoints are copied, down to nets that the released netlist already has, and gates
+that drive nothing afterwards are removed. New flops become scan flops.
 
-1. Apply the patch to a copy of the RTL and synthesise it. The registers keep their names, so you can compare
-   the two netlists register by register and find the cones that changed.
-2. In a script of ``eco/``, read ``6_1_finish.odb``, open an incremental global route
-   (``global_route -start_incremental``), make the new connections, remove the wires of every net whose pins
-   changed (``odb::dbWire_destroy``), close the incremental route (``global_route -end_incremental``) and run
-   ``detailed_route``. Nets that you did not touch keep their wires.
-3. Time the result as the post-route repair stage does, on extracted wires in both modes at both corners.
-   Repair must not size or add cells, since that changes the base layers. A path that then fails is mended by
-   another choice of cells or wires, or the change is not metal-only.
-4. Write the final DEF and netlist, and prove the netlist equal to the patched RTL with the equivalence
-   checker.
+``7_1_patch`` removes the fill, applies the edits, and places the new cells by incremental global placement
+with every released cell locked, then legalises them. Placing them at the mean place of their connections
+instead piles them up, and the patch of release 1.1 then missed setup by 129 ps after repair. The stage stops
+if a released cell moves. Each new flop goes into the chain of its nearest ``clk`` flop, ahead of it, unless
+that chain would then be more than ``SCAN_BALANCE_PCT`` longer than the shortest. Only the nets whose pins
+changed lose their wires and are routed again.
 
-The change is proved by a sign-off run with its own configuration. It includes the same limits file as
-``signoff/hoorn_dmp.toml``, names the ECO's DEF, GDS and netlist under ``[files]``, takes the synthesised
-patched RTL as ``files.synth``, and adds a ``[frozen]`` table that compares the new layout with the released
-one:
+``7_2_repair`` repairs at the slow, typical and fast corners of both modes, in up to
+``FUNCTIONAL_ECO_ROUNDS`` rounds, as the post-route repair stage does. A resized cell keeps its place unless it
+overlaps a neighbour. Hold is repaired to ``FUNCTIONAL_ECO_HOLD_MARGIN`` (8 ps), because scan paths into new
+flops are short. The fill stage puts every released fill cell whose sites are still free back under its own
+name, and fills the rest.
 
-.. code-block:: toml
-
-   [frozen]
-   start = "build/flow/6_1_finish.def"
-   keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-   reason = "metal-only change on the released layout"
-
-``start`` is the released DEF. ``base_layers`` fails on any cell that was added, removed, resized or moved,
-fill included. ``clock_tree``, ``pins``, ``pin_order`` and ``outline`` hold the tree, the pin shapes and
-order and the die. ``layers`` can add metal layers whose wires, vias and fill must stay as released, for
-example the upper layers when the change is held to the lower ones. A cell that the change is allowed to touch is listed under
-``except`` with its reason, and the figures of the check (cells added, removed, resized and moved, nets
-rerouted) go into the run record of the change.
+The ECO's ``[frozen]`` table compares the final layout with ``build/flow/6_1_finish.def``. It keeps the ports,
+pins, pin order, outline, the place of every cell and the clock tree, and the supply straps on M8 and M9. The
+cells that the ECO removes, resizes and moves, and the flops that it adds to the clock tree, are listed in
+``signoff/hoorn_dmp_eco.frozen.toml``, which ``make eco-frozen`` writes; review and commit it after each
+change of the patch. The goals on cells added, cells removed and nets rerouted are set from the patch's size,
+so that a rebuilt block fails them. The run of release 1.1 is recorded in ``runs/12_functional_eco.rst``.
