@@ -161,12 +161,26 @@ supply straps on M8 and M9. Its exceptions, written by ``make eco-frozen`` into
 not compared; the finish stage put back 98,471 of the released 101,545 fill cells under their own names.
 
 The goals bound the ECO's size from the patch: cells added 2,000 to 3,000, cells removed 250 to 400 and nets
-rerouted 5,000 to 8,500. A rebuilt block would add, remove and reroute about 78,000 of each.
+rerouted 5,000 to 8,500. A rebuilt block would add, remove and reroute about 78,000 of each. To see them fail,
+a copy of the configuration with the placed layout of release 1.0 (``3_3_legalise.def``) as its start was run
+with ``--only frozen,goals``, as if the clock tree, routing and repair had been redone:
+
+::
+
+  fail cells_added/max: 10890 (at most 3000)
+  fail cells_removed/max: 1563 (at most 400)
+  fail nets_rerouted/max: 79695 (at most 8500)
 
 The project's own checks ran on the ECO (``make eco-own-checks``): all 16 chains shifted with the new flops
 (``scan: 16 passed, 0 failed``), the four-state runs passed 5 of 5 on the patched RTL and 5 of 5 on the ECO's
 netlist, the SLVT share is 9.0% of 80,175 cells, the floorplan check passed (chains within 5%, pins, layers,
-keep-outs), and the register-file port figures were written with the ECO's parasitics.
+keep-outs), and the register-file port check passed with the ECO's parasitics: setup at SS from +187.9 ps
+(read 3) to +384.2 ps (write 0), hold at FF from +26.3 ps (write 0), within 0.4 ps of release 1.0. The target
+ended ``eco own checks: PASS``.
+
+The netlist ECO's own check of its edits was seen to fail: in its first version, which took equal signatures
+as equal nets without a proof, 24 ``u_softbit.u_window_table.remaining`` endpoints differed from the patched
+synthesis on fresh patterns, and it stopped with ``FAIL, 24 endpoints disagree``.
 
 What was not checked
 --------------------
