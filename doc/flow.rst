@@ -267,8 +267,9 @@ Command                          Result
 ``make eco-repair``              ``7_2_repair`` and the release's post-route repair as ``7_3_eco``
 ``make eco-finish``              ``7_4_finish`` with fill, and the GDS
 ``make eco-frozen``              the changed cells for the frozen table, from both final DEFs
-``make eco-signoff``             the ECO's sign-off, then its own checks (scan, four-state, SLVT,
-                                 floorplan, register-file ports)
+``make eco-equiv``               the final netlist proved equal to the patched RTL
+``make eco-signoff``             the ECO's sign-off, then its own checks (scan, four-state,
+                                 equivalence, SLVT, floorplan, register-file ports)
 ===============================  ===================================================================
 
 The netlist ECO (``scripts/netlist_eco.py``) compares the patched synthesis with the released netlist

@@ -12,7 +12,7 @@ ECO_START_NETLIST := $(ECO_START).v
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 
 .PHONY: eco-sources eco-synth eco-diff eco-apply eco-repair eco-finish eco-floorplan eco-scan-sim eco-xstate \
-  eco-slvt eco-regfile-ports eco-signoff eco-own-checks
+  eco-equiv eco-slvt eco-regfile-ports eco-signoff eco-own-checks
 
 # Patched copy of the RTL and the bench
 $(ECO_DIR)/sources.inputs: FORCE
@@ -115,7 +115,7 @@ eco-finish: $(ECO_GDS)
 # Sign-off of the ECO, then its own checks on the ECO's netlist and layout; both run, and the target fails if either
 # fails
 ECO_FINAL := $(ECO_FLOW_DIR)/7_4_finish
-ECO_OWN_CHECKS := eco-scan-sim eco-xstate eco-slvt eco-floorplan eco-regfile-ports
+ECO_OWN_CHECKS := eco-scan-sim eco-xstate eco-equiv eco-slvt eco-floorplan eco-regfile-ports
 eco-signoff: $(ECO_GDS) $(ECO_SYNTH_NETLIST)
 	@status=0; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN)_eco $(SIGNOFF_FLAGS) || status=1; \
@@ -137,6 +137,11 @@ eco-scan-sim: $(ECO_FINAL).odb
 eco-xstate: $(ECO_FINAL).odb $(ECO_DESIGN)
 	$(MAKE) --no-print-directory xstate XSTATE_DIR=$(ECO_DIR)/xstate XSTATE_RTL="$(ECO_RTL_FILES)"
 	$(MAKE) --no-print-directory xstate-netlist XSTATE_DIR=$(ECO_DIR)/xstate XSTATE_NETLIST=$(ECO_FINAL).v
+
+# Proof of the ECO's final netlist against the patched RTL, with the patched synthesis's stages as hints
+eco-equiv: $(ECO_FINAL).odb $(ECO_SYNTH_NETLIST)
+	RTL_FILES="$(ECO_RTL_FILES)" EQUIV_SECONDS=$(EQUIV_SECONDS) SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	  $(EQUIV_RUN) $(ECO_FINAL).v $(ECO_DIR)/equiv
 
 eco-slvt: $(ECO_FINAL).odb
 	scripts/slvt_share.sh $(ECO_FINAL).v $(SLVT_MAX_PCT)

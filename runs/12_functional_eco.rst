@@ -178,6 +178,11 @@ keep-outs), and the register-file port check passed with the ECO's parasitics: s
 (read 3) to +384.2 ps (write 0), hold at FF from +26.3 ps (write 0), within 0.4 ps of release 1.0. The target
 ended ``eco own checks: PASS``.
 
+The equivalence checker proved the ECO's final netlist equal to the patched RTL with ``scan_en`` held at 0
+(``make eco-equiv``, exit 0 in 1.9 minutes; its 4,033 dropped cells are the taps). Against the RTL of release
+1.0 the same command found no proof (exit 2), as it must. ``eco-equiv`` was added to the ECO's own checks after
+this run, so the run's log does not show it.
+
 The netlist ECO's own check of its edits was seen to fail: in its first version, which took equal signatures
 as equal nets without a proof, 24 ``u_softbit.u_window_table.remaining`` endpoints differed from the patched
 synthesis on fresh patterns, and it stopped with ``FAIL, 24 endpoints disagree``.
