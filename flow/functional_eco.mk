@@ -84,14 +84,18 @@ FUNCTIONAL_ECO_VARIABLES := TYPICAL_LIB_FILES FAST_LIB_FILES FUNCTIONAL_ECO_SETU
 export TYPICAL_LIB_FILES ECO_CHANGES ECO_FILL_LIST ECO_NETS_LIST ECO_SCAN_CHAINS ECO_PLACE_DENSITY \
   FUNCTIONAL_ECO_SETUP_MARGIN FUNCTIONAL_ECO_HOLD_MARGIN FUNCTIONAL_ECO_ROUNDS
 
+# The other inputs are prerequisites too, since some are made by earlier stages
 define eco_stage
-$(ECO_FLOW_DIR)/$(1).inputs: $(3) FORCE
+$(ECO_FLOW_DIR)/$(1).inputs: $(3) $(4) FORCE
 	@scripts/stamp.sh $$@ "$$(call settings_text,$(ROUTER_VARIABLES) $(5))" flow/load.tcl $(2) $(3) $(4)
 
 $(ECO_FLOW_DIR)/$(1).odb: $(ECO_FLOW_DIR)/$(1).inputs
 	FLOW_DIR=$(ECO_FLOW_DIR) STAGE=$(1) IN_DB=$(filter %.odb,$(3)) \
 	  $$(ROUTER_RUN) -log $(ECO_FLOW_DIR)/$(1).log $(2) > /dev/null || { tail -20 $(ECO_FLOW_DIR)/$(1).log; exit 1; }
 endef
+
+$(ECO_SCAN_CHAINS): $(FLOW_DIR)/3_2_scan_stitch.odb ;
+$(ECO_FILL_LIST): $(ECO_FLOW_DIR)/7_1_patch.odb ;
 
 $(eval $(call eco_stage,7_1_patch,flow/functional_eco.tcl,$(ECO_START).odb,$(ECO_CHANGES) $(ECO_SCAN_CHAINS) $(SDC_FUNC),\
   SCAN_BALANCE_PCT ECO_PLACE_DENSITY))
