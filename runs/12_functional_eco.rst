@@ -190,6 +190,11 @@ synthesis on fresh patterns, and it stopped with ``FAIL, 24 endpoints disagree``
 What was not checked
 --------------------
 
+- ``make signoff`` was not run as a whole from a clean checkout. The release half is that of runs 10 and 11; the
+  ECO half ran as ``make eco-signoff`` on a copy of the release build. Running the ECO stages in a fresh folder
+  afterwards showed that the patch stage did not wait for the netlist edits; commit 6730ce6 makes them a
+  prerequisite, which changes no result of this run.
+
 - The lock check was not applicable in this worktree, which has no lock folder beside it.
 - The hand-off views are those of release 1.0; the ECO has no ``[[rebuilt]]`` entries, and its views were not
   written.
