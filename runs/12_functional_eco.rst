@@ -204,3 +204,7 @@ What was not checked
 - The rtl check proved 48,463 of 49,253 compare points and rests on 20,000 random cycles for 790 points in the
   lanes' multipliers.
 - The setup slack at SS fell from +31.2 to +10.3 ps, and the router's own extraction reads it as -0.0 ps.
+- The netlist ECO is not exactly reproducible. Its solver queries are limited in wall-clock time (500 ms to
+  merge two nets, 2 s to reuse one), so a busier machine gives up on other queries. A later run on the same
+  inputs, beside other jobs, added 2,223 cells and removed 296 instead of 2,389 and 299. A rebuilt ECO then
+  differs from this one, and its frozen exceptions must be written again with ``make eco-frozen``.
