@@ -12,7 +12,7 @@ ECO_START_NETLIST := $(ECO_START).v
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 
 .PHONY: eco-sources eco-synth eco-diff eco-apply eco-repair eco-finish eco-floorplan eco-scan-sim eco-xstate \
-  eco-equiv eco-slvt eco-regfile-ports eco-signoff eco-own-checks
+  eco-equiv eco-slvt eco-regfile-ports eco-whitebox eco-whitebox-overflow eco-signoff eco-own-checks
 
 # Patched copy of the RTL and the bench
 $(ECO_DIR)/sources.inputs: FORCE
@@ -50,15 +50,17 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_CHANGES := $(ECO_DIR)/changes.txt
 ECO_PATCH_REPORT := $(ECO_DIR)/patch.json
-ECO_PROVER_TIMEOUT ?= 20000
+# Bound each solver query by the solver's resource count rather than by time, and fix Python's hash seed, so that
+# the netlist edits repeat exactly on a busy machine
+ECO_PROVER_LIMIT ?= 25000000
 
 $(ECO_DIR)/netlist.inputs: $(ECO_SYNTH_NETLIST) $(ECO_START).odb FORCE
-	@scripts/stamp.sh $@ "$(LIB_FILES) $(ECO_PROVER_TIMEOUT)" scripts/netlist_eco.py $(ECO_SYNTH_NETLIST) \
+	@scripts/stamp.sh $@ "$(LIB_FILES) $(ECO_PROVER_LIMIT)" scripts/netlist_eco.py $(ECO_SYNTH_NETLIST) \
 	  $(ECO_START_NETLIST) $(ECO_START).def
 
 $(ECO_CHANGES): $(ECO_DIR)/netlist.inputs
-	python3 scripts/netlist_eco.py --synth $(ECO_SYNTH_NETLIST) --routed $(ECO_START_NETLIST) --def $(ECO_START).def \
-	  --liberty $(LIB_FILES) --prover-timeout $(ECO_PROVER_TIMEOUT) --changes $@.new --report $(ECO_PATCH_REPORT) \
+	PYTHONHASHSEED=0 python3 scripts/netlist_eco.py --synth $(ECO_SYNTH_NETLIST) --routed $(ECO_START_NETLIST) --def $(ECO_START).def \
+	  --liberty $(LIB_FILES) --prover-limit $(ECO_PROVER_LIMIT) --changes $@.new --report $(ECO_PATCH_REPORT) \
 	  > $(ECO_DIR)/netlist_eco.log 2>&1 || { tail -20 $(ECO_DIR)/netlist_eco.log; exit 1; }
 	@mv $@.new $@
 	@grep -E "^netlist eco: (cells|registers|endpoints)_" $(ECO_DIR)/netlist_eco.log
@@ -119,7 +121,8 @@ eco-finish: $(ECO_GDS)
 # Sign-off of the ECO, then its own checks on the ECO's netlist and layout; both run, and the target fails if either
 # fails
 ECO_FINAL := $(ECO_FLOW_DIR)/7_4_finish
-ECO_OWN_CHECKS := eco-scan-sim eco-xstate eco-equiv eco-slvt eco-floorplan eco-regfile-ports
+ECO_OWN_CHECKS := eco-scan-sim eco-xstate eco-equiv eco-slvt eco-floorplan eco-regfile-ports eco-whitebox \
+  eco-whitebox-overflow
 eco-signoff: $(ECO_GDS) $(ECO_SYNTH_NETLIST)
 	@status=0; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN)_eco $(SIGNOFF_FLAGS) || status=1; \
@@ -146,6 +149,20 @@ eco-xstate: $(ECO_FINAL).odb $(ECO_DESIGN)
 eco-equiv: $(ECO_FINAL).odb $(ECO_SYNTH_NETLIST)
 	RTL_FILES="$(ECO_RTL_FILES)" EQUIV_SECONDS=$(EQUIV_SECONDS) SYNTH_DIR=$(ECO_SYNTH_DIR) \
 	  $(EQUIV_RUN) $(ECO_FINAL).v $(ECO_DIR)/equiv
+
+# White-box runs on the patched RTL: latency, register file and depths, then the overflow runs, the 18-entry store
+# against release 1.0 and the unit benches of the staging store
+ifneq ($(OVERFLOW_RTL_ROOT),$(ECO_SOURCES))
+$(error the overflow runs read $(OVERFLOW_RTL_ROOT), but the patched copy is $(ECO_SOURCES))
+endif
+
+eco-whitebox: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory whitebox SIM_RTL="$(OVERFLOW_RTL)" WHITEBOX_DIR=$(ECO_DIR)/whitebox
+
+eco-whitebox-overflow: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory whitebox-overflow
+	$(MAKE) --no-print-directory whitebox-overflow-any
+	$(MAKE) --no-print-directory whitebox-overflow-faults
 
 eco-slvt: $(ECO_FINAL).odb
 	scripts/slvt_share.sh $(ECO_FINAL).v $(SLVT_MAX_PCT)

@@ -24,9 +24,9 @@ parser.add_argument("--inverter", default="INVx2_ASAP7_75t_R")
 parser.add_argument("--scan-enable", default="scan_en")
 parser.add_argument("--prefix", default="eco")
 parser.add_argument("--prover", default="z3", help="SMT solver that reads SMT-LIB on its standard input")
-parser.add_argument("--prover-timeout", type=int, default=20000, help="milliseconds a query")
-parser.add_argument("--match-timeout", type=int, default=2000, help="milliseconds a query that reuses a net")
-parser.add_argument("--sweep-timeout", type=int, default=500, help="milliseconds a query that merges two nets")
+parser.add_argument("--prover-limit", type=int, default=25000000, help="solver resource limit of a query")
+parser.add_argument("--match-limit", type=int, default=2500000, help="solver resource limit of a query that reuses a net")
+parser.add_argument("--sweep-limit", type=int, default=600000, help="solver resource limit of a query that merges two nets")
 parser.add_argument("--candidates", type=int, default=3, help="nearest nets of equal signature tried by proof for each net")
 arguments = parser.parse_args()
 started = time.time()
@@ -526,7 +526,7 @@ class Prover:
     def __init__(self):
         self.process = subprocess.Popen([arguments.prover, "-in"], stdin=subprocess.PIPE, stdout=subprocess.PIPE,
                                         text=True, bufsize=1)
-        self.send(f"(set-option :timeout {arguments.prover_timeout})")
+        self.send(f"(set-option :rlimit {arguments.prover_limit})")
         self.sources = {}
         self.terms = {}
         self.queries = 0
@@ -607,7 +607,7 @@ class Prover:
                                        (self.sweep_index.get(mask ^ value, ()), True)):
             for candidate in candidates[:2]:
                 other = self.term(original, "b", candidate)
-                if self.equal_terms(name, other, complement, arguments.sweep_timeout):
+                if self.equal_terms(name, other, complement, arguments.sweep_limit):
                     self.swept += 1
                     if complement:
                         self.send(f"(define-fun {name}n () Bool (not {other}))")
@@ -615,21 +615,21 @@ class Prover:
                     return other
         return name
 
-    def equal_terms(self, first, second, complement, timeout):
+    def equal_terms(self, first, second, complement, limit):
         relation = "=" if complement else "xor"
-        self.send(f"(set-option :timeout {timeout})\n(push 1)\n(assert ({relation} {first} {second}))\n(check-sat)\n(pop 1)")
+        self.send(f"(set-option :rlimit {limit})\n(push 1)\n(assert ({relation} {first} {second}))\n(check-sat)\n(pop 1)")
         self.process.stdin.flush()
         answer = self.process.stdout.readline().strip()
         if answer not in ("sat", "unsat", "unknown"):
             raise RuntimeError(f"prover answered {answer!r}")
         return answer == "unsat"
 
-    def same(self, first, second, complement=False, timeout=None):
+    def same(self, first, second, complement=False, limit=None):
         self.queries += 1
         first_term = self.term(*first)
         second_term = self.term(*second)
         relation = "=" if complement else "xor"
-        self.send(f"(set-option :timeout {timeout or arguments.prover_timeout})")
+        self.send(f"(set-option :rlimit {limit or arguments.prover_limit})")
         self.send(f"(push 1)\n(assert ({relation} {first_term} {second_term}))\n(check-sat)\n(pop 1)")
         self.process.stdin.flush()
         answer = self.process.stdout.readline().strip()
@@ -800,7 +800,7 @@ def matching(net, value, near, complement):
     if near is not None:
         candidates = sorted(candidates, key=lambda item: abs(item[1][0] - near[0]) + abs(item[1][1] - near[1]))
     for candidate, place in candidates[:arguments.candidates]:
-        if prover.same((synth, "a", net), (original, "b", candidate), complement, arguments.match_timeout):
+        if prover.same((synth, "a", net), (original, "b", candidate), complement, arguments.match_limit):
             return candidate
     return None
 
