@@ -293,10 +293,14 @@ held, schemes A and B, and four carriers.
        freed, so the word is written with another word's LLRs and the later
        word's piece is lost, with no status bit set.
      - serious
-     - A store piece that the sweep frees takes no hit in the same cycle,
-       so the new word starts a piece of its own.
-     - ``tests/whitebox/overflow_faults.sh`` (sweep race unit bench)
-     - fails on the proposed change, passes after the fix
+     - A store piece that the sweep frees takes no hit in the same cycle
+       (``hit[c][e]`` also needs ``~freed[e]``), so the new word starts a
+       piece of its own.
+     - ``make whitebox-overflow-faults`` (sweep race unit bench)
+     - open: the bench fails on the store of ``eco/overflow.patch`` and
+       passes with the fix, but the fix is not in the patch yet, because the
+       netlist ECO fails its own check on it (312 entry-mask endpoints
+       disagree after the edits)
    * - V2
      - The proposed overflow table promised that a word holding the last
        LLR of a window's last RE at positions 0 to 14 is sent with the LLRs
@@ -308,7 +312,7 @@ held, schemes A and B, and four carriers.
      - The interface specification states the exception exactly: the RE
        ends its beat, its LLRs end before position 15, and the word is not
        the carry word. The RTL was not changed.
-     - ``tests/whitebox/overflow_faults.sh`` (end-word unit bench: written
+     - ``make whitebox-overflow-faults`` (end-word unit bench: written
        when the RE ends its beat, stale when it is RE 0)
      - passed
    * - V3

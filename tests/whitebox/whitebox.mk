@@ -26,7 +26,7 @@ $(WHITEBOX_DIR)/depth%/Vtb: $(WHITEBOX_DIR)/tb_depth%.sv $(SIM_RTL) $(SIM_MODELS
 $(WHITEBOX_DIR)/late/Vtb: $(SIM_BENCH) $(SIM_RTL) $(SIM_MODELS) $(WHITEBOX_PROBE) tests/whitebox/regfile_late.sv
 	@mkdir -p $(WHITEBOX_DIR)
 	verilator $(WHITEBOX_FLAGS) --top-module $(SIM_TOP) --Mdir $(WHITEBOX_DIR)/late -o Vtb $(SIM_MODELS) \
-	  $(filter-out rtl/dmp_regfile.sv,$(SIM_RTL)) tests/whitebox/regfile_late.sv $(WHITEBOX_PROBE) $(SIM_BENCH) \
+	  $(filter-out %/dmp_regfile.sv,$(SIM_RTL)) tests/whitebox/regfile_late.sv $(WHITEBOX_PROBE) $(SIM_BENCH) \
 	  > $(WHITEBOX_DIR)/late.build.log 2>&1 || { grep %Error $(WHITEBOX_DIR)/late.build.log | head; exit 1; }
 
 # Directed register-file bench, on the design's register file and on the late one
