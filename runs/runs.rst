@@ -141,3 +141,25 @@ SRAMs (7,022.4 um2). The record of each run is beside this file.
      - 76,142
      - 12,464
      - 12_functional_eco.rst
+   * - release 1.0 rebuilt on a new machine
+     - fe4453e, empty build
+     - make finish, make signoff: SIGNOFF PASS, recorded figures equal, own checks
+     - 31.2 (sign-off, func)
+     - 0
+     - 11.6 (func and shift, FF)
+     - as run 10
+     - 0 (DRC)
+     - 74,022
+     - 12,197
+     - 13_eco_rebuild.rst
+   * - functional ECO again, netlist ECO bounded by solver resources (release 1.1)
+     - b4fdbb4, on the rebuilt release 1.0
+     - signoff on the ECO: SIGNOFF PASS; the ECO's own checks but the sweep race bench
+     - 11.2 (sign-off, func)
+     - 0
+     - 9.2 (func and shift, FF)
+     - n/a (incremental routes)
+     - 0 (router), 0 (DRC)
+     - 76,152
+     - 12,465
+     - 13_eco_rebuild.rst

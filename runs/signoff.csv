@@ -18,16 +18,16 @@ hoorn_dmp,wire_length_um,511392
 hoorn_dmp_eco,bench_re_per_cycle,2
 hoorn_dmp_eco,bench_workload_end_ns,17486.9
 hoorn_dmp_eco,bench_workload_start_ns,1496.7
-hoorn_dmp_eco,cell_area_um2,12463.8
+hoorn_dmp_eco,cell_area_um2,12464.9
 hoorn_dmp_eco,core_area_um2,35058.2
 hoorn_dmp_eco,die_area_um2,36741.8
 hoorn_dmp_eco,excepted_endpoints,7089
 hoorn_dmp_eco,exceptions,9
-hoorn_dmp_eco,hold_slack_ns,0.008848
+hoorn_dmp_eco,hold_slack_ns,0.009152
 hoorn_dmp_eco,max_delays_ns,4.8888
 hoorn_dmp_eco,period_ns,0.8888
-hoorn_dmp_eco,power_mw,73.7476
-hoorn_dmp_eco,setup_slack_ns,0.010345
+hoorn_dmp_eco,power_mw,73.7482
+hoorn_dmp_eco,setup_slack_ns,0.011249
 hoorn_dmp_eco,synth_cells,64071
 hoorn_dmp_eco,timed_endpoints,67238
-hoorn_dmp_eco,wire_length_um,535124
+hoorn_dmp_eco,wire_length_um,534990

@@ -12,18 +12,32 @@ SRAMs.
 
 ## Status
 
-This is release 1.0. Its figures come from run 10, `make signoff` on a clean
-checkout of commit cbb7726 with an empty `build/` (`runs/10_closure_signoff.rst`),
-and from the release run 11, `signoff run signoff/hoorn_dmp.toml --release` on
-the same build at commit 7da1671 (`runs/11_release.rst`). Later commits change
-documents and tests only. Both runs end `SIGNOFF PASS`, and the project's own
-checks pass. The items under Open below are not judged by either and stay
-open. What is delivered and where is in `doc/release.rst`.
+This is release 1.0, and release 1.1 is in progress. Release 1.0's figures
+come from run 10, `make signoff` on a clean checkout of commit cbb7726 with an
+empty `build/` (`runs/10_closure_signoff.rst`), and from the release run 11,
+`signoff run signoff/hoorn_dmp.toml --release` on the same build at commit
+7da1671 (`runs/11_release.rst`). Both runs end `SIGNOFF PASS`, and the
+project's own checks pass. Release 1.0 was rebuilt on a new machine from
+commit fe4453e with an empty `build/` by `make finish` and `make signoff`
+(run 13): `SIGNOFF PASS`, the 18 recorded figures equal, and the own checks
+pass. What is delivered and where is in `doc/release.rst`.
+
+Release 1.1 adds a fix of the soft-bit overflow recovery to the release 1.0
+layout as a functional ECO. `rtl/` and the release flow stay as they are, so
+`make` still rebuilds the release 1.0 database. The RTL change is
+`eco/overflow.patch`, which `make` applies to a copy in `build/eco/src`. The
+ECO's stages are in `flow/functional_eco.mk`, its sign-off configuration is
+`signoff/hoorn_dmp_eco.toml` with the release's limits, a `[frozen]` table
+against the release 1.0 layout and goals on the patch's size, and `make
+signoff` signs both. Its figures come from run 13 at commit b4fdbb4
+(`runs/13_eco_rebuild.rst`); run 12 (`runs/12_functional_eco.rst`) was its
+first sign-off. Release 1.1 is not yet released: see Open below.
 
 The RTL was frozen at commit 16bd6d7 with the outline, a die of 242.568 x
 151.470 um (core 238.248 x 147.150 um), which the limits now hold as a goal.
 One change followed, with its reason: commit ee5e53a makes an overflow of the
 soft-bit staging store or completion queue recoverable (review finding B1).
+The ECO of release 1.1 is the second.
 
 There is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -61,6 +75,27 @@ specification's limits are in `signoff/hoorn_dmp.limits.toml`.
 | coverage | 90% lines and branches | 99.86% lines, 99.38% branches | sign-off |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written; 40 of 40 view checks; 8 of 8 committed views equal to the built ones | `make views views-check`, sign-off rebuilt |
 
+The ECO of release 1.1 against the same targets and its own goals (run 13,
+`signoff run signoff/hoorn_dmp_eco.toml` at commit b4fdbb4: `SIGNOFF PASS`):
+
+| Target | Specification or goal | ECO | Release 1.0 |
+| --- | --- | --- | --- |
+| setup at SS, func / shift | slack >= 0 | +11.2 / +505.0 ps | +31.2 / +504.8 ps |
+| hold at SS, TT and FF, both modes | slack >= 0 | +21.8, +15.2, +9.2 ps | +27.3, +20.5, +11.6 ps |
+| static IR drop | <= 2% per rail | 1.46% VDD, 1.28% VSS (estimate) | the same |
+| power on the workload | reported | 73.7 mW (estimate) | 73.5 mW |
+| DRC, LVS | no error beyond a stock block's | 0 judged markers in the 80 windows of seed 0; LVS passes | the same |
+| frozen layout | ports, pins, pin order, outline, placement, clock tree, M8 and M9 of release 1.0 | 0 changes beyond the 361 placement and 93 clock-tree exceptions | n/a |
+| cells added | 2,000 to 3,000 | 2,430 | n/a |
+| cells removed | 250 to 400 | 300 | n/a |
+| nets rerouted | 5,000 to 8,500 | 6,563 | n/a |
+| cells resized, released cells moved | reported | 230, 61 | n/a |
+| scan | 16 chains within 5% | 1,001 to 1,036 flops a chain; all shift | 1,001 to 1,002 |
+| SLVT share | <= 28% | 9.0% of 80,185 cells | 8.7% |
+| clock skew, clock slew | slew <= 60 ps | 83.9 ps, 52.5 ps | 32.7 ps, 29.8 ps |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 20 of 20 |
+| soft-bit overflow | recovery at any count, words as the overflow table states | 8 of 8 white-box runs pass; sweep race of finding V1 open | fails at a store of 18 |
+
 The sign-off command adds the specification's 4 mW to each SRAM's own Liberty
 power (about 3.2 mW on the workload), so the drop is judged with more current
 than the specification assumes.
@@ -91,7 +126,10 @@ simulation of both netlists, power, IR drop, crossings, structure, DRC, LVS,
 routing, grid, macros, electrical rules, clocks, constraints and slack in both
 modes, the outline goal, the committed hand-off views, the recorded figures,
 the scan shift and four-state simulations, the register-file port figures and
-the views. The size estimate is corrected to about 63,000 synthesised cells
+the views, and the stand-alone hand-off SDC (`make handoff-sdc-check`). For
+the ECO of release 1.1: its review (findings V1 to V3), the overflow table
+and the white-box runs that judge every word by it, and the ECO's sign-off
+and own checks (run 13). The size estimate is corrected to about 63,000 synthesised cells
 at `RF_DEPTH` 8 (about 74,000 placed), with each unit's cells against its
 booking in the specification.
 
@@ -102,19 +140,41 @@ Open:
   strip between the lanes was worse at global route: worst read-port setup
   +112.4 against +160.0 ps, 4.1% more wire and 30.9 against 27.9% of the
   crossbar's tracks (run 08).
-- The overflow recovery holds while at most three words with lost LLRs wait
-  at once. A fourth can hang the block or corrupt a later slot: the run of
-  `make whitebox-overflow-any`, with a store of 18 entries, stops the block
-  and fails, and stays in as a listed miss (see `tests/README.rst`). The worst case found by the search does not overflow,
-  but bank 0 reaches its full 9 entries and the bound is a search result, not
-  a proof. A word lost to a full completion queue is not written, so its
-  place in the ring reads what it held before.
+- The overflow recovery of release 1.0 holds while at most three words with
+  lost LLRs wait at once: with a store of 18 entries the block stops (`make
+  whitebox-overflow-any` shows it failing on release 1.0). The ECO's patch
+  recovers from any number: the eight white-box overflow runs judge every word
+  against the interface specification's overflow table and pass with the
+  patch, and the 18-entry store passes too (`make whitebox-overflow
+  whitebox-overflow-any`, run 13). The item stays open, because the patch
+  lacks the fix of the design review's finding V1, a sweep race that can give
+  a later slot's word another word's LLRs with no status bit when a one-window
+  carrier's slots run back to back. The fix is one term in the staging store
+  and passes its unit bench, but the netlist ECO fails its own check with it
+  (312 entry-mask endpoints disagree after the edits), so `make
+  whitebox-overflow-faults` fails on the patch and stays in as a listed miss.
+  The worst case found by the search does not overflow, but bank 0 reaches
+  its full 9 entries and the bound is a search result, not a proof.
+- Release 1.1 is not released: the release run of the ECO's configuration
+  from a clean checkout, the hand-off views and manifest from the ECO's
+  database and the release notes are not done, and `make signoff` has run in
+  two halves on one build, not as one command.
+- The ECO's margins are thinner than release 1.0's: setup at SS +11.2 ps
+  (release 1.0 +31.2 ps), clock skew 83.9 ps and clock slew 52.5 ps (limit
+  60 ps), because the 93 new flops hang on the nearest clock leaves. Its
+  repair resized released cells, and 61 of them moved when legalised; they
+  are listed as exceptions of the ECO's frozen table.
+- The mutant that holds `u_crossbar.window_end` at 0 survives the sign-off
+  bench, which never overflows the full-size store. The white-box overflow
+  runs need the mark, but they are not part of the sign-off's mutant count.
 - Three mutants survive without a test, each argued in the test notes:
   completion-queue slot 4 (4 words found at most), store entry 17 (bank 1
   found at 8 of 9) and SRAM 1's write enable held during reads (it writes a
   row that the same read frees).
-- The sign-off DRC deck cuts windows of the die by a draw: nine draws cut
-  268 of the 400 windows (67.0%), and the other 132 are not checked.
+- The sign-off DRC deck cuts windows of the die by a draw. On release 1.0's
+  GDS nine draws cut 268 of the 400 windows (67.0%). On the ECO's GDS the
+  sign-off's own draw (seed 0) cut 80 windows with no judged marker; the
+  sixteen more draws that release 1.1 needs are not done (run 13).
 - The hand-off SDC files name one reference pin a clock for every corner.
   Sign-off's own reading picks the pin nearest the mean at each corner
   alone, so a port slack of the hand-off files differs from it by up to
@@ -148,11 +208,15 @@ an empty home folder.
 | `make ci` | everything that CI runs |
 | `make sim` / `make sim TEST=resets` | the testbench runs of `design.json` in Verilator |
 | `make whitebox` | register-file, latency and throughput checks inside the design |
-| `make whitebox-overflow` | the staging store and completion queue made smaller until they overflow, and the recovery |
+| `make whitebox-overflow` | the staging store and completion queue made smaller until they overflow, every word judged against the overflow table, on the patched RTL |
+| `make whitebox-overflow-any`, `-release`, `-faults` | the 18-entry store on release 1.0 and with the patch, all runs on release 1.0, the staging store's unit benches |
+| `make eco-finish` | the functional ECO of release 1.1 on the release layout: patched synthesis, netlist ECO, placement, repair, fill and GDS in `build/eco` |
+| `make eco-signoff` | the sign-off command on the ECO, then its own checks (`make eco-own-checks`) |
+| `make eco-frozen` | write the ECO's frozen exceptions from the released and the ECO's layout |
 | `make bound-search`, `make whitebox-bound` | worst-case search of the staging store's cycle model, and the bound case on the RTL |
 | `make synth`, `make place` | synthesis, and the flow through legal placement, in `build/flow` |
 | `make cts route eco finish` | clock tree, routing, post-route repair, fill and GDS |
-| `make signoff` | rebuild to GDS and views, run the sign-off command, then `make own-checks` |
+| `make signoff` | rebuild to GDS and views, run the sign-off command, then `make own-checks`, then the same for the ECO |
 | `make own-checks` | scan shift, four-state, SLVT, outline and scan, white-box, view, hand-off SDC and register-file port checks |
 | `make views`, `make handoff` | hand-off views in `build/views`, and the text views and manifest copied to `handoff/` |
 | `make handoff-sdc-check` | port slacks of the stand-alone hand-off SDC against the project's constraints, both modes at ss and ff |
