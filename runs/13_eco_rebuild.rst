@@ -162,10 +162,22 @@ Check                                 Result
 DRC draws
 ---------
 
-The sign-off's draw (seed 0) cut 80 windows of the ECO's GDS with no judged marker, and 49,480 markers in the
-15 rules that stock blocks break too. Draws with seeds 9 and 10 ran beside the sign-off
-(``signoff run signoff/hoorn_dmp_eco.toml --only drc --seed N -j 2 --out build/drc_eco_seedN``); they had
-not ended at this record.
+The sign-off's draw (seed 0) and two more, each as ``signoff run signoff/hoorn_dmp_eco.toml --only drc --seed N
+-j 2 --out build/drc_eco_seedN`` beside the sign-off (74 minutes each), ran on the ECO's GDS.
+``scripts/drc_windows.py --uncut`` counted the windows that they cut and listed the others with what they hold.
+
+======  ========  ==========================  ===========================
+Seed    Windows   Judged markers              Markers of stock rules
+======  ========  ==========================  ===========================
+0       80        0                           49,480 in 15 rules
+9       80        0                           50,567 in 14 rules
+10      80        0                           47,925 in 13 rules
+all     169       0
+======  ========  ==========================  ===========================
+
+The three draws cut 169 of the 400 windows (42.2%). Of the 231 uncut windows, 98 hold part of an SRAM and 89
+hold no logic cell, only fill and taps. Release 1.1 takes at least sixteen draws beyond the nine of release
+1.0, so fourteen are still to run, and the uncut windows are not checked.
 
 What was not checked
 --------------------
