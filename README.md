@@ -201,7 +201,7 @@ then side by side the sign-off function checks
 and the flow from synthesis through global placement and scan stitching with
 its constraint, macro and supply checks, the floorplan and scan check, the
 proof of the placed netlist against the RTL and the early sign-off on the
-placed DEF. It took 11.5 minutes on commit 9b422e2 from a fresh checkout with
+placed DEF. It took 10.7 minutes on commit 9f8b392 from a fresh checkout with
 an empty home folder.
 
 | Command | Result |
