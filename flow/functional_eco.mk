@@ -180,3 +180,13 @@ ECO_FROZEN := signoff/$(DESIGN)_eco.frozen.toml
 .PHONY: eco-frozen
 eco-frozen: $(ECO_FINAL).odb
 	python3 scripts/eco_frozen.py $(ECO_START).def $(ECO_FINAL).def $(ECO_CHANGES) $(ECO_FROZEN)
+
+# Picture of the ECO's layout with the added cells highlighted
+ECO_PICTURE := doc/images/eco.png
+.PHONY: eco-picture
+eco-picture: $(ECO_FINAL).odb
+	@mkdir -p $(ECO_FLOW_DIR)
+	PICTURE_DEF=$(ECO_FINAL).def PICTURE_FILE=$(CURDIR)/$(ECO_FLOW_DIR)/eco.png PICTURE_RESOLUTION=0.2 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture_eco.tcl > $(ECO_FLOW_DIR)/picture_eco.log 2>&1
+	convert $(ECO_FLOW_DIR)/eco.png -resize 1000x -colors 64 $(ECO_PICTURE)
+	@ls -l $(ECO_PICTURE)

@@ -23,13 +23,18 @@ commit fe4453e with an empty `build/` by `make finish` and `make signoff`
 pass. What is delivered and where is in `doc/release.rst`.
 
 Release 1.1 adds a fix of the soft-bit overflow recovery to the release 1.0
-layout as a functional ECO. `rtl/` and the release flow stay as they are, so
+layout as a functional ECO, whose cells are highlighted below (`make
+eco-picture`, run 13). `rtl/` and the release flow stay as they are, so
 `make` still rebuilds the release 1.0 database. The RTL change is
 `eco/overflow.patch`, which `make` applies to a copy in `build/eco/src`. The
 ECO's stages are in `flow/functional_eco.mk`, its sign-off configuration is
 `signoff/hoorn_dmp_eco.toml` with the release's limits, a `[frozen]` table
 against the release 1.0 layout and goals on the patch's size, and `make
-signoff` signs both. Its figures come from run 13 at commit b4fdbb4
+signoff` signs both.
+
+![ECO cells on the release layout](doc/images/eco.png)
+
+Its figures come from run 13 at commit b4fdbb4
 (`runs/13_eco_rebuild.rst`); run 12 (`runs/12_functional_eco.rst`) was its
 first sign-off. Release 1.1 is not yet released: see Open below.
 
