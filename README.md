@@ -36,8 +36,9 @@ signoff` signs both.
 
 Its figures come from run 13 at commit b4fdbb4
 (`runs/13_eco_rebuild.rst`); run 12 (`runs/12_functional_eco.rst`) was its
-first sign-off. Later commits change documents, tests and the ECO's picture,
-none of which the flow or the sign-off command reads. Release 1.1 is not yet
+first sign-off. Later commits add run 13's figures to `runs/signoff.csv`,
+which the record check compares, and change documents, tests and the ECO's
+picture, which neither the flow nor the sign-off command reads. Release 1.1 is not yet
 released: see Open below.
 
 The RTL was frozen at commit 16bd6d7 with the outline, a die of 242.568 x
