@@ -160,7 +160,8 @@ Open:
   carrier's slots run back to back. The fix is one term in the staging store
   and passes its unit bench, but the netlist ECO fails its own check with it
   (312 entry-mask endpoints disagree after the edits), so `make
-  whitebox-overflow-faults` fails on the patch and stays in as a listed miss.
+  whitebox-overflow-faults` fails on the patch and stays in as a listed miss
+  (`signoff/pending`).
   The worst case found by the search does not overflow, but bank 0 reaches
   its full 9 entries and the bound is a search result, not a proof.
 - Release 1.1 is not released: the release run of the ECO's configuration
