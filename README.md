@@ -182,9 +182,9 @@ Open:
   row that the same read frees).
 - The sign-off DRC deck cuts windows of the die by a draw. On release 1.0's
   GDS nine draws cut 268 of the 400 windows (67.0%). On the ECO's GDS the
-  sign-off's draw and two more (seeds 0, 9 and 10) cut 169 windows (42.2%)
-  with no judged marker, and fourteen of the sixteen more draws that release
-  1.1 takes are still to run (run 13).
+  sign-off's draw and four more (seeds 0 and 9 to 12) cut 216 windows
+  (54.0%) with no judged marker, and twelve of the sixteen more draws that
+  release 1.1 takes are still to run (run 13).
 - The hand-off SDC files name one reference pin a clock for every corner.
   Sign-off's own reading picks the pin nearest the mean at each corner
   alone, so a port slack of the hand-off files differs from it by up to
