@@ -163,9 +163,9 @@ Check                                 Result
 DRC draws
 ---------
 
-The sign-off's draw (seed 0) and four more ran on the ECO's GDS, each as ``signoff run
+The sign-off's draw (seed 0) and seven more ran on the ECO's GDS, each as ``signoff run
 signoff/hoorn_dmp_eco.toml --only drc --seed N -j J --out build/drc_eco_seedN``: seeds 9 and 10 with two jobs
-beside the sign-off (74 minutes each), seeds 11 and 12 with five jobs after it (26 minutes each).
+beside the sign-off (74 minutes each), seeds 11 to 15 with five jobs after it (26 minutes each).
 ``scripts/drc_windows.py --uncut`` counted the windows that they cut and listed the others with what they hold.
 
 ======  ========  ==========================  ===========================
@@ -176,12 +176,15 @@ Seed    Windows   Judged markers              Markers of stock rules
 10      80        0                           47,925 in 13 rules
 11      80        0                           49,373 in 16 rules
 12      80        0                           48,894 in 13 rules
-all     216       0
+13      80        0                           50,841 in 14 rules
+14      80        0                           50,897 in 13 rules
+15      80        0                           48,876 in 13 rules
+all     251       0
 ======  ========  ==========================  ===========================
 
-The five draws cut 216 of the 400 windows (54.0%). Of the 184 uncut windows, 84 hold part of an SRAM and 83
+The eight draws cut 251 of the 400 windows (62.8%). Of the 149 uncut windows, 82 hold part of an SRAM and 80
 hold no logic cell, only fill and taps. Release 1.1 takes at least sixteen draws beyond the nine of release
-1.0, so twelve are still to run, and the uncut windows are not checked.
+1.0, so nine are still to run, and the uncut windows are not checked.
 
 What was not checked
 --------------------

@@ -182,8 +182,8 @@ Open:
   row that the same read frees).
 - The sign-off DRC deck cuts windows of the die by a draw. On release 1.0's
   GDS nine draws cut 268 of the 400 windows (67.0%). On the ECO's GDS the
-  sign-off's draw and four more (seeds 0 and 9 to 12) cut 216 windows
-  (54.0%) with no judged marker, and twelve of the sixteen more draws that
+  sign-off's draw and seven more (seeds 0 and 9 to 15) cut 251 windows
+  (62.8%) with no judged marker, and nine of the sixteen more draws that
   release 1.1 takes are still to run (run 13).
 - The hand-off SDC files name one reference pin a clock for every corner.
   Sign-off's own reading picks the pin nearest the mean at each corner
