@@ -294,7 +294,7 @@ index 13cbf8d..61704e7 100644
      );
    end
 diff --git a/rtl/dmp_staging_store.sv b/rtl/dmp_staging_store.sv
-index b09e3c1..d319243 100644
+index b09e3c1..4b259ce 100644
 --- a/rtl/dmp_staging_store.sv
 +++ b/rtl/dmp_staging_store.sv
 @@ -14,6 +14,15 @@ module dmp_staging_store
@@ -335,6 +335,15 @@ index b09e3c1..d319243 100644
    logic [2:0][ALL_ENTRIES-1:0] hit;
    logic [2:0][15:0]        stored_mask;
    logic [2:0]              whole;
+@@ -145,7 +162,7 @@ module dmp_staging_store
+       present = (c == 2) ? alone2 : fragment[c].valid;
+       stored_mask[c] = '0;
+       for (int e = 0; e < ALL_ENTRIES; e++) begin
+-        hit[c][e] = present & unclaimed[e] & (entry_key[e] == key[c]);
++        hit[c][e] = present & unclaimed[e] & ~freed[e] & (entry_key[e] == key[c]);
+         stored_mask[c] = stored_mask[c] | (hit[c][e] ? entry_mask[e] : 16'h0);
+       end
+       whole[c] = &channel_mask[c];
 @@ -292,11 +309,11 @@ module dmp_staging_store
      end
    end
@@ -393,8 +402,8 @@ index b09e3c1..d319243 100644
 +
 +  // A cycle after a window's last RE, every word of its carrier before the carry word of its occasion is
 +  // complete, unless it lost LLRs. Free the pieces of such words: the window is completed without them.
-+  // A word that completes in this cycle is claimed, and a word of a later window or slot is not before the
-+  // carry word, or has not reached the store yet.
++  // No fragment of the window arrives after its end, and a word of a later window is not before the carry
++  // word. A fragment of a later slot can carry the same key, so it is kept from the pieces being freed.
 +  logic                        sweep;
 +  logic [1:0]                  sweep_carrier;
 +  logic [1:0][RING_BITS-1:0]   sweep_carry;
