@@ -20,6 +20,8 @@ parser.add_argument("--changes", required=True, help="edits for the layout stage
 parser.add_argument("--report", required=True, help="patch figures as JSON")
 parser.add_argument("--patterns", type=int, default=16384, help="random patterns a signature, a multiple of 4096")
 parser.add_argument("--seed", type=int, default=1)
+parser.add_argument("--draws", type=int, default=8, help="draws of patterns that compare the endpoints' signatures")
+parser.add_argument("--check-draws", type=int, default=4, help="fresh draws of patterns that check the edited netlist")
 parser.add_argument("--inverter", default="INVx2_ASAP7_75t_R")
 parser.add_argument("--scan-enable", default="scan_en")
 parser.add_argument("--prefix", default="eco")
@@ -674,6 +676,21 @@ for key, point in sorted(synth_points.items(), key=str):
     else:
         alike.append((key, net, routed_net))
 
+# One draw of patterns can miss a change that only a rare condition shows, and in one patched store a draw saw 69
+# changed endpoints where others saw up to 414: compare the rest on further draws too
+for seed in range(arguments.seed + 1, arguments.seed + arguments.draws):
+    draw_sources = Sources(seed)
+    draw_synth, _ = simulate(synth, draw_sources)
+    draw_routed, _ = simulate(routed, draw_sources)
+    still = []
+    for key, net, routed_net in alike:
+        if draw_synth.get(net, 0) != draw_routed.get(routed_net, 0):
+            changed.append((key, "changed"))
+        else:
+            still.append((key, net, routed_net))
+    progress(f"draw {seed}: {len(alike) - len(still)} more endpoints differ in signature")
+    alike = still
+
 
 # Equal signatures miss a change that only a rare condition shows, such as a wide AND of state bits. Prove the
 # endpoints with few toggles, and every endpoint of a unit in which some endpoint changed.
@@ -767,6 +784,7 @@ added_cells = {}
 added_nets = []
 counter = 0
 mapped = {}
+mapped_how = {}
 copied = {}
 inverted = 0
 reused = 0
@@ -816,6 +834,7 @@ def resolve(net, near):
         match = matching(net, value, near, False)
         if match is not None:
             mapped[net] = match
+            mapped_how[net] = "reused"
             reused += 1
             return match
         source = matching(net, mask ^ value, near, True)
@@ -823,6 +842,7 @@ def resolve(net, near):
             output = add_net(source)
             add_cell(new_name(source, "inv"), arguments.inverter, {"A": source, "Y": output}, near)
             mapped[net] = output
+            mapped_how[net] = "inverted"
             inverted += 1
             return output
     if driver is None:
@@ -833,6 +853,7 @@ def resolve(net, near):
     what = synth.kinds[name]
     if what == "flop" and register_key(name) in routed.flops:
         mapped[net] = routed.instances[routed.flops[register_key(name)]][pin]
+        mapped_how[net] = "register"
         return mapped[net]
     if what == "flop" or what == "gate":
         return copy_cell(name, near)[pin]
@@ -853,6 +874,7 @@ def copy_cell(name, near):
         if cell.directions.get(pin) == "output":
             outputs[pin] = mapped.get(net) or add_net(name)
             mapped[net] = outputs[pin]
+            mapped_how.setdefault(net, "copied")
     if what == "flop":
         routed_name = name
         match = re.match(r"DFFHQNx(\d)_ASAP7_75t_(\w+)$", master)
@@ -930,6 +952,28 @@ def point_place(point):
     name, pin = point
     return places.get(name) if name != "port" else places.get(("port", pin))
 
+
+# The buffers between a reconnected pin and its endpoint carry the new function once the pin is reconnected, so
+# their output nets can't stand for a net of the old function: take them out of the candidates first
+def chain_nets(point):
+    name, pin = reconnect_pin(point)
+    nets = []
+    while name != "port" and routed.masters[name].startswith("BUF") and (name, pin) != point:
+        net = routed.instances[name]["Y"]
+        nets.append(net)
+        load = routed.loads[net][0]
+        name, pin = load
+    return nets
+
+
+rewired = set()
+for key, status in changed:
+    if key[0] == "register" and key[1] not in routed.flops:
+        continue
+    rewired.update(chain_nets(routed_points[key]))
+for value in list(by_signature):
+    by_signature[value] = [item for item in by_signature[value] if item[0] not in rewired]
+progress(f"{len(rewired)} buffered nets ahead of reconnected endpoints kept out of reuse")
 
 # Copy the cone of every changed endpoint, then reconnect the endpoint
 connections_made = []
@@ -1054,24 +1098,48 @@ progress(f"{len(removed)} cells to remove")
 
 
 # Check the edited netlist against the patched synthesis on fresh patterns, every endpoint
-check_sources = Sources(arguments.seed + 1000)
 routed.kinds = {name: kind(routed, name) for name in routed.instances}
 routed.flops = {register_key(name): name for name, what in routed.kinds.items() if what == "flop"}
-check_synth, _ = simulate(synth, check_sources)
-check_routed, _ = simulate(routed, check_sources)
 edited_points = endpoints(routed)
 mismatches = []
-for key, point in synth_points.items():
-    if key not in edited_points:
-        mismatches.append((key, "missing"))
-    elif check_synth.get(point_net(synth, point), 0) != check_routed.get(point_net(routed, edited_points[key]), 0):
-        mismatches.append((key, "differs"))
+for seed in range(arguments.seed + 1000, arguments.seed + 1000 + arguments.check_draws):
+    check_sources = Sources(seed)
+    check_synth, _ = simulate(synth, check_sources)
+    check_routed, _ = simulate(routed, check_sources)
+    for key, point in synth_points.items():
+        if key not in edited_points:
+            mismatches.append((key, "missing"))
+        elif check_synth.get(point_net(synth, point), 0) != check_routed.get(point_net(routed, edited_points[key]), 0):
+            mismatches.append((key, f"differs on draw {seed}"))
+    if mismatches:
+        break
 extra = [key for key in edited_points if key not in synth_points]
 if mismatches or extra:
     for key, reason in mismatches[:20]:
         print(f"netlist eco: endpoint {key} {reason}")
+    # Name the first nets that went wrong: nets of the patched synthesis whose routed counterpart disagrees while
+    # every input of their driver agrees (or has no counterpart)
+    wrong = {net for net, other in mapped.items()
+             if net in check_synth and check_synth.get(net, 0) != check_routed.get(other, 0)}
+    first = []
+    for net in sorted(wrong):
+        driver = synth.drivers.get(net)
+        if driver is None or driver[0] == "port":
+            first.append(net)
+            continue
+        name, pin = driver
+        cell = cells[synth.masters[name]]
+        inputs = [n for p, n in synth.instances[name].items() if cell.directions.get(p.split("[")[0]) != "output"]
+        if not any(n in wrong for n in inputs):
+            first.append(net)
+    print(f"netlist eco: {len(wrong)} mapped nets disagree, {len(first)} of them on agreeing inputs")
+    for net in first[:30]:
+        driver = synth.drivers.get(net)
+        print(f"netlist eco: first wrong net {net} ({mapped_how.get(net)}) -> {mapped[net]}, "
+              f"driven by {driver} {synth.masters.get(driver[0]) if driver else None}, "
+              f"routed driver {routed.drivers.get(mapped[net])}")
     sys.exit(f"netlist eco: FAIL, {len(mismatches)} endpoints disagree and {len(extra)} are left over after the edits")
-progress(f"all {len(synth_points)} endpoints agree with the patched synthesis on fresh patterns")
+progress(f"all {len(synth_points)} endpoints agree with the patched synthesis on {arguments.check_draws} fresh draws of patterns")
 unproved = [key for key, status in changed
             if not prover.same((synth, "a", point_net(synth, synth_points[key])), (routed, "c", point_net(routed, edited_points[key])))]
 if unproved:
@@ -1121,6 +1189,8 @@ report = {
     "synth_cells": len(synth.instances),
     "routed_cells": len(routed.instances) + len(removed) - len(added_cells),
     "patterns": arguments.patterns,
+    "draws": arguments.draws,
+    "check_draws": arguments.check_draws,
     "proofs": prover.queries,
     "proofs_undecided": prover.undecided,
 }
