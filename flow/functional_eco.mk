@@ -118,13 +118,32 @@ eco-repair: $(ECO_FLOW_DIR)/7_3_eco.odb
 	@grep -E "^ECO( repair)?:" $(ECO_FLOW_DIR)/7_2_repair.log $(ECO_FLOW_DIR)/7_3_eco.log
 eco-finish: $(ECO_GDS)
 
+# Hand-off views of the ECO's layout, made and checked by the release's rules, and kept in handoff/1.1
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+ECO_HANDOFF_DIR := handoff/1.1
+ECO_VIEWS_SETTINGS = VIEWS_INPUT=$(ECO_FLOW_DIR) VIEWS_STAGE=7_4_finish VIEWS_DIR=$(ECO_VIEWS_DIR) \
+  HANDOFF_DIR=$(ECO_HANDOFF_DIR)
+.PHONY: eco-views eco-handoff eco-views-check eco-handoff-sdc-check
+eco-views: $(ECO_GDS)
+	$(MAKE) --no-print-directory views $(ECO_VIEWS_SETTINGS)
+
+eco-handoff: $(ECO_GDS)
+	$(MAKE) --no-print-directory handoff $(ECO_VIEWS_SETTINGS)
+
+eco-views-check: $(ECO_GDS)
+	$(MAKE) --no-print-directory views-check $(ECO_VIEWS_SETTINGS)
+
+eco-handoff-sdc-check: $(ECO_GDS)
+	$(MAKE) --no-print-directory handoff-sdc-check $(ECO_VIEWS_SETTINGS)
+
 # Sign-off of the ECO, then its own checks on the ECO's netlist and layout; both run, and the target fails if either
 # fails
 ECO_FINAL := $(ECO_FLOW_DIR)/7_4_finish
 ECO_OWN_CHECKS := eco-scan-sim eco-xstate eco-equiv eco-slvt eco-floorplan eco-regfile-ports eco-whitebox \
-  eco-whitebox-overflow
+  eco-whitebox-overflow eco-views-check eco-handoff-sdc-check
 eco-signoff: $(ECO_GDS) $(ECO_SYNTH_NETLIST)
 	@status=0; \
+	$(MAKE) --no-print-directory eco-views || status=1; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN)_eco $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status

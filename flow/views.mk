@@ -4,11 +4,12 @@
 
 # Final layout that the views are taken from, and where they go
 VIEWS_INPUT ?= $(FLOW_DIR)
+VIEWS_STAGE ?= 6_1_finish
 VIEWS_DIR ?= build/views
 VIEWS_RUN_DIR ?= $(VIEWS_DIR)_run
 VIEWS_BAD_DIR ?= $(VIEWS_DIR)_bad
-VIEWS_DB = $(VIEWS_INPUT)/6_1_finish.odb
-VIEWS_NETLIST = $(VIEWS_INPUT)/6_1_finish.v
+VIEWS_DB = $(VIEWS_INPUT)/$(VIEWS_STAGE).odb
+VIEWS_NETLIST = $(VIEWS_INPUT)/$(VIEWS_STAGE).v
 VIEWS_GDS = $(VIEWS_INPUT)/$(DESIGN).gds
 
 # Corners, fastest first, each with its own libraries. The SRAMs' one typical view serves all three.
