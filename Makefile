@@ -202,14 +202,17 @@ routed-picture: $(FLOW_DIR)/5_2_route.odb
 	@ls -l $(ROUTED_PICTURE)
 
 # Full sign-off of the finished block, both modes and every corner, then the project's own checks, then the same
-# for the functional ECO of the block; all run, and the target fails if any fails
+# for the functional ECO of the block; all run, and the target fails if any fails. The ECO's stages and views are
+# built beside the block's sign-off (log in build/eco/build.log), and its sign-off starts when both have ended.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-sim xstate xstate-netlist slvt-final floorplan-final whitebox views-check handoff-sdc-check \
   regfile-ports
 signoff: $(GDS) $(SYNTH_NETLIST)
-	@status=0; \
+	@status=0; mkdir -p $(ECO_DIR); \
+	$(MAKE) --no-print-directory eco-finish eco-synth eco-views > $(ECO_DIR)/build.log 2>&1 & eco=$$!; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	wait $$eco || { tail -20 $(ECO_DIR)/build.log; echo "signoff: the ECO's stages failed"; status=1; }; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
