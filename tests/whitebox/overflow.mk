@@ -10,6 +10,7 @@
 # make whitebox-overflow-faults    the unit benches of the sweep race and the end word, with the patch
 # make whitebox-overflow-selftest  each word check on a bad input, each of which must fail
 # make whitebox-overflow-race      the same_keys run on an RTL copy without the sweep race fix: a listed miss
+# make whitebox-overflow-mutants   the sign-off bench's surviving mutants, each of which an overflow run must find
 
 OVERFLOW_DIR ?= build/whitebox_overflow
 
@@ -53,7 +54,7 @@ overflow_test = $(or $(OVERFLOW_TEST_$(1)),schemes)
 overflow_cases = $(or $(OVERFLOW_CASES_$(1)),$(OVERFLOW_CASES))
 
 .PHONY: whitebox-overflow whitebox-overflow-release whitebox-overflow-before whitebox-overflow-any \
-  whitebox-overflow-selftest whitebox-overflow-race whitebox-overflow-faults
+  whitebox-overflow-selftest whitebox-overflow-race whitebox-overflow-faults whitebox-overflow-mutants
 
 # Bench copies whose block has the smaller store or queue. The bench stops a run after 200 errors, and a
 # small store makes more words of the overflowing slot differ than that, so the copies run to the end.
@@ -155,24 +156,29 @@ whitebox-overflow-faults: $(OVERFLOW_RTL)
 	OVERFLOW_RTL_DIR=$(OVERFLOW_RTL_ROOT)/rtl sh tests/whitebox/overflow_faults.sh
 
 # Copies of the present RTL with a one-line fault in the staging store: lost entries that forget position 0, no lost
-# entry ever kept, no piece freed at a window end, and a new word that merges into a piece that the sweep frees
-OVERFLOW_FAULTS := lost_mask no_lost no_sweep sweep_race
+# entry ever kept, no piece freed at a window end, and a new word that merges into a piece that the sweep frees.
+# The last copy holds the crossbar's window-end mark at 0.
+OVERFLOW_FAULTS := lost_mask no_lost no_sweep sweep_race no_window_end
 OVERFLOW_FAULT_lost_mask := s/(lost_offer\[c\]\[g\] ? channel_mask\[c\] : 16'h0)/(lost_offer[c][g] ? channel_mask[c] \& 16'hfffe : 16'h0)/
 OVERFLOW_FAULT_no_lost := s/keep_lost\[c\] = dropped\[c\]/keep_lost[c] = 1'b0 \& dropped[c]/
 OVERFLOW_FAULT_no_sweep := s/freed\[e\] = sweep/freed[e] = 1'b0 \& sweep/
 OVERFLOW_FAULT_sweep_race := s/unclaimed\[e\] \& ~freed\[e\] \&/unclaimed[e] \&/
+OVERFLOW_FAULT_no_window_end := s/window_end <= |end_delay\[LANE_STAGES-1\];/window_end <= 1'b0;/
 OVERFLOW_FAULT_BUILD_lost_mask := store
 OVERFLOW_FAULT_BUILD_no_lost := store
 OVERFLOW_FAULT_BUILD_no_sweep := store18
 OVERFLOW_FAULT_BUILD_sweep_race := store18
+OVERFLOW_FAULT_BUILD_no_window_end := store18
+OVERFLOW_FAULT_FILE_no_window_end := dmp_crossbar.sv
+overflow_fault_file = $(or $(OVERFLOW_FAULT_FILE_$(1)),dmp_staging_store.sv)
 
 define OVERFLOW_FAULT_RULE
 $(OVERFLOW_DIR)/fault_$(1)/Vtb: $(OVERFLOW_DIR)/tb_$(OVERFLOW_FAULT_BUILD_$(1)).sv $(OVERFLOW_RTL) $(SIM_MODELS) $(OVERFLOW_PROBE) $(OVERFLOW_TRACE)
 	@echo "whitebox-overflow: building the patched RTL copy with the fault $(1)"
 	@rm -rf $(OVERFLOW_DIR)/fault_$(1) && mkdir -p $(OVERFLOW_DIR)/fault_$(1)/rtl
 	cp $(OVERFLOW_RTL) $(OVERFLOW_DIR)/fault_$(1)/rtl/
-	sed -i "$(OVERFLOW_FAULT_$(1))" $(OVERFLOW_DIR)/fault_$(1)/rtl/dmp_staging_store.sv
-	@! cmp -s $(OVERFLOW_RTL_ROOT)/rtl/dmp_staging_store.sv $(OVERFLOW_DIR)/fault_$(1)/rtl/dmp_staging_store.sv \
+	sed -i "$(OVERFLOW_FAULT_$(1))" $(OVERFLOW_DIR)/fault_$(1)/rtl/$(call overflow_fault_file,$(1))
+	@! cmp -s $(OVERFLOW_RTL_ROOT)/rtl/$(call overflow_fault_file,$(1)) $(OVERFLOW_DIR)/fault_$(1)/rtl/$(call overflow_fault_file,$(1)) \
 	  || { echo "the fault $(1) changed nothing"; exit 1; }
 	verilator $(WHITEBOX_FLAGS) --top-module $(SIM_TOP) --Mdir $(OVERFLOW_DIR)/fault_$(1)/obj -o Vtb $(SIM_MODELS) \
 	  $(addprefix $(OVERFLOW_DIR)/fault_$(1)/,$(SIM_RTL)) $(OVERFLOW_PROBE) $(OVERFLOW_TRACE) $$< \
@@ -237,3 +243,42 @@ whitebox-overflow-race: $(OVERFLOW_DIR)/fault_sweep_race/Vtb
 	$(call OVERFLOW_SIM,$(OVERFLOW_DIR)/fault_sweep_race/Vtb,$(OVERFLOW_SELF)/sweep_race.log,schemes,overflow_keys$(comma)basic); \
 	$(call OVERFLOW_EXPECT_FAIL,$(OVERFLOW_SELF)/sweep_race.log,fault_sweep_race overflow_keys basic --same-keys,words as the overflow table allows); \
 	[ $$bad -eq 0 ] || { echo "whitebox-overflow-race: the sweep race was not found"; exit 1; }
+
+# Mutants of the sign-off's mutation run that the bench leaves alive, because no bench run overflows the full-size
+# store. Each is made as a fault above, exactly as the mutation run makes it, and has the overflow run that must find
+# it: no_window_end is window_end of u_crossbar stuck at 0.
+OVERFLOW_MUTANTS := no_window_end
+OVERFLOW_MUTANT_RUN_no_window_end := store18
+OVERFLOW_MUTANT_DIR := $(OVERFLOW_DIR)/mutants
+
+# Verdicts that find a mutant: a wrong word, a missing word, or the bench's stall check or watchdog
+OVERFLOW_CAUGHT := (did not complete \(no hang allowed\)|words out, .*|words as the overflow table allows): FAIL$$|hang seen: (watchdog|stalled for)
+
+# Judge one run on the patched RTL, where it must pass, and on a mutant's copy, where the bench must reach its own end
+# and the run fail one of the verdicts above. A run that crashes or meets the time limit counts as not run, so it
+# fails the target. $(1) mutant, $(2) run
+OVERFLOW_MUTANT = log=$(OVERFLOW_MUTANT_DIR)/$(1).log; \
+  $(call OVERFLOW_RUN,$(OVERFLOW_DIR)/$(call overflow_build,$(2))/Vtb,$(OVERFLOW_MUTANT_DIR)/$(2).log,$(2),$(call \
+    overflow_test,$(2)),$(call overflow_cases,$(2)),$(OVERFLOW_OPTIONS_$(2))) > $(OVERFLOW_MUTANT_DIR)/$(2).judged \
+    && patched=pass || patched=fail; \
+  echo "whitebox-overflow-mutants: $(2) on the patched RTL: $$patched"; \
+  $(call OVERFLOW_RUN,$(OVERFLOW_DIR)/fault_$(1)/Vtb,$$log,$(1)_$(2),$(call overflow_test,$(2)),$(call \
+    overflow_cases,$(2)),$(OVERFLOW_OPTIONS_$(2))) > $$log.judged && mutated=pass || mutated=fail; \
+  echo "whitebox-overflow-mutants: $(2) on the copy with $(1): $$mutated"; \
+  caught=$$(grep -E "$(OVERFLOW_CAUGHT)" $$log.judged); \
+  echo "$$caught" | sed '/^$$/d; s/^/  /'; \
+  if [ $$patched = fail ]; then miss="$(2) fails on the patched RTL, see $(OVERFLOW_MUTANT_DIR)/$(2).judged"; \
+  elif ! grep -q -E "^BENCH (PASS|FAIL)$$" $$log || ! grep -q "^WHITEBOX probe: [0-9]* overflow cycles" $$log \
+    || grep -q "no end after" $$log; then miss="the bench did not reach its own end on the copy, see $$log"; \
+  elif [ $$mutated = pass ]; then miss="$(2) passes on the copy"; \
+  elif [ -z "$$caught" ]; then miss="no word, word count or hang verdict failed, see $$log.judged"; \
+  else miss=""; fi; \
+  if [ -z "$$miss" ]; then echo "whitebox-overflow-mutants: $(1) found by the $(2) run"; \
+  else echo "whitebox-overflow-mutants: $(1) not shown found: $$miss"; bad=$$((bad + 1)); fi
+
+whitebox-overflow-mutants: $(foreach mutant,$(OVERFLOW_MUTANTS),$(OVERFLOW_DIR)/fault_$(mutant)/Vtb \
+  $(OVERFLOW_DIR)/$(call overflow_build,$(OVERFLOW_MUTANT_RUN_$(mutant)))/Vtb)
+	@bad=0; mkdir -p $(OVERFLOW_MUTANT_DIR); \
+	$(foreach mutant,$(OVERFLOW_MUTANTS),$(call OVERFLOW_MUTANT,$(mutant),$(OVERFLOW_MUTANT_RUN_$(mutant)));) \
+	if [ $$bad -eq 0 ]; then echo "whitebox-overflow-mutants: PASS ($(OVERFLOW_MUTANTS))"; \
+	else echo "whitebox-overflow-mutants: FAIL ($$bad of $(words $(OVERFLOW_MUTANTS)) mutants not shown found)"; exit 1; fi
