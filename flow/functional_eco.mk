@@ -151,7 +151,7 @@ eco-equiv: $(ECO_FINAL).odb $(ECO_SYNTH_NETLIST)
 	  $(EQUIV_RUN) $(ECO_FINAL).v $(ECO_DIR)/equiv
 
 # White-box runs on the patched RTL: latency, register file and depths, then the overflow runs, the 18-entry store
-# against release 1.0 and the unit benches of the staging store
+# against release 1.0, the unit benches of the staging store and the overflow run that finds each surviving mutant
 ifneq ($(OVERFLOW_RTL_ROOT),$(ECO_SOURCES))
 $(error the overflow runs read $(OVERFLOW_RTL_ROOT), but the patched copy is $(ECO_SOURCES))
 endif
@@ -163,6 +163,7 @@ eco-whitebox-overflow: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory whitebox-overflow
 	$(MAKE) --no-print-directory whitebox-overflow-any
 	$(MAKE) --no-print-directory whitebox-overflow-faults
+	$(MAKE) --no-print-directory whitebox-overflow-mutants
 
 eco-slvt: $(ECO_FINAL).odb
 	scripts/slvt_share.sh $(ECO_FINAL).v $(SLVT_MAX_PCT)
