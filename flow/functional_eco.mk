@@ -178,11 +178,12 @@ endif
 eco-whitebox: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory whitebox SIM_RTL="$(OVERFLOW_RTL)" WHITEBOX_DIR=$(ECO_DIR)/whitebox
 
+# Each overflow target runs even when one before it fails
+ECO_OVERFLOW_CHECKS := whitebox-overflow whitebox-overflow-any whitebox-overflow-faults whitebox-overflow-mutants
 eco-whitebox-overflow: $(ECO_DESIGN)
-	$(MAKE) --no-print-directory whitebox-overflow
-	$(MAKE) --no-print-directory whitebox-overflow-any
-	$(MAKE) --no-print-directory whitebox-overflow-faults
-	$(MAKE) --no-print-directory whitebox-overflow-mutants
+	@failed=""; \
+	for check in $(ECO_OVERFLOW_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "eco-whitebox-overflow: FAIL:$$failed"; exit 1; fi
 
 eco-slvt: $(ECO_FINAL).odb
 	scripts/slvt_share.sh $(ECO_FINAL).v $(SLVT_MAX_PCT)
