@@ -297,10 +297,8 @@ held, schemes A and B, and four carriers.
        (``hit[c][e]`` also needs ``~freed[e]``), so the new word starts a
        piece of its own.
      - ``make whitebox-overflow-faults`` (sweep race unit bench)
-     - open: the bench fails on the store of ``eco/overflow.patch`` and
-       passes with the fix, but the fix is not in the patch yet, because the
-       netlist ECO fails its own check on it (312 entry-mask endpoints
-       disagree after the edits)
+     - fixed in ``eco/overflow.patch``: the bench fails on the store without
+       the term and passes with it
    * - V2
      - The proposed overflow table promised that a word holding the last
        LLR of a window's last RE at positions 0 to 14 is sent with the LLRs
