@@ -74,6 +74,8 @@ ECO_FILL_LIST := $(ECO_FLOW_DIR)/released_fill.txt
 ECO_NETS_LIST := $(ECO_FLOW_DIR)/7_1_patch_nets.txt
 ECO_SCAN_CHAINS := $(FLOW_DIR)/scan_chains.txt
 ECO_PLACE_DENSITY := 0.8
+ECO_LEAF_SINKS := 30
+ECO_LEAF_CHOICES := 6
 
 # Repair of the patch in more rounds than the release's post-route repair, since the patch starts far from
 # closure. Hold is repaired to 8 ps, because the scan paths into new flops are short: at a margin of 0 one of them
@@ -83,7 +85,7 @@ FUNCTIONAL_ECO_HOLD_MARGIN := 8
 FUNCTIONAL_ECO_ROUNDS := 5
 FUNCTIONAL_ECO_VARIABLES := TYPICAL_LIB_FILES FAST_LIB_FILES FUNCTIONAL_ECO_SETUP_MARGIN FUNCTIONAL_ECO_HOLD_MARGIN \
   FUNCTIONAL_ECO_ROUNDS ECO_REPAIR_OPTIONS ECO_HOLD_OPTIONS
-export TYPICAL_LIB_FILES ECO_CHANGES ECO_FILL_LIST ECO_NETS_LIST ECO_SCAN_CHAINS ECO_PLACE_DENSITY \
+export TYPICAL_LIB_FILES ECO_CHANGES ECO_FILL_LIST ECO_NETS_LIST ECO_SCAN_CHAINS ECO_PLACE_DENSITY ECO_LEAF_SINKS ECO_LEAF_CHOICES \
   FUNCTIONAL_ECO_SETUP_MARGIN FUNCTIONAL_ECO_HOLD_MARGIN FUNCTIONAL_ECO_ROUNDS
 
 # The other inputs are prerequisites too, since some are made by earlier stages
@@ -100,7 +102,7 @@ $(ECO_SCAN_CHAINS): $(FLOW_DIR)/3_2_scan_stitch.odb ;
 $(ECO_FILL_LIST): $(ECO_FLOW_DIR)/7_1_patch.odb ;
 
 $(eval $(call eco_stage,7_1_patch,flow/functional_eco.tcl,$(ECO_START).odb,$(ECO_CHANGES) $(ECO_SCAN_CHAINS) $(SDC_FUNC),\
-  SCAN_BALANCE_PCT ECO_PLACE_DENSITY))
+  SCAN_BALANCE_PCT ECO_PLACE_DENSITY ECO_LEAF_SINKS ECO_LEAF_CHOICES))
 $(eval $(call eco_stage,7_2_repair,flow/functional_eco_repair.tcl,$(ECO_FLOW_DIR)/7_1_patch.odb,\
   $(SDC_FUNC) $(SDC_SHIFT),$(FUNCTIONAL_ECO_VARIABLES)))
 $(eval $(call eco_stage,7_3_eco,flow/eco.tcl,$(ECO_FLOW_DIR)/7_2_repair.odb,$(SDC_FUNC) $(SDC_SHIFT) flow/corners.tcl,\

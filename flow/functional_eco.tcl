@@ -171,6 +171,80 @@ proc clock_port {iterm} {
   return ""
 }
 
+# Clock each new flop from one of the nearest leaves of its tree that drive fewer than ECO_LEAF_SINKS sinks, the
+# one that leaves most slack on both sides of the flop, as its leaf's arrival moves its paths' slack. Leaves
+# chosen by distance from the netlist ECO's estimated places put 38 new store flops on one leaf of 32, and the
+# nearest leaves with room still clocked the window-end sweep flops 69 ps after the store registers that they feed.
+estimate_parasitics -placement
+proc pin_figure {iterm property} {
+  set value [get_property [get_pins [$iterm getName {/}]] $property]
+  expr {[string is double -strict $value] ? $value : 1e6}
+}
+set leaves {}
+set leaf_ports [dict create]
+set sinks [dict create]
+set arrivals [dict create]
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} continue
+  set count 0
+  set driver ""
+  set sample ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[lsearch -exact $scan_flops [[$iterm getInst] getName]] < 0} {
+      incr count
+      set sample $iterm
+    }
+  }
+  if {$driver eq "" || $sample eq ""} continue
+  lappend leaves [list $net {*}[centre $driver]]
+  dict set sinks [$net getName] $count
+  dict set leaf_ports [$net getName] [clock_port $sample]
+  dict set arrivals [$net getName] [pin_figure $sample arrival_max_rise]
+}
+set moved_clocks 0
+foreach name [lsort $scan_flops] {
+  set flop [inst_named $name]
+  set clock_pin [$flop findITerm CLK]
+  set current [$clock_pin getNet]
+  set port [clock_port $clock_pin]
+  set arrival [pin_figure $clock_pin arrival_max_rise]
+  set input_slack [pin_figure [$flop findITerm D] slack_max]
+  set output_slack [pin_figure [$flop findITerm QN] slack_max]
+  lassign [centre $flop] x y
+  set nearest {}
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set leaf_name [$net getName]
+    if {[dict get $sinks $leaf_name] >= $::env(ECO_LEAF_SINKS) || [dict get $leaf_ports $leaf_name] ne $port} continue
+    lappend nearest [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $net]
+  }
+  if {[llength $nearest] == 0} {
+    error "ECO: no leaf of the $port tree has room for $name"
+  }
+  set best ""
+  foreach candidate [lrange [lsort -real -index 0 $nearest] 0 [expr {$::env(ECO_LEAF_CHOICES) - 1}]] {
+    set net [lindex $candidate 1]
+    set shift [expr {[dict get $arrivals [$net getName]] - $arrival}]
+    set margin [expr {min($input_slack + $shift, $output_slack - $shift)}]
+    if {$best eq "" || $margin > [lindex $best 0]} {
+      set best [list $margin $net]
+    }
+  }
+  set net [lindex $best 1]
+  dict incr sinks [$net getName]
+  if {$net ne $current} {
+    $clock_pin disconnect
+    $clock_pin connect $net
+    touch $current
+    touch $net
+    incr moved_clocks
+  }
+}
+puts "ECO: [llength $scan_flops] new flops clocked from leaves of fewer than $::env(ECO_LEAF_SINKS) sinks,\
+  $moved_clocks of them moved from the leaf that the netlist ECO chose"
+
 set names [dict create]
 foreach inst [$block getInsts] {
   dict set names [string map {\\ {}} [$inst getName]] $inst
