@@ -30,6 +30,8 @@ parser.add_argument("--prover-limit", type=int, default=25000000, help="solver r
 parser.add_argument("--match-limit", type=int, default=2500000, help="solver resource limit of a query that reuses a net")
 parser.add_argument("--sweep-limit", type=int, default=600000, help="solver resource limit of a query that merges two nets")
 parser.add_argument("--candidates", type=int, default=3, help="nearest nets of equal signature tried by proof for each net")
+parser.add_argument("--reuse-depth", type=int, default=1,
+                    help="logic levels by which a reused released net may lie deeper than the net it stands for")
 arguments = parser.parse_args()
 started = time.time()
 
@@ -733,6 +735,41 @@ def net_place(netlist, net):
     return None
 
 
+# Count each net's logic levels from the registers, ports and macros, buffers and inverters left out. A released
+# net that stands for a patched one must not lie much deeper, so that a copied cone keeps the depth that synthesis
+# gave it.
+def logic_depths(netlist):
+    depths = {}
+    for start in list(netlist.drivers):
+        stack = [start]
+        while stack:
+            current = stack[-1]
+            if current in depths:
+                stack.pop()
+                continue
+            driver = netlist.drivers.get(current)
+            if driver is None or driver[0] == "port" or netlist.kinds[driver[0]] != "logic":
+                depths[current] = 0
+                stack.pop()
+                continue
+            name, pin = driver
+            cell = cells[netlist.masters[name]]
+            inputs = [n for p, n in netlist.instances[name].items() if cell.directions.get(p) == "input"]
+            waiting = [n for n in inputs if n not in depths]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            step = 0 if netlist.masters[name].startswith(("BUF", "INV")) else 1
+            depths[current] = max((depths[n] for n in inputs), default=0) + step
+            stack.pop()
+    return depths
+
+
+synth_depths = logic_depths(synth)
+routed_depths = logic_depths(routed)
+progress(f"logic levels counted: {max(synth_depths.values())} at most in the patched synthesis, "
+         f"{max(routed_depths.values())} in the routed netlist")
+
 by_signature = defaultdict(list)
 for net, value in routed_values.items():
     if routed_marks.get(net) is not None or net not in routed.drivers or net.startswith("1'b"):
@@ -812,7 +849,8 @@ def add_cell(name, master, pins, place):
 
 
 def matching(net, value, near, complement):
-    candidates = by_signature.get(value)
+    limit = synth_depths.get(net, 0) + arguments.reuse_depth
+    candidates = [item for item in by_signature.get(value, ()) if routed_depths.get(item[0], 0) <= limit]
     if not candidates:
         return None
     if near is not None:
@@ -1190,6 +1228,7 @@ report = {
     "routed_cells": len(routed.instances) + len(removed) - len(added_cells),
     "patterns": arguments.patterns,
     "draws": arguments.draws,
+    "reuse_depth": arguments.reuse_depth,
     "check_draws": arguments.check_draws,
     "proofs": prover.queries,
     "proofs_undecided": prover.undecided,
