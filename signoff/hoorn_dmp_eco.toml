@@ -60,6 +60,28 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "the synchroniser's asynchronous set passes the assertion on to the synchronous resets of its domain, which see it for at least two clock edges; the release reaches them only through the synchroniser"
 
+# Hand-off views of release 1.1: each committed copy must equal the view that make eco-views has just built from
+# the ECO's layout, and the manifest carries the checksums of the views that are not committed.
+[[rebuilt]]
+committed = "handoff/1.1/hoorn_dmp.lef"
+built = "build/eco/views/hoorn_dmp.lef"
+
+[[rebuilt]]
+committed = "handoff/1.1/hoorn_dmp_*.lib"
+built = "build/eco/views/hoorn_dmp_*.lib"
+
+[[rebuilt]]
+committed = "handoff/1.1/hoorn_dmp_*.sdc"
+built = "build/eco/views/hoorn_dmp_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/1.1/hoorn_dmp_pin_order.txt"
+built = "build/eco/views/hoorn_dmp_pin_order.txt"
+
+[[rebuilt]]
+committed = "handoff/1.1/MANIFEST"
+built = "build/eco/views/MANIFEST"
+
 [power]
 workload = "test=workload,cases=workload"
 from_ns = "workload_start_ns"
@@ -92,19 +114,21 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9"]
 reason = "a functional ECO on the signed-off layout of release 1.0: the patch removes dead gates and adds flops, and its repair resizes cells"
 
-# Size of the ECO, from the overflow patch: 2,389 cells added and 299 removed by the netlist ECO, and the repair
-# stages' buffers and sizes on top. A run that rebuilt the block would add, remove and reroute about 78,000.
+# Size of the ECO, from the overflow patch with the fix of design review finding V1: 5,639 cells added and 2,732
+# removed by the netlist ECO (1,211 changed or new register inputs), and the repair stages' buffers and sizes on
+# top (6,856 added and 17,043 nets rerouted in all, as sign-off counts them). A run that rebuilt the block would
+# add, remove and reroute about 78,000.
 [[goal]]
 figure = "cells_added"
-min = 2000
-max = 3000
+min = 6000
+max = 8000
 
 [[goal]]
 figure = "cells_removed"
-min = 250
-max = 400
+min = 2500
+max = 3000
 
 [[goal]]
 figure = "nets_rerouted"
-min = 5000
-max = 8500
+min = 14000
+max = 20000
