@@ -76,6 +76,8 @@ ECO_SCAN_CHAINS := $(FLOW_DIR)/scan_chains.txt
 ECO_PLACE_DENSITY := 0.8
 ECO_LEAF_SINKS := 30
 ECO_LEAF_CHOICES := 6
+ECO_SE_LOADS := 32
+ECO_SE_BUFFER := BUFx4_ASAP7_75t_R
 
 # Repair of the patch in more rounds than the release's post-route repair, since the patch starts far from
 # closure. Hold is repaired to 8 ps, because the scan paths into new flops are short: at a margin of 0 one of them
@@ -85,7 +87,7 @@ FUNCTIONAL_ECO_HOLD_MARGIN := 8
 FUNCTIONAL_ECO_ROUNDS := 5
 FUNCTIONAL_ECO_VARIABLES := TYPICAL_LIB_FILES FAST_LIB_FILES FUNCTIONAL_ECO_SETUP_MARGIN FUNCTIONAL_ECO_HOLD_MARGIN \
   FUNCTIONAL_ECO_ROUNDS ECO_REPAIR_OPTIONS ECO_HOLD_OPTIONS
-export TYPICAL_LIB_FILES ECO_CHANGES ECO_FILL_LIST ECO_NETS_LIST ECO_SCAN_CHAINS ECO_PLACE_DENSITY ECO_LEAF_SINKS ECO_LEAF_CHOICES \
+export TYPICAL_LIB_FILES ECO_CHANGES ECO_FILL_LIST ECO_NETS_LIST ECO_SCAN_CHAINS ECO_PLACE_DENSITY ECO_LEAF_SINKS ECO_LEAF_CHOICES ECO_SE_LOADS ECO_SE_BUFFER \
   FUNCTIONAL_ECO_SETUP_MARGIN FUNCTIONAL_ECO_HOLD_MARGIN FUNCTIONAL_ECO_ROUNDS
 
 # The other inputs are prerequisites too, since some are made by earlier stages
@@ -107,7 +109,8 @@ $(eval $(call eco_stage,7_2_repair,flow/functional_eco_repair.tcl,$(ECO_FLOW_DIR
   $(SDC_FUNC) $(SDC_SHIFT),$(FUNCTIONAL_ECO_VARIABLES)))
 $(eval $(call eco_stage,7_3_eco,flow/eco.tcl,$(ECO_FLOW_DIR)/7_2_repair.odb,$(SDC_FUNC) $(SDC_SHIFT) flow/corners.tcl,\
   $(ECO_VARIABLES)))
-$(eval $(call eco_stage,7_4_finish,flow/functional_eco_finish.tcl,$(ECO_FLOW_DIR)/7_3_eco.odb,$(ECO_FILL_LIST),FILL_CELLS))
+$(eval $(call eco_stage,7_4_finish,flow/functional_eco_finish.tcl,$(ECO_FLOW_DIR)/7_3_eco.odb,$(ECO_FILL_LIST) $(ECO_CHANGES),\
+  FILL_CELLS ECO_SE_LOADS ECO_SE_BUFFER))
 
 ECO_GDS := $(ECO_FLOW_DIR)/$(DESIGN).gds
 $(ECO_GDS): $(ECO_FLOW_DIR)/7_4_finish.odb flow/merge_gds.py

@@ -29,7 +29,7 @@ set_load 5 [all_outputs]
 # arrival of that clock's registers (SRAMs and clock gates left out) at the ss and ff corners
 # together, so that one file serves every corner. Arrivals are midway between early and late.
 #   clk: u_output.skid_data[11]$_DFFE_PP_/CLK
-#     277.58 ps at ss (mean 277.59), 166.79 ps at ff (mean 166.80)
+#     277.58 ps at ss (mean 277.60), 166.79 ps at ff (mean 166.80)
 #   cfg_clk: u_config.u_regport.reg_rdata[25]$_DFFE_PP_/CLK
 #     104.87 ps at ss (mean 104.80), 66.80 ps at ff (mean 66.84)
 set_propagated_clock [all_clocks]
