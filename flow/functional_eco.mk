@@ -75,7 +75,8 @@ ECO_NETS_LIST := $(ECO_FLOW_DIR)/7_1_patch_nets.txt
 ECO_SCAN_CHAINS := $(FLOW_DIR)/scan_chains.txt
 ECO_PLACE_DENSITY := 0.8
 ECO_LEAF_SINKS := 30
-ECO_LEAF_CHOICES := 6
+ECO_LEAF_CHOICES := 12
+ECO_LEAF_NEW := 2
 ECO_SE_LOADS := 32
 ECO_SE_BUFFER := BUFx4_ASAP7_75t_R
 
@@ -87,7 +88,7 @@ FUNCTIONAL_ECO_HOLD_MARGIN := 8
 FUNCTIONAL_ECO_ROUNDS := 5
 FUNCTIONAL_ECO_VARIABLES := TYPICAL_LIB_FILES FAST_LIB_FILES FUNCTIONAL_ECO_SETUP_MARGIN FUNCTIONAL_ECO_HOLD_MARGIN \
   FUNCTIONAL_ECO_ROUNDS ECO_REPAIR_OPTIONS ECO_HOLD_OPTIONS
-export TYPICAL_LIB_FILES ECO_CHANGES ECO_FILL_LIST ECO_NETS_LIST ECO_SCAN_CHAINS ECO_PLACE_DENSITY ECO_LEAF_SINKS ECO_LEAF_CHOICES ECO_SE_LOADS ECO_SE_BUFFER \
+export TYPICAL_LIB_FILES ECO_CHANGES ECO_FILL_LIST ECO_NETS_LIST ECO_SCAN_CHAINS ECO_PLACE_DENSITY ECO_LEAF_SINKS ECO_LEAF_CHOICES ECO_LEAF_NEW ECO_SE_LOADS ECO_SE_BUFFER \
   FUNCTIONAL_ECO_SETUP_MARGIN FUNCTIONAL_ECO_HOLD_MARGIN FUNCTIONAL_ECO_ROUNDS
 
 # The other inputs are prerequisites too, since some are made by earlier stages
@@ -104,9 +105,12 @@ $(ECO_SCAN_CHAINS): $(FLOW_DIR)/3_2_scan_stitch.odb ;
 $(ECO_FILL_LIST): $(ECO_FLOW_DIR)/7_1_patch.odb ;
 
 $(eval $(call eco_stage,7_1_patch,flow/functional_eco.tcl,$(ECO_START).odb,$(ECO_CHANGES) $(ECO_SCAN_CHAINS) $(SDC_FUNC),\
-  SCAN_BALANCE_PCT ECO_PLACE_DENSITY ECO_LEAF_SINKS ECO_LEAF_CHOICES))
+  SCAN_BALANCE_PCT ECO_PLACE_DENSITY ECO_LEAF_SINKS ECO_LEAF_CHOICES ECO_LEAF_NEW))
 $(eval $(call eco_stage,7_2_repair,flow/functional_eco_repair.tcl,$(ECO_FLOW_DIR)/7_1_patch.odb,\
   $(SDC_FUNC) $(SDC_SHIFT),$(FUNCTIONAL_ECO_VARIABLES)))
+# The release's post-route repair on the patch, in more rounds than the release takes: on the patch with the fix
+# of finding V1 its second round rebuilt cones and gained 26 ps, and the third gained 3 ps more.
+$(ECO_FLOW_DIR)/7_3_eco.inputs $(ECO_FLOW_DIR)/7_3_eco.odb: private ECO_ROUNDS := 6
 $(eval $(call eco_stage,7_3_eco,flow/eco.tcl,$(ECO_FLOW_DIR)/7_2_repair.odb,$(SDC_FUNC) $(SDC_SHIFT) flow/corners.tcl,\
   $(ECO_VARIABLES)))
 $(eval $(call eco_stage,7_4_finish,flow/functional_eco_finish.tcl,$(ECO_FLOW_DIR)/7_3_eco.odb,$(ECO_FILL_LIST) $(ECO_CHANGES),\

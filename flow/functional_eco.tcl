@@ -171,8 +171,35 @@ proc clock_port {iterm} {
   return ""
 }
 
-# Clock each new flop from one of the nearest leaves of its tree that drive fewer than ECO_LEAF_SINKS sinks, the
-# one that leaves most slack on both sides of the flop, as its leaf's arrival moves its paths' slack. Leaves
+# The source of a clock pin's tree: the clock gate or the port that it comes from
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set level 0} {$level < 64 && $net ne "NULL"} {incr level} {
+    foreach bterm [$net getBTerms] {
+      return [list port [$bterm getName]]
+    }
+    set next "NULL"
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        if {[string match ICG* [[[$other getInst] getMaster] getName]]} {
+          return [list gate [[$other getInst] getName]]
+        }
+        foreach input [[$other getInst] getITerms] {
+          if {[$input isInputSignal] && [[$input getMTerm] getName] eq "A"} {
+            set next [$input getNet]
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Clock each new flop from one of the nearest leaves of its tree, behind the same clock gate or none, that drive
+# fewer than ECO_LEAF_SINKS sinks, the one that leaves most slack on both sides of the flop, as its leaf's arrival
+# moves its paths' slack, and no leaf takes more than ECO_LEAF_NEW of them. A leaf behind another gate would
+# change what the flop holds, and a small leaf that took 16 new flops launched the crossbar's fragment words late. Leaves
 # chosen by distance from the netlist ECO's estimated places put 38 new store flops on one leaf of 32, and the
 # nearest leaves with room still clocked the window-end sweep flops 69 ps after the store registers that they feed.
 estimate_parasitics -placement
@@ -200,15 +227,17 @@ foreach net [$block getNets] {
   if {$driver eq "" || $sample eq ""} continue
   lappend leaves [list $net {*}[centre $driver]]
   dict set sinks [$net getName] $count
-  dict set leaf_ports [$net getName] [clock_port $sample]
+  dict set leaf_ports [$net getName] [clock_source $sample]
   dict set arrivals [$net getName] [pin_figure $sample arrival_max_rise]
 }
 set moved_clocks 0
+set taken_leaves [dict create]
 foreach name [lsort $scan_flops] {
   set flop [inst_named $name]
   set clock_pin [$flop findITerm CLK]
   set current [$clock_pin getNet]
-  set port [clock_port $clock_pin]
+  if {![string match clknet_leaf_* [$current getName]]} continue
+  set port [clock_source $clock_pin]
   set arrival [pin_figure $clock_pin arrival_max_rise]
   set input_slack [pin_figure [$flop findITerm D] slack_max]
   set output_slack [pin_figure [$flop findITerm QN] slack_max]
@@ -218,6 +247,7 @@ foreach name [lsort $scan_flops] {
     lassign $leaf net leaf_x leaf_y
     set leaf_name [$net getName]
     if {[dict get $sinks $leaf_name] >= $::env(ECO_LEAF_SINKS) || [dict get $leaf_ports $leaf_name] ne $port} continue
+    if {[dict exists $taken_leaves $leaf_name] && [dict get $taken_leaves $leaf_name] >= $::env(ECO_LEAF_NEW)} continue
     lappend nearest [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $net]
   }
   if {[llength $nearest] == 0} {
@@ -234,6 +264,7 @@ foreach name [lsort $scan_flops] {
   }
   set net [lindex $best 1]
   dict incr sinks [$net getName]
+  dict incr taken_leaves [$net getName]
   if {$net ne $current} {
     $clock_pin disconnect
     $clock_pin connect $net
