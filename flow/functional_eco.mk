@@ -108,9 +108,6 @@ $(eval $(call eco_stage,7_1_patch,flow/functional_eco.tcl,$(ECO_START).odb,$(ECO
   SCAN_BALANCE_PCT ECO_PLACE_DENSITY ECO_LEAF_SINKS ECO_LEAF_CHOICES ECO_LEAF_NEW))
 $(eval $(call eco_stage,7_2_repair,flow/functional_eco_repair.tcl,$(ECO_FLOW_DIR)/7_1_patch.odb,\
   $(SDC_FUNC) $(SDC_SHIFT),$(FUNCTIONAL_ECO_VARIABLES)))
-# The release's post-route repair on the patch, in more rounds than the release takes: on the patch with the fix
-# of finding V1 its second round rebuilt cones and gained 26 ps, and the third gained 3 ps more.
-$(ECO_FLOW_DIR)/7_3_eco.inputs $(ECO_FLOW_DIR)/7_3_eco.odb: private ECO_ROUNDS := 6
 $(eval $(call eco_stage,7_3_eco,flow/eco.tcl,$(ECO_FLOW_DIR)/7_2_repair.odb,$(SDC_FUNC) $(SDC_SHIFT) flow/corners.tcl,\
   $(ECO_VARIABLES)))
 $(eval $(call eco_stage,7_4_finish,flow/functional_eco_finish.tcl,$(ECO_FLOW_DIR)/7_3_eco.odb,$(ECO_FILL_LIST) $(ECO_CHANGES),\
