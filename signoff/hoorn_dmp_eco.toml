@@ -116,8 +116,8 @@ reason = "a functional ECO on the signed-off layout of release 1.0: the patch re
 
 # Size of the ECO, from the overflow patch with the fix of design review finding V1: 5,639 cells added and 2,732
 # removed by the netlist ECO (1,211 changed or new register inputs), and the repair stages' buffers and sizes on
-# top (6,856 added and 17,043 nets rerouted in all, as sign-off counts them). A run that rebuilt the block would
-# add, remove and reroute about 78,000.
+# top (6,856 added and 17,043 nets rerouted in all, as sign-off counted them on a layout of this patch in run 14).
+# A run that rebuilt the block would add, remove and reroute about 78,000.
 [[goal]]
 figure = "cells_added"
 min = 6000
