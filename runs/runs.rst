@@ -163,3 +163,25 @@ SRAMs (7,022.4 um2). The record of each run is beside this file.
      - 76,152
      - 12,465
      - 13_eco_rebuild.rst
+   * - functional ECO with the fix of finding V1, leaves by slack (layout C, release 1.1)
+     - bbe6c4e, on the rebuilt release 1.0
+     - make eco-signoff, stopped: equiv failed (34 new flops behind clock gates), electrical passed
+     - 7.9 (sign-off, func)
+     - 0
+     - 4.8 (sign-off)
+     - n/a (incremental routes)
+     - 0 (router)
+     - n/a
+     - n/a
+     - 14_eco_v1_fix.rst
+   * - functional ECO with the fix of finding V1, leaves behind the same gate (layout E, release 1.1)
+     - 3ee3306, on the rebuilt release 1.0
+     - make eco-signoff: SIGNOFF FAIL, equiv and rtl (5 overflow status registers); 28 checks pass
+     - 1.7 (sign-off, func)
+     - 0
+     - 4.5 (func and shift, FF)
+     - n/a (incremental routes)
+     - 0 (router), 0 (DRC)
+     - 78,120
+     - n/a
+     - 14_eco_v1_fix.rst
