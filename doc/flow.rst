@@ -270,20 +270,32 @@ Command                          Result
 ``make eco-finish``              ``7_4_finish`` with fill, and the GDS
 ``make eco-frozen``              the changed cells for the frozen table, from both final DEFs
 ``make eco-equiv``               the final netlist proved equal to the patched RTL
-``make eco-signoff``             the ECO's sign-off, then its own checks (scan, four-state,
-                                 equivalence, SLVT, floorplan, register-file ports)
+``make eco-views``               the hand-off views of the ECO's layout in ``build/eco/views``
+``make eco-handoff``             their committed copies in ``handoff/1.1``
+``make eco-signoff``             the views, the ECO's sign-off, then its own checks (scan, four-state,
+                                 equivalence, SLVT, floorplan, register-file ports, white-box and
+                                 overflow runs, views, stand-alone SDC)
 ===============================  ===================================================================
 
 The netlist ECO (``scripts/netlist_eco.py``) compares the patched synthesis with the released netlist
-endpoint by endpoint, since registers keep their names. Nets are paired by their values on random patterns,
-and every pairing and every unchanged endpoint of a changed unit is proved with an SMT solver. Only the
-cones of the changed endpoints are copied, down to nets that the released netlist already has, and gates
-that drive nothing afterwards are removed. New flops become scan flops.
+endpoint by endpoint, since registers keep their names. Endpoints are compared on eight draws of random
+patterns, because one draw can miss a change that only a matching key shows (with the fix of finding V1 one
+draw saw 69 changed endpoints of 1,211). Nets are paired by their values, and every pairing and every
+unchanged endpoint of a changed unit is proved with an SMT solver. Only the cones of the changed endpoints are
+copied, down to nets that the released netlist already has and that lie at most one logic level deeper, and
+gates that drive nothing afterwards are removed. New flops become scan flops. The edited netlist must then
+agree with the patched synthesis at every endpoint on four fresh draws, and every changed endpoint is proved.
 
 ``7_1_patch`` removes the fill, applies the edits, and places the new cells by incremental global placement
 with every released cell locked, then legalises them. Placing them at the mean place of their connections
 instead piles them up, and the patch of release 1.1 then missed setup by 129 ps after repair. The stage stops
-if a released cell moves. Each new flop goes into the chain of its nearest ``clk`` flop, ahead of it, unless
+if a released cell moves. Each new flop is then clocked from one of its ``ECO_LEAF_CHOICES`` (12) nearest
+clock leaves behind the same clock gate or none, with fewer than ``ECO_LEAF_SINKS`` (30) sinks and fewer than
+``ECO_LEAF_NEW`` (2) new flops, the one that leaves most slack on both sides of the flop once the leaf's
+arrival is counted. The leaf nearest to the netlist ECO's estimated place took 38 of the 93 new flops onto a
+leaf of 32, and the window-end sweep flops, on the nearest leaves, launched 69 ps after the store registers
+that they feed. A leaf behind another clock gate changes what the flop holds. Each new flop goes into the chain of its nearest ``clk`` flop,
+ahead of it, unless
 that chain would then be more than ``SCAN_BALANCE_PCT`` longer than the shortest. Only the nets whose pins
 changed lose their wires and are routed again.
 
@@ -291,11 +303,17 @@ changed lose their wires and are routed again.
 ``FUNCTIONAL_ECO_ROUNDS`` rounds, as the post-route repair stage does. A resized cell keeps its place unless it
 overlaps a neighbour. Hold is repaired to ``FUNCTIONAL_ECO_HOLD_MARGIN`` (8 ps), because scan paths into new
 flops are short. The fill stage puts every released fill cell whose sites are still free back under its own
-name, and fills the rest.
+name, and fills the rest. Before that it takes the new flops off any scan-enable net that they have crowded
+beyond ``ECO_SE_LOADS`` (32) pins and puts them behind a buffer of their own, with every other cell locked and
+only the touched nets routed again: the netlist ECO gives each new flop the scan-enable net of its nearest
+released flop by estimated place, and one net of 43 pins took 22 new flops, whose slew broke the limit at the
+slow corner. Choosing the nets after placement instead, in ``7_1_patch``, changed the repair's course so much
+that the patch then repaired to -42.7 ps.
 
 The ECO's ``[frozen]`` table compares the final layout with ``build/flow/6_1_finish.def``. It keeps the ports,
 pins, pin order, outline, the place of every cell and the clock tree, and the supply straps on M8 and M9. The
 cells that the ECO removes, resizes and moves, and the flops that it adds to the clock tree, are listed in
 ``signoff/hoorn_dmp_eco.frozen.toml``, which ``make eco-frozen`` writes; review and commit it after each
 change of the patch. The goals on cells added, cells removed and nets rerouted are set from the patch's size,
-so that a rebuilt block fails them. The run of release 1.1 is recorded in ``runs/12_functional_eco.rst``.
+so that a rebuilt block fails them. The ECO's runs are recorded in ``runs/12_functional_eco.rst``,
+``runs/13_eco_rebuild.rst`` and ``runs/14_eco_v1_fix.rst``.

@@ -86,3 +86,30 @@ Known limits
   sign-off picks one at each corner. Port slacks differ from sign-off's by
   up to 0.33 ps in the functional mode and 2.05 ps in scan shift (integration
   notes, stand-alone constraints).
+
+Release 1.1, in preparation
+---------------------------
+
+Release 1.1 is release 1.0's layout with a functional ECO that makes the
+soft-bit overflow recovery hold at any count of waiting words with lost LLRs.
+The RTL change is ``eco/overflow.patch``, and ``make eco-finish`` brings it
+into the released database in ``build/eco``: the patched RTL is synthesised,
+the changed registers' cones are copied into the routed netlist, the new
+cells are placed among locked released cells, and only the touched nets are
+routed again. ``signoff/hoorn_dmp_eco.toml`` signs it with the release's
+limits, a ``[frozen]`` table against the release 1.0 layout and goals on the
+patch's size. Its views are in ``handoff/1.1``, made and checked as those of
+release 1.0 are (``make eco-views eco-handoff``).
+
+The patch without the fix of the design review's finding V1 was signed off
+in runs 12 and 13. With the fix, the ECO's layout meets timing at sign-off,
+but its sign-off fails equivalence in five overflow status registers (run 14,
+``runs/14_eco_v1_fix.rst``), so release 1.1 has no signed-off layout, and
+``make signoff`` from a clean checkout and the release run with ``--release``
+are still to be made. Until then, integrate release
+1.0. The views in ``handoff/1.1`` are those of the present, unsigned layout.
+
+To rebuild release 1.0 alone, check out its commit and run ``make signoff``
+there, or run ``make finish`` and ``make views`` on any later commit: ``rtl/``
+and the release flow are unchanged, and the sign-off's record check proves
+the rebuilt layout equal to the released one (run 13).

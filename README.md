@@ -24,22 +24,22 @@ pass. What is delivered and where is in `doc/release.rst`.
 
 Release 1.1 adds a fix of the soft-bit overflow recovery to the release 1.0
 layout as a functional ECO, whose cells are highlighted below (`make
-eco-picture`, run 13). `rtl/` and the release flow stay as they are, so
-`make` still rebuilds the release 1.0 database. The RTL change is
-`eco/overflow.patch`, which `make` applies to a copy in `build/eco/src`. The
-ECO's stages are in `flow/functional_eco.mk`, its sign-off configuration is
+eco-picture`). `rtl/` and the release flow stay as they are, so `make` still
+rebuilds the release 1.0 database. The RTL change is `eco/overflow.patch`,
+which `make` applies to a copy in `build/eco/src`; it now carries the fix of
+the design review's finding V1. The ECO's stages are in
+`flow/functional_eco.mk`, its sign-off configuration is
 `signoff/hoorn_dmp_eco.toml` with the release's limits, a `[frozen]` table
 against the release 1.0 layout and goals on the patch's size, and `make
-signoff` signs both.
+signoff` signs both. Its hand-off views are in `handoff/1.1`.
 
 ![ECO cells on the release layout](doc/images/eco.png)
 
-Its figures come from run 13 at commit b4fdbb4
-(`runs/13_eco_rebuild.rst`); run 12 (`runs/12_functional_eco.rst`) was its
-first sign-off. Later commits add run 13's figures to `runs/signoff.csv`,
-which the record check compares, and change documents, tests and the ECO's
-picture, which neither the flow nor the sign-off command reads. Release 1.1 is not yet
-released: see Open below.
+The patch without that fix was signed off in runs 12 and 13 (commit b4fdbb4,
+`runs/13_eco_rebuild.rst`). With the fix, the ECO's layout meets timing at
+sign-off, but its sign-off fails equivalence in five overflow status
+registers (run 14, `runs/14_eco_v1_fix.rst`, at commit 3ee3306), so release
+1.1 has no signed-off layout and is not released (see Open below).
 
 The RTL was frozen at commit 16bd6d7 with the outline, a die of 242.568 x
 151.470 um (core 238.248 x 147.150 um), which the limits now hold as a goal.
@@ -83,26 +83,24 @@ specification's limits are in `signoff/hoorn_dmp.limits.toml`.
 | coverage | 90% lines and branches | 99.86% lines, 99.38% branches | sign-off |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written; 40 of 40 view checks; 8 of 8 committed views equal to the built ones | `make views views-check`, sign-off rebuilt |
 
-The ECO of release 1.1 against the same targets and its own goals (run 13,
-`signoff run signoff/hoorn_dmp_eco.toml` at commit b4fdbb4: `SIGNOFF PASS`):
+The ECO of release 1.1 against the same targets and its own goals: the patch
+without the V1 fix as signed off in run 13 (`signoff run
+signoff/hoorn_dmp_eco.toml` at commit b4fdbb4: `SIGNOFF PASS`), and the
+patch with it in run 14 (`make eco-signoff` at commit 3ee3306: `SIGNOFF
+FAIL`, 28 checks passed, equiv and rtl failed):
 
-| Target | Specification or goal | ECO | Release 1.0 |
-| --- | --- | --- | --- |
-| setup at SS, func / shift | slack >= 0 | +11.2 / +505.0 ps | +31.2 / +504.8 ps |
-| hold at SS, TT and FF, both modes | slack >= 0 | +21.8, +15.2, +9.2 ps | +27.3, +20.5, +11.6 ps |
-| static IR drop | <= 2% per rail | 1.46% VDD, 1.28% VSS (estimate) | the same |
-| power on the workload | reported | 73.7 mW (estimate) | 73.5 mW |
-| DRC, LVS | no error beyond a stock block's | 0 judged markers in the 80 windows of seed 0; LVS passes | the same |
-| frozen layout | ports, pins, pin order, outline, placement, clock tree, M8 and M9 of release 1.0 | 0 changes beyond the 361 placement and 93 clock-tree exceptions | n/a |
-| cells added | 2,000 to 3,000 | 2,430 | n/a |
-| cells removed | 250 to 400 | 300 | n/a |
-| nets rerouted | 5,000 to 8,500 | 6,563 | n/a |
-| cells resized, released cells moved | reported | 230, 61 | n/a |
-| scan | 16 chains within 5% | 1,001 to 1,036 flops a chain; all shift | 1,001 to 1,002 |
-| SLVT share | <= 28% | 9.0% of 80,185 cells | 8.7% |
-| clock skew, clock slew | slew <= 60 ps | 83.9 ps, 52.5 ps | 32.7 ps, 29.8 ps |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 20 of 20 |
-| soft-bit overflow | recovery at any count, words as the overflow table states | 8 of 8 white-box runs pass; sweep race of finding V1 open | fails at a store of 18 |
+| Target | Specification or goal | Run 13, without the V1 fix | Run 14, with it | Release 1.0 |
+| --- | --- | --- | --- | --- |
+| setup at SS, func | slack >= 0 | +11.2 ps | +1.7 ps | +31.2 ps |
+| hold, both modes | slack >= 0 | +9.2 ps at FF | +4.5 ps at FF | +11.6 ps at FF |
+| equivalence to the patched RTL | proved | proved | fails: 5 registers (`u_softbit.overflow`, `overflow_carrier[3:0]`) | n/a |
+| cells added / removed, nets rerouted | goals | 2,430 / 300, 6,563 | 6,830 / 2,732, 15,875 | n/a |
+| released cells moved after resizing | frozen exceptions | 61 | 1,376 | n/a |
+| new flops | scan flops in 16 chains within 5% | 93, chains of 1,001 to 1,036 | 93, chains of 1,001 to 1,031 | 1,001 to 1,002 |
+| soft-bit overflow | recovery at any count, words as the overflow table states | 8 of 8 white-box runs; sweep race of finding V1 open | 8 of 8 white-box runs, sweep race bench passes | fails at a store of 18 |
+| clock skew, clock slew | slew <= 60 ps | 83.9 ps, 52.5 ps | 111.5 ps, 41.3 ps | 32.7 ps, 29.8 ps |
+| IR drop, power | <= 2%; reported | 1.46%, 73.7 mW | 1.46%, 74.1 mW | 1.46%, 73.5 mW |
+| DRC | no error beyond a stock block's | 0 judged markers, 251 of 400 windows in eight draws | 0 judged markers in the sign-off's 80 windows | 268 of 400 windows, 0 |
 
 The sign-off command adds the specification's 4 mW to each SRAM's own Liberty
 power (about 3.2 mW on the workload), so the drop is judged with more current
@@ -135,9 +133,10 @@ routing, grid, macros, electrical rules, clocks, constraints and slack in both
 modes, the outline goal, the committed hand-off views, the recorded figures,
 the scan shift and four-state simulations, the register-file port figures and
 the views, and the stand-alone hand-off SDC (`make handoff-sdc-check`). For
-the ECO of release 1.1: its review (findings V1 to V3), the overflow table
-and the white-box runs that judge every word by it, and the ECO's sign-off
-and own checks (run 13). The size estimate is corrected to about 63,000 synthesised cells
+the ECO of release 1.1: its review (findings V1 to V3, V1 fixed in the
+patch), the overflow table and the white-box runs that judge every word by
+it, and the ECO's sign-off and own checks for the patch without the V1 fix
+(run 13). The size estimate is corrected to about 63,000 synthesised cells
 at `RF_DEPTH` 8 (about 74,000 placed), with each unit's cells against its
 booking in the specification.
 
@@ -150,41 +149,43 @@ Open:
   crossbar's tracks (run 08).
 - The overflow recovery of release 1.0 holds while at most three words with
   lost LLRs wait at once: with a store of 18 entries the block stops (`make
-  whitebox-overflow-any` shows it failing on release 1.0). The ECO's patch
-  recovers from any number: the eight white-box overflow runs judge every word
-  against the interface specification's overflow table and pass with the
-  patch, and the 18-entry store passes too (`make whitebox-overflow
-  whitebox-overflow-any`, run 13). The item stays open, because the patch
-  lacks the fix of the design review's finding V1, a sweep race that can give
-  a later slot's word another word's LLRs with no status bit when a one-window
-  carrier's slots run back to back. The fix is one term in the staging store
-  and passes its unit bench, but the netlist ECO fails its own check with it
-  (312 entry-mask endpoints disagree after the edits), so `make
-  whitebox-overflow-faults` fails on the patch and stays in as a listed miss
-  (`signoff/pending`).
-  The worst case found by the search does not overflow, but bank 0 reaches
-  its full 9 entries and the bound is a search result, not a proof.
-- Release 1.1 is not released: the release run of the ECO's configuration
-  from a clean checkout, the hand-off views and manifest from the ECO's
-  database and the release notes are not done, and `make signoff` has run in
-  two halves on one build, not as one command.
-- The ECO's margins are thinner than release 1.0's: setup at SS +11.2 ps
-  (release 1.0 +31.2 ps), clock skew 83.9 ps and clock slew 52.5 ps (limit
-  60 ps), because the 93 new flops hang on the nearest clock leaves. Its
-  repair resized released cells, and 61 of them moved when legalised; they
-  are listed as exceptions of the ECO's frozen table.
+  whitebox-overflow-any` shows it failing on release 1.0). Release 1.1's patch
+  recovers from any number, with the fix of the design review's finding V1:
+  the eight white-box overflow runs judge every word against the interface
+  specification's overflow table and pass, the 18-entry store passes, and the
+  staging store's unit benches pass (`make whitebox-overflow
+  whitebox-overflow-any whitebox-overflow-faults`, run 14). The item stays
+  open until release 1.1 is released. The worst case found by the search does
+  not overflow, but bank 0 reaches its full 9 entries and the bound is a
+  search result, not a proof.
+- Release 1.1 is not released. The ECO of the patch with the V1 fix passes
+  28 sign-off checks, timing included (+1.7 ps of setup at SS), but the
+  equivalence and RTL checks find five overflow status registers
+  (`u_softbit.overflow`, `u_softbit.overflow_carrier[3:0]`) whose next states
+  differ from the patched design. The netlist ECO left their released logic
+  in place: it compares endpoints on random patterns and proves only the
+  endpoints of units with a changed endpoint, and these differ only under
+  rare conditions. Three other causes were found and fixed on the way (new
+  flops crowding one clock leaf and one scan-enable net, and leaves behind
+  clock gates), and the router's timing (-13.8 ps) and sign-off's (+1.7 ps)
+  differ. Not done either: `make signoff` as one command from a clean
+  checkout, the release run with `--release`, and the sixteen DRC draws on
+  the ECO's final GDS. The hand-off views in `handoff/1.1` are those of this
+  unsigned layout (run 14).
 - The mutant that holds `u_crossbar.window_end` at 0 survives the sign-off
-  bench, which never overflows the full-size store. The white-box overflow
-  runs need the mark, but they are not part of the sign-off's mutant count.
+  bench, which never overflows the full-size store. `make
+  whitebox-overflow-mutants` shows the 18-entry store run catching it (the
+  stall check ends the run), but that run is not part of the sign-off's
+  mutant count.
 - Three mutants survive without a test, each argued in the test notes:
   completion-queue slot 4 (4 words found at most), store entry 17 (bank 1
   found at 8 of 9) and SRAM 1's write enable held during reads (it writes a
   row that the same read frees).
 - The sign-off DRC deck cuts windows of the die by a draw. On release 1.0's
-  GDS nine draws cut 268 of the 400 windows (67.0%). On the ECO's GDS the
-  sign-off's draw and seven more (seeds 0 and 9 to 15) cut 251 windows
-  (62.8%) with no judged marker, and nine of the sixteen more draws that
-  release 1.1 takes are still to run (run 13).
+  GDS nine draws cut 268 of the 400 windows (67.0%), and on the GDS of the
+  patch without the V1 fix eight draws cut 251 (run 13), with no judged
+  marker. The uncut windows are not checked, and no draw has run on the
+  present ECO's GDS.
 - The hand-off SDC files name one reference pin a clock for every corner.
   Sign-off's own reading picks the pin nearest the mean at each corner
   alone, so a port slack of the hand-off files differs from it by up to
