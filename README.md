@@ -24,14 +24,14 @@ pass. What is delivered and where is in `doc/release.rst`.
 
 Release 1.1 adds a fix of the soft-bit overflow recovery to the release 1.0
 layout as a functional ECO, whose cells are highlighted below (`make
-eco-picture`). `rtl/` and the release flow stay as they are, so `make` still
+eco-picture`, run 14). `rtl/` and the release flow stay as they are, so `make` still
 rebuilds the release 1.0 database. The RTL change is `eco/overflow.patch`,
 which `make` applies to a copy in `build/eco/src`; it now carries the fix of
 the design review's finding V1. The ECO's stages are in
 `flow/functional_eco.mk`, its sign-off configuration is
 `signoff/hoorn_dmp_eco.toml` with the release's limits, a `[frozen]` table
 against the release 1.0 layout and goals on the patch's size, and `make
-signoff` signs both. Its hand-off views are in `handoff/1.1`.
+signoff` runs both sign-offs. Its hand-off views are in `handoff/1.1`.
 
 ![ECO cells on the release layout](doc/images/eco.png)
 
@@ -211,7 +211,7 @@ then side by side the sign-off function checks
 and the flow from synthesis through global placement and scan stitching with
 its constraint, macro and supply checks, the floorplan and scan check, the
 proof of the placed netlist against the RTL and the early sign-off on the
-placed DEF. It took 10.7 minutes on commit 9f8b392 from a fresh checkout with
+placed DEF. It took 8.6 minutes on commit 6d0c316 from a fresh checkout with
 an empty home folder.
 
 | Command | Result |
@@ -220,10 +220,11 @@ an empty home folder.
 | `make sim` / `make sim TEST=resets` | the testbench runs of `design.json` in Verilator |
 | `make whitebox` | register-file, latency and throughput checks inside the design |
 | `make whitebox-overflow` | the staging store and completion queue made smaller until they overflow, every word judged against the overflow table, on the patched RTL |
-| `make whitebox-overflow-any`, `-release`, `-faults` | the 18-entry store on release 1.0 and with the patch, all runs on release 1.0, the staging store's unit benches |
+| `make whitebox-overflow-any`, `-release`, `-faults`, `-mutants` | the 18-entry store on release 1.0 and with the patch, all runs on release 1.0, the staging store's unit benches, the surviving window-end mutant caught by the 18-entry store run |
 | `make eco-finish` | the functional ECO of release 1.1 on the release layout: patched synthesis, netlist ECO, placement, repair, fill and GDS in `build/eco` |
 | `make eco-signoff` | the sign-off command on the ECO, then its own checks (`make eco-own-checks`) |
 | `make eco-frozen` | write the ECO's frozen exceptions from the released and the ECO's layout |
+| `make eco-views`, `make eco-handoff` | the ECO's hand-off views in `build/eco/views`, and their committed copies in `handoff/1.1` |
 | `make bound-search`, `make whitebox-bound` | worst-case search of the staging store's cycle model, and the bound case on the RTL |
 | `make synth`, `make place` | synthesis, and the flow through legal placement, in `build/flow` |
 | `make cts route eco finish` | clock tree, routing, post-route repair, fill and GDS |
