@@ -61,6 +61,7 @@ $(ECO_DIR)/netlist.inputs: $(ECO_SYNTH_NETLIST) $(ECO_START).odb FORCE
 $(ECO_CHANGES): $(ECO_DIR)/netlist.inputs
 	PYTHONHASHSEED=0 python3 scripts/netlist_eco.py --synth $(ECO_SYNTH_NETLIST) --routed $(ECO_START_NETLIST) --def $(ECO_START).def \
 	  --liberty $(LIB_FILES) --prover-limit $(ECO_PROVER_LIMIT) --changes $@.new --report $(ECO_PATCH_REPORT) \
+	  --selected $(ECO_DIR)/proof_selection.txt \
 	  > $(ECO_DIR)/netlist_eco.log 2>&1 || { tail -20 $(ECO_DIR)/netlist_eco.log; exit 1; }
 	@mv $@.new $@
 	@grep -E "^netlist eco: (cells|registers|endpoints)_" $(ECO_DIR)/netlist_eco.log
@@ -147,10 +148,11 @@ eco-handoff-sdc-check: $(ECO_GDS)
 ECO_FINAL := $(ECO_FLOW_DIR)/7_4_finish
 ECO_OWN_CHECKS := eco-scan-sim eco-xstate eco-equiv eco-slvt eco-floorplan eco-regfile-ports eco-whitebox \
   eco-whitebox-overflow eco-views-check eco-handoff-sdc-check
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 eco-signoff: $(ECO_GDS) $(ECO_SYNTH_NETLIST)
 	@status=0; \
 	$(MAKE) --no-print-directory eco-views || status=1; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN)_eco $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN)_eco $(ECO_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
@@ -170,9 +172,11 @@ eco-xstate: $(ECO_FINAL).odb $(ECO_DESIGN)
 	$(MAKE) --no-print-directory xstate XSTATE_DIR=$(ECO_DIR)/xstate XSTATE_RTL="$(ECO_RTL_FILES)"
 	$(MAKE) --no-print-directory xstate-netlist XSTATE_DIR=$(ECO_DIR)/xstate XSTATE_NETLIST=$(ECO_FINAL).v
 
-# Proof of the ECO's final netlist against the patched RTL, with the patched synthesis's stages as hints
+# Proof of the ECO's final netlist against the patched RTL, with the patched synthesis's stages as hints. The
+# edited netlist's cones differ from the synthesis's more than the release's do, so the proof gets longer.
+ECO_EQUIV_SECONDS ?= 1800
 eco-equiv: $(ECO_FINAL).odb $(ECO_SYNTH_NETLIST)
-	RTL_FILES="$(ECO_RTL_FILES)" EQUIV_SECONDS=$(EQUIV_SECONDS) SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	RTL_FILES="$(ECO_RTL_FILES)" EQUIV_SECONDS=$(ECO_EQUIV_SECONDS) SYNTH_DIR=$(ECO_SYNTH_DIR) \
 	  $(EQUIV_RUN) $(ECO_FINAL).v $(ECO_DIR)/equiv
 
 # White-box runs on the patched RTL: latency, register file and depths, then the overflow runs, the 18-entry store

@@ -18,6 +18,7 @@ parser.add_argument("--def", dest="def_file", required=True, help="DEF of the re
 parser.add_argument("--liberty", nargs="+", required=True)
 parser.add_argument("--changes", required=True, help="edits for the layout stage, one Tcl list a line")
 parser.add_argument("--report", required=True, help="patch figures as JSON")
+parser.add_argument("--selected", help="list of the endpoints chosen for proof, with the reason of each")
 parser.add_argument("--patterns", type=int, default=16384, help="random patterns a signature, a multiple of 4096")
 parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--draws", type=int, default=8, help="draws of patterns that compare the endpoints' signatures")
@@ -694,23 +695,91 @@ for seed in range(arguments.seed + 1, arguments.seed + arguments.draws):
     alike = still
 
 
-# Equal signatures miss a change that only a rare condition shows, such as a wide AND of state bits. Prove the
-# endpoints with few toggles, and every endpoint of a unit in which some endpoint changed.
+# Collect the sources that each net reads, as a bit set over source keys shared by both netlists. The scan
+# enable reads as constant low, as in the signatures and proofs.
+source_bits = {}
+
+
+def cone_sources(netlist):
+    cones = {}
+    for start in list(netlist.drivers) + list(netlist.loads):
+        stack = [start]
+        while stack:
+            current = stack[-1]
+            if current in cones:
+                stack.pop()
+                continue
+            driver = netlist.drivers.get(current)
+            if driver is None or current == arguments.scan_enable:
+                cones[current] = 0
+            elif driver[0] == "port":
+                cones[current] = 1 << source_bits.setdefault(("port", current), len(source_bits))
+            elif netlist.kinds[driver[0]] != "logic":
+                key = source_key(netlist, *driver)
+                cones[current] = 1 << source_bits.setdefault(key, len(source_bits))
+            else:
+                name = driver[0]
+                cell = cells[netlist.masters[name]]
+                pins = netlist.instances[name]
+                inputs = [pins[p] for p, d in cell.directions.items() if d == "input" and p in pins]
+                waiting = [input_net for input_net in inputs if input_net not in cones]
+                if waiting:
+                    stack.extend(waiting)
+                    continue
+                bits = 0
+                for input_net in inputs:
+                    bits |= cones[input_net]
+                cones[current] = bits
+            stack.pop()
+    return cones
+
+
+# Equal signatures miss a change that only a rare condition shows, such as a wide AND of state bits. Prove every
+# endpoint that reads another set of sources than its released counterpart, or reads a new register or one whose
+# next state changed, besides the endpoints with few toggles and every endpoint of a unit in which some changed.
 def unit_of(key):
     return key[1].rsplit(".", 1)[0] if key[0] == "register" and "." in key[1] else None
 
 
+synth_cones = cone_sources(synth)
+routed_cones = cone_sources(routed)
+changed_sources = 0
+for key, status in changed:
+    if key[0] == "register":
+        changed_sources |= 1 << source_bits.setdefault(("register", key[1]), len(source_bits))
+progress(f"sources of every net collected, {len(source_bits)} sources, {bin(changed_sources).count('1')} "
+         f"of them new or changed registers")
 changed_units = {unit_of(key) for key, status in changed} - {None}
-doubtful = [(key, net, routed_net) for key, net, routed_net in alike
-            if weak(synth_values.get(net, 0)) or unit_of(key) in changed_units]
-progress(f"{len(changed)} endpoints differ in signature, {len(doubtful)} of the rest to prove")
-for key, net, routed_net in doubtful:
+doubtful = []
+reasons = defaultdict(int)
+for key, net, routed_net in alike:
+    synth_cone = synth_cones.get(net, 0)
+    if synth_cone != routed_cones.get(routed_net, 0):
+        reason = "other sources"
+    elif synth_cone & changed_sources:
+        reason = "changed sources"
+    elif weak(synth_values.get(net, 0)):
+        reason = "few toggles"
+    elif unit_of(key) in changed_units:
+        reason = "changed unit"
+    else:
+        continue
+    reasons[reason] += 1
+    doubtful.append((key, net, routed_net, reason))
+del synth_cones, routed_cones
+progress(f"{len(changed)} endpoints differ in signature, {len(doubtful)} of the rest to prove: "
+         + ", ".join(f"{count} by {reason}" for reason, count in sorted(reasons.items())))
+if arguments.selected:
+    with open(arguments.selected, "w") as listing:
+        for key, net, routed_net, reason in doubtful:
+            listing.write(f"{' '.join(key[:2])} {key[2] if len(key) > 2 else ''} : {reason}\n")
+for key, net, routed_net, reason in doubtful:
     proved += 1
     if not prover.same((synth, "a", net), (original, "b", routed_net)):
         changed.append((key, "changed"))
     if proved % 1000 == 0:
         progress(f"{proved} of {len(doubtful)} proved, {prover.undecided} undecided, {prover.swept} nets merged")
-progress(f"{proved} endpoints with few toggles or in the {len(changed_units)} changed units compared by proof, "
+progress(f"{proved} endpoints compared by proof, "
          f"{prover.undecided} undecided, {prover.swept} nets merged with released ones")
 removed_points = [key for key in routed_points if key not in synth_points]
 new_flops = sorted(key for key in synth.flops if key not in routed.flops)
