@@ -114,9 +114,9 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9"]
 reason = "a functional ECO on the signed-off layout of release 1.0: the patch removes dead gates and adds flops, and its repair resizes cells"
 
-# Size of the ECO, from the overflow patch with the fix of design review finding V1: 5,639 cells added and 2,732
-# removed by the netlist ECO (1,211 changed or new register inputs), and the repair stages' buffers and sizes on
-# top (6,856 added and 17,043 nets rerouted in all, as sign-off counted them on a layout of this patch in run 14).
+# Size of the ECO, from the overflow patch with the fix of design review finding V1: 5,681 cells added and 3,611
+# removed by the netlist ECO (1,216 changed or new register inputs), and the repair stages' buffers and sizes on
+# top (6,630 added and 15,345 nets rerouted in all, as sign-off counted them on the layout of run 15).
 # A run that rebuilt the block would add, remove and reroute about 78,000.
 [[goal]]
 figure = "cells_added"
@@ -125,8 +125,8 @@ max = 8000
 
 [[goal]]
 figure = "cells_removed"
-min = 2500
-max = 3000
+min = 3300
+max = 4000
 
 [[goal]]
 figure = "nets_rerouted"

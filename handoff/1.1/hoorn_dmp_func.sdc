@@ -30,46 +30,46 @@ set_load 5 [all_outputs]
 # Each clock's budgets count from one register clock pin, the one whose arrival lies nearest the mean
 # arrival of that clock's registers (SRAMs and clock gates left out) at the ss and ff corners
 # together, so that one file serves every corner. Arrivals are midway between early and late.
-#   clk: u_softbit.u_staging_store.g_completion[3].value[19]$_DFF_P_/CLK
-#     280.12 ps at ss (mean 280.13), 165.85 ps at ff (mean 165.91)
+#   clk: u_sequencer.u_walker.spare_beat[25]$_DFFE_PP_/CLK
+#     279.48 ps at ss (mean 279.48), 165.60 ps at ff (mean 165.49)
 #   cfg_clk: u_config.u_regport.reg_rdata[25]$_DFFE_PP_/CLK
 #     104.98 ps at ss (mean 104.92), 66.91 ps at ff (mean 66.95)
 set_propagated_clock [all_clocks]
 
 # RE input stream
 set re_inputs [get_ports {re_tvalid re_tdata[*] re_tuser[*] re_tkeep[*] re_tlast}]
-set_input_delay -clock clk -reference_pin [get_pins {u_softbit.u_staging_store.g_completion[3].value[19]$_DFF_P_/CLK}] -max 356 $re_inputs
-set_input_delay -clock clk -reference_pin [get_pins {u_softbit.u_staging_store.g_completion[3].value[19]$_DFF_P_/CLK}] -min 0 $re_inputs
-set_output_delay -clock clk -reference_pin [get_pins {u_softbit.u_staging_store.g_completion[3].value[19]$_DFF_P_/CLK}] -max 356 [get_ports re_tready]
-set_output_delay -clock clk -reference_pin [get_pins {u_softbit.u_staging_store.g_completion[3].value[19]$_DFF_P_/CLK}] -min 0 [get_ports re_tready]
+set_input_delay -clock clk -reference_pin [get_pins {u_sequencer.u_walker.spare_beat[25]$_DFFE_PP_/CLK}] -max 356 $re_inputs
+set_input_delay -clock clk -reference_pin [get_pins {u_sequencer.u_walker.spare_beat[25]$_DFFE_PP_/CLK}] -min 0 $re_inputs
+set_output_delay -clock clk -reference_pin [get_pins {u_sequencer.u_walker.spare_beat[25]$_DFFE_PP_/CLK}] -max 356 [get_ports re_tready]
+set_output_delay -clock clk -reference_pin [get_pins {u_sequencer.u_walker.spare_beat[25]$_DFFE_PP_/CLK}] -min 0 [get_ports re_tready]
 
 # Weight load
 set wgt_inputs [get_ports {wgt_valid wgt_data[*] wgt_addr[*] wgt_trp}]
-set_input_delay -clock clk -reference_pin [get_pins {u_softbit.u_staging_store.g_completion[3].value[19]$_DFF_P_/CLK}] -max 400 $wgt_inputs
-set_input_delay -clock clk -reference_pin [get_pins {u_softbit.u_staging_store.g_completion[3].value[19]$_DFF_P_/CLK}] -min 0 $wgt_inputs
-set_output_delay -clock clk -reference_pin [get_pins {u_softbit.u_staging_store.g_completion[3].value[19]$_DFF_P_/CLK}] -max 400 [get_ports wgt_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_softbit.u_staging_store.g_completion[3].value[19]$_DFF_P_/CLK}] -min 0 [get_ports wgt_ready]
+set_input_delay -clock clk -reference_pin [get_pins {u_sequencer.u_walker.spare_beat[25]$_DFFE_PP_/CLK}] -max 400 $wgt_inputs
+set_input_delay -clock clk -reference_pin [get_pins {u_sequencer.u_walker.spare_beat[25]$_DFFE_PP_/CLK}] -min 0 $wgt_inputs
+set_output_delay -clock clk -reference_pin [get_pins {u_sequencer.u_walker.spare_beat[25]$_DFFE_PP_/CLK}] -max 400 [get_ports wgt_ready]
+set_output_delay -clock clk -reference_pin [get_pins {u_sequencer.u_walker.spare_beat[25]$_DFFE_PP_/CLK}] -min 0 [get_ports wgt_ready]
 
 # Phase input
 set cpe_inputs [get_ports {cpe_valid cpe_data[*] cpe_carrier[*] cpe_symbol[*] cpe_trp}]
-set_input_delay -clock clk -reference_pin [get_pins {u_softbit.u_staging_store.g_completion[3].value[19]$_DFF_P_/CLK}] -max 400 $cpe_inputs
-set_input_delay -clock clk -reference_pin [get_pins {u_softbit.u_staging_store.g_completion[3].value[19]$_DFF_P_/CLK}] -min 0 $cpe_inputs
-set_output_delay -clock clk -reference_pin [get_pins {u_softbit.u_staging_store.g_completion[3].value[19]$_DFF_P_/CLK}] -max 400 [get_ports cpe_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_softbit.u_staging_store.g_completion[3].value[19]$_DFF_P_/CLK}] -min 0 [get_ports cpe_ready]
+set_input_delay -clock clk -reference_pin [get_pins {u_sequencer.u_walker.spare_beat[25]$_DFFE_PP_/CLK}] -max 400 $cpe_inputs
+set_input_delay -clock clk -reference_pin [get_pins {u_sequencer.u_walker.spare_beat[25]$_DFFE_PP_/CLK}] -min 0 $cpe_inputs
+set_output_delay -clock clk -reference_pin [get_pins {u_sequencer.u_walker.spare_beat[25]$_DFFE_PP_/CLK}] -max 400 [get_ports cpe_ready]
+set_output_delay -clock clk -reference_pin [get_pins {u_sequencer.u_walker.spare_beat[25]$_DFFE_PP_/CLK}] -min 0 [get_ports cpe_ready]
 
 # LLR output stream. Its ready is the one input that is not registered first: it drives the output register's
 # hold enable, so the 444 ps budget binds that path.
 set llr_outputs [get_ports {llr_tvalid llr_tdata[*] llr_tuser[*] llr_tlast}]
-set_output_delay -clock clk -reference_pin [get_pins {u_softbit.u_staging_store.g_completion[3].value[19]$_DFF_P_/CLK}] -max 444 $llr_outputs
-set_output_delay -clock clk -reference_pin [get_pins {u_softbit.u_staging_store.g_completion[3].value[19]$_DFF_P_/CLK}] -min 0 $llr_outputs
-set_input_delay -clock clk -reference_pin [get_pins {u_softbit.u_staging_store.g_completion[3].value[19]$_DFF_P_/CLK}] -max 444 [get_ports llr_tready]
-set_input_delay -clock clk -reference_pin [get_pins {u_softbit.u_staging_store.g_completion[3].value[19]$_DFF_P_/CLK}] -min 0 [get_ports llr_tready]
+set_output_delay -clock clk -reference_pin [get_pins {u_sequencer.u_walker.spare_beat[25]$_DFFE_PP_/CLK}] -max 444 $llr_outputs
+set_output_delay -clock clk -reference_pin [get_pins {u_sequencer.u_walker.spare_beat[25]$_DFFE_PP_/CLK}] -min 0 $llr_outputs
+set_input_delay -clock clk -reference_pin [get_pins {u_sequencer.u_walker.spare_beat[25]$_DFFE_PP_/CLK}] -max 444 [get_ports llr_tready]
+set_input_delay -clock clk -reference_pin [get_pins {u_sequencer.u_walker.spare_beat[25]$_DFFE_PP_/CLK}] -min 0 [get_ports llr_tready]
 
 # Scan ports, idle in this mode
-set_input_delay -clock clk -reference_pin [get_pins {u_softbit.u_staging_store.g_completion[3].value[19]$_DFF_P_/CLK}] -max 444 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_softbit.u_staging_store.g_completion[3].value[19]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_softbit.u_staging_store.g_completion[3].value[19]$_DFF_P_/CLK}] -max 444 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_softbit.u_staging_store.g_completion[3].value[19]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_sequencer.u_walker.spare_beat[25]$_DFFE_PP_/CLK}] -max 444 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_sequencer.u_walker.spare_beat[25]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_sequencer.u_walker.spare_beat[25]$_DFFE_PP_/CLK}] -max 444 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_sequencer.u_walker.spare_beat[25]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[*]}]
 
 # Register port
 set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
