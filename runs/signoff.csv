@@ -18,7 +18,7 @@ hoorn_dmp,wire_length_um,511392
 hoorn_dmp_eco,bench_re_per_cycle,2
 hoorn_dmp_eco,bench_workload_end_ns,17486.9
 hoorn_dmp_eco,bench_workload_start_ns,1496.7
-hoorn_dmp_eco,cell_area_um2,12464.9
+hoorn_dmp_eco,cell_area_um2,12546.9
 hoorn_dmp_eco,core_area_um2,35058.2
 hoorn_dmp_eco,die_area_um2,36741.8
 hoorn_dmp_eco,excepted_endpoints,7089
@@ -30,4 +30,4 @@ hoorn_dmp_eco,power_mw,73.7482
 hoorn_dmp_eco,setup_slack_ns,0.011249
 hoorn_dmp_eco,synth_cells,64071
 hoorn_dmp_eco,timed_endpoints,67238
-hoorn_dmp_eco,wire_length_um,534990
+hoorn_dmp_eco,wire_length_um,542341
