@@ -280,8 +280,11 @@ Command                          Result
 The netlist ECO (``scripts/netlist_eco.py``) compares the patched synthesis with the released netlist
 endpoint by endpoint, since registers keep their names. Endpoints are compared on eight draws of random
 patterns, because one draw can miss a change that only a matching key shows (with the fix of finding V1 one
-draw saw 69 changed endpoints of 1,211). Nets are paired by their values, and every pairing and every
-unchanged endpoint of a changed unit is proved with an SMT solver. Only the cones of the changed endpoints are
+draw saw 69 changed endpoints of 1,211). Nets are paired by their values, and every pairing is proved with an
+SMT solver. An endpoint that agrees on every draw is proved too when its cone reads another set of sources
+than its released counterpart, or reads a new register or one whose next state changed, when it toggles
+rarely, or when its unit has a changed endpoint. Five overflow status registers of release 1.1 differ only
+under rare conditions and were found only by their sources (run 15). Only the cones of the changed endpoints are
 copied, down to nets that the released netlist already has and that lie at most one logic level deeper, and
 gates that drive nothing afterwards are removed. New flops become scan flops. The edited netlist must then
 agree with the patched synthesis at every endpoint on four fresh draws, and every changed endpoint is proved.
