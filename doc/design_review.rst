@@ -297,8 +297,8 @@ held, schemes A and B, and four carriers.
        (``hit[c][e]`` also needs ``~freed[e]``), so the new word starts a
        piece of its own.
      - ``make whitebox-overflow-faults`` (sweep race unit bench)
-     - fixed in ``eco/overflow.patch``: the bench fails on the store without
-       the term and passes with it
+     - fixed in ``eco/overflow.patch`` and in release 1.1's layout (run 15):
+       the bench fails on the store without the term and passes with it
    * - V2
      - The proposed overflow table promised that a word holding the last
        LLR of a window's last RE at positions 0 to 14 is sent with the LLRs

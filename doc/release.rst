@@ -1,5 +1,81 @@
-Hoorn-DMP release 1.0
-=====================
+Hoorn-DMP releases
+==================
+
+Release 1.1 is the present hand-off of the ``hoorn_dmp`` macro, and release 1.0
+stays valid for a chip that has already integrated it. Both have the same
+outline, pins, pin order and supply straps, so a chip can move from one to the
+other without a change of floorplan.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's layout with a functional ECO that makes the
+soft-bit overflow recovery hold at any count of waiting words with lost LLRs.
+After any number of overflowing words the block never hangs and never needs a
+core reset, every later slot is bit-exact, and STATUS[7] and the carrier's bit
+show the loss. What a slot with an overflow may deliver is stated in the
+interface specification's overflow table.
+
+The RTL change is ``eco/overflow.patch``, and ``make eco-finish`` brings it
+into the released database in ``build/eco``: the patched RTL is synthesised,
+the changed registers' cones are copied into the routed netlist with dead
+gates removed, the new cells are placed among locked released cells, the new
+flops become scan flops in their nearest chain, every corner of both modes is
+repaired, and only the touched nets are routed again. ``rtl/`` and the release
+flow are unchanged. ``signoff/hoorn_dmp_eco.toml`` signs the ECO with the
+release's limits, a ``[frozen]`` table against the release 1.0 layout and
+goals on the patch's size.
+
+``make signoff`` on a clean checkout of commit 77329e0 with an empty
+``build/`` rebuilt release 1.0, built the ECO on it and signed off both, and
+the sign-off command passed the ECO with its release bars at commit 5c31376,
+which adds only recorded figures and documents (run 15). All three end
+``SIGNOFF PASS`` in both modes at every corner, and the own checks pass. The
+record is in ``runs/15_release_1_1.rst``.
+
+===========================  ============================  ===================================
+View                         Where                         How to rebuild
+===========================  ============================  ===================================
+text views and manifest      ``handoff/1.1/``              ``make eco-views eco-handoff``
+GDS, netlist, SPEF, chains   ``build/eco/views/``          ``make eco-views``
+sign-off report              ``runs/15_release_1_1.rst``   ``make signoff``, and the release
+                                                           run of the sign-off command
+patch                        ``eco/overflow.patch``        committed
+===========================  ============================  ===================================
+
+To rebuild release 1.1, check out its commit, make ``build/`` an empty folder
+or a link to one, and run ``make signoff``. It rebuilds and signs off release
+1.0, builds the ECO on it beside that sign-off, and signs off the ECO, each
+followed by the own checks, in about four hours on eight cores.
+
+==============================  ===============================================
+Figure                          Run 15
+==============================  ===============================================
+setup slack, func at SS         +12.8 ps
+hold slack at FF, both modes    +7.3 ps
+static IR drop, VDD             1.46% (estimate)
+power on the workload           73.9 mW, 43.2 mW of it in the SRAMs (estimate)
+standard cells                  64,627 synthesised, 77,041 placed
+ECO size                        6,630 cells added, 3,611 removed, 483 resized,
+                                15,345 nets rerouted
+new flops                       93, scan flops in 16 chains of 1,001 to 1,022
+throughput                      2.0 REs a cycle
+==============================  ===============================================
+
+Known limits of release 1.1 are those of release 1.0 below, except the
+overflow limit, which it removes, and these:
+
+- No white-box run meets the sweep race of the design review's finding V1.
+  Only the staging store's unit bench shows the race and its fix.
+- The mutant that holds the crossbar's window end at 0 survives the sign-off
+  bench, which never overflows the full-size store. The 18-entry store run
+  catches it.
+- The DRC deck of the sign-off command checks a draw of the die's windows.
+  Eighteen draws covered 299 of the 400 windows of release 1.1's GDS with no
+  judged marker, and ``runs/15_drc_uncut.txt`` lists the others.
+
+Release 1.0
+-----------
 
 Release 1.0 is the first hand-off of the ``hoorn_dmp`` macro to chip
 integration: the multi-TRP PDSCH demapper as one flat ASAP7 macro at
@@ -14,7 +90,7 @@ modes at every corner, and the project's own checks pass. The records are in
 ``runs/10_closure_signoff.rst`` and ``runs/11_release.rst``.
 
 What is delivered
------------------
+~~~~~~~~~~~~~~~~~
 
 The text views are committed in ``handoff/``. The GDS, the netlist, the
 parasitics and the scan chain order are not committed, because the project
@@ -53,7 +129,7 @@ view, and ``doc/flow.rst`` how to make a metal-only change on the released
 layout.
 
 Results
--------
+~~~~~~~
 
 ==============================  ===============================================
 Figure                          Run 10
@@ -68,7 +144,7 @@ throughput                      2.0 REs a cycle
 ==============================  ===============================================
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - The register file stands west of both lanes, not between them as the plan
   says (review finding R8). Its ports meet timing, and placing it between the
@@ -87,29 +163,7 @@ Known limits
   up to 0.33 ps in the functional mode and 2.05 ps in scan shift (integration
   notes, stand-alone constraints).
 
-Release 1.1, in preparation
----------------------------
-
-Release 1.1 is release 1.0's layout with a functional ECO that makes the
-soft-bit overflow recovery hold at any count of waiting words with lost LLRs.
-The RTL change is ``eco/overflow.patch``, and ``make eco-finish`` brings it
-into the released database in ``build/eco``: the patched RTL is synthesised,
-the changed registers' cones are copied into the routed netlist, the new
-cells are placed among locked released cells, and only the touched nets are
-routed again. ``signoff/hoorn_dmp_eco.toml`` signs it with the release's
-limits, a ``[frozen]`` table against the release 1.0 layout and goals on the
-patch's size. Its views are in ``handoff/1.1``, made and checked as those of
-release 1.0 are (``make eco-views eco-handoff``).
-
-The patch without the fix of the design review's finding V1 was signed off
-in runs 12 and 13. With the fix, the ECO's layout meets timing at sign-off,
-but its sign-off fails equivalence in five overflow status registers (run 14,
-``runs/14_eco_v1_fix.rst``), so release 1.1 has no signed-off layout, and
-``make signoff`` from a clean checkout and the release run with ``--release``
-are still to be made. Until then, integrate release
-1.0. The views in ``handoff/1.1`` are those of the present, unsigned layout.
-
 To rebuild release 1.0 alone, check out its commit and run ``make signoff``
 there, or run ``make finish`` and ``make views`` on any later commit: ``rtl/``
 and the release flow are unchanged, and the sign-off's record check proves
-the rebuilt layout equal to the released one (run 13).
+the rebuilt layout equal to the released one (runs 13 and 15).

@@ -185,3 +185,25 @@ SRAMs (7,022.4 um2). The record of each run is beside this file.
      - 78,120
      - n/a
      - 14_eco_v1_fix.rst
+   * - release 1.0 and the ECO from a clean checkout, netlist ECO proving by sources (release 1.1)
+     - 77329e0, empty build
+     - make signoff: release 1.0 SIGNOFF PASS (record equal) and own checks; ECO SIGNOFF PASS, figures recorded; ECO own checks beside it
+     - 12.8 (sign-off, func)
+     - 0
+     - 7.3 (func and shift, FF)
+     - n/a (incremental routes)
+     - 0 (router), 0 (DRC)
+     - 77,041
+     - 12,547
+     - 15_release_1_1.rst
+   * - release 1.1
+     - 5c31376, on the build of the row above
+     - signoff --release on the ECO: SIGNOFF PASS, 30 checks, recorded figures within bounds
+     - 12.8 (sign-off, func)
+     - 0
+     - 7.3 (func and shift, FF)
+     - as above
+     - 0 (DRC)
+     - 77,041
+     - 12,547
+     - 15_release_1_1.rst

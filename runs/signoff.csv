@@ -23,11 +23,11 @@ hoorn_dmp_eco,core_area_um2,35058.2
 hoorn_dmp_eco,die_area_um2,36741.8
 hoorn_dmp_eco,excepted_endpoints,7089
 hoorn_dmp_eco,exceptions,9
-hoorn_dmp_eco,hold_slack_ns,0.009152
+hoorn_dmp_eco,hold_slack_ns,0.007317
 hoorn_dmp_eco,max_delays_ns,4.8888
 hoorn_dmp_eco,period_ns,0.8888
-hoorn_dmp_eco,power_mw,73.7482
-hoorn_dmp_eco,setup_slack_ns,0.011249
-hoorn_dmp_eco,synth_cells,64071
+hoorn_dmp_eco,power_mw,73.9375
+hoorn_dmp_eco,setup_slack_ns,0.012777
+hoorn_dmp_eco,synth_cells,64627
 hoorn_dmp_eco,timed_endpoints,67238
 hoorn_dmp_eco,wire_length_um,542341

@@ -12,34 +12,35 @@ SRAMs.
 
 ## Status
 
-This is release 1.0, and release 1.1 is in progress. Release 1.0's figures
-come from run 10, `make signoff` on a clean checkout of commit cbb7726 with an
-empty `build/` (`runs/10_closure_signoff.rst`), and from the release run 11,
-`signoff run signoff/hoorn_dmp.toml --release` on the same build at commit
-7da1671 (`runs/11_release.rst`). Both runs end `SIGNOFF PASS`, and the
-project's own checks pass. Release 1.0 was rebuilt on a new machine from
-commit fe4453e with an empty `build/` by `make finish` and `make signoff`
-(run 13): `SIGNOFF PASS`, the 18 recorded figures equal, and the own checks
-pass. What is delivered and where is in `doc/release.rst`.
+This is release 1.1: release 1.0's layout with a functional ECO that makes the
+soft-bit overflow recovery hold at any count of waiting words with lost LLRs.
+Its figures come from run 15 (`runs/15_release_1_1.rst`): `make signoff` on a
+clean checkout of commit 77329e0 with an empty `build/`, which rebuilt and
+signed off release 1.0 and then the ECO, and the release run `signoff run
+signoff/hoorn_dmp_eco.toml --release` on that build at commit 5c31376, which
+adds only recorded figures and documents. Release 1.0's and the ECO's sign-offs and the release run end `SIGNOFF
+PASS` in both modes at every corner, and the own checks pass. What is delivered
+and where is in `doc/release.rst`.
 
-Release 1.1 adds a fix of the soft-bit overflow recovery to the release 1.0
-layout as a functional ECO, whose cells are highlighted below (`make
-eco-picture`, run 14). `rtl/` and the release flow stay as they are, so `make` still
-rebuilds the release 1.0 database. The RTL change is `eco/overflow.patch`,
-which `make` applies to a copy in `build/eco/src`; it now carries the fix of
-the design review's finding V1. The ECO's stages are in
-`flow/functional_eco.mk`, its sign-off configuration is
-`signoff/hoorn_dmp_eco.toml` with the release's limits, a `[frozen]` table
-against the release 1.0 layout and goals on the patch's size, and `make
-signoff` runs both sign-offs. Its hand-off views are in `handoff/1.1`.
+Release 1.0 stays as it was released. Its figures come from run 10, `make
+signoff` on a clean checkout of commit cbb7726, and from the release run 11 at
+commit 7da1671 (`runs/10_closure_signoff.rst`, `runs/11_release.rst`). `rtl/`
+and the release flow are unchanged, so `make finish` and `make signoff` on any
+later commit rebuild it, and the sign-off's record check shows the rebuilt
+layout equal to the released one (runs 13 and 15).
+
+The ECO's cells are highlighted below (`make eco-picture`, run 15). The RTL
+change is `eco/overflow.patch`, which `make` applies to a copy in
+`build/eco/src`, with the fix of the design review's finding V1. The ECO's
+stages are in `flow/functional_eco.mk`: synthesis of the patched RTL, a
+netlist ECO that copies the changed registers' cones into the routed netlist
+and removes dead gates, placement of the new cells among locked released
+cells, repair, incremental routing of the touched nets, fill and GDS. Its
+sign-off configuration is `signoff/hoorn_dmp_eco.toml`, with the release's
+limits, a `[frozen]` table against the release 1.0 layout and goals on the
+patch's size. Its hand-off views are in `handoff/1.1`.
 
 ![ECO cells on the release layout](doc/images/eco.png)
-
-The patch without that fix was signed off in runs 12 and 13 (commit b4fdbb4,
-`runs/13_eco_rebuild.rst`). With the fix, the ECO's layout meets timing at
-sign-off, but its sign-off fails equivalence in five overflow status
-registers (run 14, `runs/14_eco_v1_fix.rst`, at commit 3ee3306), so release
-1.1 has no signed-off layout and is not released (see Open below).
 
 The RTL was frozen at commit 16bd6d7 with the outline, a die of 242.568 x
 151.470 um (core 238.248 x 147.150 um), which the limits now hold as a goal.
@@ -83,24 +84,26 @@ specification's limits are in `signoff/hoorn_dmp.limits.toml`.
 | coverage | 90% lines and branches | 99.86% lines, 99.38% branches | sign-off |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written; 40 of 40 view checks; 8 of 8 committed views equal to the built ones | `make views views-check`, sign-off rebuilt |
 
-The ECO of release 1.1 against the same targets and its own goals: the patch
-without the V1 fix as signed off in run 13 (`signoff run
-signoff/hoorn_dmp_eco.toml` at commit b4fdbb4: `SIGNOFF PASS`), and the
-patch with it in run 14 (`make eco-signoff` at commit 3ee3306: `SIGNOFF
-FAIL`, 28 checks passed, equiv and rtl failed):
+Release 1.1 against the same targets and the ECO's own goals, from run 15
+(`make signoff` and the release run; the ECO signed with
+`signoff/hoorn_dmp_eco.toml`):
 
-| Target | Specification or goal | Run 13, without the V1 fix | Run 14, with it | Release 1.0 |
-| --- | --- | --- | --- | --- |
-| setup at SS, func | slack >= 0 | +11.2 ps | +1.7 ps | +31.2 ps |
-| hold, both modes | slack >= 0 | +9.2 ps at FF | +4.5 ps at FF | +11.6 ps at FF |
-| equivalence to the patched RTL | proved | proved | fails: 5 registers (`u_softbit.overflow`, `overflow_carrier[3:0]`) | n/a |
-| cells added / removed, nets rerouted | goals | 2,430 / 300, 6,563 | 6,830 / 2,732, 15,875 | n/a |
-| released cells moved after resizing | frozen exceptions | 61 | 1,376 | n/a |
-| new flops | scan flops in 16 chains within 5% | 93, chains of 1,001 to 1,036 | 93, chains of 1,001 to 1,031 | 1,001 to 1,002 |
-| soft-bit overflow | recovery at any count, words as the overflow table states | 8 of 8 white-box runs; sweep race of finding V1 open | 8 of 8 white-box runs, sweep race bench passes | fails at a store of 18 |
-| clock skew, clock slew | slew <= 60 ps | 83.9 ps, 52.5 ps | 111.5 ps, 41.3 ps | 32.7 ps, 29.8 ps |
-| IR drop, power | <= 2%; reported | 1.46%, 73.7 mW | 1.46%, 74.1 mW | 1.46%, 73.5 mW |
-| DRC | no error beyond a stock block's | 0 judged markers, 251 of 400 windows in eight draws | 0 judged markers in the sign-off's 80 windows | 268 of 400 windows, 0 |
+| Target | Specification or goal | Release 1.1 (run 15) | Release 1.0 |
+| --- | --- | --- | --- |
+| setup at SS, func / shift | slack >= 0 | +12.8 ps / +504.9 ps | +31.2 / +504.8 ps |
+| hold, both modes | slack >= 0 | +7.3 ps at FF (+18.5 at SS, +13.5 at TT) | +11.6 ps at FF |
+| equivalence to the patched RTL | proved | proved (equiv and rtl) | proved to its own RTL |
+| cells added / removed / resized, nets rerouted | goals: 6,000 to 8,000 / 3,300 to 4,000 / none, 14,000 to 20,000 | 6,630 / 3,611 / 483, 15,345 | n/a |
+| released cells moved | only those that the patch resizes, listed as frozen exceptions | 486 (318 of them back at their released size) | n/a |
+| frozen ports, pins, pin order, outline, placement, clock tree, M8 and M9 | unchanged but for the listed exceptions | 9 of 9 items pass | n/a |
+| new flops | scan flops in 16 chains within 5% | 93, chains of 1,001 to 1,022 | 1,001 to 1,002 |
+| soft-bit overflow | recovery at any count, words as the overflow table states | 8 of 8 white-box runs, the 18-entry store passes, sweep race bench passes | fails at a store of 18 |
+| placed cells, cell area | about 50,000 (corrected to 63,000 synthesised) | 77,041, 12,547 um2 | 74,022, 12,197 um2 |
+| clock skew, clock slew, port skew | slew <= 60 ps; reported | 113.6 ps, 40.0 ps, 96.4 ps | 32.7 ps, 29.8 ps, 14.8 ps |
+| IR drop, power | <= 2%; reported | 1.46%, 73.9 mW | 1.46%, 73.5 mW |
+| mutants, coverage | 85% of 30, 70% of 20; 90% | 27 of 30, 19 of 20; 99.74%, 99.22% | 27 of 30, 20 of 20; 99.86%, 99.38% |
+| DRC | no error beyond a stock block's | 0 judged markers; 299 of 400 windows in 18 draws | 268 of 400 windows, 0 |
+| LVS | pass | pass (SRAMs as black boxes) | pass |
 
 The sign-off command adds the specification's 4 mW to each SRAM's own Liberty
 power (about 3.2 mW on the workload), so the drop is judged with more current
@@ -132,13 +135,21 @@ simulation of both netlists, power, IR drop, crossings, structure, DRC, LVS,
 routing, grid, macros, electrical rules, clocks, constraints and slack in both
 modes, the outline goal, the committed hand-off views, the recorded figures,
 the scan shift and four-state simulations, the register-file port figures and
-the views, and the stand-alone hand-off SDC (`make handoff-sdc-check`). For
-the ECO of release 1.1: its review (findings V1 to V3, V1 fixed in the
-patch), the overflow table and the white-box runs that judge every word by
-it, and the ECO's sign-off and own checks for the patch without the V1 fix
-(run 13). The size estimate is corrected to about 63,000 synthesised cells
-at `RF_DEPTH` 8 (about 74,000 placed), with each unit's cells against its
-booking in the specification.
+the views, and the stand-alone hand-off SDC (`make handoff-sdc-check`). The
+size estimate is corrected to about 63,000 synthesised cells at `RF_DEPTH` 8
+(about 74,000 placed), with each unit's cells against its booking in the
+specification.
+
+Closed by release 1.1 (run 15): the soft-bit overflow recovery holds at any
+count of waiting words with lost LLRs. Release 1.0 stops with a store of 18
+entries (`make whitebox-overflow-any` shows it failing there). With the patch,
+the eight white-box overflow runs judge every word against the interface
+specification's overflow table and pass, the 18-entry store passes, no run
+needs a core reset, STATUS[7] and the carriers' bits show each loss, and the
+next case is exact (`make whitebox-overflow whitebox-overflow-any
+whitebox-overflow-faults`). The patch's review (findings V1 to V3, V1 fixed in
+the patch) is in `doc/design_review.rst`. The ECO is signed off in both modes
+at every corner, with equivalence to the patched RTL, and its own checks pass.
 
 Open:
 
@@ -147,31 +158,10 @@ Open:
   strip between the lanes was worse at global route: worst read-port setup
   +112.4 against +160.0 ps, 4.1% more wire and 30.9 against 27.9% of the
   crossbar's tracks (run 08).
-- The overflow recovery of release 1.0 holds while at most three words with
-  lost LLRs wait at once: with a store of 18 entries the block stops (`make
-  whitebox-overflow-any` shows it failing on release 1.0). Release 1.1's patch
-  recovers from any number, with the fix of the design review's finding V1:
-  the eight white-box overflow runs judge every word against the interface
-  specification's overflow table and pass, the 18-entry store passes, and the
-  staging store's unit benches pass (`make whitebox-overflow
-  whitebox-overflow-any whitebox-overflow-faults`, run 14). The item stays
-  open until release 1.1 is released. The worst case found by the search does
-  not overflow, but bank 0 reaches its full 9 entries and the bound is a
-  search result, not a proof.
-- Release 1.1 is not released. The ECO of the patch with the V1 fix passes
-  28 sign-off checks, timing included (+1.7 ps of setup at SS), but the
-  equivalence and RTL checks find five overflow status registers
-  (`u_softbit.overflow`, `u_softbit.overflow_carrier[3:0]`) whose next states
-  differ from the patched design. The netlist ECO left their released logic
-  in place: it compares endpoints on random patterns and proves only the
-  endpoints of units with a changed endpoint, and these differ only under
-  rare conditions. Three other causes were found and fixed on the way (new
-  flops crowding one clock leaf and one scan-enable net, and leaves behind
-  clock gates), and the router's timing (-13.8 ps) and sign-off's (+1.7 ps)
-  differ. Not done either: `make signoff` as one command from a clean
-  checkout, the release run with `--release`, and the sixteen DRC draws on
-  the ECO's final GDS. The hand-off views in `handoff/1.1` are those of this
-  unsigned layout (run 14).
+- No white-box overflow run meets the sweep race of finding V1: `make
+  whitebox-overflow-race` fails with `the sweep race was not found` and
+  stays as a listed miss. Only the staging store's unit bench shows the race
+  and its fix.
 - The mutant that holds `u_crossbar.window_end` at 0 survives the sign-off
   bench, which never overflows the full-size store. `make
   whitebox-overflow-mutants` shows the 18-entry store run catching it (the
@@ -181,11 +171,25 @@ Open:
   completion-queue slot 4 (4 words found at most), store entry 17 (bank 1
   found at 8 of 9) and SRAM 1's write enable held during reads (it writes a
   row that the same read frees).
-- The sign-off DRC deck cuts windows of the die by a draw. On release 1.0's
-  GDS nine draws cut 268 of the 400 windows (67.0%), and on the GDS of the
-  patch without the V1 fix eight draws cut 251 (run 13), with no judged
-  marker. The uncut windows are not checked, and no draw has run on the
-  present ECO's GDS.
+- The sign-off DRC deck cuts windows of the die by a draw. On release 1.1's GDS the sign-off's own draw and seventeen more
+  (seeds 9 to 23, 25 and 26) cut 299 of the 400 windows (74.8%), with no
+  judged marker (run 15). `runs/15_drc_uncut.txt` lists the 101 windows that
+  no draw cut, with what they hold: 67 hold part of an SRAM, 71 hold no
+  logic cell, and 30 hold logic. They are not checked. On release 1.0's GDS
+  nine draws cut 268 windows.
+- The netlist ECO compares endpoints on twelve draws of random patterns and
+  proves an agreeing endpoint only when its cone reads other sources than
+  before or a changed register, when it toggles rarely, or when its unit
+  changed. An endpoint outside these groups whose function changed only under
+  rare conditions would be missed by the ECO and found only by the sign-off's
+  equivalence check, as five were in run 14.
+- The router's timing and sign-off's differ on the ECO (+0.5 ps against
+  +12.8 ps in run 15, -13.8 against +1.7 ps in run 14), and the repair's
+  outcome depends on small changes of its start (run 14).
+- The ECO raised the clock skew from 32.7 to 113.6 ps and the port skew
+  from 14.8 to 96.4 ps (run 15). The clocks check passes them and the
+  hand-off views of release 1.1 carry them, but their cause was not
+  analysed.
 - The hand-off SDC files name one reference pin a clock for every corner.
   Sign-off's own reading picks the pin nearest the mean at each corner
   alone, so a port slack of the hand-off files differs from it by up to
