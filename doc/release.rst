@@ -46,7 +46,8 @@ patch                        ``eco/overflow.patch``        committed
 To rebuild release 1.1, check out its commit, make ``build/`` an empty folder
 or a link to one, and run ``make signoff``. It rebuilds and signs off release
 1.0, builds the ECO on it beside that sign-off, and signs off the ECO, each
-followed by the own checks, in about four hours on eight cores.
+followed by the own checks. With four sign-off jobs and other runs beside it,
+run 15 took about four and a half hours.
 
 ==============================  ===============================================
 Figure                          Run 15
@@ -71,7 +72,7 @@ overflow limit, which it removes, and these:
   bench, which never overflows the full-size store. The 18-entry store run
   catches it.
 - The DRC deck of the sign-off command checks a draw of the die's windows.
-  Eighteen draws covered 299 of the 400 windows of release 1.1's GDS with no
+  Nineteen draws covered 301 of the 400 windows of release 1.1's GDS with no
   judged marker, and ``runs/15_drc_uncut.txt`` lists the others.
 
 Release 1.0

@@ -93,8 +93,13 @@ passed. It wrote its 16 figures into ``runs/signoff.csv``, and they equal the fi
            setup_slack_ns=0.012777 hold_slack_ns=0.007317 timed_endpoints=67238 ...
   SIGNOFF PASS hoorn_dmp_eco: 29 passed; not applicable: lock, antenna, levels, faults, record
 
-``make signoff`` then started the ECO's own checks again, after the run below had passed them on the same
-build. That repetition was stopped when the session's work was landed: @MS_STOP@
+``make signoff`` then ran the ECO's own checks again, after the run below had passed them on the same build,
+and they passed. The command exited 0 after 4 hours and 34 minutes.
+
+::
+
+  eco own checks: PASS (eco-scan-sim eco-xstate eco-equiv eco-slvt eco-floorplan eco-regfile-ports eco-whitebox
+  eco-whitebox-overflow eco-views-check eco-handoff-sdc-check)
 
 The release run
 ---------------
@@ -193,11 +198,10 @@ Check                                 Result
 DRC draws
 ---------
 
-Seventeen draws beyond the sign-off's own ran on the ECO's GDS, each as ``signoff run
+Eighteen draws beyond the sign-off's own ran on the ECO's GDS, each as ``signoff run
 signoff/hoorn_dmp_eco.toml --only drc --seed N -j J --out build/drc_eco_seedN`` in the working build, whose
-GDS has the clone's MD5 sum: seeds 9 to 23 and 26 with four jobs, seed 25 with two, two or three at a time
-beside the other runs (25 to 66 minutes each). Seed 24 was still running when the session's work was landed
-and is not counted. ``scripts/drc_windows.py --uncut`` counted the windows that the draws and the release
+GDS has the clone's MD5 sum: seeds 9 to 24 and 26 with four jobs, seed 25 with two, two or three at a time
+beside the other runs (25 to 66 minutes each). ``scripts/drc_windows.py --uncut`` counted the windows that the draws and the release
 run's seed 0 cut, and wrote ``runs/15_drc_uncut.txt``.
 
 ======  ========  ==========================
@@ -219,20 +223,21 @@ Seed    Windows   Markers of stock rules
 21      80        50,707 in 13 rules
 22      80        54,649 in 14 rules
 23      80        53,117 in 13 rules
+24      80        52,723 in 13 rules
 25      80        51,681 in 14 rules
 26      80        53,024 in 16 rules
-all     299
+all     301
 ======  ========  ==========================
 
-No draw found a judged marker. The eighteen draws cut 299 of the 400 windows (74.8%). Of the 101 uncut
-windows, 67 hold part of an SRAM, 71 hold no logic cell (15 of them neither logic nor SRAM, only fill and
-taps), and 30 hold logic. The draws favour windows with logic, so further draws add fewer windows each, and the
-uncut windows are not checked.
+No draw found a judged marker. The nineteen draws cut 301 of the 400 windows (75.2%); with seed 24 left out
+they cut 299, so the last draw added two. Of the 99 uncut windows, 65 hold part of an SRAM, 69 hold no logic
+cell (15 of them neither logic nor SRAM, only fill and taps), and 30 hold logic. The uncut windows are not
+checked.
 
 What was not checked
 --------------------
 
-- The 101 uncut DRC windows.
+- The 99 uncut DRC windows.
 - The rtl check rests on 20,000 random cycles for 799 of its 49,253 compare points (the lanes' adder trees),
   as it did for release 1.0; the equiv check of the final netlist against the patched synthesis is a full
   proof.
@@ -241,5 +246,4 @@ What was not checked
 - The router's slack and sign-off's differ on the ECO (+0.5 against +12.8 ps).
 - The netlist ECO compares the endpoints outside its proof groups only on random patterns; the sign-off's
   equivalence check is the proof of the whole netlist.
-- CI was not run again before landing; the last local run passed at commit 6d0c316, and the commits since
-  change no file that ``make ci`` reads but the Makefile's ECO include.
+- CI (``.ci/run``) passed from a fresh clone of commit fa9951c with an empty home folder in 8.0 minutes.

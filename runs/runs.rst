@@ -187,7 +187,7 @@ SRAMs (7,022.4 um2). The record of each run is beside this file.
      - 14_eco_v1_fix.rst
    * - release 1.0 and the ECO from a clean checkout, netlist ECO proving by sources (release 1.1)
      - 77329e0, empty build
-     - make signoff: release 1.0 SIGNOFF PASS (record equal) and own checks; ECO SIGNOFF PASS, figures recorded; ECO own checks beside it
+     - make signoff: release 1.0 SIGNOFF PASS (record equal) and own checks; ECO SIGNOFF PASS, figures recorded, ECO own checks; exit 0
      - 12.8 (sign-off, func)
      - 0
      - 7.3 (func and shift, FF)

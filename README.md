@@ -102,7 +102,7 @@ Release 1.1 against the same targets and the ECO's own goals, from run 15
 | clock skew, clock slew, port skew | slew <= 60 ps; reported | 113.6 ps, 40.0 ps, 96.4 ps | 32.7 ps, 29.8 ps, 14.8 ps |
 | IR drop, power | <= 2%; reported | 1.46%, 73.9 mW | 1.46%, 73.5 mW |
 | mutants, coverage | 85% of 30, 70% of 20; 90% | 27 of 30, 19 of 20; 99.74%, 99.22% | 27 of 30, 20 of 20; 99.86%, 99.38% |
-| DRC | no error beyond a stock block's | 0 judged markers; 299 of 400 windows in 18 draws | 268 of 400 windows, 0 |
+| DRC | no error beyond a stock block's | 0 judged markers; 301 of 400 windows in 19 draws | 268 of 400 windows, 0 |
 | LVS | pass | pass (SRAMs as black boxes) | pass |
 
 The sign-off command adds the specification's 4 mW to each SRAM's own Liberty
@@ -171,11 +171,11 @@ Open:
   completion-queue slot 4 (4 words found at most), store entry 17 (bank 1
   found at 8 of 9) and SRAM 1's write enable held during reads (it writes a
   row that the same read frees).
-- The sign-off DRC deck cuts windows of the die by a draw. On release 1.1's GDS the sign-off's own draw and seventeen more
-  (seeds 9 to 23, 25 and 26) cut 299 of the 400 windows (74.8%), with no
-  judged marker (run 15). `runs/15_drc_uncut.txt` lists the 101 windows that
-  no draw cut, with what they hold: 67 hold part of an SRAM, 71 hold no
-  logic cell, and 30 hold logic. They are not checked. On release 1.0's GDS
+- The sign-off DRC deck cuts windows of the die by a draw. On release 1.1's GDS the sign-off's own draw and eighteen more
+  (seeds 9 to 26) cut 301 of the 400 windows (75.2%), with no judged
+  marker (run 15). `runs/15_drc_uncut.txt` lists the 99 windows that no
+  draw cut, with what they hold: 65 hold part of an SRAM, 69 hold no logic
+  cell, and 30 hold logic. They are not checked. On release 1.0's GDS
   nine draws cut 268 windows.
 - The netlist ECO compares endpoints on twelve draws of random patterns and
   proves an agreeing endpoint only when its cone reads other sources than
@@ -215,7 +215,7 @@ then side by side the sign-off function checks
 and the flow from synthesis through global placement and scan stitching with
 its constraint, macro and supply checks, the floorplan and scan check, the
 proof of the placed netlist against the RTL and the early sign-off on the
-placed DEF. It took 8.6 minutes on commit 6d0c316 from a fresh checkout with
+placed DEF. It took 8.0 minutes on commit fa9951c from a fresh checkout with
 an empty home folder.
 
 | Command | Result |
