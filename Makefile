@@ -201,20 +201,45 @@ routed-picture: $(FLOW_DIR)/5_2_route.odb
 	convert $(FLOW_DIR)/routed.png -resize 1000x -colors 64 $(ROUTED_PICTURE)
 	@ls -l $(ROUTED_PICTURE)
 
-# Full sign-off of the finished block, both modes and every corner, then the project's own checks, then the same
-# for the functional ECO of the block; all run, and the target fails if any fails. The ECO's stages and views are
-# built beside the block's sign-off (log in build/eco/build.log), and its sign-off starts when both have ended.
+# Release sign-off: the block and both ECOs are built from the committed files; releases 1.0 and 1.1 must come
+# out bit for bit as they were released (their DEF and GDS checksums, and their views' manifests), and release
+# 1.2 is signed off in full with its own checks. Everything runs, and the target fails if anything fails. The
+# views of releases 1.0 and 1.1 are built beside the sign-off of release 1.2 (log in build/rebuilt.log).
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-sim xstate xstate-netlist slvt-final floorplan-final whitebox views-check handoff-sdc-check \
   regfile-ports
-signoff: $(GDS) $(SYNTH_NETLIST)
-	@status=0; mkdir -p $(ECO_DIR); \
-	$(MAKE) --no-print-directory eco-finish eco-synth eco-views > $(ECO_DIR)/build.log 2>&1 & eco=$$!; \
+RELEASED_LAYOUTS := signoff/released_layouts.sha256
+.PHONY: rebuilt-layouts rebuilt-releases signoff-1.0 signoff-1.1
+signoff: $(ECO_SYNTH_NETLIST)
+	@status=0; \
+	$(MAKE) --no-print-directory eco12-finish || exit 1; \
+	$(MAKE) --no-print-directory rebuilt-releases > build/rebuilt.log 2>&1 & rebuilt=$$!; \
+	$(MAKE) --no-print-directory eco12-signoff || status=1; \
+	wait $$rebuilt || status=1; cat build/rebuilt.log | grep -E "^(rebuilt|build/)" ; \
+	exit $$status
+
+# The layouts of releases 1.0 and 1.1 against their recorded checksums
+rebuilt-layouts: $(GDS) $(ECO_GDS)
+	@sha256sum -c $(RELEASED_LAYOUTS) || { echo "rebuilt: FAIL, a released layout came out different"; exit 1; }
+	@echo "rebuilt: releases 1.0 and 1.1 laid out bit for bit"
+
+# The layouts and every view of releases 1.0 and 1.1 against their hand-off manifests
+rebuilt-releases: rebuilt-layouts
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory eco-views
+	@cmp build/views/MANIFEST handoff/MANIFEST && cmp build/eco/views/MANIFEST handoff/1.1/MANIFEST \
+	  || { echo "rebuilt: FAIL, a view of release 1.0 or 1.1 differs from its manifest"; exit 1; }
+	@echo "rebuilt: releases 1.0 and 1.1 rebuilt equal, layouts and views"
+
+# Full sign-off of release 1.0 and its own checks, on demand
+signoff-1.0: $(GDS) $(SYNTH_NETLIST)
+	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	wait $$eco || { tail -20 $(ECO_DIR)/build.log; echo "signoff: the ECO's stages failed"; status=1; }; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
+
+# Full sign-off of release 1.1 and its own checks, on demand
+signoff-1.1: eco-signoff
 
 # Checks that the sign-off command does not make: scan shift, four-state reset, SLVT share, outline, utilisation,
 # macros, pins and scan balance of the final layout, views, port slacks of the stand-alone constraints,
@@ -241,3 +266,6 @@ include scripts/regfile.mk
 
 # Functional ECO of the released layout, with its own sign-off
 include flow/functional_eco.mk
+
+# Release 1.2: clock ECO on the routed layout of release 1.1, with its own sign-off
+include flow/clock_eco.mk
