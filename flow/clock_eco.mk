@@ -122,3 +122,21 @@ eco12-regfile-ports: $(CLOCK_ECO_FINAL).odb
 	  REGFILE_SPEF_SLOW=$(CLOCK_ECO_SIGNOFF_OUT)/parasitics/SS.spef \
 	  REGFILE_SPEF_FAST=$(CLOCK_ECO_SIGNOFF_OUT)/parasitics/FF.spef \
 	  REGFILE_REPORT=$(CLOCK_ECO_FLOW_DIR)/reports/regfile_ports.txt
+
+# Correlation of the flow's timer with sign-off on the 20 worst setup and hold endpoints of a signed-off layout:
+# CORR_DB is the final database, CORR_RUN the sign-off run of it
+CORR_DB ?= $(CLOCK_ECO_FINAL).odb
+CORR_RUN ?= $(CLOCK_ECO_SIGNOFF_OUT)
+CORR_DIR ?= $(CLOCK_ECO_FLOW_DIR)/correlation
+.PHONY: timer-correlation
+timer-correlation: $(CORR_DB)
+	@mkdir -p $(CORR_DIR)
+	python3 scripts/timer_correlation.py select --run $(CORR_RUN) --endpoints $(CORR_DIR)/endpoints.txt
+	FLOW_DIR=$(CORR_DIR) STAGE=correlation IN_DB=$(CORR_DB) CORR_ENDPOINTS=$(CORR_DIR)/endpoints.txt \
+	  CORR_SPEF_SLOW=$(CORR_RUN)/parasitics/SS.spef CORR_SPEF_FAST=$(CORR_RUN)/parasitics/FF.spef \
+	  CORR_REPORT=$(CORR_DIR)/flow_slacks.txt $(ROUTER_RUN) -log $(CORR_DIR)/correlation.log scripts/timer_correlation.tcl \
+	  > /dev/null || { tail -20 $(CORR_DIR)/correlation.log; exit 1; }
+	@grep "^timer correlation:" $(CORR_DIR)/correlation.log
+	python3 scripts/timer_correlation.py table --run $(CORR_RUN) --endpoints $(CORR_DIR)/endpoints.txt \
+	  --flow $(CORR_DIR)/flow_slacks.txt --out $(CORR_DIR)/correlation.rst
+	@tail -4 $(CORR_DIR)/correlation.rst

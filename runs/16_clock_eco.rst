@@ -106,3 +106,128 @@ slack picked the gate-level nets for the sweep and window-end flops. So each fig
 No clock buffer or clock gate was added, removed, resized or moved by the functional ECO (the 1,847 clock
 buffers and gates of both DEFs compared by name, cell and place). 53 clock nets changed their load count, by
 one or two flops each, up to 31 pins; the ECO's limit of 30 counted the released sinks alone.
+
+The clock ECO (release 1.2, first build)
+----------------------------------------
+
+Release 1.2 is a clock ECO on release 1.1's routed database, so that releases 1.0 and 1.1 keep their stages
+and checksums (``flow/clock_eco.mk``, folder ``build/eco12``). Stage 8_1 (``flow/clock_eco.tcl``) moves the
+clock pin of every register that shares a clock net with a clock gate, buffer or macro onto the nearest
+``clknet_leaf_*`` net of the same source whose loads are registers alone, with fewer than 30 registers and at
+most two moved flops, chosen by distance and never by slack. It adds no cell and moves none, and routes the ten
+touched clock nets again with no router marker. The moves (``runs/16_clock_eco/clock_moves.txt``) take the
+seven flops to leaves 165 (two), 215, 216, 218, 222 and 228, 10 to 15 um from their drivers. None of them is a
+port-path register in func; ``sweep`` is one in shift. No register got useful skew, so ``doc/flow.rst`` lists
+none. Stages 8_2 to 8_4 are release 1.1's repair, post-route repair and fill scripts with release 1.1's
+settings:
+
+::
+
+  ECO repair, before: slow setup -41.6 ps, hold 20.2 ps
+  ECO repair: round 1, cells new 0, resized 47, rewired 11, removed 0, nets to route again 181
+  ECO repair: round 2, cells new 0, resized 1, rewired 0, removed 0, nets to route again 2
+  ECO repair: every scene meets its margins after 2 rounds
+  ECO: nothing fails (setup margin 0 ps, hold margin 0 ps), build/eco12/flow/8_2_repair.odb kept unchanged
+
+Moving the sweep and window-end flops 50 to 96 ps later cost 42 ps of setup on their output paths in the
+flow's timer, which the repair won back by resizing. ``make eco12-frozen`` lists the seven moved registers
+under the clock tree and 25 resized cells under placement.
+
+Sign-off of the first build: ``signoff run signoff/hoorn_dmp_eco12.toml -j 4 --out
+build/signoff/hoorn_dmp_eco12`` on the working tree of commit 0bc5d92, about 45 minutes. It ended ``SIGNOFF
+FAIL`` on two checks: ``record`` (no row for the new configuration yet; ``signoff run ... --only
+placement,routing --record`` then wrote it, committed with this record) and ``goals``, where three of the goals
+of release 1.2 are missed narrowly. Every other check passed, 29 in all, among them slack (45 of 45), clocks (16
+of 16), frozen (9 of 9), rebuilt (8 of 8), equiv, drc and lvs:
+
+::
+
+  FAIL  goals        11 of 14 items passed, 0 s
+          fail clock_slew_ps: 35.233 (at most 35)
+          fail setup_slack_func_SS_ns: 0.011812 (at least 0.0128)
+          fail hold_slack_ns: 0.007248 (at least 0.0073)
+  PASS  frozen       9 of 9 items passed, 230 s
+          note: placement: frozen.except allows 25 changes
+          note: clock_tree: frozen.except allows 7 changes
+
+``make eco12-own-checks`` passed on the same build: scan shift through all 16 chains, the four-state runs,
+equivalence to the patched RTL, SLVT share, floorplan, register-file ports, the white-box and overflow runs,
+views and hand-off SDC.
+
+=====================================  ==============  ==============  ==============================
+figure (sign-off runs)                 release 1.0     release 1.1     release 1.2, first build
+=====================================  ==============  ==============  ==============================
+clock skew SS / TT / FF, ps            32.7/25.7/22.9  113.6/83.3/66.3 32.1/25.5/22.9
+port skew, worst mode, SS / TT / FF    14.8/10.3/8.3   96.4/69.3/54.5  14.4/10.1/8.2
+clock slew at TT, ps                   29.8            40.0            35.2 (goal 35)
+setup func SS / TT / FF, ps            +31.2/+157.6/   +12.8/+156.6/   +11.8/+158.5/+212.4
+                                       +213.2          +211.3
+hold func SS / TT / FF, ps             +27.3/+20.5/    +18.5/+13.5/    +19.6/+14.2/+7.2
+                                       +11.6           +7.3
+patch: cells added / removed           n/a             6,630 / 3,611   0 / 0
+patch: nets rerouted                   n/a             15,345          687
+power, mW                              run 10          73.9            73.9
+IR drop                                run 10          1.46%           1.46%
+DRC / LVS                              pass / pass     pass / pass     pass / pass
+=====================================  ==============  ==============  ==============================
+
+Releases 1.0 and 1.1 are from ``build/so10_clocks`` and ``build/so11_clocks`` (timing) and run 15 (the rest);
+release 1.0's power and IR are those of run 10 and run 15, which this session did not run again. Shift setup
+and hold are in ``report.json`` of each run; the worst hold of each release is at FF in both modes. The sink
+tables of all three releases, every mode and corner, are in ``runs/16_clock_eco/``.
+
+In release 1.2 no new flop lies outside release 1.0's spread at any corner; eight released registers do at SS,
+by at most 1.1 ps at the early end (``g_entry[4].mask_value[8]`` at 265.0 ps lies inside; the late end is the
+same 297.1 ps register as in release 1.1).
+
+What limits the three missed goals:
+
+- clock slew 35.2 ps at ``u_crossbar.fragment_occasion[0]``, on ``clknet_leaf_166_clk``, which the functional
+  ECO loaded to 32 registers: its limit of 30 counted only the released registers, and 53 leaves took one or
+  two new flops each. Moving the new flops off leaves above the released tree's largest register count, or
+  lowering the clock ECO's limit, is the next fix; it was not run this session.
+- setup at SS +11.8 ps against +12.8 ps, on ``u_softbit.u_staging_store.open_full``: the repair met a margin
+  of 0 ps on the flow's own wires, which read 10.6 ps worse than sign-off's on this endpoint (correlation
+  below). A setup margin of 3 ps in the clock ECO's repair would have reached +13 ps at sign-off.
+- hold +7.2 ps against +7.3 ps at FF, on the scan input of ``g_entry[19].mask_value[11]``: the flow read
+  8.4 ps there, 1.2 ps more than sign-off's wires give. A hold margin of 9.5 ps in the clock ECO's repair
+  covers that.
+
+Correlation of the flow's timer with sign-off
+---------------------------------------------
+
+``make timer-correlation`` (``scripts/timer_correlation.py`` and ``.tcl``) takes the 20 worst setup endpoints
+of func at SS and the 20 worst hold endpoints of func at FF from sign-off's tables, times them in the flow's own
+session of the post-route repair (its corners, both modes, the same SDC with the clock tree propagated), first
+on the flow's extracted wires and then on sign-off's SPEFs, and sets both beside sign-off's slack. The full
+table is ``runs/16_clock_eco/correlation_release_1_2.rst``; a first version took the first path of each
+endpoint rather than the least of its path groups, and gave differences of up to 374 ps that were the script's
+own error.
+
+====================  ===================  =======================  ================================
+check (20 endpoints)  sign-off minus flow  of it, parasitics        of it, the rest (same wires)
+====================  ===================  =======================  ================================
+setup, func, SS       +9.8 to +18.9 ps     +9.4 to +13.9 ps         +0.0 to +8.1 ps
+hold, func, FF        -1.5 to +0.4 ps      -1.5 to +0.4 ps          -0.1 to +0.1 ps
+====================  ===================  =======================  ================================
+
+All 20 setup endpoints differ by more than 5 ps. The cause is the parasitics: the flow's extraction with the
+platform's rules gives 9.4 to 13.9 ps less setup slack than sign-off's SPEF in the same timer, on every
+endpoint. On the same wires the two timers agree within 0.6 ps on 13 of the 20; on seven the rest is 1.5 to
+8.1 ps (``slot_complete[1]`` 8.1, ``g_entry[5].mask_value[3]`` and ``g_entry[6].mask_value[3]`` 6.5,
+``entry_complete[29]`` 5.4). Their cause was not found this session; the derates, clock propagation and the
+port delays' reference are the same in both sessions (the same SDC and propagated clocks, and these endpoints
+are register to register), so a difference in the worst path chosen to the endpoint is the next thing to read.
+Hold agrees within 1.5 ps, all of it parasitics. The repair settings that follow: setup is pessimistic in the
+flow, so its margin can stay small (3 ps reaches release 1.1's figure); hold is not, so its margin must cover
+the 1.5 ps spread (9.5 ps instead of 8).
+
+Open after this session
+-----------------------
+
+- The three goals above; the second build (leaf limit, repair margins) and its sign-off were not run.
+- The cause of the seven setup endpoints whose timers differ by more than 5 ps on the same wires.
+- ``make signoff`` in its new form (rebuild of 1.0 and 1.1 against ``signoff/released_layouts.sha256`` and
+  their manifests, then release 1.2's sign-off) has not been run from a clean checkout; the release run of 1.2,
+  the clock tables of ``doc/integration.rst``, the layout picture of the clock changes and the release notes
+  wait for a passing 1.2.

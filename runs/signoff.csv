@@ -31,3 +31,7 @@ hoorn_dmp_eco,setup_slack_ns,0.012777
 hoorn_dmp_eco,synth_cells,64627
 hoorn_dmp_eco,timed_endpoints,67238
 hoorn_dmp_eco,wire_length_um,542341
+hoorn_dmp_eco12,cell_area_um2,12547.7
+hoorn_dmp_eco12,core_area_um2,35058.2
+hoorn_dmp_eco12,die_area_um2,36741.8
+hoorn_dmp_eco12,wire_length_um,542304
