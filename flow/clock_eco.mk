@@ -140,3 +140,16 @@ timer-correlation: $(CORR_DB)
 	python3 scripts/timer_correlation.py table --run $(CORR_RUN) --endpoints $(CORR_DIR)/endpoints.txt \
 	  --flow $(CORR_DIR)/flow_slacks.txt --out $(CORR_DIR)/correlation.rst
 	@tail -4 $(CORR_DIR)/correlation.rst
+
+# The layouts of releases 1.0 and 1.1 against their recorded checksums
+rebuilt-layouts: $(GDS) $(ECO_GDS)
+	@sha256sum -c $(RELEASED_LAYOUTS) || { echo "rebuilt: FAIL, a released layout came out different"; exit 1; }
+	@echo "rebuilt: releases 1.0 and 1.1 laid out bit for bit"
+
+# The layouts and every view of releases 1.0 and 1.1 against their hand-off manifests
+rebuilt-releases: rebuilt-layouts
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory eco-views
+	@cmp build/views/MANIFEST handoff/MANIFEST && cmp build/eco/views/MANIFEST handoff/1.1/MANIFEST \
+	  || { echo "rebuilt: FAIL, a view of release 1.0 or 1.1 differs from its manifest"; exit 1; }
+	@echo "rebuilt: releases 1.0 and 1.1 rebuilt equal, layouts and views"

@@ -207,3 +207,14 @@ SRAMs (7,022.4 um2). The record of each run is beside this file.
      - 77,041
      - 12,547
      - 15_release_1_1.rst
+   * - clock ECO, first build (release 1.2)
+     - 0bc5d92 (working tree), recorded at 2141d91
+     - signoff on the clock ECO: SIGNOFF FAIL on goals (slew 35.2 ps, setup +11.8 ps, hold +7.2 ps) and the record row, 29 checks passed; skew 32.1 ps, port skew 14.4 ps
+     - 11.8 (sign-off, func)
+     - 0
+     - 7.2 (func and shift, FF)
+     - as above
+     - 0 (DRC)
+     - 77,041
+     - 12,548
+     - 16_clock_eco.rst

@@ -22,6 +22,19 @@ adds only recorded figures and documents. Release 1.0's and the ECO's sign-offs 
 PASS` in both modes at every corner, and the own checks pass. What is delivered
 and where is in `doc/release.rst`.
 
+Release 1.2, a clock ECO on release 1.1's layout that restores the clock
+tree's balance, is in work and not signed off. Its first build (run 16,
+`runs/16_clock_eco.rst`, working tree of commit 0bc5d92, recorded at commit
+2141d91) moves the seven flops that release 1.1 clocked from nets of clock
+gates and buffers onto register leaves, and brings the clock skew from 113.6
+to 32.1 ps and the port skew from 96.4 to 14.4 ps. Its sign-off passes every
+check but its record row (now committed) and three of its goals, missed
+narrowly: clock slew 35.2 ps (goal 35), setup +11.8 ps at SS and hold +7.2 ps
+at FF (goals +12.8 and +7.3 ps, release 1.1's); its own checks pass. Its
+stages are in `flow/clock_eco.mk` (`build/eco12`), its configuration is
+`signoff/hoorn_dmp_eco12.toml`, and its views are in `handoff/1.2`. Release
+1.1 stays the present hand-off until 1.2 is signed off.
+
 Release 1.0 stays as it was released. Its figures come from run 10, `make
 signoff` on a clean checkout of commit cbb7726, and from the release run 11 at
 commit 7da1671 (`runs/10_closure_signoff.rst`, `runs/11_release.rst`). `rtl/`
@@ -186,10 +199,24 @@ Open:
 - The router's timing and sign-off's differ on the ECO (+0.5 ps against
   +12.8 ps in run 15, -13.8 against +1.7 ps in run 14), and the repair's
   outcome depends on small changes of its start (run 14).
-- The ECO raised the clock skew from 32.7 to 113.6 ps and the port skew
-  from 14.8 to 96.4 ps (run 15). The clocks check passes them and the
-  hand-off views of release 1.1 carry them, but their cause was not
-  analysed.
+- Release 1.1's functional ECO raised the clock skew from 32.7 to 113.6 ps
+  and the port skew from 14.8 to 96.4 ps (run 15). Run 16 found the cause:
+  seven new flops on clock nets of gates and buffers, a stage ahead of the
+  balanced registers, chosen for slack. The hand-off views of release 1.1
+  carry these figures. Release 1.2's first build restores skew and port skew
+  but misses its slew, setup and hold goals (above); the second build, with
+  a leaf rule for slew and repair margins from the timer correlation, has
+  not run. `doc/integration.rst` still gives release 1.0's clock table only.
+- The flow's timer reads setup 9 to 14 ps worse than sign-off on the 20
+  worst endpoints of release 1.2, all of it from the flow's extraction;
+  seven of them also differ by 1.5 to 8.1 ps on the same wires, for a
+  reason not found yet (run 16, `make timer-correlation`). Hold agrees
+  within 1.5 ps.
+- `make signoff` now rebuilds releases 1.0 and 1.1 against their recorded
+  checksums (`signoff/released_layouts.sha256`) and manifests and signs off
+  release 1.2; it has not yet run from a clean checkout in this form.
+  `make signoff-1.0` and `make signoff-1.1` sign off the older releases in
+  full.
 - The hand-off SDC files name one reference pin a clock for every corner.
   Sign-off's own reading picks the pin nearest the mean at each corner
   alone, so a port slack of the hand-off files differs from it by up to
@@ -232,7 +259,11 @@ an empty home folder.
 | `make bound-search`, `make whitebox-bound` | worst-case search of the staging store's cycle model, and the bound case on the RTL |
 | `make synth`, `make place` | synthesis, and the flow through legal placement, in `build/flow` |
 | `make cts route eco finish` | clock tree, routing, post-route repair, fill and GDS |
-| `make signoff` | rebuild to GDS and views, run the sign-off command, then `make own-checks`, then the same for the ECO |
+| `make signoff` | rebuild releases 1.0 and 1.1 and compare their layouts and views with the recorded checksums and manifests (`make rebuilt-releases`), then sign off release 1.2 with its own checks (`make eco12-signoff`) |
+| `make signoff-1.0`, `make signoff-1.1` | full sign-off of release 1.0 or 1.1 with its own checks |
+| `make eco12-finish`, `make eco12-views`, `make eco12-handoff`, `make eco12-frozen` | release 1.2's clock ECO on release 1.1's layout in `build/eco12`, its views, their copies in `handoff/1.2`, its frozen exceptions |
+| `make eco12-signoff`, `make eco12-own-checks` | the sign-off command on release 1.2, then its own checks |
+| `make timer-correlation` | the flow's timer against sign-off on the 20 worst setup and hold endpoints of release 1.2 |
 | `make own-checks` | scan shift, four-state, SLVT, outline and scan, white-box, view, hand-off SDC and register-file port checks |
 | `make views`, `make handoff` | hand-off views in `build/views`, and the text views and manifest copied to `handoff/` |
 | `make handoff-sdc-check` | port slacks of the stand-alone hand-off SDC against the project's constraints, both modes at ss and ff |
@@ -259,7 +290,7 @@ ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
 | `doc/interface.rst` | ports, registers and the outcome wherever requests meet |
 | `doc/flow.rst` | floorplan, pins, power grid, scan, constraints, clock tree and routing |
 | `doc/integration.rst` | what chip integration needs to know |
-| `doc/release.rst` | release 1.0: what is delivered, where, how to rebuild it, and its known limits |
+| `doc/release.rst` | releases 1.0 and 1.1: what each delivers, where, how to rebuild it, and its known limits |
 | `handoff/README.rst` | the committed hand-off views and their manifest |
 | `doc/design_review.rst` | the review findings and what covers each |
 | `tests/README.rst` | the test cases and their file format |
