@@ -18,6 +18,11 @@ CLOCK_ECO_MOVES := $(CLOCK_ECO_FLOW_DIR)/8_1_clock_moves.txt
 CLOCK_ECO_LEAF_SINKS := 30
 CLOCK_ECO_LEAF_NEW := 2
 export CLOCK_ECO_LEAF_SINKS CLOCK_ECO_LEAF_NEW CLOCK_ECO_FILL_LIST CLOCK_ECO_MOVES
+# Repair margins of the clock ECO, from the timer correlation of its first build (run 16): the flow's wires read
+# setup 9.4 to 13.9 ps worse than sign-off's on the 20 worst endpoints, so a 3 ps margin reaches release 1.1's
+# +12.8 ps at sign-off; hold agrees within 1.5 ps, so the margin is release 1.1's 8 ps and that spread
+CLOCK_ECO_SETUP_MARGIN := 3
+CLOCK_ECO_HOLD_MARGIN := 9.5
 
 .PHONY: eco12-clock eco12-repair eco12-finish eco12-moves
 
@@ -36,7 +41,8 @@ $(CLOCK_ECO_FILL_LIST): $(CLOCK_ECO_FLOW_DIR)/8_1_clock.odb ;
 $(eval $(call clock_eco_stage,8_1_clock,flow/clock_eco.tcl,$(CLOCK_ECO_START).odb,,\
   CLOCK_ECO_LEAF_SINKS CLOCK_ECO_LEAF_NEW))
 $(eval $(call clock_eco_stage,8_2_repair,flow/functional_eco_repair.tcl,$(CLOCK_ECO_FLOW_DIR)/8_1_clock.odb,\
-  $(SDC_FUNC) $(SDC_SHIFT),$(FUNCTIONAL_ECO_VARIABLES)))
+  $(SDC_FUNC) $(SDC_SHIFT),$(FUNCTIONAL_ECO_VARIABLES) CLOCK_ECO_SETUP_MARGIN CLOCK_ECO_HOLD_MARGIN,\
+  FUNCTIONAL_ECO_SETUP_MARGIN=$(CLOCK_ECO_SETUP_MARGIN) FUNCTIONAL_ECO_HOLD_MARGIN=$(CLOCK_ECO_HOLD_MARGIN)))
 $(eval $(call clock_eco_stage,8_3_eco,flow/eco.tcl,$(CLOCK_ECO_FLOW_DIR)/8_2_repair.odb,$(SDC_FUNC) $(SDC_SHIFT) flow/corners.tcl,\
   $(ECO_VARIABLES)))
 $(eval $(call clock_eco_stage,8_4_finish,flow/functional_eco_finish.tcl,$(CLOCK_ECO_FLOW_DIR)/8_3_eco.odb,\

@@ -222,10 +222,46 @@ Hold agrees within 1.5 ps, all of it parasitics. The repair settings that follow
 flow, so its margin can stay small (3 ps reaches release 1.1's figure); hold is not, so its margin must cover
 the 1.5 ps spread (9.5 ps instead of 8).
 
+Second build: repair margins from the correlation (flow stages only)
+--------------------------------------------------------------------
+
+``flow/clock_eco.mk`` now gives stage 8_2 a setup margin of 3 ps and a hold margin of 9.5 ps
+(``CLOCK_ECO_SETUP_MARGIN``, ``CLOCK_ECO_HOLD_MARGIN``), as the correlation above asks; the clock moves of
+stage 8_1 are unchanged. ``make eco12-finish THREADS=8`` rebuilt stages 8_2 to 8_4 and the GDS in eight
+minutes:
+
+::
+
+  ECO repair: round 1, cells new 5, resized 43, rewired 18, removed 0, nets to route again 211
+  ECO repair: round 2, failing: slow setup 2.4 ps, fast hold 9.4 ps, fast_shift hold 9.4 ps
+  ECO repair, round 5: slow setup 3.0 ps, hold 22.0 ps
+  ECO repair, round 5: fast setup 213.1 ps, hold 9.6 ps
+  ECO repair: still failing after 5 rounds: slow setup 3.0 ps
+  ECO: nothing fails (setup margin 0 ps, hold margin 0 ps), build/eco12/flow/8_2_repair.odb kept unchanged
+
+The last round's setup of 3.0 ps lies a rounding step under the 3 ps margin and nothing changed in rounds 4
+and 5. The repair added seven hold buffers; ``make eco12-frozen`` lists 27 resized and moved cells and the
+seven moved registers. ``make eco12-handoff`` renewed ``handoff/1.2`` from this build. From the correlation,
+sign-off should read about +12 to +17 ps of setup and +8 ps of hold; this build's sign-off was not run this
+session, and the clock slew is unchanged by it (the leaf rule for slew is not yet written).
+
+=====================  ================================================================
+second build           SHA-256
+=====================  ================================================================
+8_4_finish.def         57305d18f9670329bdb174a8f08aa642982b77ac064db58930e510816a74ad93
+hoorn_dmp.gds          d98a678dd74f7b207f25ec2eb4034086a8bf49133749cee8d41f685042f66917
+=====================  ================================================================
+
+The first build's DEF and GDS had the SHA-256 be86be4c8ca4769fe08d303877a3ffa3809a27a5da3f126006eb8e2b18f43c3d
+and bccbbd4af7419c41dbb77e69c202237a6c54a6ba03613ab3d1b872c5fa10026e; its figures above are those of the
+commit 0bc5d92 settings.
+
 Open after this session
 -----------------------
 
-- The three goals above; the second build (leaf limit, repair margins) and its sign-off were not run.
+- The sign-off of the second build, and the clock slew goal: new flops on leaves that the functional ECO
+  loaded beyond their released slew (the worst, ``clknet_leaf_166_clk`` with 32 registers) must move, or the
+  goal stays missed with that reason.
 - The cause of the seven setup endpoints whose timers differ by more than 5 ps on the same wires.
 - ``make signoff`` in its new form (rebuild of 1.0 and 1.1 against ``signoff/released_layouts.sha256`` and
   their manifests, then release 1.2's sign-off) has not been run from a clean checkout; the release run of 1.2,

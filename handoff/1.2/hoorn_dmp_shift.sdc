@@ -29,7 +29,7 @@ set_load 5 [all_outputs]
 # arrival of that clock's registers (SRAMs and clock gates left out) at the ss and ff corners
 # together, so that one file serves every corner. Arrivals are midway between early and late.
 #   clk: u_output.llr_tdata[23]$_SDFFE_PP0P_/CLK
-#     277.26 ps at ss (mean 277.21), 166.43 ps at ff (mean 166.49)
+#     277.24 ps at ss (mean 277.19), 166.40 ps at ff (mean 166.47)
 #   cfg_clk: u_config.u_regport.reg_rdata[25]$_DFFE_PP_/CLK
 #     104.98 ps at ss (mean 104.92), 66.91 ps at ff (mean 66.95)
 set_propagated_clock [all_clocks]

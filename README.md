@@ -31,9 +31,12 @@ to 32.1 ps and the port skew from 96.4 to 14.4 ps. Its sign-off passes every
 check but its record row (now committed) and three of its goals, missed
 narrowly: clock slew 35.2 ps (goal 35), setup +11.8 ps at SS and hold +7.2 ps
 at FF (goals +12.8 and +7.3 ps, release 1.1's); its own checks pass. Its
-stages are in `flow/clock_eco.mk` (`build/eco12`), its configuration is
-`signoff/hoorn_dmp_eco12.toml`, and its views are in `handoff/1.2`. Release
-1.1 stays the present hand-off until 1.2 is signed off.
+stages are in `flow/clock_eco.mk` (`build/eco12`), and its configuration is
+`signoff/hoorn_dmp_eco12.toml`. A second build at the last commit sets the
+repair's margins from the timer correlation (setup 3 ps, hold 9.5 ps); its
+flow stages ran and `handoff/1.2` holds its views, but its sign-off has not
+run, and it leaves the slew as it was. Release 1.1 stays the present hand-off
+until 1.2 is signed off.
 
 Release 1.0 stays as it was released. Its figures come from run 10, `make
 signoff` on a clean checkout of commit cbb7726, and from the release run 11 at
