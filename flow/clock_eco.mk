@@ -17,7 +17,13 @@ CLOCK_ECO_MOVES := $(CLOCK_ECO_FLOW_DIR)/8_1_clock_moves.txt
 # takes more than two, as in the functional ECO
 CLOCK_ECO_LEAF_SINKS := 30
 CLOCK_ECO_LEAF_NEW := 2
-export CLOCK_ECO_LEAF_SINKS CLOCK_ECO_LEAF_NEW CLOCK_ECO_FILL_LIST CLOCK_ECO_MOVES
+# A leaf that holds a new flop keeps to the largest clock-pin slew of the nets without one, at typical on the
+# flow's wires; a moved flop takes a leaf that lies this many ps under that limit, as one flop and its wire added
+# up to about 3 ps to a leaf of 30 registers in the first build, and rounds of routing check the result
+CLOCK_ECO_SLEW_MARGIN := 4
+CLOCK_ECO_SLEW_ROUNDS := 3
+export CLOCK_ECO_LEAF_SINKS CLOCK_ECO_LEAF_NEW CLOCK_ECO_SLEW_MARGIN CLOCK_ECO_SLEW_ROUNDS CLOCK_ECO_FILL_LIST \
+  CLOCK_ECO_MOVES
 # Repair margins of the clock ECO, from the timer correlation of its first build (run 16): the flow's wires read
 # setup 9.4 to 13.9 ps worse than sign-off's on the 20 worst endpoints, so a 3 ps margin reaches release 1.1's
 # +12.8 ps at sign-off; hold agrees within 1.5 ps, so the margin is release 1.1's 8 ps and that spread
@@ -38,8 +44,8 @@ endef
 
 $(CLOCK_ECO_FILL_LIST): $(CLOCK_ECO_FLOW_DIR)/8_1_clock.odb ;
 
-$(eval $(call clock_eco_stage,8_1_clock,flow/clock_eco.tcl,$(CLOCK_ECO_START).odb,,\
-  CLOCK_ECO_LEAF_SINKS CLOCK_ECO_LEAF_NEW))
+$(eval $(call clock_eco_stage,8_1_clock,flow/clock_eco.tcl,$(CLOCK_ECO_START).odb,$(ECO_CHANGES) $(SDC_FUNC),\
+  CLOCK_ECO_LEAF_SINKS CLOCK_ECO_LEAF_NEW CLOCK_ECO_SLEW_MARGIN CLOCK_ECO_SLEW_ROUNDS TYPICAL_LIB_FILES))
 $(eval $(call clock_eco_stage,8_2_repair,flow/functional_eco_repair.tcl,$(CLOCK_ECO_FLOW_DIR)/8_1_clock.odb,\
   $(SDC_FUNC) $(SDC_SHIFT),$(FUNCTIONAL_ECO_VARIABLES) CLOCK_ECO_SETUP_MARGIN CLOCK_ECO_HOLD_MARGIN,\
   FUNCTIONAL_ECO_SETUP_MARGIN=$(CLOCK_ECO_SETUP_MARGIN) FUNCTIONAL_ECO_HOLD_MARGIN=$(CLOCK_ECO_HOLD_MARGIN)))
@@ -159,3 +165,18 @@ rebuilt-releases: rebuilt-layouts
 	@cmp build/views/MANIFEST handoff/MANIFEST && cmp build/eco/views/MANIFEST handoff/1.1/MANIFEST \
 	  || { echo "rebuilt: FAIL, a view of release 1.0 or 1.1 differs from its manifest"; exit 1; }
 	@echo "rebuilt: releases 1.0 and 1.1 rebuilt equal, layouts and views"
+
+# Picture of release 1.2's layout with the clock ECO's changes: the clock buffers and gates, the moved registers
+# and the clock nets that it routed again
+CLOCK_ECO_PICTURE := doc/images/clock_eco.png
+CLOCK_ECO_PICTURE_ZOOM := doc/images/clock_eco_zoom.png
+.PHONY: eco12-picture
+eco12-picture: $(CLOCK_ECO_FINAL).odb
+	PICTURE_DEF=$(CLOCK_ECO_FINAL).def PICTURE_MOVES=$(CLOCK_ECO_MOVES) PICTURE_FILE=$(CURDIR)/$(CLOCK_ECO_FLOW_DIR)/clock_eco.png \
+	  PICTURE_ZOOM_FILE=$(CURDIR)/$(CLOCK_ECO_FLOW_DIR)/clock_eco_zoom.png PICTURE_RESOLUTION=0.2 PICTURE_ZOOM_RESOLUTION=0.05 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture_clock_eco.tcl \
+	  > $(CLOCK_ECO_FLOW_DIR)/picture_clock_eco.log 2>&1 || { tail -5 $(CLOCK_ECO_FLOW_DIR)/picture_clock_eco.log; exit 1; }
+	@grep "^picture:" $(CLOCK_ECO_FLOW_DIR)/picture_clock_eco.log
+	convert $(CLOCK_ECO_FLOW_DIR)/clock_eco.png -resize 1000x -colors 64 $(CLOCK_ECO_PICTURE)
+	convert $(CLOCK_ECO_FLOW_DIR)/clock_eco_zoom.png -resize 800x -colors 32 $(CLOCK_ECO_PICTURE_ZOOM)
+	@ls -l $(CLOCK_ECO_PICTURE) $(CLOCK_ECO_PICTURE_ZOOM)
