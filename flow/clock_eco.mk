@@ -29,6 +29,10 @@ export CLOCK_ECO_LEAF_SINKS CLOCK_ECO_LEAF_NEW CLOCK_ECO_SLEW_MARGIN CLOCK_ECO_S
 # +12.8 ps at sign-off; hold agrees within 1.5 ps, so the margin is release 1.1's 8 ps and that spread
 CLOCK_ECO_SETUP_MARGIN := 3
 CLOCK_ECO_HOLD_MARGIN := 9.5
+# The repair stages route again only the nets that a pin left or joined, where a cell kept its size and place: with
+# every net of a rewired register routed again, the first repair rerouted 18 clock nets and raised the slew of
+# clknet_leaf_166_clk from 31.7 to 34.2 ps on the flow's wires
+CLOCK_ECO_REROUTE_CHANGED_PINS := 1
 
 .PHONY: eco12-clock eco12-repair eco12-finish eco12-moves
 
@@ -47,10 +51,11 @@ $(CLOCK_ECO_FILL_LIST): $(CLOCK_ECO_FLOW_DIR)/8_1_clock.odb ;
 $(eval $(call clock_eco_stage,8_1_clock,flow/clock_eco.tcl,$(CLOCK_ECO_START).odb,$(ECO_CHANGES) $(SDC_FUNC),\
   CLOCK_ECO_LEAF_SINKS CLOCK_ECO_LEAF_NEW CLOCK_ECO_SLEW_MARGIN CLOCK_ECO_SLEW_ROUNDS TYPICAL_LIB_FILES))
 $(eval $(call clock_eco_stage,8_2_repair,flow/functional_eco_repair.tcl,$(CLOCK_ECO_FLOW_DIR)/8_1_clock.odb,\
-  $(SDC_FUNC) $(SDC_SHIFT),$(FUNCTIONAL_ECO_VARIABLES) CLOCK_ECO_SETUP_MARGIN CLOCK_ECO_HOLD_MARGIN,\
-  FUNCTIONAL_ECO_SETUP_MARGIN=$(CLOCK_ECO_SETUP_MARGIN) FUNCTIONAL_ECO_HOLD_MARGIN=$(CLOCK_ECO_HOLD_MARGIN)))
+  $(SDC_FUNC) $(SDC_SHIFT),$(FUNCTIONAL_ECO_VARIABLES) CLOCK_ECO_SETUP_MARGIN CLOCK_ECO_HOLD_MARGIN CLOCK_ECO_REROUTE_CHANGED_PINS,\
+  FUNCTIONAL_ECO_SETUP_MARGIN=$(CLOCK_ECO_SETUP_MARGIN) FUNCTIONAL_ECO_HOLD_MARGIN=$(CLOCK_ECO_HOLD_MARGIN) \
+  ECO_REROUTE_CHANGED_PINS=$(CLOCK_ECO_REROUTE_CHANGED_PINS)))
 $(eval $(call clock_eco_stage,8_3_eco,flow/eco.tcl,$(CLOCK_ECO_FLOW_DIR)/8_2_repair.odb,$(SDC_FUNC) $(SDC_SHIFT) flow/corners.tcl,\
-  $(ECO_VARIABLES)))
+  $(ECO_VARIABLES) CLOCK_ECO_REROUTE_CHANGED_PINS,ECO_REROUTE_CHANGED_PINS=$(CLOCK_ECO_REROUTE_CHANGED_PINS)))
 $(eval $(call clock_eco_stage,8_4_finish,flow/functional_eco_finish.tcl,$(CLOCK_ECO_FLOW_DIR)/8_3_eco.odb,\
   $(CLOCK_ECO_FILL_LIST) $(ECO_CHANGES),FILL_CELLS ECO_SE_LOADS ECO_SE_BUFFER,ECO_FILL_LIST=$(CLOCK_ECO_FILL_LIST)))
 

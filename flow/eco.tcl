@@ -5,6 +5,16 @@ set ::clock_tree_built 1
 read_modes
 set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
 set block [ord::get_db_block]
+# With ECO_REROUTE_CHANGED_PINS set to 1, a cell that kept its size and place gives only the nets that its pins left
+# or joined to route again; by default every net of a changed cell is routed again. A register whose data pin was
+# rewired then keeps its clock wire.
+set reroute_changed_pins [expr {[info exists ::env(ECO_REROUTE_CHANGED_PINS)] && $::env(ECO_REROUTE_CHANGED_PINS)}]
+# A cell state's master without its threshold-voltage suffix, place and orientation: the kit's L, R and SL cells of
+# one function and size share their outline and pin shapes
+proc footprint {state} {
+  lassign $state master location orient
+  list [regsub {_ASAP7_75t_(L|R|SL)$} $master {}] $location $orient
+}
 set reports $::env(FLOW_DIR)/reports
 file mkdir $reports
 set output $::env(FLOW_DIR)/$::env(STAGE)
@@ -123,6 +133,23 @@ while {[llength $failed] > 0 && $round < $::env(ECO_ROUNDS)} {
       dict incr counts resized
     } else {
       dict incr counts rewired
+    }
+    if {$::reroute_changed_pins && [dict exists $before $name] \
+        && [footprint [dict get $before $name]] eq [footprint $state]} {
+      # The same cell or another threshold voltage of it, at the same place: only the nets that a pin left or joined
+      set old_pins [lindex [dict get $before $name] 3]
+      set new_pins [lindex $state 3]
+      foreach {pin net} $new_pins {
+        if {![dict exists $old_pins $pin] || [dict get $old_pins $pin] ne $net} {
+          dict set nets $net 1
+        }
+      }
+      foreach {pin net} $old_pins {
+        if {![dict exists $new_pins $pin] || [dict get $new_pins $pin] ne $net} {
+          dict set nets $net 1
+        }
+      }
+      continue
     }
     foreach {pin net} [lindex $state 3] {
       dict set nets $net 1

@@ -31,7 +31,7 @@ set_load 5 [all_outputs]
 # arrival of that clock's registers (SRAMs and clock gates left out) at the ss and ff corners
 # together, so that one file serves every corner. Arrivals are midway between early and late.
 #   clk: u_lane1.equalized6[1][9]$_DFF_P_/CLK
-#     279.17 ps at ss (mean 279.21), 165.31 ps at ff (mean 165.31)
+#     279.30 ps at ss (mean 279.31), 165.40 ps at ff (mean 165.39)
 #   cfg_clk: u_config.u_regport.reg_rdata[25]$_DFFE_PP_/CLK
 #     104.98 ps at ss (mean 104.92), 66.91 ps at ff (mean 66.95)
 set_propagated_clock [all_clocks]

@@ -28,27 +28,27 @@ set_load 5 [all_outputs]
 # Each clock's budgets count from one register clock pin, the one whose arrival lies nearest the mean
 # arrival of that clock's registers (SRAMs and clock gates left out) at the ss and ff corners
 # together, so that one file serves every corner. Arrivals are midway between early and late.
-#   clk: u_output.llr_tdata[23]$_SDFFE_PP0P_/CLK
-#     277.24 ps at ss (mean 277.19), 166.40 ps at ff (mean 166.47)
+#   clk: u_softbit.u_staging_store.g_entry[26].mask_value[0]$_DFFE_PP_/CLK
+#     277.26 ps at ss (mean 277.27), 166.54 ps at ff (mean 166.54)
 #   cfg_clk: u_config.u_regport.reg_rdata[25]$_DFFE_PP_/CLK
 #     104.98 ps at ss (mean 104.92), 66.91 ps at ff (mean 66.95)
 set_propagated_clock [all_clocks]
 
 # Scan chains and the core reset, on clk
 set core_inputs [get_ports {scan_in[*] rst_n}]
-set_input_delay -clock clk -reference_pin [get_pins {u_output.llr_tdata[23]$_SDFFE_PP0P_/CLK}] -max 2000 $core_inputs
-set_input_delay -clock clk -reference_pin [get_pins {u_output.llr_tdata[23]$_SDFFE_PP0P_/CLK}] -min 0 $core_inputs
-set_output_delay -clock clk -reference_pin [get_pins {u_output.llr_tdata[23]$_SDFFE_PP0P_/CLK}] -max 2000 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_output.llr_tdata[23]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_softbit.u_staging_store.g_entry[26].mask_value[0]$_DFFE_PP_/CLK}] -max 2000 $core_inputs
+set_input_delay -clock clk -reference_pin [get_pins {u_softbit.u_staging_store.g_entry[26].mask_value[0]$_DFFE_PP_/CLK}] -min 0 $core_inputs
+set_output_delay -clock clk -reference_pin [get_pins {u_softbit.u_staging_store.g_entry[26].mask_value[0]$_DFFE_PP_/CLK}] -max 2000 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_softbit.u_staging_store.g_entry[26].mask_value[0]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[*]}]
 
 # Stream interfaces, on clk
 set stream_inputs [get_ports {re_tvalid re_tdata[*] re_tuser[*] re_tkeep[*] re_tlast wgt_valid wgt_data[*] wgt_addr[*]
   wgt_trp cpe_valid cpe_data[*] cpe_carrier[*] cpe_symbol[*] cpe_trp llr_tready}]
 set stream_outputs [get_ports {re_tready wgt_ready cpe_ready llr_tvalid llr_tdata[*] llr_tuser[*] llr_tlast}]
-set_input_delay -clock clk -reference_pin [get_pins {u_output.llr_tdata[23]$_SDFFE_PP0P_/CLK}] -max 2000 $stream_inputs
-set_input_delay -clock clk -reference_pin [get_pins {u_output.llr_tdata[23]$_SDFFE_PP0P_/CLK}] -min 0 $stream_inputs
-set_output_delay -clock clk -reference_pin [get_pins {u_output.llr_tdata[23]$_SDFFE_PP0P_/CLK}] -max 2000 $stream_outputs
-set_output_delay -clock clk -reference_pin [get_pins {u_output.llr_tdata[23]$_SDFFE_PP0P_/CLK}] -min 0 $stream_outputs
+set_input_delay -clock clk -reference_pin [get_pins {u_softbit.u_staging_store.g_entry[26].mask_value[0]$_DFFE_PP_/CLK}] -max 2000 $stream_inputs
+set_input_delay -clock clk -reference_pin [get_pins {u_softbit.u_staging_store.g_entry[26].mask_value[0]$_DFFE_PP_/CLK}] -min 0 $stream_inputs
+set_output_delay -clock clk -reference_pin [get_pins {u_softbit.u_staging_store.g_entry[26].mask_value[0]$_DFFE_PP_/CLK}] -max 2000 $stream_outputs
+set_output_delay -clock clk -reference_pin [get_pins {u_softbit.u_staging_store.g_entry[26].mask_value[0]$_DFFE_PP_/CLK}] -min 0 $stream_outputs
 
 # Register port and its reset, on cfg_clk
 set port_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] cfg_rst_n}]
