@@ -320,3 +320,41 @@ cells that the ECO removes, resizes and moves, and the flops that it adds to the
 change of the patch. The goals on cells added, cells removed and nets rerouted are set from the patch's size,
 so that a rebuilt block fails them. The ECO's runs are recorded in ``runs/12_functional_eco.rst``,
 ``runs/13_eco_rebuild.rst`` and ``runs/14_eco_v1_fix.rst``.
+
+Clock ECO of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is a clock ECO on release 1.1's routed database (``flow/clock_eco.mk``, folder ``build/eco12``), so
+that releases 1.0 and 1.1 keep their stages and their checksums (``signoff/released_layouts.sha256``).
+
+===============================  ===================================================================
+Command                          Result
+===============================  ===================================================================
+``make eco12-clock``             ``8_1_clock``: the moves of register clock pins, routed; the list of moves
+``make eco12-repair``            ``8_2_repair`` and the post-route repair as ``8_3_eco``
+``make eco12-finish``            ``8_4_finish`` with release 1.1's fill put back, and the GDS
+``make eco12-frozen``            the changed cells for the frozen table, against release 1.1's layout
+``make eco12-views``             the hand-off views in ``build/eco12/views``
+``make eco12-handoff``           their committed copies in ``handoff/1.2``
+``make eco12-picture``           ``doc/images/clock_eco.png``, the moved registers and their clock nets
+``make eco12-signoff``           the views, the sign-off of ``signoff/hoorn_dmp_eco12.toml``, then its own
+                                 checks
+``make timer-correlation``       the flow's and sign-off's slack of the 20 worst setup and hold endpoints
+===============================  ===================================================================
+
+The released tree balanced every register of a clock to within ``CTS_MAX_SKEW``, and in it no register shares
+a clock net with a clock gate or buffer. Stage ``8_1_clock`` keeps to both rules. It moves the clock pin of every
+register that shares a net with a clock gate, buffer or macro onto a register leaf of the same clock gate or
+port, and it keeps the released tree's slew: at the typical corner, on the flow's extracted wires, no leaf that
+holds a flop of the functional ECO may have a larger clock-pin slew than the largest of the nets that hold none.
+On release 1.0's layout the flow's timer reads that largest slew as 30.1 ps on the same register where sign-off
+reads 29.8 ps. The new flops of a leaf above the limit move off it. A moved flop takes the nearest leaf of its
+source with fewer than ``CLOCK_ECO_LEAF_SINKS`` (30) registers, at most ``CLOCK_ECO_LEAF_NEW`` (2) moved flops
+and a slew ``CLOCK_ECO_SLEW_MARGIN`` (4 ps) under the limit, chosen by distance and never by slack, and up to
+``CLOCK_ECO_SLEW_ROUNDS`` (3) rounds of routing and extraction check the result. No cell is added, removed,
+resized or moved by this stage; only the touched clock nets are routed again. The repair stages that follow are
+release 1.1's, with margins set from the timer correlation: setup 3 ps, since the flow's extraction reads setup
+9 to 14 ps worse than sign-off's, and hold 9.5 ps, since it agrees within 1.5 ps there.
+
+No register has useful skew. Every moved register takes a balanced register leaf, and no clock buffer is added,
+so the frozen table's ``except`` list holds no clock buffer.

@@ -185,3 +185,26 @@ eco12-picture: $(CLOCK_ECO_FINAL).odb
 	convert $(CLOCK_ECO_FLOW_DIR)/clock_eco.png -resize 1000x -colors 64 $(CLOCK_ECO_PICTURE)
 	convert $(CLOCK_ECO_FLOW_DIR)/clock_eco_zoom.png -resize 800x -colors 32 $(CLOCK_ECO_PICTURE_ZOOM)
 	@ls -l $(CLOCK_ECO_PICTURE) $(CLOCK_ECO_PICTURE_ZOOM)
+
+# The same correlation endpoints timed one corner a session (setup at the slow corner, hold at the fast one), with
+# the final netlist and sign-off's SPEF: in the router's timer, and in OpenSTA with the kit's libraries and with
+# sign-off's run-time copies of them (CORR_RUN/liberty), so that each difference shows where it arises
+SINGLE_DIR = $(CORR_DIR)/single
+SIGNOFF_LIB_COPY = $(foreach lib,$(1),$(if $(wildcard $(CORR_RUN)/liberty$(lib)),$(CORR_RUN)/liberty$(lib),$(lib)))
+define timer_single
+	SINGLE_LIBS="$(2)" SINGLE_NETLIST=$(CLOCK_ECO_FINAL).v SINGLE_SDC=$(SDC_FUNC) SINGLE_SPEF=$(CORR_RUN)/parasitics/$(3).spef \
+	  SINGLE_ENDPOINTS=$(CORR_DIR)/endpoints.txt SINGLE_CHECK=$(4) SINGLE_REPORT=$(SINGLE_DIR)/$(1)_$(4).txt \
+	  SINGLE_PATHS=$(SINGLE_DIR)/$(1)_$(4)_paths.txt $(5) scripts/timer_single.tcl > $(SINGLE_DIR)/$(1)_$(4).log 2>&1 \
+	  || { tail -20 $(SINGLE_DIR)/$(1)_$(4).log; exit 1; }
+	@grep "^timer single:" $(SINGLE_DIR)/$(1)_$(4).log
+endef
+.PHONY: timer-single
+timer-single: $(CORR_DB)
+	@mkdir -p $(SINGLE_DIR)
+	@test -f $(CORR_DIR)/endpoints.txt || { echo "timer single: FAIL: run make timer-correlation first"; exit 1; }
+	$(call timer_single,router,$(LIB_FILES),SS,setup,$(ROUTER) -exit -no_init -no_splash -threads 1)
+	$(call timer_single,router,$(FAST_LIB_FILES),FF,hold,$(ROUTER) -exit -no_init -no_splash -threads 1)
+	$(call timer_single,opensta,$(LIB_FILES),SS,setup,sta -no_init -no_splash -threads 1 -exit)
+	$(call timer_single,opensta,$(FAST_LIB_FILES),FF,hold,sta -no_init -no_splash -threads 1 -exit)
+	$(call timer_single,opensta_signoff_libs,$(call SIGNOFF_LIB_COPY,$(LIB_FILES)),SS,setup,sta -no_init -no_splash -threads 1 -exit)
+	$(call timer_single,opensta_signoff_libs,$(call SIGNOFF_LIB_COPY,$(FAST_LIB_FILES)),FF,hold,sta -no_init -no_splash -threads 1 -exit)

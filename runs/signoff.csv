@@ -31,7 +31,19 @@ hoorn_dmp_eco,setup_slack_ns,0.012777
 hoorn_dmp_eco,synth_cells,64627
 hoorn_dmp_eco,timed_endpoints,67238
 hoorn_dmp_eco,wire_length_um,542341
-hoorn_dmp_eco12,cell_area_um2,12547.7
+hoorn_dmp_eco12,bench_re_per_cycle,2
+hoorn_dmp_eco12,bench_workload_end_ns,17486.9
+hoorn_dmp_eco12,bench_workload_start_ns,1496.7
+hoorn_dmp_eco12,cell_area_um2,12548.1
 hoorn_dmp_eco12,core_area_um2,35058.2
 hoorn_dmp_eco12,die_area_um2,36741.8
-hoorn_dmp_eco12,wire_length_um,542304
+hoorn_dmp_eco12,excepted_endpoints,7089
+hoorn_dmp_eco12,exceptions,9
+hoorn_dmp_eco12,hold_slack_ns,0.009266
+hoorn_dmp_eco12,max_delays_ns,4.8888
+hoorn_dmp_eco12,period_ns,0.8888
+hoorn_dmp_eco12,power_mw,73.9356
+hoorn_dmp_eco12,setup_slack_ns,0.013795
+hoorn_dmp_eco12,synth_cells,64627
+hoorn_dmp_eco12,timed_endpoints,67238
+hoorn_dmp_eco12,wire_length_um,542334
