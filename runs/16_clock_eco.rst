@@ -256,6 +256,104 @@ The first build's DEF and GDS had the SHA-256 be86be4c8ca4769fe08d303877a3ffa380
 and bccbbd4af7419c41dbb77e69c202237a6c54a6ba03613ab3d1b872c5fa10026e; its figures above are those of the
 commit 0bc5d92 settings.
 
+Third build: the released slew kept, and the clock wires kept by the repair (final)
+----------------------------------------------------------------------------------
+
+Three changes, each from a reading of the second build:
+
+1. Slew rule in stage 8_1. On release 1.0's layout the flow's timer, at the typical corner on its own
+   extracted wires, reads the largest register clock-pin slew as 30.1 ps, on the register where sign-off reads
+   29.8 ps. So stage 8_1 now times the typical corner itself: no register leaf that holds a flop of the
+   functional ECO may have a clock-pin slew above the largest of the clock nets that hold none (31.7 ps on
+   release 1.1, ``clknet_leaf_214_clk``), and the new flops of a leaf above it move off it. A moved flop takes
+   the nearest leaf of its source with fewer than 30 registers, at most two moved flops and a slew 4 ps under
+   the limit, by distance and never by slack; rounds of routing and extraction check the result.
+2. The repair kept rerouting clock nets. Stage 8_2 of the second build routed every net of a changed cell
+   again; a threshold-voltage swap of a flop counts as a change, and so 18 clock nets were routed again and
+   ``clknet_leaf_166_clk`` went from 31.7 ps after stage 8_1 to 34.2 ps after stage 8_2 on the flow's wires
+   (33.2 ps at sign-off, in a sign-off run of that intermediate build). With ``ECO_REROUTE_CHANGED_PINS``,
+   which only the clock ECO sets, a cell that kept its place and footprint (threshold-voltage swaps included)
+   routes again only the nets that its pins left or joined. The default path is unchanged: releases 1.0 and
+   1.1 rebuilt to the checksums of ``signoff/released_layouts.sha256`` with the changed scripts.
+3. Margins as in the second build (setup 3 ps, hold 9.5 ps).
+
+Stage 8_1 (``build/eco12/flow/8_1_clock.log``)::
+
+  clock ECO: released nets' largest clock-pin slew at typical 31.7 ps, the limit of leaves with new flops
+  clock ECO: before, largest clock-pin slew 40.2 ps on clknet_leaf_28_clk
+  clock ECO: round 1, 20 clock nets routed again with no router marker
+  clock ECO: round 1, largest clock-pin slew 32.5 ps on clknet_leaf_225_clk, 1 leaves with new flops over 31.7 ps
+  clock ECO: round 2, 4 clock nets routed again with no router marker
+  clock ECO: round 2, largest clock-pin slew 36.3 ps on clknet_leaf_163_clk, 1 leaves with new flops over 31.7 ps
+  clock ECO: round 3, 2 clock nets routed again with no router marker
+  clock ECO: round 3, largest clock-pin slew 31.7 ps on clknet_leaf_214_clk, 0 leaves with new flops over 31.7 ps
+  clock ECO: 22 moves, 18 registers on another clock net than in release 1.1
+
+Seven registers leave the nets of gates and buffers as before; eleven new flops leave leaves above the limit
+(``runs/16_clock_eco/clock_moves.txt``). One flop, ``sweep_carry[4]``, was moved three times and came back to
+its own leaf once ``sweep_carry[7]`` had left it: a flop 24.5 um from the driver of the leaf that it took in
+round 2 raised that leaf's slew by about 9 ps, more than the 4 ps margin allows for. The margin does not scale
+with the wire, which is a weakness of the rule; the rounds caught it. Stage 8_2::
+
+  ECO repair: round 1, failing: slow setup -41.9 ps, slow hold 0.2 ps, typical hold -0.4 ps, fast hold -3.0 ps, ...
+  ECO repair: round 1, cells new 10, resized 38, rewired 23, removed 0, nets to route again 115
+  ECO repair: round 2, failing: slow setup 2.9 ps
+  ECO repair: round 2, cells new 0, resized 0, rewired 0, removed 0, nets to route again 0
+  ECO repair: still failing after 5 rounds: slow setup 2.9 ps
+
+The repair could not win the last 0.1 ps under its 3 ps margin and changed nothing after round 1. It routed
+five clock nets again, for resized flops; at the end the flow's timer reads 31.7 ps of clock-pin slew on
+``clknet_leaf_166_clk``, ``clknet_leaf_204_clk`` and ``clknet_leaf_208_clk``, up to 0.03 ps over the limit
+of stage 8_1. ``make eco12-frozen`` lists 23 resized or moved cells (13 of them back at their start size) and
+15 moved registers (three more are among the resized cells); the repair added ten hold buffers.
+
+=====================  ================================================================
+final build            SHA-256
+=====================  ================================================================
+8_4_finish.def         1e6b6cb0c0d0e8b526f651f27dc783190c6c416ede4d041e62e36cbcd5417c6d
+hoorn_dmp.gds          fe03b0ab9772bb85bc4a6e638db8519a6f3a917467436f587cea5a6b1227a076
+=====================  ================================================================
+
+Its record row was written by ``signoff run signoff/hoorn_dmp_eco12.toml --only
+bench,size,placement,routing,power,parasitics,slack,exceptions,constrained,sdc,clocks --record -j 6 --out
+build/signoff/eco12_record`` at commit 2bcaf8d (``SIGNOFF PARTIAL``, the 11 checks run all passed), and
+committed at 2bc4e03. It read setup +13.8 ps at SS and hold +9.3 ps at FF, clock skew 32.1 ps, port skew
+14.4 ps and clock slew 31.4 ps, against the goals of at most 40, 20 and 35 ps.
+
+Timer correlation on the final layout
+-------------------------------------
+
+``make timer-correlation CORR_RUN=build/signoff/eco12_record`` and ``make timer-single`` (same endpoints, one
+corner a session, the final netlist and sign-off's SPEF, in the router's timer and in OpenSTA, with the kit's
+libraries and with sign-off's run-time copies of the sequential libraries). The full tables are
+``runs/16_clock_eco/correlation_release_1_2.rst`` and ``correlation_single_release_1_2.rst``.
+
+====================  ===================  ==================  ===========================  ===========================
+check (20 endpoints)  sign-off minus flow  of it, parasitics   of it, the rest (same wires)  OpenSTA, one corner, minus
+                                                                                             sign-off
+====================  ===================  ==================  ===========================  ===========================
+setup, func, SS       +9.9 to +19.3 ps     +8.0 to +14.9 ps    +0.0 to +8.1 ps              0.00 ps
+hold, func, FF        -1.5 to +0.6 ps      -1.6 to +0.6 ps     -0.1 to +0.0 ps              0.00 ps
+====================  ===================  ==================  ===========================  ===========================
+
+Causes of the differences above 5 ps:
+
+- Parasitics (every setup endpoint): the flow's extraction with the platform's rules gives 8 to 15 ps less setup
+  slack than sign-off's SPEF in the same timer.
+- The rest, up to 8.1 ps on the same wires (``slot_complete[1]``, ``g_entry[5].mask_value[14]`` and
+  ``entry_valid[1]`` above 5 ps): the router's own timer. OpenSTA, with the same netlist, SPEF, constraints and
+  libraries, one corner a session, gives sign-off's slack to 0.01 ps on all 40 endpoints, and so does it with
+  sign-off's copies of the sequential libraries (they differ only in the clock gates' conditions). The router's
+  timer, one corner a session, gives the same slack as the flow's session of two corners and two modes, so
+  neither the derates, the clock propagation, the corners nor the port delays' reference cause it. On 18 of the
+  20 endpoints the two timers report a different worst path. On the one path that both report in full
+  (``rst_n`` to ``slot_complete[1]``), the difference lies in the arcs of multi-input cells with several
+  conditional arcs in the kit's Liberty: ``_6444_`` (``OA222x2``, nine arcs from C2 to Y) reads 37.9 ps with
+  an output slew of 19.2 ps in the router's timer and 34.5 ps with 20.5 ps in OpenSTA.
+
+Both causes make the flow pessimistic for setup, so the repair's 3 ps setup margin reached +13.8 ps at
+sign-off; hold agrees within 1.6 ps, and the 9.5 ps hold margin gave +9.3 ps.
+
 Open after this session
 -----------------------
 

@@ -4,7 +4,7 @@
 #
 # CORR_ENDPOINTS lists "setup PIN" or "hold PIN" lines (func mode; setup at the slow corner, hold at the fast one);
 # CORR_SPEF_SLOW and CORR_SPEF_FAST are sign-off's SPEFs; CORR_REPORT gets "check pin slack_flow_rc slack_signoff_rc"
-# lines in ns.
+# lines in the libraries' time unit (ps).
 
 foreach variable {CORR_ENDPOINTS CORR_SPEF_SLOW CORR_SPEF_FAST CORR_REPORT} {
   if {![info exists ::env($variable)] || ![file readable $::env($variable)] && $variable ne "CORR_REPORT"} {

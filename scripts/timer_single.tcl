@@ -6,7 +6,7 @@
 # SINGLE_LIBS lists the corner's Liberty files, SINGLE_NETLIST the netlist, SINGLE_SDC the constraints, SINGLE_SPEF
 # the parasitics, SINGLE_ENDPOINTS "setup PIN" or "hold PIN" lines (setup for a slow session, hold for a fast one;
 # the other check's lines are skipped), SINGLE_CHECK the check of this session, SINGLE_REPORT gets "check pin slack"
-# lines in ns and SINGLE_PATHS the full path reports.
+# lines in the libraries' time unit (ps) and SINGLE_PATHS the full path reports.
 
 foreach variable {SINGLE_LIBS SINGLE_NETLIST SINGLE_SDC SINGLE_SPEF SINGLE_ENDPOINTS SINGLE_CHECK SINGLE_REPORT
     SINGLE_PATHS} {
