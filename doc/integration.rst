@@ -9,7 +9,10 @@ and registers are specified in the Hoorn-DMP interface specification.
 
 Every figure below comes from run 10 (commit cbb7726, the RTL with the
 soft-bit overflow recovery and the back-end stages with post-route repair)
-unless it names another run, and names the command that made it. The last
+unless it names another run, and names the command that made it. These
+are release 1.0's figures. Releases 1.1 and 1.2 keep its outline, pins, pin
+order and supply straps; their views are in ``handoff/1.1`` and
+``handoff/1.2``, and the clock tables below give each release's own figures. The last
 section lists the figures to take again after a new final run.
 
 Hand-off package
@@ -243,29 +246,71 @@ Clock           Period      Notes
 both, scan      5 ns        shift mode, driven by the tester
 ==============  ==========  ==================================================
 
-The clock arrives at the registers after the block's own tree. The table
-gives the arrival from the macro's clock pin to the clock pins of every
+The clock arrives at the registers after the block's own tree. The tables
+give the arrival from the macro's clock pin to the clock pins of every
 register in the functional mode, as sign-off timed it with its own extraction
-and the 5% derates (``make integration-figures``, run 10). Skew is the latest
-arrival less the earliest. The SRAMs are clocked early on a branch of their
-own and are not in the table.
+and the 5% derates. Skew is the latest arrival less the earliest. The SRAMs
+are clocked early on a branch of their own and are not in the tables. The
+port-register figure is the largest distance of a register on a port path
+from its clock's mean arrival, in the worst mode (scan shift, whose port
+paths reach the chains' first and last flops). All figures are in ps.
 
-===========  ======  ========  ======  ======  ======
-Clock        Corner  Earliest  Mean    Latest  Skew
-===========  ======  ========  ======  ======  ======
-``clk``      SS      263.9     278.5   296.5   32.7
-``clk``      TT      194.8     205.8   220.5   25.7
-``clk``      FF      154.6     165.2   177.5   22.9
-``cfg_clk``  SS      105.4     106.6   107.2   1.9
-``cfg_clk``  TT      81.3      82.4    83.1    1.9
-``cfg_clk``  FF      67.0      68.4    69.3    2.3
-===========  ======  ========  ======  ======  ======
+Release 1.0 (run 10, ``make integration-figures``; the same figures in run
+16's ``--only parasitics,slack,clocks`` reading of the rebuilt layout):
 
-All figures are in ps. The registers on port paths lie within 14.8 ps of the
-mean arrival of their clock, and the clock slew at the registers is at most
-29.8 ps at the typical corner (sign-off, run 10). If you balance the macro
-into a chip-level tree, take the mean arrival as its insertion delay, because
-the port budgets count from it.
+===========  ======  ========  ======  ======  ======  =============
+Clock        Corner  Earliest  Mean    Latest  Skew    Port register
+===========  ======  ========  ======  ======  ======  =============
+``clk``      SS      263.9     278.5   296.5   32.7    14.8
+``clk``      TT      194.8     205.8   220.5   25.7    10.3
+``clk``      FF      154.6     165.2   177.5   22.9    8.3
+``cfg_clk``  SS      105.4     106.6   107.2   1.9     1.2
+``cfg_clk``  TT      81.3      82.4    83.1    1.9     1.1
+``cfg_clk``  FF      67.0      68.4    69.3    2.3     1.4
+===========  ======  ========  ======  ======  ======  =============
+
+The clock slew at the registers is at most 29.8 ps at the typical corner.
+
+Release 1.1 (run 16's reading of the rebuilt layout, equal to run 15's
+figures). Its functional ECO clocked seven new flops from nets of clock gates
+and buffers, a stage ahead of the balanced registers, so its earliest
+arrival and its port register in scan shift (``u_softbit.u_staging_store.sweep``)
+lie up to 96.4 ps from the mean. In the functional mode its port registers
+lie within 14.2 ps of the mean.
+
+===========  ======  ========  ======  ======  ======  =============
+Clock        Corner  Earliest  Mean    Latest  Skew    Port register
+===========  ======  ========  ======  ======  ======  =============
+``clk``      SS      183.5     279.9   297.1   113.6   96.4
+``clk``      TT      137.6     206.9   220.9   83.3    69.3
+``clk``      FF      111.6     166.1   177.9   66.3    54.5
+``cfg_clk``  SS      105.4     106.6   107.2   1.9     1.2
+``cfg_clk``  TT      81.3      82.4    83.1    1.9     1.1
+``cfg_clk``  FF      67.0      68.4    69.3    2.3     1.4
+===========  ======  ========  ======  ======  ======  =============
+
+Its clock slew at the registers is at most 40.0 ps at the typical corner.
+
+Release 1.2 (run 16, the sign-off of its final layout at commit 2bcaf8d,
+``build/signoff/eco12_record``). Its clock ECO moves the seven flops onto
+register leaves of the balanced tree and keeps the released tree's slew, so
+the figures return to within 1.3 ps of release 1.0's:
+
+===========  ======  ========  ======  ======  ======  =============
+Clock        Corner  Earliest  Mean    Latest  Skew    Port register
+===========  ======  ========  ======  ======  ======  =============
+``clk``      SS      265.0     279.8   297.1   32.1    14.4
+``clk``      TT      195.3     206.8   220.9   25.6    10.1
+``clk``      FF      155.0     166.0   177.9   22.9    8.2
+``cfg_clk``  SS      105.4     106.6   107.2   1.9     1.2
+``cfg_clk``  TT      81.3      82.4    83.1    1.9     1.1
+``cfg_clk``  FF      67.0      68.4    69.3    2.3     1.4
+===========  ======  ========  ======  ======  ======  =============
+
+Its clock slew at the registers is at most 31.4 ps at the typical corner.
+
+If you balance the macro into a chip-level tree, take the mean arrival as its
+insertion delay, because the port budgets count from it.
 
 Port timing
 -----------
