@@ -353,8 +353,12 @@ source with fewer than ``CLOCK_ECO_LEAF_SINKS`` (30) registers, at most ``CLOCK_
 and a slew ``CLOCK_ECO_SLEW_MARGIN`` (4 ps) under the limit, chosen by distance and never by slack, and up to
 ``CLOCK_ECO_SLEW_ROUNDS`` (3) rounds of routing and extraction check the result. No cell is added, removed,
 resized or moved by this stage; only the touched clock nets are routed again. The repair stages that follow are
-release 1.1's, with margins set from the timer correlation: setup 3 ps, since the flow's extraction reads setup
-9 to 14 ps worse than sign-off's, and hold 9.5 ps, since it agrees within 1.5 ps there.
+release 1.1's, with margins set from the timer correlation: setup 3 ps, since the flow's timer reads setup
+10 to 19 ps lower than sign-off on the worst endpoints (its extraction and its own cell delays), and hold 9.5 ps,
+since it agrees within 1.6 ps there. With ``ECO_REROUTE_CHANGED_PINS``, which only the clock ECO sets, they
+route again only the nets that a pin left or joined where a cell kept its place and footprint, a
+threshold-voltage swap included. Routing every net of a changed cell again, as releases 1.0 and 1.1 do,
+rerouted 18 clock nets for swapped flops and raised one leaf's slew from 31.7 to 34.2 ps on the flow's wires.
 
 No register has useful skew. Every moved register takes a balanced register leaf, and no clock buffer is added,
 so the frozen table's ``except`` list holds no clock buffer.

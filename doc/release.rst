@@ -1,10 +1,83 @@
 Hoorn-DMP releases
 ==================
 
-Release 1.1 is the present hand-off of the ``hoorn_dmp`` macro, and release 1.0
-stays valid for a chip that has already integrated it. Both have the same
-outline, pins, pin order and supply straps, so a chip can move from one to the
-other without a change of floorplan.
+Release 1.2 is the present hand-off of the ``hoorn_dmp`` macro. Releases 1.0
+and 1.1 stay valid for a chip that has already integrated them. All three
+have the same outline, pins, pin order and supply straps, so a chip can move
+from one to another without a change of floorplan. Releases 1.1 and 1.2 have
+the same function.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's routed layout with a clock ECO that restores the
+clock tree's balance. Release 1.1's functional ECO had clocked seven new flops
+from nets of clock gates and buffers, one stage ahead of the balanced
+registers, and had loaded some register leaves beyond the released tree's
+slew, so its clock skew was 113.6 ps, its port skew 96.4 ps and its clock slew
+40.0 ps, against 32.7, 14.8 and 29.8 ps in release 1.0. Release 1.2 moves those
+flops onto register leaves of the same clock gate or port, moves new flops off
+leaves above the slew of the leaves that the ECO left alone, repairs timing
+with margins set from a correlation of the flow's timer with sign-off, and
+routes again only the nets whose pins changed. No cell is added to the clock
+tree and no register has useful skew.
+
+``make eco12-finish`` builds it in ``build/eco12`` from release 1.1's
+database (stages 8_1 to 8_4 in ``flow/clock_eco.mk``, described in
+``doc/flow.rst``). ``signoff/hoorn_dmp_eco12.toml`` signs it with the
+release's limits, a ``[frozen]`` table against release 1.1's layout, goals
+on the patch's size and the goals of the clock: skew at most 40 ps, port skew
+at most 20 ps, clock slew at most 35 ps, and setup and hold no lower than
+release 1.1's. The record is ``runs/16_clock_eco.rst``.
+
+``make signoff`` on a clean checkout of commit cff5b55 with an empty
+``build/`` rebuilt releases 1.0 and 1.1 bit for bit (their DEF, GDS and views
+equal the recorded ones), built the clock ECO and signed it off, and the
+sign-off command passed it with its release bars at commit 5fa9496, which
+adds only a generated table (run 16). Both end ``SIGNOFF PASS`` in both modes
+at every corner, the release run with the locked limits compared, and the own
+checks pass. ``make signoff`` took 1 h 43 min.
+
+===========================  ============================  ===================================
+View                         Where                         How to rebuild
+===========================  ============================  ===================================
+text views and manifest      ``handoff/1.2/``              ``make eco12-views eco12-handoff``
+GDS, netlist, SPEF, chains   ``build/eco12/views/``        ``make eco12-views``
+sign-off report              ``runs/16_clock_eco.rst``     ``make signoff``, and the release
+                                                           run of the sign-off command
+layout picture               ``doc/images/clock_eco.png``  ``make eco12-picture``
+===========================  ============================  ===================================
+
+To rebuild release 1.2, check out its commit, make ``build/`` an empty folder
+or a link to one, and run ``make signoff``. It rebuilds releases 1.0 and 1.1,
+checks their layouts and views against ``signoff/released_layouts.sha256``
+and their manifests, builds the clock ECO and signs it off, followed by its
+own checks. ``make signoff-1.0`` and ``make signoff-1.1`` sign off the older
+releases in full.
+
+==============================  ===============================================
+Figure                          Run 16
+==============================  ===============================================
+clock skew, SS / TT / FF        32.1 / 25.6 / 22.9 ps (goal at most 40 ps)
+port skew, worst mode           14.4 / 10.1 / 8.2 ps (goal at most 20 ps)
+clock slew at TT                31.4 ps (goal at most 35 ps, limit 60 ps)
+setup slack, func at SS         +13.8 ps (release 1.1: +12.8 ps)
+hold slack at FF, both modes    +9.3 ps (release 1.1: +7.3 ps)
+static IR drop, VDD             1.46% (estimate)
+power on the workload           73.9 mW, 43.2 mW of it in the SRAMs (estimate)
+standard cells                  64,627 synthesised, 77,051 placed
+clock ECO size                  10 cells added (hold buffers), 0 removed,
+                                38 resized, 23 moved, 522 nets rerouted,
+                                18 registers on another clock leaf
+==============================  ===============================================
+
+Known limits of release 1.2 are those of release 1.1, and these:
+
+- The slew rule of the clock ECO keeps a fixed 4 ps margin for a moved flop,
+  whatever its wire: one flop 24.5 um from a leaf driver raised that leaf's
+  slew by about 9 ps, and a further round of routing moved it back.
+- The repair stopped 0.1 ps under its 3 ps setup margin on the flow's timer,
+  which reads setup 10 to 19 ps lower than sign-off (run 16).
 
 Release 1.1
 -----------

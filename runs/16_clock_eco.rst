@@ -1,5 +1,5 @@
 Release 1.2: the clock tree of the functional ECO
-================================================
+=================================================
 
 Release 1.1 (run 15) signed off with a clock skew of 113.6 ps, a port skew of 96.4 ps and a clock slew of
 40.0 ps, against 32.7, 14.8 and 29.8 ps in release 1.0. This record gives the analysis of that loss, the clock
@@ -50,21 +50,21 @@ the leaf driver to the register from the DEF. Its skew and port skew equal the c
 ``clk``. Arrivals in ps; "new" marks a register that the functional ECO added; "wire" is the Manhattan distance
 from the leaf driver to the register in um.
 
-=======  ======  =========  ===================================================  ===  =======================  =============  ===========  ======  ====  ========  ==========
-release  corner  sets       register                                             new  leaf net                 clock gate     leaf driver  leaf    wire  arrival   from mean
-                                                                                                                                           sinks
-=======  ======  =========  ===================================================  ===  =======================  =============  ===========  ======  ====  ========  ==========
-1.0      SS      earliest   ``u_softbit.u_staging_store.g_entry[8].mask_value``  no   clknet_leaf_193_clk      none           BUFx12f      16      10.0  263.9     -14.6
-1.0      SS      latest     ``u_softbit.g_queue[3].u_write_queue.data_inv..``    no   clknet_leaf_3_..queue_3  queue 3 gate   BUFx8        14      4.0   296.5     +18.0
-1.0      SS      port/shift ``u_config...gen_carrier[0].u_context.prg[4]``       no   clknet_leaf_1_..context  context gate   BUFx8        12      20.7  293.3     +14.8
-1.0      TT      slew 29.8  ``u_config...gen_carrier[1].u_context.data_res..``   no   clknet_0_..context_005   context gate   BUFx16f      24      21.6  n/a       n/a
-1.1      SS      earliest   ``u_softbit.u_staging_store.sweep``                  yes  clknet_leaf_32_clk       none           BUFx12f      1 (+3)  23.1  183.5     -96.4
-1.1      TT      earliest   ``u_softbit.u_staging_store.sweep``                  yes  clknet_leaf_32_clk       none           BUFx12f      1 (+3)  23.1  137.6     -69.3
-1.1      FF      earliest   ``u_softbit.u_staging_store.sweep``                  yes  clknet_leaf_32_clk       none           BUFx12f      1 (+3)  23.1  111.6     -54.5
-1.1      SS      latest     ``u_softbit.g_queue[3].u_write_queue.data_inv..``    no   clknet_leaf_3_..queue_3  queue 3 gate   BUFx8        14      4.0   297.1     +17.2
-1.1      all     port/shift ``u_softbit.u_staging_store.sweep``                  yes  clknet_leaf_32_clk       none           BUFx12f      1 (+3)  23.1  as above  -96.4 (SS)
-1.1      TT      slew 40.0  ``u_softbit.u_staging_store.sweep_carry[16]``        yes  clknet_leaf_28_clk       none           BUFx12f      2 (+14) 30.1  n/a       n/a
-=======  ======  =========  ===================================================  ===  =======================  =============  ===========  ======  ====  ========  ==========
+=======  ======  ===========  ===================================================  ===  =======================  =============  ===========  ======  ====  ========  ==========
+release  corner  sets         register                                             new  leaf net                 clock gate     leaf driver  leaf    wire  arrival   from mean
+                                                                                                                                             sinks
+=======  ======  ===========  ===================================================  ===  =======================  =============  ===========  ======  ====  ========  ==========
+1.0      SS      earliest     ``u_softbit.u_staging_store.g_entry[8].mask_value``  no   clknet_leaf_193_clk      none           BUFx12f      16      10.0  263.9     -14.6
+1.0      SS      latest       ``u_softbit.g_queue[3].u_write_queue.data_inv..``    no   clknet_leaf_3..queue_3   queue 3 gate   BUFx8        14      4.0   296.5     +18.0
+1.0      SS      port/shift   ``u_config...gen_carrier[0].u_context.prg[4]``       no   clknet_leaf_1..context   context gate   BUFx8        12      20.7  293.3     +14.8
+1.0      TT      slew 29.8    ``u_config...gen_carrier[1].u_context.data_res..``   no   clknet_0..context_005    context gate   BUFx16f      24      21.6  n/a       n/a
+1.1      SS      earliest     ``u_softbit.u_staging_store.sweep``                  yes  clknet_leaf_32_clk       none           BUFx12f      1 (+3)  23.1  183.5     -96.4
+1.1      TT      earliest     ``u_softbit.u_staging_store.sweep``                  yes  clknet_leaf_32_clk       none           BUFx12f      1 (+3)  23.1  137.6     -69.3
+1.1      FF      earliest     ``u_softbit.u_staging_store.sweep``                  yes  clknet_leaf_32_clk       none           BUFx12f      1 (+3)  23.1  111.6     -54.5
+1.1      SS      latest       ``u_softbit.g_queue[3].u_write_queue.data_inv..``    no   clknet_leaf_3..queue_3   queue 3 gate   BUFx8        14      4.0   297.1     +17.2
+1.1      all     port/shift   ``u_softbit.u_staging_store.sweep``                  yes  clknet_leaf_32_clk       none           BUFx12f      1 (+3)  23.1  as above  -96.4 (SS)
+1.1      TT      slew 40.0    ``u_softbit.u_staging_store.sweep_carry[16]``        yes  clknet_leaf_28_clk       none           BUFx12f      2(+14)  30.1  n/a       n/a
+=======  ======  ===========  ===================================================  ===  =======================  =============  ===========  ======  ====  ========  ==========
 
 "(+N)" counts the net's other loads, which are clock gates or clock buffers of the next level. The port skew of
 func was 14.2 ps in release 1.1 (``u_input.stage_data[29]``, a released register); the 96.4 ps figure is that
@@ -74,15 +74,15 @@ corner, are ``build/analysis/sinks_10.rst`` and ``sinks_11.rst``.
 Of release 1.1's 16,037 ``clk`` sinks, 16 arrive outside release 1.0's spread at SS (263.9 to 296.5 ps) and
 14 at TT and FF. Seven of them are new flops, outside at every corner, 50 to 96 ps early:
 
-==========================================================  =========================  ===========  ===================
-new register                                                clock net (other loads)    SS/TT/FF ps  released spread SS
-==========================================================  =========================  ===========  ===================
+==========================================================  =========================  =================  ===================
+new register                                                clock net (other loads)    SS/TT/FF ps        released spread SS
+==========================================================  =========================  =================  ===================
 ``u_softbit.u_staging_store.sweep``                         clknet_leaf_32_clk (3)     183.5/137.6/111.6  263.9 to 296.5
 ``u_crossbar.window_end_lap``                               clknet_leaf_29_clk (12)    213.5/159.7/129.5
 ``u_crossbar.window_end_window[0]``                         clknet_leaf_29_clk (12)    214.0/160.2/130.0
 ``u_softbit.u_staging_store.sweep_carrier[0]``, ``[1]``     clknet_leaf_37_clk (2)     214.9/162.0/132.0
 ``u_softbit.u_staging_store.sweep_carry[16]``, ``[18]``     clknet_leaf_28_clk (14)    217.8/162.3/131.4
-==========================================================  =========================  ===========  ===================
+==========================================================  =========================  =================  ===================
 
 The other 86 new flops lie within the released spread at every corner. The nine released registers outside the
 spread at SS are at most 0.6 ps beyond it.
@@ -154,22 +154,22 @@ of 16), frozen (9 of 9), rebuilt (8 of 8), equiv, drc and lvs:
 equivalence to the patched RTL, SLVT share, floorplan, register-file ports, the white-box and overflow runs,
 views and hand-off SDC.
 
-=====================================  ==============  ==============  ==============================
-figure (sign-off runs)                 release 1.0     release 1.1     release 1.2, first build
-=====================================  ==============  ==============  ==============================
-clock skew SS / TT / FF, ps            32.7/25.7/22.9  113.6/83.3/66.3 32.1/25.5/22.9
-port skew, worst mode, SS / TT / FF    14.8/10.3/8.3   96.4/69.3/54.5  14.4/10.1/8.2
-clock slew at TT, ps                   29.8            40.0            35.2 (goal 35)
-setup func SS / TT / FF, ps            +31.2/+157.6/   +12.8/+156.6/   +11.8/+158.5/+212.4
+=====================================  ==============  ==============================  ==============================
+figure (sign-off runs)                 release 1.0     release 1.1                     release 1.2, first build
+=====================================  ==============  ==============================  ==============================
+clock skew SS / TT / FF, ps            32.7/25.7/22.9  113.6/83.3/66.3                 32.1/25.5/22.9
+port skew, worst mode, SS / TT / FF    14.8/10.3/8.3   96.4/69.3/54.5                  14.4/10.1/8.2
+clock slew at TT, ps                   29.8            40.0                            35.2 (goal 35)
+setup func SS / TT / FF, ps            +31.2/+157.6/   +12.8/+156.6/                   +11.8/+158.5/+212.4
                                        +213.2          +211.3
-hold func SS / TT / FF, ps             +27.3/+20.5/    +18.5/+13.5/    +19.6/+14.2/+7.2
+hold func SS / TT / FF, ps             +27.3/+20.5/    +18.5/+13.5/                    +19.6/+14.2/+7.2
                                        +11.6           +7.3
-patch: cells added / removed           n/a             6,630 / 3,611   0 / 0
-patch: nets rerouted                   n/a             15,345          687
-power, mW                              run 10          73.9            73.9
-IR drop                                run 10          1.46%           1.46%
-DRC / LVS                              pass / pass     pass / pass     pass / pass
-=====================================  ==============  ==============  ==============================
+patch: cells added / removed           n/a             6,630 / 3,611                   0 / 0
+patch: nets rerouted                   n/a             15,345                          687
+power, mW                              run 10          73.9                            73.9
+IR drop                                run 10          1.46%                           1.46%
+DRC / LVS                              pass / pass     pass / pass                     pass / pass
+=====================================  ==============  ==============================  ==============================
 
 Releases 1.0 and 1.1 are from ``build/so10_clocks`` and ``build/so11_clocks`` (timing) and run 15 (the rest);
 release 1.0's power and IR are those of run 10 and run 15, which this session did not run again. Shift setup
@@ -257,7 +257,7 @@ and bccbbd4af7419c41dbb77e69c202237a6c54a6ba03613ab3d1b872c5fa10026e; its figure
 commit 0bc5d92 settings.
 
 Third build: the released slew kept, and the clock wires kept by the repair (final)
-----------------------------------------------------------------------------------
+-----------------------------------------------------------------------------------
 
 Three changes, each from a reading of the second build:
 
@@ -328,13 +328,13 @@ corner a session, the final netlist and sign-off's SPEF, in the router's timer a
 libraries and with sign-off's run-time copies of the sequential libraries). The full tables are
 ``runs/16_clock_eco/correlation_release_1_2.rst`` and ``correlation_single_release_1_2.rst``.
 
-====================  ===================  ==================  ===========================  ===========================
+====================  ===================  ==================  ============================  ===========================
 check (20 endpoints)  sign-off minus flow  of it, parasitics   of it, the rest (same wires)  OpenSTA, one corner, minus
                                                                                              sign-off
-====================  ===================  ==================  ===========================  ===========================
-setup, func, SS       +9.9 to +19.3 ps     +8.0 to +14.9 ps    +0.0 to +8.1 ps              0.00 ps
-hold, func, FF        -1.5 to +0.6 ps      -1.6 to +0.6 ps     -0.1 to +0.0 ps              0.00 ps
-====================  ===================  ==================  ===========================  ===========================
+====================  ===================  ==================  ============================  ===========================
+setup, func, SS       +9.9 to +19.3 ps     +8.0 to +14.9 ps    +0.0 to +8.1 ps               0.00 ps
+hold, func, FF        -1.5 to +0.6 ps      -1.6 to +0.6 ps     -0.1 to +0.0 ps               0.00 ps
+====================  ===================  ==================  ============================  ===========================
 
 Causes of the differences above 5 ps:
 
@@ -354,14 +354,104 @@ Causes of the differences above 5 ps:
 Both causes make the flow pessimistic for setup, so the repair's 3 ps setup margin reached +13.8 ps at
 sign-off; hold agrees within 1.6 ps, and the 9.5 ps hold margin gave +9.3 ps.
 
+make signoff from a clean checkout, and the release run
+-------------------------------------------------------
+
+``git clone`` of commit cff5b55 into a folder of its own, ``build/`` a link to an empty folder, then ``make
+signoff`` (started 22:40, ended 00:23 with exit 0, 1 h 43 min; the release run below ran beside it for its
+last 28 minutes). A first try at commit 2bc4e03 was stopped once its sign-off had shown
+that ``handoff/1.2/MANIFEST`` named the folder of a side build (``build/eco12b``); commit cff5b55 takes the
+manifest from that clean build's views, whose checksums were all equal but the scan chain list's header line.
+The run rebuilt release 1.0 and release 1.1 and compared them, in the background, with the recorded checksums
+and manifests (``build/rebuilt.log``)::
+
+  build/flow/6_1_finish.def: OK
+  build/flow/hoorn_dmp.gds: OK
+  build/eco/flow/7_4_finish.def: OK
+  build/eco/flow/hoorn_dmp.gds: OK
+  rebuilt: releases 1.0 and 1.1 laid out bit for bit
+  rebuilt: releases 1.0 and 1.1 rebuilt equal, layouts and views
+
+It built the clock ECO to the DEF and GDS of the final build above (1e6b6cb0..., fe03b0ab...) and signed it
+off::
+
+  PASS  frozen       9 of 9 items passed, 221 s
+          note: placement: frozen.except allows 23 changes
+          note: clock_tree: frozen.except allows 18 changes
+  PASS  lvs          7 of 7 items passed, 294 s
+  PASS  slack        45 of 45 items passed, 829 s
+  PASS  ir           2 of 2 items passed, 1998 s
+  PASS  clocks       16 of 16 items passed, 2008 s
+  PASS  drc          3 of 3 items passed, 2414 s
+          note: the deck ran on 80 of the die's 400 windows; --seed draws others
+          note: 52773 markers lie in 15 rules that stock blocks break too, and are not judged
+  PASS  mutants      2 of 2 items passed, 2517 s
+  PASS  goals        14 of 14 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS hoorn_dmp_eco12: 30 passed; not applicable: lock, antenna, levels, faults
+
+Then the own checks on the same build::
+
+  release 1.2 own checks: PASS (eco12-scan-sim eco12-xstate eco12-equiv eco12-slvt eco12-floorplan
+    eco12-regfile-ports eco-whitebox eco-whitebox-overflow eco12-views-check eco12-handoff-sdc-check)
+  handoff-sdc-check: PASS, 102 port slacks of the hand-off SDC equal the project's within 0.005 ps, and
+    sign-off's within the gap between the reference pins
+  make signoff exit 0
+
+The lock check does not apply in a clone outside the project's own folder. The release run, ``signoff run
+signoff/hoorn_dmp_eco12.toml --release -j 4 --out build/signoff/release_1_2``, ran in a second clone of
+commit 5fa9496 (which adds only a generated sink table to cff5b55) beside the project's folder, on the same
+build, so that the lock is compared (full output in ``runs/16_clock_eco/release_run_1_2.txt``)::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  rebuilt      8 of 8 items passed, 2 s
+  PASS  frozen       9 of 9 items passed, 213 s
+  PASS  drc          3 of 3 items passed, 2284 s
+  PASS  goals        14 of 14 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS hoorn_dmp_eco12: 31 passed; not applicable: antenna, levels, faults
+
+It took 44 minutes with ``-j 4``.
+
+Figures of the three releases
+-----------------------------
+
+Release 1.2 from the clean run above; releases 1.0 and 1.1 from run 16's readings of their rebuilt layouts
+(``--only parasitics,slack,clocks``) and from runs 10 and 15 for the rest. The clock slew is judged at the
+typical corner alone, so it has one figure.
+
+=====================================  ====================  ====================  ====================
+figure                                 release 1.0           release 1.1           release 1.2
+=====================================  ====================  ====================  ====================
+clock skew SS / TT / FF, ps            32.7 / 25.7 / 22.9    113.6 / 83.3 / 66.3   32.1 / 25.6 / 22.9
+port skew, worst mode, SS / TT / FF    14.8 / 10.3 / 8.3     96.4 / 69.3 / 54.5    14.4 / 10.1 / 8.2
+clock slew at TT, ps                   29.8                  40.0                  31.4
+setup func SS / TT / FF, ps            +31.2 / +157.6 /      +12.8 / +156.6 /      +13.8 / +156.4 /
+                                       +213.2                +211.3                +212.4
+setup shift SS / TT / FF, ps           +504.8 / n/a / n/a    +504.9 / n/a / n/a    +504.9 / +643.0 /
+                                                                                   +719.5
+hold func and shift SS / TT / FF, ps   +27.3 / +20.5 /       +18.5 / +13.5 /       +22.8 / +16.2 / +9.3
+                                       +11.6                 +7.3
+patch: cells added / removed           n/a                   6,630 / 3,611         10 / 0
+patch: resized, moved, nets rerouted   n/a                   483, 486, 15,345      38, 23, 522
+placed cells, cell area                74,022, 12,197 um2    77,041, 12,547 um2    77,051, 12,548 um2
+power on the workload                  73.5 mW               73.9 mW               73.9 mW
+static IR drop, VDD                    1.46%                 1.46%                 1.46%
+DRC, LVS                               pass, pass            pass, pass            pass, pass
+mutants, coverage                      27/30, 20/20; 99.86%  27/30, 19/20; 99.74%  27/30, 19/20; 99.74%
+=====================================  ====================  ====================  ====================
+
+Release 1.0's and 1.1's shift setup at TT and FF were not taken into this record ("n/a"). The patch of release
+1.2 counts against release 1.1's layout; its goals are at most 300 cells added and removed and 7 to 2,000 nets
+rerouted.
+
 Open after this session
 -----------------------
 
-- The sign-off of the second build, and the clock slew goal: new flops on leaves that the functional ECO
-  loaded beyond their released slew (the worst, ``clknet_leaf_166_clk`` with 32 registers) must move, or the
-  goal stays missed with that reason.
-- The cause of the seven setup endpoints whose timers differ by more than 5 ps on the same wires.
-- ``make signoff`` in its new form (rebuild of 1.0 and 1.1 against ``signoff/released_layouts.sha256`` and
-  their manifests, then release 1.2's sign-off) has not been run from a clean checkout; the release run of 1.2,
-  the clock tables of ``doc/integration.rst``, the layout picture of the clock changes and the release notes
-  wait for a passing 1.2.
+- The slew rule's margin does not scale with a moved flop's wire (see the third build); three leaves end up to
+  0.03 ps over the rule's limit on the flow's wires, 31.4 ps at sign-off against the goal of 35.
+- The router's timer reads setup up to 8.1 ps lower than OpenSTA on the same wires; the repair's margins allow
+  for it, and the flow stays pessimistic.
+- Setup at SS is +13.8 ps, above release 1.1's +12.8 ps but far from release 1.0's +31.2 ps; the repair could
+  not win more on the functional ECO's paths of the staging store (``open_full``, ``entry_valid``,
+  ``entry_complete``).

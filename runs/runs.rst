@@ -218,3 +218,47 @@ SRAMs (7,022.4 um2). The record of each run is beside this file.
      - 77,041
      - 12,548
      - 16_clock_eco.rst
+   * - clock ECO, slew rule without kept clock wires (release 1.2, intermediate)
+     - 504edf9 (working tree)
+     - signoff on the clock ECO: 29 checks passed, rebuilt (views of another build) and record failed; slew 33.2 ps after the repair rerouted 18 clock nets
+     - 14.5 (sign-off, func)
+     - 0
+     - 9.1 (func and shift, FF)
+     - as above
+     - 0 (DRC)
+     - 77,052
+     - 12,548
+     - 16_clock_eco.rst
+   * - clock ECO, final build (release 1.2)
+     - 2bcaf8d, recorded at 2bc4e03
+     - signoff --only the figure groups with --record: SIGNOFF PARTIAL, 11 of 11 passed; skew 32.1 ps, port skew 14.4 ps, slew 31.4 ps
+     - 13.8 (sign-off, func)
+     - 0
+     - 9.3 (func and shift, FF)
+     - as above
+     - 0 (router)
+     - 77,051
+     - 12,548
+     - 16_clock_eco.rst
+   * - releases 1.0 and 1.1 rebuilt and release 1.2 from a clean checkout
+     - cff5b55, empty build
+     - make signoff: releases 1.0 and 1.1 rebuilt bit for bit, layouts and views; release 1.2 SIGNOFF PASS (30 checks, record equal, goals met) and own checks; exit 0
+     - 13.8 (sign-off, func)
+     - 0
+     - 9.3 (func and shift, FF)
+     - n/a (incremental routes)
+     - 0 (router), 0 (DRC)
+     - 77,051
+     - 12,548
+     - 16_clock_eco.rst
+   * - release 1.2
+     - 5fa9496, on the build of the row above
+     - signoff --release on the clock ECO, in a clone beside the project so that the lock is compared: SIGNOFF PASS, 31 checks, recorded figures within bounds
+     - 13.8 (sign-off, func)
+     - 0
+     - 9.3 (func and shift, FF)
+     - as above
+     - 0 (DRC)
+     - 77,051
+     - 12,548
+     - 16_clock_eco.rst

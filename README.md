@@ -12,38 +12,53 @@ SRAMs.
 
 ## Status
 
-This is release 1.1: release 1.0's layout with a functional ECO that makes the
-soft-bit overflow recovery hold at any count of waiting words with lost LLRs.
-Its figures come from run 15 (`runs/15_release_1_1.rst`): `make signoff` on a
-clean checkout of commit 77329e0 with an empty `build/`, which rebuilt and
-signed off release 1.0 and then the ECO, and the release run `signoff run
-signoff/hoorn_dmp_eco.toml --release` on that build at commit 5c31376, which
-adds only recorded figures and documents. Release 1.0's and the ECO's sign-offs and the release run end `SIGNOFF
-PASS` in both modes at every corner, and the own checks pass. What is delivered
-and where is in `doc/release.rst`.
+This is release 1.2: release 1.1's layout with a clock ECO that restores the
+clock tree's balance, which release 1.1's functional ECO had lost (clock skew
+113.6 ps, port skew 96.4 ps and clock slew 40.0 ps, against 32.7, 14.8 and
+29.8 ps in release 1.0). It has release 1.1's function. Its
+figures come from run 16: `make signoff` on a clean checkout of commit
+cff5b55 with an empty `build/`, which rebuilt releases 1.0 and 1.1 bit for bit
+(DEF, GDS and views equal to the recorded ones), built the clock ECO and
+signed it off with its own checks, and the release run `signoff run
+signoff/hoorn_dmp_eco12.toml --release` on that build at commit 5fa9496,
+which adds only a generated table. Both end `SIGNOFF PASS` in both modes at
+every corner, the release run with the lock compared, and the own checks
+pass.
+What is delivered and where is in `doc/release.rst`; the record is
+`runs/16_clock_eco.rst`.
 
-Release 1.2, a clock ECO on release 1.1's layout that restores the clock
-tree's balance, is in work and not signed off. Its first build (run 16,
-`runs/16_clock_eco.rst`, working tree of commit 0bc5d92, recorded at commit
-2141d91) moves the seven flops that release 1.1 clocked from nets of clock
-gates and buffers onto register leaves, and brings the clock skew from 113.6
-to 32.1 ps and the port skew from 96.4 to 14.4 ps. Its sign-off passes every
-check but its record row (now committed) and three of its goals, missed
-narrowly: clock slew 35.2 ps (goal 35), setup +11.8 ps at SS and hold +7.2 ps
-at FF (goals +12.8 and +7.3 ps, release 1.1's); its own checks pass. Its
-stages are in `flow/clock_eco.mk` (`build/eco12`), and its configuration is
-`signoff/hoorn_dmp_eco12.toml`. A second build at the last commit sets the
-repair's margins from the timer correlation (setup 3 ps, hold 9.5 ps); its
-flow stages ran and `handoff/1.2` holds its views, but its sign-off has not
-run, and it leaves the slew as it was. Release 1.1 stays the present hand-off
-until 1.2 is signed off.
+What changed from 1.1, and why (run 16): seven flops of the functional ECO hung
+on clock nets of gates and buffers, a stage ahead of the balanced registers,
+because that ECO chose their leaves for slack; they set the skew and the port
+skew. Some register leaves had taken new flops beyond the released tree's
+slew. Release 1.2 moves the seven onto register leaves of the same clock gate
+or port and eleven more new flops off leaves above the slew of the leaves that
+the ECO left alone, by distance and never by slack; no clock buffer is added
+and no register has useful skew. Its repair runs with margins set from a
+correlation of the flow's timer with sign-off (setup 3 ps, hold 9.5 ps) and
+routes again only the nets whose pins changed, so that it no longer reroutes
+clock nets for threshold-voltage swaps. Its stages are in
+`flow/clock_eco.mk` (`build/eco12`), its configuration is
+`signoff/hoorn_dmp_eco12.toml`, and its hand-off views are in `handoff/1.2`.
+The moved registers (yellow), the clock buffers and gates (green) and the
+rerouted clock nets are highlighted below (`make eco12-picture`;
+`doc/images/clock_eco_zoom.png` shows the area of the moves closer).
+
+![Clock ECO of release 1.2](doc/images/clock_eco.png)
+
+Release 1.1 stays valid as released. Its figures come from run 15
+(`runs/15_release_1_1.rst`): `make signoff` on a clean checkout of commit
+77329e0 and the release run at commit 5c31376. `make eco-finish` on any later
+commit rebuilds it, and `make signoff` checks that its DEF, GDS and views come
+out equal to the released ones (`signoff/released_layouts.sha256`,
+`handoff/1.1/MANIFEST`); `make signoff-1.1` signs it off in full.
 
 Release 1.0 stays as it was released. Its figures come from run 10, `make
 signoff` on a clean checkout of commit cbb7726, and from the release run 11 at
 commit 7da1671 (`runs/10_closure_signoff.rst`, `runs/11_release.rst`). `rtl/`
-and the release flow are unchanged, so `make finish` and `make signoff` on any
-later commit rebuild it, and the sign-off's record check shows the rebuilt
-layout equal to the released one (runs 13 and 15).
+and the release flow are unchanged, so `make finish` on any later commit
+rebuilds it, and `make signoff` checks that its DEF, GDS and views come out
+equal to the released ones; `make signoff-1.0` signs it off in full.
 
 The ECO's cells are highlighted below (`make eco-picture`, run 15). The RTL
 change is `eco/overflow.patch`, which `make` applies to a copy in
@@ -62,7 +77,7 @@ The RTL was frozen at commit 16bd6d7 with the outline, a die of 242.568 x
 151.470 um (core 238.248 x 147.150 um), which the limits now hold as a goal.
 One change followed, with its reason: commit ee5e53a makes an overflow of the
 soft-bit staging store or completion queue recoverable (review finding B1).
-The ECO of release 1.1 is the second.
+The ECO of release 1.1 is the second. Release 1.2 changes no RTL.
 
 There is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -99,6 +114,24 @@ specification's limits are in `signoff/hoorn_dmp.limits.toml`.
 | power | reported | 73.5 mW on the workload, 43.2 mW of it in the SRAMs (estimate) | sign-off |
 | coverage | 90% lines and branches | 99.86% lines, 99.38% branches | sign-off |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written; 40 of 40 view checks; 8 of 8 committed views equal to the built ones | `make views views-check`, sign-off rebuilt |
+
+Release 1.2 against the same targets and its own goals, from run 16
+(`make signoff` at commit cff5b55 and the release run at 5fa9496; the clock ECO signed with `signoff/hoorn_dmp_eco12.toml`):
+
+| Target | Specification or goal | Release 1.2 (run 16) | Release 1.1 (run 15) | Release 1.0 (run 10) |
+| --- | --- | --- | --- | --- |
+| clock skew, SS / TT / FF | goal <= 40 ps | 32.1 / 25.6 / 22.9 ps | 113.6 / 83.3 / 66.3 ps | 32.7 / 25.7 / 22.9 ps |
+| port skew, worst mode, SS / TT / FF | goal <= 20 ps | 14.4 / 10.1 / 8.2 ps | 96.4 / 69.3 / 54.5 ps | 14.8 / 10.3 / 8.3 ps |
+| clock slew at TT | limit 60 ps, goal <= 35 ps | 31.4 ps | 40.0 ps | 29.8 ps |
+| setup at SS, func / shift | slack >= 0; goal >= release 1.1's | +13.8 / +504.9 ps | +12.8 / +504.9 ps | +31.2 / +504.8 ps |
+| hold at FF, both modes | slack >= 0; goal >= release 1.1's | +9.3 ps (+22.8 at SS, +16.2 at TT) | +7.3 ps | +11.6 ps |
+| patch: cells added / removed, nets rerouted | goals <= 300 / <= 300, 7 to 2,000 | 10 / 0 (hold buffers), 522; 38 resized, 23 moved | n/a | n/a |
+| useful skew | none, unless listed in `doc/flow.rst` | none | n/a | none |
+| frozen ports, pins, outline, placement, clock tree, M8 and M9 | unchanged but for listed exceptions | 9 of 9 (23 placement and 18 clock-tree exceptions) | 9 of 9 | n/a |
+| equivalence to the patched RTL | proved | proved (equiv and rtl, and `make eco12-equiv`) | proved | n/a |
+| IR drop, power | <= 2%; reported | 1.46%, 73.9 mW | 1.46%, 73.9 mW | 1.46%, 73.5 mW |
+| DRC, LVS | no error beyond a stock block's; pass | 0 judged markers in 80 windows, 0 router markers; pass (SRAMs as black boxes) | pass, pass | pass, pass |
+| own checks | pass | pass: scan shift of 16 chains, four-state, equivalence, SLVT, floorplan, register-file ports, white-box and overflow runs, views, hand-off SDC | pass | pass |
 
 Release 1.1 against the same targets and the ECO's own goals, from run 15
 (`make signoff` and the release run; the ECO signed with
@@ -156,6 +189,13 @@ size estimate is corrected to about 63,000 synthesised cells at `RF_DEPTH` 8
 (about 74,000 placed), with each unit's cells against its booking in the
 specification.
 
+Closed by release 1.2 (run 16): the clock tree's balance after the
+functional ECO. Clock skew 32.1 ps, port skew 14.4 ps and clock slew 31.4 ps
+meet the goals of 40, 20 and 35 ps, setup (+13.8 ps) and hold (+9.3 ps) are
+above release 1.1's, and `doc/integration.rst` gives the clock table of each
+release. The clean-checkout `make signoff`, with releases 1.0 and 1.1
+rebuilt bit for bit, and the release run pass.
+
 Closed by release 1.1 (run 15): the soft-bit overflow recovery holds at any
 count of waiting words with lost LLRs. Release 1.0 stops with a store of 18
 entries (`make whitebox-overflow-any` shows it failing there). With the patch,
@@ -193,6 +233,9 @@ Open:
   draw cut, with what they hold: 65 hold part of an SRAM, 69 hold no logic
   cell, and 30 hold logic. They are not checked. On release 1.0's GDS
   nine draws cut 268 windows.
+- On release 1.2's GDS the sign-off DRC ran only its own draw of 80
+  windows (no judged marker, run 16); the further draws that release 1.1
+  had were not repeated. The clock ECO changed the wires of 522 nets.
 - The netlist ECO compares endpoints on twelve draws of random patterns and
   proves an agreeing endpoint only when its cone reads other sources than
   before or a changed register, when it toggles rarely, or when its unit
@@ -200,26 +243,20 @@ Open:
   rare conditions would be missed by the ECO and found only by the sign-off's
   equivalence check, as five were in run 14.
 - The router's timing and sign-off's differ on the ECO (+0.5 ps against
-  +12.8 ps in run 15, -13.8 against +1.7 ps in run 14), and the repair's
-  outcome depends on small changes of its start (run 14).
-- Release 1.1's functional ECO raised the clock skew from 32.7 to 113.6 ps
-  and the port skew from 14.8 to 96.4 ps (run 15). Run 16 found the cause:
-  seven new flops on clock nets of gates and buffers, a stage ahead of the
-  balanced registers, chosen for slack. The hand-off views of release 1.1
-  carry these figures. Release 1.2's first build restores skew and port skew
-  but misses its slew, setup and hold goals (above); the second build, with
-  a leaf rule for slew and repair margins from the timer correlation, has
-  not run. `doc/integration.rst` still gives release 1.0's clock table only.
-- The flow's timer reads setup 9 to 14 ps worse than sign-off on the 20
-  worst endpoints of release 1.2, all of it from the flow's extraction;
-  seven of them also differ by 1.5 to 8.1 ps on the same wires, for a
-  reason not found yet (run 16, `make timer-correlation`). Hold agrees
-  within 1.5 ps.
-- `make signoff` now rebuilds releases 1.0 and 1.1 against their recorded
-  checksums (`signoff/released_layouts.sha256`) and manifests and signs off
-  release 1.2; it has not yet run from a clean checkout in this form.
-  `make signoff-1.0` and `make signoff-1.1` sign off the older releases in
-  full.
+  +12.8 ps in run 15, -13.8 against +1.7 ps in run 14; the causes are in
+  the next item), and the repair's outcome depends on small changes of its
+  start (run 14).
+- The flow's timer reads setup 10 to 19 ps lower than sign-off on the 20
+  worst endpoints of release 1.2: 8 to 15 ps from the flow's extraction, and
+  up to 8.1 ps from the router's own timer on the same wires, which reads
+  some multi-input cells with several conditional arcs slower than OpenSTA
+  (OpenSTA, one corner a session, gives sign-off's slack on all 40
+  endpoints). Hold agrees within 1.6 ps. The repair's margins follow from
+  this (run 16, `make timer-correlation timer-single`).
+- The clock ECO's slew rule keeps a fixed 4 ps margin for a moved flop,
+  whatever its wire, and relies on rounds of routing to catch a long one;
+  at the end three leaves read up to 0.03 ps over the rule's limit on the
+  flow's wires (31.4 ps at sign-off, goal 35).
 - The hand-off SDC files name one reference pin a clock for every corner.
   Sign-off's own reading picks the pin nearest the mean at each corner
   alone, so a port slack of the hand-off files differs from it by up to
@@ -266,7 +303,8 @@ an empty home folder.
 | `make signoff-1.0`, `make signoff-1.1` | full sign-off of release 1.0 or 1.1 with its own checks |
 | `make eco12-finish`, `make eco12-views`, `make eco12-handoff`, `make eco12-frozen` | release 1.2's clock ECO on release 1.1's layout in `build/eco12`, its views, their copies in `handoff/1.2`, its frozen exceptions |
 | `make eco12-signoff`, `make eco12-own-checks` | the sign-off command on release 1.2, then its own checks |
-| `make timer-correlation` | the flow's timer against sign-off on the 20 worst setup and hold endpoints of release 1.2 |
+| `make timer-correlation`, `make timer-single` | the flow's timer against sign-off on the 20 worst setup and hold endpoints of release 1.2, in the flow's session and one corner a session in the router's timer and in OpenSTA |
+| `make eco12-picture` | the layout pictures of release 1.2's clock changes in `doc/images` |
 | `make own-checks` | scan shift, four-state, SLVT, outline and scan, white-box, view, hand-off SDC and register-file port checks |
 | `make views`, `make handoff` | hand-off views in `build/views`, and the text views and manifest copied to `handoff/` |
 | `make handoff-sdc-check` | port slacks of the stand-alone hand-off SDC against the project's constraints, both modes at ss and ff |
@@ -293,7 +331,7 @@ ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
 | `doc/interface.rst` | ports, registers and the outcome wherever requests meet |
 | `doc/flow.rst` | floorplan, pins, power grid, scan, constraints, clock tree and routing |
 | `doc/integration.rst` | what chip integration needs to know |
-| `doc/release.rst` | releases 1.0 and 1.1: what each delivers, where, how to rebuild it, and its known limits |
+| `doc/release.rst` | releases 1.0, 1.1 and 1.2: what each delivers, where, how to rebuild it, and its known limits |
 | `handoff/README.rst` | the committed hand-off views and their manifest |
 | `doc/design_review.rst` | the review findings and what covers each |
 | `tests/README.rst` | the test cases and their file format |
