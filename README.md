@@ -282,7 +282,7 @@ then side by side the sign-off function checks
 and the flow from synthesis through global placement and scan stitching with
 its constraint, macro and supply checks, the floorplan and scan check, the
 proof of the placed netlist against the RTL and the early sign-off on the
-placed DEF. It took 8.0 minutes on commit fa9951c from a fresh checkout with
+placed DEF. It took 4.7 minutes on commit 9bc2786 from a fresh checkout with
 an empty home folder.
 
 | Command | Result |
