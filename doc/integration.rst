@@ -330,9 +330,11 @@ Ports              Budget inside the macro (input and output)
 ``reg_*``          2 ns of ``cfg_clk``
 =================  ==========================================================
 
-``llr_tready`` drives the hold enable of the LLR output register directly, so
-it is the one input that reaches more than a single register. Every other
-input is registered first, and every handshake output comes from a register
+The register-port inputs and the weight and phase data go straight into
+registers. ``re_tvalid`` and the RE beat pass the input's skid multiplexer
+and tag compare, ``cpe_valid`` and ``wgt_valid`` their port's ready logic,
+and ``llr_tready`` is the hold enable of the output register. Every output
+comes from a register, and every handshake output from a register
 gated by the asserted reset of its domain, so ``rst_n`` reaches
 ``re_tready``, ``wgt_ready``, ``cpe_ready`` and ``llr_tvalid``, and
 ``cfg_rst_n`` reaches ``reg_ack``, through logic.
@@ -450,11 +452,15 @@ synchronizers are bypassed and the reset pins act directly.
 Reset alone     Effect
 ==============  ==============================================================
 ``rst_n``       clears configuration, status, counters, pipeline and soft-bit
-                buffer, and the weight SRAMs keep their contents.
+                buffer, and the weight SRAMs keep their contents, except that
+                the last two words that the weight port accepted before the
+                reset can be lost, so load them again.
                 ``re_tready``, ``wgt_ready``, ``cpe_ready`` and ``llr_tvalid``
-                fall at once. A register access that the reset cuts ends with
-                ``reg_ack`` and the abort flag, unless the core had already
-                acknowledged it.
+                fall at once. A core reset that asserts after the port has
+                passed a request and before ``reg_ack`` rises either aborts
+                the access or lets it end with the core's read data, and the
+                abort flag tells which. A core reset after ``reg_ack`` has
+                risen changes nothing.
 ``cfg_rst_n``   returns the register port to idle, and ``reg_ack`` falls at
                 once. The core finishes its side of an access and ignores the
                 request line until the reset has ended. A write cut by this
@@ -511,6 +517,9 @@ You write a configuration bank through the register port and then set its
 READY bit in BANK_CONTROL. Slots alternate between the two banks, starting
 with bank 0, so you prepare the next slot's bank, and load its weights into a
 weight region that the running slot does not read, while the other bank runs.
+Load the weights before you set the bank's READY bit, because the block
+plans a READY bank at once and can read the first weights of its slot as
+soon as the running slot frees register-file entries.
 Phase inputs must be sent for every symbol, carrier and TRP with data, in
 arrival order, even in a slot that ends by a tag error.
 

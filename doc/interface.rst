@@ -9,9 +9,12 @@ Ports
 
 All streams run on ``clk`` and use the AXI4-Stream or valid/ready rule: a
 transfer happens on a rising edge where valid and ready are both high, and a
-sender never drops valid or changes data before the transfer. Every input but
-``llr_tready`` is registered before use, and every output comes from a
-register.
+sender never drops valid or changes data before the transfer. The
+register-port inputs and the weight and phase data go straight into
+registers. ``re_tvalid`` and the RE beat pass the input's skid multiplexer
+and tag compare, ``cpe_valid`` and ``wgt_valid`` their port's ready logic,
+and ``llr_tready`` is the hold enable of the output register. Every output
+comes from a register.
 
 ==================  ===  =====  ======================================================
 Port                Dir  Bits   Meaning
@@ -138,12 +141,13 @@ register write to a READY bank                 discarded, STATUS[6] set
 register access that starts while the core is  held without ``reg_ack`` until the core is out of
 in reset                                       reset and has seen the request line low, then
                                                served normally
-core reset during an access                    the port completes the access with ``reg_ack`` and
-                                               sets the abort flag, with read data zero, unless
-                                               the core had already acknowledged (then the read
-                                               data is the core's, which a core reset does not
-                                               clear); an aborted write has no effect, because
-                                               the core either never saw it or cleared it in reset
+core reset during an access                    after the port has passed the request and before
+                                               ``reg_ack`` rises, the access either ends with
+                                               ``reg_ack``, the abort flag and read data zero, or
+                                               with the core's read data and the flag clear; an
+                                               aborted write has no effect, because the core
+                                               either never saw it or cleared it in reset. A core
+                                               reset after ``reg_ack`` has risen changes nothing
 register-port reset during an access           the port returns to idle at once; the core
                                                finishes its side and ignores the request line
                                                until the port's reset has ended
@@ -162,7 +166,9 @@ While ``rst_n`` is low, or its synchronizer still holds the core in reset,
 ``re_tready``, ``wgt_ready`` and ``cpe_ready`` are low, ``llr_tvalid`` is low
 and the core answers no register request. After the core reset, the banks are
 cleared and not READY, STATUS and the counters are zero, and the weight SRAMs
-keep their contents. While ``cfg_rst_n`` is low, ``reg_ack`` is low and the
+keep their contents, except that the last two words that the weight port
+accepted before the reset can be lost, so load them again. While
+``cfg_rst_n`` is low, ``reg_ack`` is low and the
 port takes no request. The first access after either reset ends is served
 normally once ``reg_ack`` is low and, for a core reset, PORT_STATUS[1] reads 0.
 
@@ -174,16 +180,16 @@ input's skid register until its slot starts.
 
 Further outcomes at the register port:
 
-* A core reset that comes after the core has acknowledged an access leaves
-  the abort flag clear, and a read returns the core's data.
-* A core reset that asserts after the port has passed a request to the core
-  and before the core has acknowledged it aborts the access. The port passes
-  a request at the second ``cfg_clk`` edge after ``reg_req`` rises. This also
-  holds in test mode, where the reset pins act directly and a core reset can
+* A core reset that asserts after the port has passed a request and before
+  ``reg_ack`` rises either aborts the access or lets it end with the core's
+  read data, and the abort flag tells which. The port passes a request at
+  the second ``cfg_clk`` edge after ``reg_req`` rises. A core reset after
+  ``reg_ack`` has risen changes nothing. This also holds in test mode, where the reset pins act directly and a core reset can
   last a single ``clk`` edge: the core then serves no request until it has
   seen the request line low after that edge.
 * A write cut by a register-port reset takes effect if and only if the core
   had seen the request before the reset, so either outcome can be observed.
+* A register-port reset clears the abort flag.
 * A request that is high when the port leaves reset starts an access, two
   ``cfg_clk`` cycles after the release.
 * A write to PORT_STATUS is acknowledged and has no effect.

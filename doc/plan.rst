@@ -79,7 +79,8 @@ carries one PT-RS RE when ``k mod K = offset_t``, with ``K`` of 2 or 4 and one
 offset per TRP (TS 38.214, section 5.1.6.3). Because ``data_res`` is at least
 4 whenever it is not zero, every PRG holds at least three data REs, so a beat
 holds at most one PRG boundary and each lane sees every PRG. The first and last
-PRG span at most the PRG size, and each PT-RS offset is less than ``K``.
+PRG span at most the PRG size, and each PT-RS offset is less than ``K``. A
+symbol whose ``data_res`` is 0 holds no data RE, whatever its PT-RS bit.
 
 Example: 2-RB PRGs, ``K`` = 4 and both offsets 0. PT-RS falls in PRGs 0, 4, 8
 for TRP 0 and in PRGs 1, 5, 9 for TRP 1, so PRG 1 holds 23 data REs and PRG 2
@@ -183,7 +184,8 @@ Each TRP has a weight SRAM of 256 words, loaded over the weight port. PRG ``i``
 of carrier ``c`` uses word ``weight_base_t + floor(i/2)`` (modulo 256) of its
 TRP's SRAM, where ``weight_base_t`` belongs to the carrier's context in the
 slot's bank. Because each bank names its own weight region, you load the
-weights of the next slot into a region that the running slot does not use.
+weights of the next slot into a region that the running slot does not use,
+before you set the bank's READY bit.
 
 The weight port holds two words. Each word is written in the first cycle in
 which the rotator does not read its TRP's SRAM, and the words are written in
@@ -209,6 +211,11 @@ of the oldest open slot, or of the next slot when none is open. A bank with no
 data RE in any active carrier ends at once, without a beat, and counts as a
 completed slot.
 
+A slot is open from the start of its planning until its last expected beat has
+been accepted, after a tag error when the zero fill reaches it. Then
+SLOT_COUNT counts it and its READY bit clears, although its last words can
+still be in the buffer.
+
 A write to a context is checked against READY as it stands in the core cycle
 that performs the write. A READY bit that you set in the cycle in which its
 slot ends stays set, and the bank then runs again with the same contexts. An
@@ -224,19 +231,21 @@ Phase inputs
 ------------
 
 For every symbol, carrier and TRP that carries data in a slot, the estimator
-sends one phase input, in the slot's arrival order for that TRP. Each TRP has
+sends one phase input, in the slot's arrival order of both TRPs together. Each TRP has
 its own queue of four inputs. The rotator takes the next input of its TRP when
 it starts the first PRG of that TRP in a new symbol and carrier, and sets a
 status flag if the input's carrier and symbol differ from the PRG's (it uses
 the input anyway). A late phase input holds the rotator, and the block then
-stops accepting beats once the register file runs empty. The phase inputs of a
-slot are needed even after a tag error (see below).
+stops accepting beats once the register file runs empty. An input accepted at
+least 10 cycles before the input accepts the first beat that uses it costs no
+cycle. The phase inputs of a slot are needed even after a tag error (see
+below).
 
 The phase port takes at most one input every two cycles and holds it in a
 register for one cycle before it joins its TRP's queue. An input whose queue is
 full waits in that register and holds back the inputs behind it, whichever TRP
-they belong to. Inputs sent in the slot's arrival order of both TRPs together
-never wait for a queue that the other TRP needs to drain.
+they belong to. In that order no input waits for a queue that the other TRP
+needs to drain. In another order an input can wait for good and stop the block.
 
 Units and pipeline
 ------------------
@@ -625,15 +634,22 @@ The input compares every beat with the sequencer's expectation: both tags,
 beat carries two REs. On the first mismatch of a slot the block sets the error
 flag of the carrier in the expected beat's RE 0 and:
 
-1. discards the failing beat and every later beat up to and including the next
-   beat that has ``re_tlast`` set and the slot's last carrier in RE 0's tag
-   (see Slots and arrival order);
+1. discards the failing beat and every later beat up to and including the
+   first of them, the failing beat included, that has ``re_tlast`` set and the
+   slot's last carrier in RE 0's tag (see Slots and arrival order);
 2. writes zero LLRs at every position of the slot that was not yet written,
    at two REs a cycle, so each codeword still ends with ``llr_tlast``;
-3. starts the next slot clean, from its bank.
+3. starts the next slot clean, from its bank, with the beat after that one.
 
 The zero REs follow the normal pipeline and register-file order, so the
 slot's phase inputs are still needed.
+
+A tag does not name its slot. When ``re_tlast`` is set in error on a beat of
+the last carrier, the slot's later beats start the next slot, and when the
+final beat is lost or lacks ``re_tlast`` or the last carrier, the discard runs
+on into the next slot. Later slots then take beats sent for another slot, and
+a tag error is flagged only where the tags differ. A core reset and a restart
+of the estimator at a slot boundary bring the two back in step.
 
 Only tags, ``re_tkeep`` and ``re_tlast`` are checked, so a beat lost or added
 inside a PRG is found at the next beat whose tags differ. The beats before that
