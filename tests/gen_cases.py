@@ -338,6 +338,13 @@ def case_store_bound():
     ])
 
 
+def case_long_window():
+    wide = carrier(QAM256, 0, 64, 4, full(0, 3))
+    narrow = carrier(QPSK, 0, 2, 2, full(0, 13, 4))
+    return dict(seed=115, flags=FLAG_WORKLOAD,
+                slots=[slot(c0=wide, c1=narrow, c2=narrow, c3=narrow) for _ in range(4)])
+
+
 CASES = {
     "basic": case_basic,
     "workload": case_workload,
@@ -353,6 +360,7 @@ CASES = {
     "store_bound": case_store_bound,
     "overflow_keys": case_overflow_keys,
     "overflow_reset": case_overflow_reset,
+    "long_window": case_long_window,
 }
 
 
@@ -553,6 +561,16 @@ def small_window_run(result):
     return longest
 
 
+def window_words(result):
+    """Word counts of every window of the case, by carrier."""
+    counts = {}
+    for slot_result in result.slots:
+        for window in slot_result.plan.windows:
+            owned = sum(len(words) for words in window.owned.values())
+            counts.setdefault(window.carrier, set()).add(owned)
+    return counts
+
+
 def check_case(name, inputs, result, figures):
     expectations = {
         "short_prgs": lambda: figures["empty"] > 0 and figures["across"] > 0,
@@ -567,6 +585,7 @@ def check_case(name, inputs, result, figures):
         "mismatch": lambda: result.status == 0x30,
         "conflicts": lambda: figures["same_sram"] > 0,
         "scheme_b_odd": lambda: partial_codewords(result) == {0, 1},
+        "long_window": lambda: window_words(result) == {0: {384}, 1: {1}, 2: {1}, 3: {1}},
     }
     if name in expectations and not expectations[name]():
         raise model.ModelError(f"case {name} does not cover what it is for")

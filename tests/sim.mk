@@ -3,6 +3,7 @@
 # make sim              every run of the bench in design.json
 # make sim TEST=resets  the runs whose plusargs hold +test=resets
 # make whitebox         the white-box checks in tests/whitebox/whitebox.mk
+# make long-window      back-to-back slots with long windows at three depths, in tests/long_window.mk
 
 SIM_DIR ?= build/sim
 SIM_JOBS ?= 4
@@ -53,3 +54,4 @@ sim: $(SIM_BINARY)
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 include tests/whitebox/whitebox.mk
+include tests/long_window.mk
