@@ -93,9 +93,10 @@ equiv: $(FLOW_DIR)/3_3_legalise.odb
 
 # Floorplan and scan targets of the placed design
 PLACED_DEF ?= $(FLOW_DIR)/3_3_legalise.def
+FLOORPLAN_DEF ?= $(FLOW_DIR)/2_1_floorplan.def
 check-floorplan: $(FLOW_DIR)/3_3_legalise.odb
 	@mkdir -p $(FLOW_DIR)/reports
-	FLOORPLAN_DEF=$(FLOW_DIR)/2_1_floorplan.def PLACED_DEF=$(PLACED_DEF) \
+	FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(PLACED_DEF) \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/reports/check_floorplan.log 2>&1; \
 	  status=$$?; grep "^floorplan:" $(FLOW_DIR)/reports/check_floorplan.log || tail -5 $(FLOW_DIR)/reports/check_floorplan.log; \
 	  exit $$status
@@ -135,9 +136,11 @@ model-check:
 function-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
+# The delivered function is release 1.3's patched RTL, so CI checks it as well as rtl/
 ci: model-check
 	$(MAKE) --no-print-directory xstate xstate-bad
-	$(MAKE) -j 2 --output-sync=target function-check ci-flow
+	$(MAKE) --no-print-directory r13-xstate r13-xstate-bad
+	$(MAKE) -j 3 --output-sync=target function-check r13-function-check ci-flow
 
 # Clock tree, routing and fill, timed at the slow and the fast corner
 FAST_LIB_GROUPS := AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120
@@ -201,22 +204,17 @@ routed-picture: $(FLOW_DIR)/5_2_route.odb
 	convert $(FLOW_DIR)/routed.png -resize 1000x -colors 64 $(ROUTED_PICTURE)
 	@ls -l $(ROUTED_PICTURE)
 
-# Release sign-off: the block and both ECOs are built from the committed files; releases 1.0 and 1.1 must come
-# out bit for bit as they were released (their DEF and GDS checksums, and their views' manifests), and release
-# 1.2 is signed off in full with its own checks. Everything runs, and the target fails if anything fails. The
-# views of releases 1.0 and 1.1 are built beside the sign-off of release 1.2 (log in build/rebuilt.log).
+# Release sign-off: release 1.3's layout and release 1.0's, which its frozen table compares it with, are built
+# side by side from the committed files, and release 1.3 is signed off in full with its own checks. Everything
+# runs, and the target fails if anything fails.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-sim xstate xstate-netlist slvt-final floorplan-final whitebox views-check handoff-sdc-check \
   regfile-ports
 RELEASED_LAYOUTS := signoff/released_layouts.sha256
 .PHONY: rebuilt-layouts rebuilt-releases signoff-1.0 signoff-1.1
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory eco12-finish || exit 1; \
-	$(MAKE) --no-print-directory rebuilt-releases > build/rebuilt.log 2>&1 & rebuilt=$$!; \
-	$(MAKE) --no-print-directory eco12-signoff || status=1; \
-	wait $$rebuilt || status=1; cat build/rebuilt.log | grep -E "^(rebuilt|build/)" ; \
-	exit $$status
+	$(MAKE) --no-print-directory -j 2 r13-finish $(FLOW_DIR)/6_1_finish.odb
+	$(MAKE) --no-print-directory r13-signoff
 
 # Full sign-off of release 1.0 and its own checks, on demand
 signoff-1.0: $(GDS) $(SYNTH_NETLIST)
@@ -256,3 +254,6 @@ include flow/functional_eco.mk
 
 # Release 1.2: clock ECO on the routed layout of release 1.1, with its own sign-off
 include flow/clock_eco.mk
+
+# Release 1.3: new layout of the patched RTL, with its own sign-off
+include flow/release13.mk

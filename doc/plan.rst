@@ -270,7 +270,8 @@ Unit                Job
 ``u_crossbar``      places each RE's LLRs in a 32-slot window at its position
                     modulo 16, two runs in a beat that spans two PRGs
 ``u_softbit``       open word, staging store, completion queue, ring of 1,024
-                    words over four fakeram_256x128, SRAM write registers
+                    words over four fakeram_256x128, SRAM write registers,
+                    window table, ready-window queue
 ``u_output``        window reader, 4:1 word select, three-word skid queue,
                     output register
 ==================  =========================================================
@@ -282,7 +283,9 @@ The sequencer plans two PRGs a cycle, an even one and the odd one after it,
 so each TRP's PT-RS RB count and each scheme B position sum moves once a cycle.
 It sends a window's descriptor to the soft-bit buffer once the window is
 planned, and keeps the planned PRGs in a queue of 16 per TRP, two full windows,
-and the windows in a table of eight, one for each window number. A slot start
+and the planned windows in a table of eight. A window's number, modulo 16, is
+the slot of the soft-bit buffer's window table that its descriptor takes, and
+it travels with every RE of the window. A slot start
 costs the planner one cycle, and a new window, carrier or symbol costs it
 none. The walker hands out a beat only when the entries of its PRGs are
 written and the descriptors of its windows have been accepted, and it holds
@@ -457,22 +460,43 @@ The four SRAMs hold a ring of 1,024 words, interleaved by address: SRAM
 last 512, the lower and upper 128 rows of each SRAM. Each window gets the next
 free range of the ring as it is planned, so a window waits for space, not for a
 half to empty. Its words lie in codeword order, occasion 0 first. The reader
-drains complete windows in ring order, one word a cycle. Each SRAM has a write
+reads complete windows in ring order, one word a cycle. Each SRAM has a write
 register, which drives the SRAM's pins and holds one word. It writes the word
 in the first cycle in which the reader does not take the SRAM, so the reader
 always goes first and no word is lost.
 
-A window descriptor is accepted when its slot of the eight-slot window table
-is free and the ring has ``words0 + words1`` free words, so acceptance depends
-on the descriptor in the same cycle. Its ring range starts at the ring's head.
-A word's ring address is the window's base, plus ``words0`` for occasion 1,
-plus the word's index less the occasion's first word. A window is complete
-when all its words are written in the SRAMs, and a window without words is
-complete at once. The window table never offers a window without words to the
-reader: such a window leaves with the window behind it, or alone when that one
-is not complete, so only a second window without words in a row can cost the
-reader a cycle. A read frees its ring word in the cycle in which it takes the
-SRAM.
+A window descriptor is accepted when its slot of the 16-slot window table is
+free and the ring has ``words0 + words1`` free words, so acceptance depends on
+the descriptor in the same cycle. Its ring range starts at the ring's head. A
+word's ring address is the window's base, plus ``words0`` for occasion 1, plus
+the word's index less the occasion's first word. A window is complete when all
+its words are written in the SRAMs, and a window without words is complete at
+once. Complete windows leave the table in ring order for the ready-window
+queue, which holds up to 288 windows for the reader, each as its carrier, final
+flags and word counts. A window without words never enters the queue: it
+leaves with the window behind it, or alone when that one is not complete. The
+reader keeps its own ring address, since each window's range follows the last.
+A read frees its ring word in the cycle in which it takes the SRAM.
+
+The table holds a window only while its words land, so its size follows the
+pipeline and not the reader. Every window holds at least three REs, so two
+windows can start every three beats, and a window's last word is written at
+most about 32 cycles after its last beat is accepted: cycle 14 for a word that
+completes in the store, and up to 15 cycles more while the five-word completion
+queue drains at least one word in three cycles. With the windows that the
+sequencer has planned ahead, that is more than eight windows, so the table has
+16 slots.
+
+The queue's size follows the reader, which spends a cycle on each word. A
+window of 384 words, the most that a window can hold, keeps the reader for 384
+cycles while the windows behind it complete. Their beats come after that
+window's last beat, which was accepted at most 32 cycles before the window
+completed, so at most ``(384 + 32) * 2 / 3 + 1 = 278`` of them can be waiting
+when the reader finishes it, and the queue holds 288. This holds while the
+output takes a word every cycle and the windows bring at most one word a cycle.
+When they bring more, as 256QAM windows of one 1-RB PRG do, whose codewords end
+on padded words, the output limits the input, and the queue or the ring fills
+first.
 
 An overflow must not stop the block, because a word that never lands keeps
 its window from completing, and the reader and then the input stop with it.
@@ -531,6 +555,10 @@ write register    1     a whole word goes only to an empty register and a
                         drained word only to one with room
 skid queue        3     two reads in flight and the one being issued, while
                         the output register holds
+window table      16    the windows whose words are landing, and those planned
+                        ahead (derived above)
+ready-window      288   the complete windows that can wait while the reader
+queue                   reads a window of 384 words (derived above)
 ================  ====  =======================================================
 
 Store and queue sizes
@@ -617,11 +645,12 @@ because a registered ready would allow only one word every other cycle. A
 three-word skid queue in front of the output register covers the SRAM read
 pipeline.
 
-The reader takes the next complete window when it issues the last read of the
-current one, or at once when it has none, and reads the first word of a window
-taken at once in the same cycle. Windows therefore follow each other without a
-dead cycle, and a window without words costs a cycle only when it follows
-another such window. A read is issued only while the skid queue has room for
+The reader takes the next window of the ready-window queue when it issues the
+last read of the current one, or at once when it has none, and reads the first
+word of a window taken at once in the same cycle. Windows therefore follow each
+other without a dead cycle, and windows without words never reach the reader.
+The queue's head is a register, so the reader's choice starts from flops. A
+read is issued only while the skid queue has room for
 it and for every read in flight, so that the read side never waits for
 ``llr_tready``. The core reset clears the output register, ``llr_tvalid``
 included.

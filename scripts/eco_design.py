@@ -9,6 +9,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("design", help="design.json of the release")
 parser.add_argument("sources", help="folder with the patched copies of rtl/ and tb/")
 parser.add_argument("output")
+parser.add_argument("--bench-runs", help="file of the patched bench's runs, one plusargs entry a line, in place "
+                    "of the release's")
 arguments = parser.parse_args()
 
 design = json.loads(pathlib.Path(arguments.design).read_text())
@@ -33,6 +35,10 @@ added = sorted(str(path) for path in (sources / "rtl").glob("*.sv") if path.name
 files[-1:-1] = added
 design["files"] = files
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+if arguments.bench_runs:
+    runs = [line.strip() for line in pathlib.Path(arguments.bench_runs).read_text().splitlines()]
+    design["bench"]["plusargs"] = [run for run in runs if run and not run.startswith("#")]
 
 pathlib.Path(arguments.output).write_text(json.dumps(design, indent=2) + "\n")
-print(f"eco design: {len(files)} RTL files, {len(added)} added by the patches, written to {arguments.output}")
+print(f"eco design: {len(files)} RTL files, {len(added)} added by the patches, "
+      f"{len(design['bench']['plusargs'])} bench runs, written to {arguments.output}")

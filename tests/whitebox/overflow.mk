@@ -16,8 +16,9 @@ OVERFLOW_DIR ?= build/whitebox_overflow
 
 # The patched copy of the RTL that flow/functional_eco.mk makes from rtl/ and eco/
 OVERFLOW_RTL_ROOT := build/eco/src
+OVERFLOW_DESIGN := build/eco/design.json
 OVERFLOW_RTL := $(addprefix $(OVERFLOW_RTL_ROOT)/,$(SIM_RTL))
-$(OVERFLOW_RTL): build/eco/design.json ;
+$(OVERFLOW_RTL): $(OVERFLOW_DESIGN) ;
 OVERFLOW_CASES := store_fill,basic
 OVERFLOW_RUNS := store queue store18 store12 store6 store_queue reset same_keys
 OVERFLOW_BUILDS := store queue store18 store12 store6 store_queue

@@ -16,6 +16,7 @@ XSTATE_BENCH := tests/xstate/xstate_tb.sv
 XSTATE_RTL_PROBE := tests/xstate/probe_rtl.sv
 XSTATE_NETLIST_PROBE := tests/xstate/probe_netlist.sv
 XSTATE_MACROS := models/fakeram_256x64.v models/fakeram_256x128.v
+XSTATE_RTL_DIR := rtl
 XSTATE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 XSTATE_CELLS := $(XSTATE_DIR)/cells
 XSTATE_ENV = XSTATE_DIR=$(XSTATE_DIR) XSTATE_SIMULATE="$(XSTATE_SIMULATE)"
@@ -94,9 +95,9 @@ XSTATE_BAD_CONTEXT := '/^ *mode <= .0;$$/d'
 
 xstate-bad:
 	@passed=0; failed=0; \
-	$(call xstate_bad_run,bad_reset,rtl/dmp_output.sv,$(XSTATE_BAD_RESET),+order=0,llr_tvalid is x); \
-	$(call xstate_bad_run,bad_hold,rtl/hoorn_dmp.sv,$(XSTATE_BAD_HOLD),+traffic_reset=core,llr_tvalid 1); \
-	$(call xstate_bad_run,bad_ack,rtl/hoorn_dmp.sv,$(XSTATE_BAD_ACK),+traffic_reset=port,reg_ack is 1); \
-	$(call xstate_bad_run,bad_context,rtl/dmp_context.sv,$(XSTATE_BAD_CONTEXT),+traffic_reset=core,register 100 reads 00000005); \
+	$(call xstate_bad_run,bad_reset,$(XSTATE_RTL_DIR)/dmp_output.sv,$(XSTATE_BAD_RESET),+order=0,llr_tvalid is x); \
+	$(call xstate_bad_run,bad_hold,$(XSTATE_RTL_DIR)/hoorn_dmp.sv,$(XSTATE_BAD_HOLD),+traffic_reset=core,llr_tvalid 1); \
+	$(call xstate_bad_run,bad_ack,$(XSTATE_RTL_DIR)/hoorn_dmp.sv,$(XSTATE_BAD_ACK),+traffic_reset=port,reg_ack is 1); \
+	$(call xstate_bad_run,bad_context,$(XSTATE_RTL_DIR)/dmp_context.sv,$(XSTATE_BAD_CONTEXT),+traffic_reset=core,register 100 reads 00000005); \
 	echo "xstate-bad: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -eq 4 ]
