@@ -182,7 +182,7 @@ $(OVERFLOW_DIR)/fault_$(1)/Vtb: $(OVERFLOW_DIR)/tb_$(OVERFLOW_FAULT_BUILD_$(1)).
 	@! cmp -s $(OVERFLOW_RTL_ROOT)/rtl/$(call overflow_fault_file,$(1)) $(OVERFLOW_DIR)/fault_$(1)/rtl/$(call overflow_fault_file,$(1)) \
 	  || { echo "the fault $(1) changed nothing"; exit 1; }
 	verilator $(WHITEBOX_FLAGS) --top-module $(SIM_TOP) --Mdir $(OVERFLOW_DIR)/fault_$(1)/obj -o Vtb $(SIM_MODELS) \
-	  $(addprefix $(OVERFLOW_DIR)/fault_$(1)/,$(SIM_RTL)) $(OVERFLOW_PROBE) $(OVERFLOW_TRACE) $$< \
+	  $(addprefix $(OVERFLOW_DIR)/fault_$(1)/rtl/,$(notdir $(OVERFLOW_RTL))) $(OVERFLOW_PROBE) $(OVERFLOW_TRACE) $$< \
 	  > $(OVERFLOW_DIR)/fault_$(1).build.log 2>&1 || { grep %Error $(OVERFLOW_DIR)/fault_$(1).build.log | head; exit 1; }
 	@find $(OVERFLOW_DIR)/fault_$(1)/obj -type f ! -name Vtb -delete
 	@mv $(OVERFLOW_DIR)/fault_$(1)/obj/Vtb $$@

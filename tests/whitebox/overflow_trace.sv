@@ -183,9 +183,10 @@ bind hoorn_dmp overflow_trace #(
   .sram_wdata      (u_softbit.sram_wdata),
   .write_window    ({u_softbit.g_queue[3].u_write_queue.window, u_softbit.g_queue[2].u_write_queue.window,
                      u_softbit.g_queue[1].u_write_queue.window, u_softbit.g_queue[0].u_write_queue.window}),
-  .ready_valid     (ready_valid),
-  .ready_ready     (ready_ready),
-  .ready_window    (ready_window),
+  // Windows as they leave the table for the reader, which reads them in that order, directly or through its queue
+  .ready_valid     (u_softbit.u_window_table.ready_valid),
+  .ready_ready     (u_softbit.u_window_table.ready_ready),
+  .ready_window    (u_softbit.u_window_table.ready_window),
   .read_valid      (ring_read_valid),
   .read_address    (ring_read_address),
   .llr_tvalid      (llr_tvalid),
