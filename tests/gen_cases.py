@@ -345,6 +345,49 @@ def case_long_window():
                 slots=[slot(c0=wide, c1=narrow, c2=narrow, c3=narrow) for _ in range(4)])
 
 
+def one_prg(modulation, start_rb, prg_size, weight_base=None):
+    """A carrier of one 1-RB PRG in every symbol, with PT-RS in every symbol: three REs a window."""
+    return carrier(modulation, start_rb, 1, prg_size, full(0, 13, 4), ptrs=range(model.SYMBOLS),
+                   weight_base=weight_base)
+
+
+def long_windows(rbs, symbol=13, weight_base=None):
+    """Windows of 16 4-RB PRGs at 12 data REs a RB in one symbol, 384 words each at 256QAM."""
+    return carrier(QAM256, 0, rbs, 4, {symbol: 12}, weight_base=weight_base)
+
+
+def short_slot(number, modulations, starts, long_carrier=3):
+    """Three carriers of one-PRG windows in every symbol, and 272 RBs of 256QAM in the last symbol.
+
+    The testbench writes a slot's registers in about 1,650 cycles, and only once the slot before the last has
+    ended, so a shorter slot stops the input. Four long windows and one of four PRGs make the slot 1,695 beats.
+    Their 34 weight words a TRP fill more than a carrier's share of the bank, so the weights are placed here."""
+    bank = 128 * (number % 2)
+    carriers = {f"c{long_carrier}": long_windows(272, weight_base=(bank + 4, bank + 4))}
+    short = [c for c in range(model.CARRIERS) if c != long_carrier]
+    for index, (c, modulation, start) in enumerate(zip(short, modulations, starts)):
+        base = bank + 40 + 8 * index
+        carriers[f"c{c}"] = one_prg(modulation, start, 2 if start % 2 else 4, weight_base=(base, base))
+    return slot(**carriers)
+
+
+def case_short_windows():
+    return dict(seed=116, flags=FLAG_WORKLOAD, slots=[
+        short_slot(0, (QPSK, QAM16, QAM64), (0, 3, 6)),
+        short_slot(1, (QAM256, QPSK, QAM16), (5, 0, 9), long_carrier=1),
+        short_slot(2, (QAM64, QAM256, QPSK), (2, 7, 4), long_carrier=2),
+        short_slot(3, (QAM16, QAM64, QAM256), (1, 8, 0)),
+    ])
+
+
+def case_long_then_short():
+    first = slot(c0=long_windows(64, symbol=0), c1=one_prg(QAM64, 0, 4), c2=one_prg(QAM64, 3, 2),
+                 c3=one_prg(QAM64, 6, 4))
+    later = [short_slot(number, (QAM64,) * 3, starts)
+             for number, starts in ((1, (5, 0, 9)), (2, (2, 7, 4)), (3, (1, 8, 0)))]
+    return dict(seed=117, flags=FLAG_WORKLOAD, slots=[first] + later)
+
+
 CASES = {
     "basic": case_basic,
     "workload": case_workload,
@@ -361,6 +404,8 @@ CASES = {
     "overflow_keys": case_overflow_keys,
     "overflow_reset": case_overflow_reset,
     "long_window": case_long_window,
+    "short_windows": case_short_windows,
+    "long_then_short": case_long_then_short,
 }
 
 
