@@ -124,6 +124,7 @@ ci-flow: synth place checks check-floorplan equiv early
 include tests/sim.mk
 include tests/whitebox/bound.mk
 include tests/whitebox/overflow.mk
+include tests/whitebox/windows.mk
 include tests/scan/scan.mk
 include tests/xstate/xstate.mk
 SIGNOFF_CONFIG := signoff/hoorn_dmp.toml
