@@ -18,7 +18,7 @@ WINDOWS_RELEASE_RTL := $(addprefix $(WINDOWS_RELEASE)/,$(shell python3 -c 'impor
 WINDOWS_RELEASE_BENCH := $(WINDOWS_RELEASE)/tb/hoorn_dmp_tb.sv
 
 .PHONY: whitebox-windows whitebox-windows-selftest
-.PRECIOUS: $(WINDOWS_DIR)/tb_%.sv
+.SECONDARY: $(foreach depth,$(WINDOWS_DEPTHS) 16,$(WINDOWS_DIR)/tb_depth$(depth).sv)
 
 # Bench copies with the block's parameters. The workload's rate check is dropped from the copies, because
 # short_windows runs below 2.0 REs a cycle at RF_DEPTH 8 for a reason of the register file's own, and every
