@@ -79,7 +79,7 @@ r13-xstate-bad: $(R13_DESIGN)
 
 # Sign-off of the new layout, then its own checks; both run, and the target fails if either fails
 R13_OWN_CHECKS := r13-scan-sim r13-xstate r13-xstate-netlist r13-slvt r13-floorplan r13-regfile-ports r13-whitebox \
-  r13-whitebox-overflow r13-long-window r13-views-check r13-handoff-sdc-check
+  r13-whitebox-overflow r13-long-window r13-whitebox-windows r13-views-check r13-handoff-sdc-check
 R13_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 r13-signoff: r13-finish $(FLOW_DIR)/6_1_finish.odb
 	@status=0; \
@@ -136,6 +136,11 @@ r13-whitebox-overflow: $(R13_DESIGN)
 # Throughput after a long window, at three register-file depths
 r13-long-window: $(R13_DESIGN)
 	$(MAKE) --no-print-directory long-window DESIGN_JSON=$(R13_DESIGN) LONG_WINDOW_DIR=$(R13_DIR)/long_window
+
+# Window table and ready-window queue sizes, at three register-file depths
+.PHONY: r13-whitebox-windows
+r13-whitebox-windows: $(R13_DESIGN)
+	$(MAKE) --no-print-directory whitebox-windows DESIGN_JSON=$(R13_DESIGN)
 
 # Picture of the new layout
 R13_PICTURE := doc/images/routed.png

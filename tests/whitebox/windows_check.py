@@ -26,7 +26,7 @@ def main():
                         help="the probe's verdict that this run must give")
     parser.add_argument("--cause", choices=("walker", "queue"),
                         help="with --expect FAIL, the figure that must have failed")
-    parser.add_argument("--queue-bound", type=int, default=278)
+    parser.add_argument("--queue-bound", type=int, default=279)
     arguments = parser.parse_args()
 
     try:

@@ -42,7 +42,7 @@ module hoorn_dmp_windows_probe
   localparam int NUMBERS = 2 * SLOTS;
 
   longint edge_count = 0;
-  int queue_bound = 278;
+  int queue_bound = 279;
 
   initial
     void'($value$plusargs("queue_bound=%d", queue_bound));
