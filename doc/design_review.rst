@@ -324,3 +324,56 @@ held, schemes A and B, and four carriers.
      - ``make whitebox-overflow`` (stores of 21, 18, 12 and 6 entries, a
        one-word queue)
      - see ``tests/README.rst``
+
+Review of the window table and the ready-window queue
+-----------------------------------------------------
+
+The change that lets a window leave the window table once its words have
+landed, with a ready-window queue of 288 windows for the reader and 16 table
+slots, was reviewed by a reviewer who had the requirements, the specification
+and the patch. The reviewer found no case that loses, duplicates or reorders a
+window or a word, and the reader's own ring address equalled the table's base
+at every window taken in the bench runs, 140 random slots of small windows at
+``RF_DEPTH`` 8 and 24, and targeted cases with tag errors, zero fill, core
+resets and the overflow recovery's forced completion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - W1
+     - The overflow runs' trace read the reader's input as a window with a
+       base, which the reader's queued windows no longer carry, so all eight
+       overflow runs failed their word-count verdict on the patched RTL.
+     - minor
+     - The trace reads the windows as they leave the table for the reader,
+       which keeps their order.
+     - ``make r13-whitebox-overflow``
+     - passed
+   * - W2
+     - The derivation of the 16 table slots allowed a window's last word 32
+       cycles after its last beat, while 15 windows of three REs can pass in
+       22.5 beats, so it did not show that 16 slots suffice.
+     - minor
+     - The specification derives the slots from the normal landing time (cycle
+       14 and two cycles to leave) and states that a word waiting in the
+       completion queue can make the walker wait for a slot behind a run of
+       three-RE windows.
+     - ``make whitebox-windows`` (walker waits for a slot)
+     - see the test notes
+   * - W3
+     - A window can own 385 words, not 384: 256QAM, 32 PRGs of 4 RBs with a
+       1-RB first PRG, 5 data REs a RB in symbol 0 and 12 in symbol 1, where
+       window 1 of symbol 1 owns 384 words and a padded last word.
+     - minor
+     - The queue's bound is taken with 385 words (279 windows); the 9-bit
+       word counts hold it. The RTL read the case exactly.
+     - the bound in the specification; the 385-word case is not among the
+       committed cases
+     - open

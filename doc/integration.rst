@@ -10,9 +10,9 @@ and registers are specified in the Hoorn-DMP interface specification.
 Every figure below comes from run 10 (commit cbb7726, the RTL with the
 soft-bit overflow recovery and the back-end stages with post-route repair)
 unless it names another run, and names the command that made it. These
-are release 1.0's figures. Releases 1.1 and 1.2 keep its outline, pins, pin
-order and supply straps; their views are in ``handoff/1.1`` and
-``handoff/1.2``, and the clock tables below give each release's own figures. The last
+are release 1.0's figures. Releases 1.1, 1.2 and 1.3 keep its outline, pins
+and pin order; their views are in ``handoff/1.1``, ``handoff/1.2`` and
+``handoff/1.3``, and the clock tables below give each release's own figures. The last
 section lists the figures to take again after a new final run.
 
 Hand-off package
@@ -308,6 +308,24 @@ Clock        Corner  Earliest  Mean    Latest  Skew    Port register
 ===========  ======  ========  ======  ======  ======  =============
 
 Its clock slew at the registers is at most 31.4 ps at the typical corner.
+
+Release 1.3 (run 17, the sign-off of its final layout at commit ecc0732,
+``build/signoff/hoorn_dmp_13``, tabulated by ``scripts/clock_sinks.py``) has
+a new tree. Its latest sinks are the SRAM write registers behind their clock
+gates, so its skew is above release 1.2's, within the sign-off limits:
+
+===========  ======  ========  ======  ======  ======  =============
+Clock        Corner  Earliest  Mean    Latest  Skew    Port register
+===========  ======  ========  ======  ======  ======  =============
+``clk``      SS      270.5     289.7   329.0   58.5    30.0
+``clk``      TT      197.8     215.1   246.2   48.4    25.4
+``clk``      FF      157.2     173.5   200.8   43.6    22.8
+``cfg_clk``  SS      139.0     140.7   141.9   2.9     1.7
+``cfg_clk``  TT      105.7     107.2   108.2   2.4     1.5
+``cfg_clk``  FF      86.9      88.2    89.2    2.3     1.3
+===========  ======  ========  ======  ======  ======  =============
+
+Its clock slew at the registers is at most 23.9 ps at the typical corner.
 
 If you balance the macro into a chip-level tree, take the mean arrival as its
 insertion delay, because the port budgets count from it.

@@ -478,21 +478,25 @@ leaves with the window behind it, or alone when that one is not complete. The
 reader keeps its own ring address, since each window's range follows the last.
 A read frees its ring word in the cycle in which it takes the SRAM.
 
-The table holds a window only while its words land, so its size follows the
-pipeline and not the reader. Every window holds at least three REs, so two
-windows can start every three beats, and a window's last word is written at
-most about 32 cycles after its last beat is accepted: cycle 14 for a word that
-completes in the store, and up to 15 cycles more while the five-word completion
-queue drains at least one word in three cycles. With the windows that the
-sequencer has planned ahead, that is more than eight windows, so the table has
-16 slots.
+The table holds a window from its acceptance until the window and every
+window ahead of it are complete and the queue has room, so its size follows
+the pipeline and not the reader. The walker needs window ``n`` accepted, so
+window ``n - 16`` must have left by then. Every window holds at least three
+REs, so the 15 windows between them can take as little as 22.5 beats. A
+window's last word is normally written by cycle 14 after its last beat, and
+the window leaves the table two cycles later, so 16 slots leave about six
+cycles in hand. A word that waits in the completion queue, which drains at
+least one word in three cycles, can take up to 15 cycles more. Then a run of
+windows of three REs can make the walker wait for a slot. The white-box check
+``make whitebox-windows`` counts such cycles.
 
 The queue's size follows the reader, which spends a cycle on each word. A
-window of 384 words, the most that a window can hold, keeps the reader for 384
-cycles while the windows behind it complete. Their beats come after that
-window's last beat, which was accepted at most 32 cycles before the window
-completed, so at most ``(384 + 32) * 2 / 3 + 1 = 278`` of them can be waiting
-when the reader finishes it, and the queue holds 288. This holds while the
+window of 385 words, the most that a window can own (384 words and a padded
+last word), keeps the reader for 385 cycles while the windows behind it
+complete. Their beats come after that window's last beat, which was accepted
+at most 32 cycles before the window completed, so at most
+``(385 + 32) * 2 / 3 + 1 = 279`` of them can be waiting when the reader
+finishes it, and the queue holds 288. This holds while the
 output takes a word every cycle and the windows bring at most one word a cycle.
 When they bring more, as 256QAM windows of one 1-RB PRG do, whose codewords end
 on padded words, the output limits the input, and the queue or the ring fills
@@ -519,7 +523,7 @@ complete by then, because a window owns no word that gets LLRs from a later
 window. The window table gives the carrier and, for each occasion, the index
 of the carry word (the window's first word plus its word count). A word is
 before the carry word when ``(carry - word - 1) mod 1024`` is below 512, since
-a window spans at most 384 words of an occasion. In the mark's cycle a word
+a window spans at most 385 words of an occasion. In the mark's cycle a word
 that stays open and lies before the carry word is marked complete, so it is
 written in the next cycle with the LLRs it has. In the next cycle every piece
 and lost entry of the carrier that lies before the carry word and is not
@@ -558,7 +562,7 @@ skid queue        3     two reads in flight and the one being issued, while
 window table      16    the windows whose words are landing, and those planned
                         ahead (derived above)
 ready-window      288   the complete windows that can wait while the reader
-queue                   reads a window of 384 words (derived above)
+queue                   reads a window of 385 words (derived above)
 ================  ====  =======================================================
 
 Store and queue sizes

@@ -1,11 +1,82 @@
 Hoorn-DMP releases
 ==================
 
-Release 1.2 is the present hand-off of the ``hoorn_dmp`` macro. Releases 1.0
-and 1.1 stay valid for a chip that has already integrated them. All three
-have the same outline, pins, pin order and supply straps, so a chip can move
-from one to another without a change of floorplan. Releases 1.1 and 1.2 have
-the same function.
+Release 1.3 is the present hand-off of the ``hoorn_dmp`` macro. Releases
+1.0, 1.1 and 1.2 stay valid for a chip that has already integrated them. All
+four have the same outline, pins and pin order, so a chip can move from one
+to another without a change of floorplan. Releases 1.1 and 1.2 have the same
+function, and release 1.3 adds the mend below to it.
+
+Release 1.3
+-----------
+
+Release 1.3 sustains two REs a cycle after a long window. In releases 1.0
+to 1.2 the window table held a window until the reader took it, one word a
+cycle, so a window of 384 words kept its slot while the short windows behind
+it filled the table, and the input stopped for hundreds of cycles while the
+output was taking words. In release 1.3 a window leaves the table once its
+words have landed, a ready-window queue of 288 windows holds the complete
+windows for the reader, and the table has 16 slots. What you see at the ports
+changes only in when ``re_tready`` is low.
+
+The RTL is ``rtl/`` with ``eco/overflow.patch`` and
+``eco/window_queue.patch``. The queue adds about 13,000 cells, so release 1.3
+is a new layout of that RTL with release 1.0's flow and settings in the
+frozen outline: ``make r13-finish`` builds it in ``build/r13``, and
+``signoff/hoorn_dmp_13.toml`` signs it with the release's limits, a
+``[frozen]`` table that keeps release 1.0's ports, pins, pin order and
+outline, and a clock-slew goal. The record is ``runs/17_window_queue.rst``.
+
+``make r13-signoff`` in the working checkout at commit ecc0732 passed every
+check of the sign-off command in both modes at every corner but the
+hand-off copies and the record row, which were not yet committed, and release
+1.2's skew goals, which this configuration no longer holds. The own checks
+passed. The release run of the sign-off command is named in the run record.
+``make signoff`` on a clean checkout was not run for this release.
+
+===========================  ==============================  ===================================
+View                         Where                           How to rebuild
+===========================  ==============================  ===================================
+text views and manifest      ``handoff/1.3/``                ``make r13-views r13-handoff``
+GDS, netlist, SPEF, chains   ``build/r13/views/``            ``make r13-views``
+sign-off report              ``runs/17_window_queue.rst``    ``make signoff``, and the release
+                                                             run of the sign-off command
+patches                      ``eco/overflow.patch``,         committed
+                             ``eco/window_queue.patch``
+layout picture               ``doc/images/routed.png``       ``make r13-picture``
+===========================  ==============================  ===================================
+
+To rebuild release 1.3, check out its commit, make ``build/`` an empty folder
+or a link to one, and run ``make signoff``. It builds release 1.3 and release
+1.0, whose layout the frozen table compares it with, and signs off release
+1.3 with its own checks. The ECO stages of releases 1.1 and 1.2 run at commit
+ddf6bf7.
+
+==============================  ===============================================
+Figure                          Run 17
+==============================  ===============================================
+throughput after a long window  2.0 REs a cycle at ``RF_DEPTH`` 8, 16 and 24
+                                (release 1.2: 1.6449)
+setup slack, func at SS         +13.1 ps
+hold slack at FF, both modes    +12.3 ps
+clock skew, port skew at SS     58.5 ps, 30.0 ps
+clock slew at TT                23.9 ps
+static IR drop, VDD / VSS       1.30% / 1.34% (estimate)
+power on the workload           76.8 mW (estimate)
+standard cells                  79,117 synthesised, 78,855 in the layout
+cell area, utilisation          16,482 um2, 67.4% after routing
+scan                            16 chains of 1,442 to 1,443 flops
+==============================  ===============================================
+
+Known limits of release 1.3 are those of release 1.1, and these:
+
+- Clock skew and port skew are higher than release 1.0's and 1.2's (58.5
+  and 30.0 ps against 32.1 and 14.4 ps), within the sign-off command's
+  limits. The port budgets count from the mean clock arrival, as before.
+- The netlist fills 57.3% of the frozen outline at the start, against the
+  48% that sized it at RTL freeze.
+- The ready-window queue's bound assumes windows that bring at most one
+  word a cycle; beyond that the output limits the input.
 
 Release 1.2
 -----------

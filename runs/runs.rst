@@ -262,3 +262,25 @@ SRAMs (7,022.4 um2). The record of each run is beside this file.
      - 77,051
      - 12,548
      - 16_clock_eco.rst
+   * - release 1.3 RTL, eight table slots
+     - working tree before ecc0732
+     - new layout to GDS; sign-off subset of slack, electrical, parasitics: slew over at nine pins of one repair net, llr_tready without a port buffer
+     - 24.1 (flow), slack passed at sign-off
+     - 0
+     - 12.7 (flow, FF)
+     - 80 gcell edges over, 0 short
+     - 0 (router)
+     - 75,964 synthesised
+     - 12,481 synthesised
+     - 17_window_queue.rst
+   * - release 1.3
+     - ecc0732, working checkout
+     - make r13-signoff: every check but rebuilt, record and release 1.2's skew goals; own checks pass with the overflow trace fix
+     - 13.1 (sign-off, func)
+     - 0
+     - 12.3 (func and shift, FF)
+     - 19 gcell edges over, 0 short
+     - 0 (router), 0 (DRC)
+     - 78,855
+     - 16,482
+     - 17_window_queue.rst

@@ -12,39 +12,43 @@ SRAMs.
 
 ## Status
 
-This is release 1.2: release 1.1's layout with a clock ECO that restores the
-clock tree's balance, which release 1.1's functional ECO had lost (clock skew
-113.6 ps, port skew 96.4 ps and clock slew 40.0 ps, against 32.7, 14.8 and
-29.8 ps in release 1.0). It has release 1.1's function. Its
-figures come from run 16: `make signoff` on a clean checkout of commit
-cff5b55 with an empty `build/`, which rebuilt releases 1.0 and 1.1 bit for bit
-(DEF, GDS and views equal to the recorded ones), built the clock ECO and
-signed it off with its own checks, and the release run `signoff run
-signoff/hoorn_dmp_eco12.toml --release` on that build at commit 5fa9496,
-which adds only a generated table. Both end `SIGNOFF PASS` in both modes at
-every corner, the release run with the lock compared, and the own checks
-pass.
-What is delivered and where is in `doc/release.rst`; the record is
-`runs/16_clock_eco.rst`.
+This is release 1.3: a new layout, in the frozen outline, of the RTL with
+the mend of the window table. Release 1.2 held the input for hundreds of
+cycles after a long window while the output was taking words (1.64 REs a
+cycle on the case `long_window`); release 1.3 sustains 2.0 REs a cycle there
+at `RF_DEPTH` 8, 16 and 24, with every word exact. Its RTL is `rtl/` with
+`eco/overflow.patch` and `eco/window_queue.patch`, which `make` applies to a
+copy in `build/r13/src`.
 
-What changed from 1.1, and why (run 16): seven flops of the functional ECO hung
-on clock nets of gates and buffers, a stage ahead of the balanced registers,
-because that ECO chose their leaves for slack; they set the skew and the port
-skew. Some register leaves had taken new flops beyond the released tree's
-slew. Release 1.2 moves the seven onto register leaves of the same clock gate
-or port and eleven more new flops off leaves above the slew of the leaves that
-the ECO left alone, by distance and never by slack; no clock buffer is added
-and no register has useful skew. Its repair runs with margins set from a
-correlation of the flow's timer with sign-off (setup 3 ps, hold 9.5 ps) and
-routes again only the nets whose pins changed, so that it no longer reroutes
-clock nets for threshold-voltage swaps. Its stages are in
-`flow/clock_eco.mk` (`build/eco12`), its configuration is
-`signoff/hoorn_dmp_eco12.toml`, and its hand-off views are in `handoff/1.2`.
-The moved registers (yellow), the clock buffers and gates (green) and the
-rerouted clock nets are highlighted below (`make eco12-picture`;
-`doc/images/clock_eco_zoom.png` shows the area of the moves closer).
+What changed, and why (run 17, `runs/17_window_queue.rst`): the window table
+held each window until the reader took it, one word a cycle, so a window of
+384 words kept its slot for 384 cycles while the short windows behind it
+filled the other seven and the input stopped. The table now frees a slot once
+the window's words have landed, a ready-window queue of 288 windows holds the
+complete windows for the reader, and the table has 16 slots. The queue adds
+about 13,000 cells, more than an ECO on the routed layout can place, so the
+block is laid out again with release 1.0's flow and settings
+(`flow/release13.mk`, `build/r13`), signed with `signoff/hoorn_dmp_13.toml`
+(the release's limits, a `[frozen]` table that keeps release 1.0's ports,
+pins, pin order and outline, and a clock-slew goal). Its hand-off views are in
+`handoff/1.3`.
 
-![Clock ECO of release 1.2](doc/images/clock_eco.png)
+Release 1.3's figures come from run 17: `make r13-signoff` in the working
+checkout at commit ecc0732 (every check but the hand-off copies, the record
+row and release 1.2's skew goals, which the configuration no longer holds),
+and the release run `signoff run signoff/hoorn_dmp_13.toml --release` on the
+same build at the commit that the run record names. `make signoff` on a clean
+checkout was not run for release 1.3.
+
+The ECO stages of releases 1.1 and 1.2 (`flow/functional_eco.mk`,
+`flow/clock_eco.mk`) stay in the tree but are out of `make signoff` and CI,
+which release 1.3 does not need. They run, and rebuild releases 1.0, 1.1 and
+1.2 bit for bit, at commit ddf6bf7, the last commit of release 1.2.
+
+Release 1.2 stays valid as released: release 1.1's layout with a clock ECO
+that restored the clock tree's balance (clock skew 32.1 ps, port skew 14.4
+ps, clock slew 31.4 ps), from run 16 (`runs/16_clock_eco.rst`), with release
+1.1's function.
 
 Release 1.1 stays valid as released. Its figures come from run 15
 (`runs/15_release_1_1.rst`): `make signoff` on a clean checkout of commit
@@ -77,14 +81,17 @@ The RTL was frozen at commit 16bd6d7 with the outline, a die of 242.568 x
 151.470 um (core 238.248 x 147.150 um), which the limits now hold as a goal.
 One change followed, with its reason: commit ee5e53a makes an overflow of the
 soft-bit staging store or completion queue recoverable (review finding B1).
-The ECO of release 1.1 is the second. Release 1.2 changes no RTL.
+The ECO of release 1.1 is the second. Release 1.2 changes no RTL. The mend
+of the window table in release 1.3 (`eco/window_queue.patch`, review findings
+W1 to W3) is the third.
 
 There is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Targets and results
 
-Figures come from run 10 unless the row names another run or command. The
-specification's limits are in `signoff/hoorn_dmp.limits.toml`.
+The first table is release 1.0's. Figures come from run 10 unless the row
+names another run or command. The specification's limits are in
+`signoff/hoorn_dmp.limits.toml`. Release 1.3's table follows it.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
@@ -114,6 +121,29 @@ specification's limits are in `signoff/hoorn_dmp.limits.toml`.
 | power | reported | 73.5 mW on the workload, 43.2 mW of it in the SRAMs (estimate) | sign-off |
 | coverage | 90% lines and branches | 99.86% lines, 99.38% branches | sign-off |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written; 40 of 40 view checks; 8 of 8 committed views equal to the built ones | `make views views-check`, sign-off rebuilt |
+
+Release 1.3 against the same targets, from run 17 (`make r13-signoff` at
+commit ecc0732 and the release run; signed with `signoff/hoorn_dmp_13.toml`):
+
+| Target | Specification or goal | Release 1.3 (run 17) | Release 1.2 (run 16) |
+| --- | --- | --- | --- |
+| throughput after a long window (`long_window`) | 2 REs a cycle at `RF_DEPTH` 8 to 24 | 2.0000 at 8, 16 and 24 (`make r13-long-window`) | 1.6449 at 8, 16 and 24 |
+| throughput, workload | 2 REs a cycle | 2.0000 | 2.0000 |
+| latency, accepted RE to soft-bit buffer | <= 14 cycles | 12 cycles (`make r13-whitebox`) | 12 cycles |
+| register-file read | written in n, readable in n+1 | shown (`make r13-whitebox`) | shown |
+| setup at SS, func / shift | slack >= 0 | +13.1 / +513.6 ps | +13.8 / +504.9 ps |
+| hold at FF, both modes | slack >= 0 | +12.3 ps (+28.6 at SS, +21.5 at TT) | +9.3 ps |
+| clock skew, port skew at SS | reported (release 1.2's goals 40 and 20 ps) | 58.5 ps, 30.0 ps (limit of the check 44.4 ps) | 32.1 ps, 14.4 ps |
+| clock slew at TT | limit 60 ps, goal <= 35 ps | 23.9 ps | 31.4 ps |
+| frozen ports, pins, pin order, outline | unchanged from release 1.0 | 4 of 4 | 9 of 9 (with placement, clock tree, M8, M9) |
+| scan | 16 chains within 5% | 16 chains of 1,442 to 1,443 flops; all shift (`make r13-scan-sim`) | 1,001 to 1,022 |
+| outline, starting utilization | 48% at RTL freeze | outline unchanged (48.17% with release 1.0's netlist); release 1.3's netlist fills 57.3% at the start, 67.4% after routing | 48.17%, 55.2% (release 1.0) |
+| standard cells | about 50,000 (corrected to 63,000 synthesised) | 79,117 synthesised, 78,855 in the layout (16,482 um2) | 64,627, 77,051 |
+| SLVT share | <= 28% of cells | 7.0% of the final netlist's 101,266 cells (`make r13-slvt`) | 8.7% |
+| static IR drop, power | <= 2% per rail; reported | 1.30% VDD, 1.34% VSS; 76.8 mW (estimates) | 1.46%, 73.9 mW |
+| mutants, coverage | 85% of 30, 70% of 20; 90% | 27 of 30, 19 of 20; 99.61% lines, 98.49% branches | 27 of 30, 19 of 20 |
+| DRC, LVS | no error beyond a stock block's; pass | 0 judged markers in the sign-off's draw, 0 router markers; pass | pass, pass |
+| own checks | pass | pass: scan shift, four-state, SLVT, floorplan, register-file ports, white-box, overflow runs, long window, views, hand-off SDC | pass |
 
 Release 1.2 against the same targets and its own goals, from run 16
 (`make signoff` at commit cff5b55 and the release run at 5fa9496; the clock ECO signed with `signoff/hoorn_dmp_eco12.toml`):
@@ -189,6 +219,15 @@ size estimate is corrected to about 63,000 synthesised cells at `RF_DEPTH` 8
 (about 74,000 placed), with each unit's cells against its booking in the
 specification.
 
+Closed by release 1.3 (run 17): two REs a cycle after a long window. The
+input no longer waits for a window slot behind a window that the reader is
+still reading: `make r13-long-window` gives 2.0000 REs a cycle at
+`RF_DEPTH` 8, 16 and 24, where release 1.2's RTL gives 1.6449, and the new
+layout is signed off in both modes at every corner with its own checks. The
+design review of the change (W1 to W3) is in `doc/design_review.rst`. CI now
+also checks the delivered RTL: the sign-off function group and the four-state
+runs on the patched copy (run 17).
+
 Closed by release 1.2 (run 16): the clock tree's balance after the
 functional ECO. Clock skew 32.1 ps, port skew 14.4 ps and clock slew 31.4 ps
 meet the goals of 40, 20 and 35 ps, setup (+13.8 ps) and hold (+9.3 ps) are
@@ -208,6 +247,36 @@ the patch) is in `doc/design_review.rst`. The ECO is signed off in both modes
 at every corner, with equivalence to the patched RTL, and its own checks pass.
 
 Open:
+
+- Release 1.3's clock skew is 58.5 ps and its port skew 30.0 ps at SS,
+  within the sign-off command's limits (port skew at most 44.4 ps) but above
+  release 1.0's 32.7 and 14.8 ps. The latest sinks are the SRAM write
+  registers behind their clock gates. A layout with the tree's skew bound at
+  20 ps (`build/r13x`) was built and its clocks were not measured (run 17).
+- Release 1.3's netlist fills 57.3% of the frozen outline at the start,
+  against the 48% that sized the outline at RTL freeze; the floorplan check
+  holds the outline with release 1.0's netlist (48.17%), as it did for the
+  ECO releases. The ready-window queue's 6,314 flops are most of the growth.
+- `make signoff` on a clean checkout was not run for release 1.3, and its
+  DRC ran only the sign-off's own draw of windows.
+- The queue's bound assumes windows that bring at most one word a cycle.
+  With 256QAM windows of one 1-RB PRG, whose codewords end on padded words,
+  the output limits the input and the queue or the ring fills first.
+- With 16 table slots, a word that waits long in the completion queue can
+  make the walker wait for a slot behind a run of three-RE windows
+  (specification, Soft-bit buffer; review finding W2). No run showed it:
+  `make whitebox-windows` found the table full (16 of 16) and no walker
+  wait, and at most 17 cycles from a window's last beat to its release.
+- No bench run comes near the queue's bound of 279 windows (43 at most),
+  because the bench writes every register of a bank for each slot.
+- Slots whose carriers each hold one 1-RB PRG (case `short_windows`) reach
+  1.952 REs a cycle at `RF_DEPTH` 8, where four register-file entries a TRP,
+  refilled eight cycles after release, cannot keep up with three-RE PRGs of
+  one TRP, 1.987 at 16 and 1.993 at 24, with the walker never waiting for a
+  window slot (`make whitebox-windows`, run 17). The throughput target names
+  PRGs of 2 and 4 RBs.
+- The 385-word window of review finding W3 is not among the committed cases,
+  and the queue's pointer wrap is not reached by the sign-off bench.
 
 - The register file is placed west of the lanes, not between them (review
   finding R8). Its ports meet timing (worst read setup +188.2 ps), and a
@@ -276,14 +345,17 @@ typical-only, their power and the IR drop) are estimates.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the reference
 model's tests and the check that the committed test cases match their
-generator, the four-state reset simulation and its check on broken copies,
-then side by side the sign-off function checks
-(`signoff run signoff/hoorn_dmp.toml --only lock,design,bench,coverage,mutants`)
-and the flow from synthesis through global placement and scan stitching with
-its constraint, macro and supply checks, the floorplan and scan check, the
-proof of the placed netlist against the RTL and the early sign-off on the
-placed DEF. It took 4.7 minutes on commit 9bc2786 from a fresh checkout with
-an empty home folder.
+generator, the four-state reset simulation and its check on broken copies on
+`rtl/` and on the delivered RTL (the patched copy in `build/r13/src`), then
+side by side the sign-off function checks on `rtl/`
+(`signoff run signoff/hoorn_dmp.toml --only lock,design,bench,coverage,mutants`),
+the same group on the delivered RTL
+(`signoff run signoff/hoorn_dmp_13.toml --only lock,design,bench,coverage,mutants`),
+and the flow from synthesis through global placement and scan stitching of
+`rtl/` with its constraint, macro and supply checks, the floorplan and scan
+check, the proof of the placed netlist against the RTL and the early
+sign-off on the placed DEF. A patch that breaks the delivered RTL fails
+`make ci` (run 17). The run time is in the run record.
 
 | Command | Result |
 | --- | --- |
@@ -299,8 +371,13 @@ an empty home folder.
 | `make bound-search`, `make whitebox-bound` | worst-case search of the staging store's cycle model, and the bound case on the RTL |
 | `make synth`, `make place` | synthesis, and the flow through legal placement, in `build/flow` |
 | `make cts route eco finish` | clock tree, routing, post-route repair, fill and GDS |
-| `make signoff` | rebuild releases 1.0 and 1.1 and compare their layouts and views with the recorded checksums and manifests (`make rebuilt-releases`), then sign off release 1.2 with its own checks (`make eco12-signoff`) |
-| `make signoff-1.0`, `make signoff-1.1` | full sign-off of release 1.0 or 1.1 with its own checks |
+| `make signoff` | build release 1.3 and release 1.0 (the frozen table's start) side by side, then sign off release 1.3 with its own checks (`make r13-signoff`) |
+| `make r13-sources`, `make r13-finish` | the patched copy in `build/r13/src`, and release 1.3's layout from synthesis to GDS in `build/r13/flow` |
+| `make r13-signoff`, `make r13-own-checks` | the sign-off command on release 1.3, then its own checks |
+| `make r13-views`, `make r13-handoff`, `make r13-picture` | release 1.3's views, their copies in `handoff/1.3`, the routed picture |
+| `make r13-long-window`, `make long-window` | the `long_window` case at `RF_DEPTH` 8, 16 and 24 on the delivered RTL, or on `DESIGN_JSON` |
+| `make r13-function-check`, `make r13-xstate`, `make r13-xstate-bad` | the sign-off function group and the four-state runs on the delivered RTL |
+| `make signoff-1.0`, `make signoff-1.1` | full sign-off of release 1.0 or 1.1 with its own checks (the ECO targets below are run at commit ddf6bf7) |
 | `make eco12-finish`, `make eco12-views`, `make eco12-handoff`, `make eco12-frozen` | release 1.2's clock ECO on release 1.1's layout in `build/eco12`, its views, their copies in `handoff/1.2`, its frozen exceptions |
 | `make eco12-signoff`, `make eco12-own-checks` | the sign-off command on release 1.2, then its own checks |
 | `make timer-correlation`, `make timer-single` | the flow's timer against sign-off on the 20 worst setup and hold endpoints of release 1.2, in the flow's session and one corner a session in the router's timer and in OpenSTA |
@@ -331,7 +408,7 @@ ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
 | `doc/interface.rst` | ports, registers and the outcome wherever requests meet |
 | `doc/flow.rst` | floorplan, pins, power grid, scan, constraints, clock tree and routing |
 | `doc/integration.rst` | what chip integration needs to know |
-| `doc/release.rst` | releases 1.0, 1.1 and 1.2: what each delivers, where, how to rebuild it, and its known limits |
+| `doc/release.rst` | releases 1.0 to 1.3: what each delivers, where, how to rebuild it, and its known limits |
 | `handoff/README.rst` | the committed hand-off views and their manifest |
 | `doc/design_review.rst` | the review findings and what covers each |
 | `tests/README.rst` | the test cases and their file format |
