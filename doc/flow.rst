@@ -362,3 +362,16 @@ rerouted 18 clock nets for swapped flops and raised one leaf's slew from 31.7 to
 
 No register has useful skew. Every moved register takes a balanced register leaf, and no clock buffer is added,
 so the frozen table's ``except`` list holds no clock buffer.
+
+Layout of release 1.3
+---------------------
+
+Release 1.3 runs every stage above, from synthesis to the GDS, on the patched RTL in its own folder
+(``flow/release13.mk``, ``build/r13``): ``make`` applies ``eco/overflow.patch`` and ``eco/window_queue.patch`` to a
+copy of ``rtl/`` and ``tb/`` in ``build/r13/src`` and runs the Makefile's stages with ``FLOW_DIR`` set to
+``build/r13/flow``. The floorplan, macros, pins, grid, scan, placement density, clock tree, routing and repair
+settings are release 1.0's, so the outline, pins and pin order come out unchanged, which the sign-off's
+``[frozen]`` table checks against release 1.0's layout. The new netlist holds 16,482 um2 of cells in the layout,
+against 12,197 um2 in release 1.0, and the same settings closed it: setup +15.6 ps and hold +12.3 ps on the
+flow's timer after routing, 19 gcell edges over capacity at global route and none short, and no router
+violation (run 17). The scan chains hold 1,442 or 1,443 flops each.
