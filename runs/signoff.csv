@@ -15,6 +15,23 @@ hoorn_dmp,setup_slack_ns,0.031198
 hoorn_dmp,synth_cells,62347
 hoorn_dmp,timed_endpoints,66866
 hoorn_dmp,wire_length_um,511392
+hoorn_dmp_13,bench_long_window_re_per_cycle,2
+hoorn_dmp_13,bench_re_per_cycle,2
+hoorn_dmp_13,bench_workload_end_ns,17486.9
+hoorn_dmp_13,bench_workload_start_ns,1496.7
+hoorn_dmp_13,cell_area_um2,16482.1
+hoorn_dmp_13,core_area_um2,35058.2
+hoorn_dmp_13,die_area_um2,36741.8
+hoorn_dmp_13,excepted_endpoints,7213
+hoorn_dmp_13,exceptions,9
+hoorn_dmp_13,hold_slack_ns,0.012302
+hoorn_dmp_13,max_delays_ns,4.8888
+hoorn_dmp_13,period_ns,0.8888
+hoorn_dmp_13,power_mw,76.8341
+hoorn_dmp_13,setup_slack_ns,0.013095
+hoorn_dmp_13,synth_cells,79117
+hoorn_dmp_13,timed_endpoints,95684
+hoorn_dmp_13,wire_length_um,674260
 hoorn_dmp_eco,bench_re_per_cycle,2
 hoorn_dmp_eco,bench_workload_end_ns,17486.9
 hoorn_dmp_eco,bench_workload_start_ns,1496.7
