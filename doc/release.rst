@@ -31,7 +31,8 @@ outline, and a clock-slew goal. The record is ``runs/17_window_queue.rst``.
 check of the sign-off command in both modes at every corner but the
 hand-off copies and the record row, which were not yet committed, and release
 1.2's skew goals, which this configuration no longer holds. The own checks
-passed. The release run of the sign-off command is named in the run record.
+passed. The release run of the sign-off command, at commit 6f8fffe on the
+same build with the lock compared, ended ``SIGNOFF PASS`` with 31 checks.
 ``make signoff`` on a clean checkout was not run for this release.
 
 ===========================  ==============================  ===================================

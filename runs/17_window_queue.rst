@@ -137,6 +137,39 @@ The own checks passed: scan shift, four-state on the RTL and the netlist, SLVT s
 macros, pins, chains, layers), register-file ports, white-box, overflow runs, long window at three depths and
 the views.
 
+Release run
+-----------
+
+After ``handoff/1.3`` and the record row were committed, ``signoff run signoff/hoorn_dmp_13.toml --release -j 4``
+ran at commit 6f8fffe in a clone beside the project folder, so that the lock is compared, on the build of the
+working checkout:
+
+::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  rebuilt      8 of 8 items passed, 1 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS hoorn_dmp_13: 31 passed; not applicable: antenna, levels, faults
+
+CI on the delivered RTL
+-----------------------
+
+``make ci`` now runs the four-state runs and their broken copies, and the sign-off function group
+(``r13-function-check``), on the patched copy beside the checks of ``rtl/``. To see it fail, a clone of commit
+6f8fffe had one added line of ``eco/window_queue.patch`` changed so that the reader's ring address steps by
+two (``window_address + RING_BITS'(2)``). ``.ci/run`` with an empty home folder then failed in 24 seconds,
+at the four-state runs on the patched copy:
+
+::
+
+  ERROR at 1419.912 ns, cycle 1599: word 1: expected tlast 0 tuser 0 20df2060..., got tlast 0 tuser 0 e1205fe0...
+  xstate_rtl: 0 passed, 5 failed
+  make: *** [Makefile:143: ci] Error 2
+
+``make r13-function-check`` on the same clone failed its bench, coverage and mutants checks
+(``SIGNOFF FAIL hoorn_dmp_13 ... failed: bench, coverage, mutants``; the workload's word 1 differs).
+
 Not run or unchecked
 --------------------
 

@@ -284,3 +284,14 @@ SRAMs (7,022.4 um2). The record of each run is beside this file.
      - 78,855
      - 16,482
      - 17_window_queue.rst
+   * - release 1.3, release run
+     - 6f8fffe, on the build of the row above
+     - signoff --release in a clone beside the project so that the lock is compared: SIGNOFF PASS, 31 checks, recorded figures within bounds
+     - 13.1 (sign-off, func)
+     - 0
+     - 12.3 (func and shift, FF)
+     - as above
+     - 0 (DRC)
+     - 78,855
+     - 16,482
+     - 17_window_queue.rst

@@ -37,8 +37,10 @@ Release 1.3's figures come from run 17: `make r13-signoff` in the working
 checkout at commit ecc0732 (every check but the hand-off copies, the record
 row and release 1.2's skew goals, which the configuration no longer holds),
 and the release run `signoff run signoff/hoorn_dmp_13.toml --release` on the
-same build at the commit that the run record names. `make signoff` on a clean
-checkout was not run for release 1.3.
+same build at commit 6f8fffe, in a clone beside the project so that the lock
+is compared, which ended `SIGNOFF PASS` with 31 checks in both modes at every
+corner. The own checks passed. `make signoff` on a clean checkout was not run
+for release 1.3.
 
 The ECO stages of releases 1.1 and 1.2 (`flow/functional_eco.mk`,
 `flow/clock_eco.mk`) stay in the tree but are out of `make signoff` and CI,
