@@ -170,6 +170,8 @@ at the four-state runs on the patched copy:
 ``make r13-function-check`` on the same clone failed its bench, coverage and mutants checks
 (``SIGNOFF FAIL hoorn_dmp_13 ... failed: bench, coverage, mutants``; the workload's word 1 differs).
 
+On a fresh clone of commit 6f8fffe with an empty home folder, ``.ci/run`` passed (exit 0) in 7.5 minutes.
+
 Not run or unchecked
 --------------------
 

@@ -357,7 +357,8 @@ and the flow from synthesis through global placement and scan stitching of
 `rtl/` with its constraint, macro and supply checks, the floorplan and scan
 check, the proof of the placed netlist against the RTL and the early
 sign-off on the placed DEF. A patch that breaks the delivered RTL fails
-`make ci` (run 17). The run time is in the run record.
+`make ci` (run 17). `.ci/run` passed in 7.5 minutes on commit 6f8fffe from a
+fresh clone with an empty home folder.
 
 | Command | Result |
 | --- | --- |
