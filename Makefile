@@ -112,9 +112,12 @@ picture: $(FLOW_DIR)/3_3_legalise.odb
 	convert $(FLOW_DIR)/placed.png -resize 1000x -colors 64 $(PICTURE)
 	@ls -l $(PICTURE)
 
-# Early sign-off of the placed design's constraints and taps
+# Early sign-off of the placed design's constraints and taps, with the configuration of the release that the
+# flow folder lays out
+EARLY_CONFIG ?= signoff/$(DESIGN).toml
+EARLY_OUT ?= build/signoff_early
 early: $(FLOW_DIR)/3_3_legalise.odb
-	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/3_3_legalise.def --out build/signoff_early -j $(THREADS)
+	signoff run $(EARLY_CONFIG) --early $(FLOW_DIR)/3_3_legalise.def --out $(EARLY_OUT) -j $(THREADS)
 
 # Continuous integration: synthesis through global placement and scan, its checks, the early sign-off and the
 # proof of the last netlist against the RTL
@@ -137,11 +140,12 @@ model-check:
 function-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
-# The delivered function is release 1.3's patched RTL, so CI checks it as well as rtl/
+# The delivered RTL is release 1.3's patched copy, so CI runs the function group, the four-state runs and the
+# flow group on it as well as on rtl/
 ci: model-check
 	$(MAKE) --no-print-directory xstate xstate-bad
 	$(MAKE) --no-print-directory r13-xstate r13-xstate-bad
-	$(MAKE) -j 3 --output-sync=target function-check r13-function-check ci-flow
+	$(MAKE) -j 4 --output-sync=target function-check r13-function-check ci-flow r13-ci-flow
 
 # Clock tree, routing and fill, timed at the slow and the fast corner
 FAST_LIB_GROUPS := AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120

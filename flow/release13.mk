@@ -70,6 +70,16 @@ r13-handoff-sdc-check: r13-finish
 r13-function-check: $(R13_DESIGN)
 	signoff run $(R13_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function_13
 
+# CI's flow group on the patched RTL: synthesis through global placement and scan stitching in build/r13/flow,
+# the flow's constraint, macro and supply checks in both modes, the floorplan and scan check, the proof of the
+# placed netlist against the patched RTL, and the early sign-off with release 1.3's configuration. As for the
+# final layout (r13-floorplan), the starting utilisation is judged on release 1.0's floorplan, which sized the
+# frozen outline, and everything else on the new placement.
+.PHONY: r13-ci-flow
+r13-ci-flow: $(R13_DESIGN) $(FLOW_DIR)/2_1_floorplan.odb
+	$(R13_FLOW) ci-flow FLOORPLAN_DEF=$(FLOW_DIR)/2_1_floorplan.def EARLY_CONFIG=$(R13_CONFIG) \
+	  EARLY_OUT=build/signoff_early_13
+
 r13-xstate: $(R13_DESIGN)
 	$(MAKE) --no-print-directory xstate XSTATE_DIR=$(R13_DIR)/xstate XSTATE_RTL="$(R13_RTL_FILES)"
 
