@@ -198,21 +198,28 @@ inside the 4 ps of input hold kept in reserve under Port timing, and
 0.14 ps more setup (scan outputs at ss).
 
 ``make handoff-sdc-check`` shows that the files time the ports as the
-project's constraints do. On the netlist and SPEF in ``build/views`` it runs
-ten timing sessions: the committed stand-alone files in OpenSTA's own
-``sta``, one corner a session and with no helper, as you would read them;
-the project's constraints with the helper in ``openroad`` with ss and ff in
-one session, as the files were resolved; and the project's constraints one
-corner a session, as at sign-off. Each session writes the reference pins
-with their early and late arrival, and for every port group (``re_*``,
-``wgt_*``, ``cpe_*``, ``llr_*``, ``reg_*``, ``scan_*`` and the two resets)
-the worst setup and hold slack into the macro and out of it. The check
-fails when a stand-alone slack differs by more than 0.005 ps from the
-two-corner reading, or from the one-corner reading by more than the gap
-between the two pins' arrivals. It also fails when the stand-alone file
-names another pin than the helper, and on a missing report, group, pin or
-line count and on a line that it cannot parse. A plain session that finds
-the helper loaded fails as well.
+project's constraints do. On the netlist and SPEF of the views it runs
+twelve timing sessions: the committed stand-alone files in OpenSTA's own
+``sta`` with no helper, as you would read them, one corner a session and
+with ss and ff in one session; the project's constraints with the helper in
+``openroad`` with ss and ff in one session, as the files were resolved; and
+the project's constraints one corner a session, as at sign-off. Each session
+writes the reference pins with their early and late arrival, and for every
+port group (``re_*``, ``wgt_*``, ``cpe_*``, ``llr_*``, ``reg_*``, ``scan_*``
+and the two resets) the worst setup and hold slack into the macro and out
+of it. The check fails when a stand-alone slack with both corners loaded
+differs by more than 0.005 ps from the project's two-corner reading, or a
+stand-alone slack of one corner from the project's one-corner reading by
+more than the gap between the two pins' arrivals. Readings are compared
+only with readings of the same corners, because the timer's slews with two
+corners loaded differ slightly from those of one corner alone: on release
+1.3's views the weight-load input setup at ff reads 271.064 ps with both
+corners and 271.049 ps alone, from the stand-alone file in ``sta`` and in
+``openroad`` alike. It also fails when the stand-alone file names
+another pin than the helper, on a reference arrival that differs from the
+helper's, and on a missing report, group, pin or line count and on a line
+that it cannot parse. A plain session that finds the helper loaded fails as
+well.
 
 =============  ========  ==============================  ==============================
 Mode, corner   Slacks    Largest difference to the       Largest difference to the
@@ -226,7 +233,12 @@ shift, ff      26        0.000                           0.045
 
 The figures come from ``make handoff-sdc-check`` on those views, which
 passed with 102 slacks compared (the resets' input hold is a false path in
-the functional mode, so it has no slack in any of the readings). ``make handoff-sdc-check-bad`` gives the
+the functional mode, so it has no slack in any of the readings). That run
+used the check's earlier form, which held the stand-alone files' one-corner
+slacks to the two-corner reading. On release 1.3's views that form failed by
+0.015 and 0.016 ps (weight-load input setup at ff in both modes); the
+present form passes them with 98 slacks compared and no difference to the
+two-corner reading (run 18). ``make handoff-sdc-check-bad`` gives the
 check a functional file whose weight-load input budget is 401 ps, not 400 ps,
 and passes only when the check refuses exactly that group's input setup at
 both corners. On those views it refused them by 1.000 ps at both corners

@@ -52,9 +52,11 @@ mode-power: $(POWER_REPORTS)
 	@for report in $^; do echo "mode-power: $$report"; grep -A9 "^Group" $$report; done
 
 # Port slacks of the hand-off netlist and parasitics at the slow and fast corners. The stand-alone SDC is read
-# in a plain timer, one corner a session, as a parent reads it, with no helper to source. The project's constraints
-# are read with the helper in OpenROAD twice: with both corners in one session, as the stand-alone file
-# was resolved, and one corner a session, as at sign-off, where the helper may choose another pin at each corner.
+# in a plain timer as a parent reads it, with no helper to source, and the project's constraints with the helper in
+# OpenROAD, each twice: with both corners in one session, as the stand-alone file was resolved, and one corner a
+# session, as at sign-off, where the helper may choose another pin at each corner. Sessions are compared only with
+# sessions that load the same corners, since the timer's slews with both corners loaded differ from those of one
+# corner alone (0.015 ps on one weight-load path of release 1.3).
 SDC_CHECK_MODES := func shift
 SDC_CHECK_DIR = $(VIEWS_RUN_DIR)/sdc_check
 SDC_CHECK_BAD_DIR = $(VIEWS_RUN_DIR)/sdc_check_bad
@@ -62,6 +64,7 @@ SDC_CHECK_JOINT = $(foreach mode,$(SDC_CHECK_MODES),$(SDC_CHECK_DIR)/joint_$(mod
 SDC_CHECK_PROJECT = $(foreach mode,$(SDC_CHECK_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
   $(SDC_CHECK_DIR)/project_$(mode)_$(corner).txt))
 SDC_CHECK_HANDOFF = $(subst /project_,/handoff_,$(SDC_CHECK_PROJECT))
+SDC_CHECK_HANDOFF_JOINT = $(subst /joint_,/handoff_joint_,$(SDC_CHECK_JOINT))
 SDC_CHECK = python3 flow/handoff_sdc_check.py --corners "$(HANDOFF_SDC_CORNERS)"
 
 # Session: report, mode, corners, constraints, timer, whether the helper is read
@@ -75,19 +78,25 @@ $(1): $(4) flow/port_slacks.tcl $(VIEWS_DIR)/$(DESIGN).v $(foreach corner,$(3),$
 endef
 $(foreach mode,$(SDC_CHECK_MODES),\
   $(eval $(call slack_session,$(SDC_CHECK_DIR)/joint_$(mode).txt,$(mode),$(HANDOFF_SDC_CORNERS),constraints/$(mode).sdc,openroad,1))\
+  $(eval $(call slack_session,$(SDC_CHECK_DIR)/handoff_joint_$(mode).txt,$(mode),$(HANDOFF_SDC_CORNERS),\
+    $(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc,sta,0))\
   $(foreach corner,$(HANDOFF_SDC_CORNERS),\
     $(eval $(call slack_session,$(SDC_CHECK_DIR)/project_$(mode)_$(corner).txt,$(mode),$(corner),constraints/$(mode).sdc,openroad,1))\
     $(eval $(call slack_session,$(SDC_CHECK_DIR)/handoff_$(mode)_$(corner).txt,$(mode),$(corner),\
       $(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc,sta,0))))
 $(foreach corner,$(HANDOFF_SDC_CORNERS),$(eval $(call slack_session,$(SDC_CHECK_BAD_DIR)/handoff_func_$(corner).txt,func,$(corner),\
   $(SDC_CHECK_BAD_DIR)/$(DESIGN)_func.sdc,sta,0)))
+$(eval $(call slack_session,$(SDC_CHECK_BAD_DIR)/handoff_joint_func.txt,func,$(HANDOFF_SDC_CORNERS),\
+  $(SDC_CHECK_BAD_DIR)/$(DESIGN)_func.sdc,sta,0))
 
 # Run the sessions side by side, one thread each, and compare every group's slack
 handoff-sdc-check: SHELL := /bin/bash
 handoff-sdc-check:
-	$(MAKE) --no-print-directory -j $(THREADS) $(SDC_CHECK_JOINT) $(SDC_CHECK_PROJECT) $(SDC_CHECK_HANDOFF)
+	$(MAKE) --no-print-directory -j $(THREADS) $(SDC_CHECK_JOINT) $(SDC_CHECK_PROJECT) $(SDC_CHECK_HANDOFF) \
+	  $(SDC_CHECK_HANDOFF_JOINT)
 	set -o pipefail; $(SDC_CHECK) --modes "$(SDC_CHECK_MODES)" --joint $(SDC_CHECK_JOINT) \
-	  --project $(SDC_CHECK_PROJECT) --handoff $(SDC_CHECK_HANDOFF) | tee $(SDC_CHECK_DIR)/check.log
+	  --project $(SDC_CHECK_PROJECT) --handoff $(SDC_CHECK_HANDOFF) --handoff-joint $(SDC_CHECK_HANDOFF_JOINT) \
+	  | tee $(SDC_CHECK_DIR)/check.log
 
 # Show that the check refuses a functional SDC whose weight-load input budget is 1 ps longer. The target passes
 # only when the check fails on that group's input setup at both corners and on nothing else.
@@ -99,10 +108,12 @@ $(SDC_CHECK_BAD_DIR)/$(DESIGN)_func.sdc: $(HANDOFF_DIR)/$(DESIGN)_func.sdc
 SDC_CHECK_BAD_JOINT = $(filter %/joint_func.txt,$(SDC_CHECK_JOINT))
 SDC_CHECK_BAD_PROJECT = $(filter %/project_func_ss.txt %/project_func_ff.txt,$(SDC_CHECK_PROJECT))
 SDC_CHECK_BAD_HANDOFF = $(foreach corner,$(HANDOFF_SDC_CORNERS),$(SDC_CHECK_BAD_DIR)/handoff_func_$(corner).txt)
+SDC_CHECK_BAD_HANDOFF_JOINT = $(SDC_CHECK_BAD_DIR)/handoff_joint_func.txt
 handoff-sdc-check-bad:
-	$(MAKE) --no-print-directory -j $(THREADS) $(SDC_CHECK_BAD_JOINT) $(SDC_CHECK_BAD_PROJECT) $(SDC_CHECK_BAD_HANDOFF)
+	$(MAKE) --no-print-directory -j $(THREADS) $(SDC_CHECK_BAD_JOINT) $(SDC_CHECK_BAD_PROJECT) $(SDC_CHECK_BAD_HANDOFF) \
+	  $(SDC_CHECK_BAD_HANDOFF_JOINT)
 	@if $(SDC_CHECK) --modes func --joint $(SDC_CHECK_BAD_JOINT) --project $(SDC_CHECK_BAD_PROJECT) \
-	    --handoff $(SDC_CHECK_BAD_HANDOFF) \
+	    --handoff $(SDC_CHECK_BAD_HANDOFF) --handoff-joint $(SDC_CHECK_BAD_HANDOFF_JOINT) \
 	    > $(SDC_CHECK_BAD_DIR)/check.log; then \
 	  cat $(SDC_CHECK_BAD_DIR)/check.log; echo "handoff-sdc-check-bad: the check passed a changed budget"; exit 1; fi
 	@grep "FAIL" $(SDC_CHECK_BAD_DIR)/check.log

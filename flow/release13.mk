@@ -66,6 +66,10 @@ r13-views-check: r13-finish
 r13-handoff-sdc-check: r13-finish
 	$(R13_FLOW) handoff-sdc-check $(R13_VIEWS_SETTINGS)
 
+.PHONY: r13-handoff-sdc-check-bad
+r13-handoff-sdc-check-bad: r13-finish
+	$(R13_FLOW) handoff-sdc-check-bad $(R13_VIEWS_SETTINGS)
+
 # Function checks of the patched RTL: the sign-off function group and the four-state runs, for CI
 r13-function-check: $(R13_DESIGN)
 	signoff run $(R13_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function_13
