@@ -145,6 +145,9 @@ Command                        Result
 ``make check-floorplan``       the outline, SRAMs, keep-outs, pins, grid layers and scan chains against the targets
 ``make equiv``                 proof of the placed netlist against the RTL
 ``make ci-flow``               all of the above with the early sign-off, as CI runs it
+``make r13-ci-flow``           the same on release 1.3's patched RTL in ``build/r13/flow``, with the early sign-off
+                               of ``signoff/hoorn_dmp_13.toml`` and the starting utilisation of release 1.0's
+                               floorplan, which sized the frozen outline; CI runs both
 =============================  ===================================================================================
 
 Each stage writes a database and a DEF to ``build/flow/`` and is redone only when the content of its inputs

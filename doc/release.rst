@@ -25,22 +25,22 @@ is a new layout of that RTL with release 1.0's flow and settings in the
 frozen outline: ``make r13-finish`` builds it in ``build/r13``, and
 ``signoff/hoorn_dmp_13.toml`` signs it with the release's limits, a
 ``[frozen]`` table that keeps release 1.0's ports, pins, pin order and
-outline, and a clock-slew goal. The record is ``runs/17_window_queue.rst``.
+outline, and a clock-slew goal. The records are ``runs/17_window_queue.rst``
+and ``runs/18_clean_signoff_1_3.rst``.
 
-``make r13-signoff`` in the working checkout at commit ecc0732 passed every
-check of the sign-off command in both modes at every corner but the
-hand-off copies and the record row, which were not yet committed, and release
-1.2's skew goals, which this configuration no longer holds. The own checks
-passed. The release run of the sign-off command, at commit 6f8fffe on the
-same build with the lock compared, ended ``SIGNOFF PASS`` with 31 checks.
-``make signoff`` on a clean checkout was not run for this release.
+Release 1.3 is signed off: ``make signoff`` on a clean checkout of commit
+a627d0c with an empty ``build/`` and the lock compared ended ``SIGNOFF PASS``
+with 31 checks in both modes at every corner, with the committed views and
+the recorded figures equal to the rebuilt ones, and the own checks passed
+(run 18). The release run of the sign-off command at commit 6f8fffe also
+ended ``SIGNOFF PASS`` with 31 checks (run 17).
 
 ===========================  ==============================  ===================================
 View                         Where                           How to rebuild
 ===========================  ==============================  ===================================
 text views and manifest      ``handoff/1.3/``                ``make r13-views r13-handoff``
 GDS, netlist, SPEF, chains   ``build/r13/views/``            ``make r13-views``
-sign-off report              ``runs/17_window_queue.rst``    ``make signoff``, and the release
+sign-off report              ``runs/18_clean_signoff_1_3``   ``make signoff``, and the release
                                                              run of the sign-off command
 patches                      ``eco/overflow.patch``,         committed
                              ``eco/window_queue.patch``
@@ -54,7 +54,7 @@ or a link to one, and run ``make signoff``. It builds release 1.3 and release
 ddf6bf7.
 
 ==============================  ===============================================
-Figure                          Run 17
+Figure                          Runs 17 and 18 (equal)
 ==============================  ===============================================
 throughput after a long window  2.0 REs a cycle at ``RF_DEPTH`` 8, 16 and 24
                                 (release 1.2: 1.6449)

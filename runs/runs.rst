@@ -295,3 +295,36 @@ SRAMs (7,022.4 um2). The record of each run is beside this file.
      - 78,855
      - 16,482
      - 17_window_queue.rst
+   * - release 1.3 from a clean checkout, first run
+     - 075f38f, empty build
+     - make signoff: release 1.0 and release 1.3 built; release 1.3 SIGNOFF PASS (31 checks, views and record equal, lock compared); own checks but the hand-off SDC check (0.015 ps, corners loaded); exit 2
+     - 13.1 (sign-off, func)
+     - 0
+     - 12.3 (func and shift, FF)
+     - 19 gcell edges over, 0 short
+     - 0 (router), 0 (DRC)
+     - 78,855
+     - 16,482
+     - 18_clean_signoff_1_3.rst
+   * - release 1.3 from a clean checkout, second run
+     - a627d0c, empty build
+     - make signoff: release 1.3 SIGNOFF PASS (31 checks, views and record equal, lock compared) and all own checks; exit 0
+     - 13.1 (sign-off, func)
+     - 0
+     - 12.3 (func and shift, FF)
+     - 19 gcell edges over, 0 short
+     - 0 (router), 0 (DRC)
+     - 78,855
+     - 16,482
+     - 18_clean_signoff_1_3.rst
+   * - CI's flow group on release 1.3's RTL
+     - 3ee6fea, empty build
+     - make r13-ci-flow: checks, floorplan and scan, proof and early sign-off pass; .ci/run passes in 520 s; fails on a broken patch (unclocked register)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 79,117 synthesised
+     - n/a
+     - 18_clean_signoff_1_3.rst

@@ -33,14 +33,15 @@ block is laid out again with release 1.0's flow and settings
 pins, pin order and outline, and a clock-slew goal). Its hand-off views are in
 `handoff/1.3`.
 
-Release 1.3's figures come from run 17: `make r13-signoff` in the working
-checkout at commit ecc0732 (every check but the hand-off copies, the record
-row and release 1.2's skew goals, which the configuration no longer holds),
-and the release run `signoff run signoff/hoorn_dmp_13.toml --release` on the
-same build at commit 6f8fffe, in a clone beside the project so that the lock
-is compared, which ended `SIGNOFF PASS` with 31 checks in both modes at every
-corner. The own checks passed. `make signoff` on a clean checkout was not run
-for release 1.3.
+Release 1.3 is signed off by run 18 (`runs/18_clean_signoff_1_3.rst`):
+`make signoff` on a clean checkout of commit a627d0c with an empty `build/`,
+in a clone beside the project so that the lock is compared, built release
+1.0's and release 1.3's layouts, ended `SIGNOFF PASS` with 31 checks in both
+modes at every corner (the committed views and the recorded figures equal
+to the rebuilt ones), and its own checks passed. Its figures equal those of
+run 17 (`runs/17_window_queue.rst`): `make r13-signoff` in the working
+checkout at commit ecc0732 and the release run at commit 6f8fffe, which also
+ended `SIGNOFF PASS` with 31 checks.
 
 The ECO stages of releases 1.1 and 1.2 (`flow/functional_eco.mk`,
 `flow/clock_eco.mk`) stay in the tree but are out of `make signoff` and CI,
@@ -125,9 +126,10 @@ names another run or command. The specification's limits are in
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written; 40 of 40 view checks; 8 of 8 committed views equal to the built ones | `make views views-check`, sign-off rebuilt |
 
 Release 1.3 against the same targets, from run 17 (`make r13-signoff` at
-commit ecc0732 and the release run; signed with `signoff/hoorn_dmp_13.toml`):
+commit ecc0732 and the release run), equal in run 18 (`make signoff` on a
+clean checkout of a627d0c); signed with `signoff/hoorn_dmp_13.toml`:
 
-| Target | Specification or goal | Release 1.3 (run 17) | Release 1.2 (run 16) |
+| Target | Specification or goal | Release 1.3 (runs 17 and 18) | Release 1.2 (run 16) |
 | --- | --- | --- | --- |
 | throughput after a long window (`long_window`) | 2 REs a cycle at `RF_DEPTH` 8 to 24 | 2.0000 at 8, 16 and 24 (`make r13-long-window`) | 1.6449 at 8, 16 and 24 |
 | throughput, workload | 2 REs a cycle | 2.0000 | 2.0000 |
@@ -145,7 +147,7 @@ commit ecc0732 and the release run; signed with `signoff/hoorn_dmp_13.toml`):
 | static IR drop, power | <= 2% per rail; reported | 1.30% VDD, 1.34% VSS; 76.8 mW (estimates) | 1.46%, 73.9 mW |
 | mutants, coverage | 85% of 30, 70% of 20; 90% | 27 of 30, 19 of 20; 99.61% lines, 98.49% branches | 27 of 30, 19 of 20 |
 | DRC, LVS | no error beyond a stock block's; pass | 0 judged markers in the sign-off's draw, 0 router markers; pass | pass, pass |
-| own checks | pass | pass: scan shift, four-state, SLVT, floorplan, register-file ports, white-box, overflow runs, long window, views, hand-off SDC | pass |
+| own checks | pass | pass in run 18: scan shift, four-state, SLVT, floorplan, register-file ports, white-box, overflow runs, long window, windows, views, hand-off SDC | pass |
 
 Release 1.2 against the same targets and its own goals, from run 16
 (`make signoff` at commit cff5b55 and the release run at 5fa9496; the clock ECO signed with `signoff/hoorn_dmp_eco12.toml`):
@@ -225,10 +227,12 @@ Closed by release 1.3 (run 17): two REs a cycle after a long window. The
 input no longer waits for a window slot behind a window that the reader is
 still reading: `make r13-long-window` gives 2.0000 REs a cycle at
 `RF_DEPTH` 8, 16 and 24, where release 1.2's RTL gives 1.6449, and the new
-layout is signed off in both modes at every corner with its own checks. The
-design review of the change (W1 to W3) is in `doc/design_review.rst`. CI now
-also checks the delivered RTL: the sign-off function group and the four-state
-runs on the patched copy (run 17).
+layout is signed off in both modes at every corner with its own checks, from
+a clean checkout (run 18). The design review of the change (W1 to W3) is in
+`doc/design_review.rst`. CI checks the delivered RTL as it checks `rtl/`: the
+sign-off function group and the four-state runs (run 17), and the flow group
+through global placement with its checks, the proof and the early sign-off
+(run 18).
 
 Closed by release 1.2 (run 16): the clock tree's balance after the
 functional ECO. Clock skew 32.1 ps, port skew 14.4 ps and clock slew 31.4 ps
@@ -259,8 +263,8 @@ Open:
   against the 48% that sized the outline at RTL freeze; the floorplan check
   holds the outline with release 1.0's netlist (48.17%), as it did for the
   ECO releases. The ready-window queue's 6,314 flops are most of the growth.
-- `make signoff` on a clean checkout was not run for release 1.3, and its
-  DRC ran only the sign-off's own draw of windows.
+- Release 1.3's DRC ran only the sign-off's own draw of windows (runs 17
+  and 18).
 - The queue's bound assumes windows that bring at most one word a cycle.
   With 256QAM windows of one 1-RB PRG, whose codewords end on padded words,
   the output limits the input and the queue or the ring fills first.
@@ -349,16 +353,22 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference
 model's tests and the check that the committed test cases match their
 generator, the four-state reset simulation and its check on broken copies on
 `rtl/` and on the delivered RTL (the patched copy in `build/r13/src`), then
-side by side the sign-off function checks on `rtl/`
+four groups side by side: the sign-off function checks on `rtl/`
 (`signoff run signoff/hoorn_dmp.toml --only lock,design,bench,coverage,mutants`),
 the same group on the delivered RTL
 (`signoff run signoff/hoorn_dmp_13.toml --only lock,design,bench,coverage,mutants`),
-and the flow from synthesis through global placement and scan stitching of
-`rtl/` with its constraint, macro and supply checks, the floorplan and scan
-check, the proof of the placed netlist against the RTL and the early
-sign-off on the placed DEF. A patch that breaks the delivered RTL fails
-`make ci` (run 17). `.ci/run` passed in 7.5 minutes on commit 6f8fffe from a
-fresh clone with an empty home folder.
+and the flow group on each: synthesis through global placement and scan
+stitching, the flow's constraint, endpoint, macro and supply checks in both
+modes, the floorplan and scan check, the proof of the placed netlist against
+its RTL and the early sign-off on the placed DEF, for `rtl/` in `build/flow`
+with `signoff/hoorn_dmp.toml` (`make ci-flow`) and for the delivered RTL in
+`build/r13/flow` with `signoff/hoorn_dmp_13.toml` (`make r13-ci-flow`, whose
+floorplan check takes the starting utilisation from release 1.0's
+floorplan, which sized the frozen outline). A later RTL fix that lands as a
+patch in `flow/release13.mk` is checked the same way. A patch that breaks
+the delivered RTL's function (run 17) or gives it an unclocked register
+(run 18) fails `make ci`. `.ci/run` passed in 7.8 minutes on commit a627d0c
+from a fresh clone with an empty home folder (run 18).
 
 | Command | Result |
 | --- | --- |
@@ -380,6 +390,7 @@ fresh clone with an empty home folder.
 | `make r13-views`, `make r13-handoff`, `make r13-picture` | release 1.3's views, their copies in `handoff/1.3`, the routed picture |
 | `make r13-long-window`, `make long-window` | the `long_window` case at `RF_DEPTH` 8, 16 and 24 on the delivered RTL, or on `DESIGN_JSON` |
 | `make r13-function-check`, `make r13-xstate`, `make r13-xstate-bad` | the sign-off function group and the four-state runs on the delivered RTL |
+| `make r13-ci-flow` | CI's flow group on the delivered RTL, in `build/r13/flow` |
 | `make signoff-1.0`, `make signoff-1.1` | full sign-off of release 1.0 or 1.1 with its own checks (the ECO targets below are run at commit ddf6bf7) |
 | `make eco12-finish`, `make eco12-views`, `make eco12-handoff`, `make eco12-frozen` | release 1.2's clock ECO on release 1.1's layout in `build/eco12`, its views, their copies in `handoff/1.2`, its frozen exceptions |
 | `make eco12-signoff`, `make eco12-own-checks` | the sign-off command on release 1.2, then its own checks |
